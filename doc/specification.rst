@@ -1,0 +1,301 @@
+==========================================
+Detection List Framer: Specification
+==========================================
+
+1 Design
+========
+
+The detection list framer collects the detections of the four CFAR and
+angle-estimation engines of the imaging radar SoC, orders each
+range-Doppler tile by range bin, drops repeats of one target across tile
+borders and sends the result to the SoC's DMA in fixed 32-beat packets
+on a 128-bit AXI4-Stream. It is one flat block, ``dlf_top``, in sky130
+(sky130_fd_sc_hd) with eight 512x32 SRAM macros. What is seen at its
+ports and registers is stated in the Detection List Framer Interface,
+which this document does not repeat.
+
+Each engine writes its detections into its own bank through an ingest
+lane. When all four engines have closed a tile, a merge tree reads the
+tile's runs from the four banks and delivers one detection per core cycle
+in key order, with tiles back to back. The duplicate filter and the
+packetizer follow. An AXI4-Lite register file on the half-rate clock
+controls the block and holds its counters.
+
+The main figures are listed below.
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+Core clock ``clk``                     80 MHz (12.5 ns)
+Register clock ``cfg_clk``             40 MHz, ``clk`` divided by 2
+Time-base clock ``tb_clk``             25 MHz, asynchronous
+Merge throughput                       1 detection per ``clk`` cycle, sustained
+Tile close to first detection beat     at most 16 ``clk`` cycles, block idle
+Merge fan-in ``FAN_IN``                16 runs per tile
+SRAM macros                            8 x sky130_sram_2kbyte_1rw1r_32x512_8
+Placed instances                       about 36,000
+Starting utilization                   46%
+=====================================  ==========================================
+
+2 Units and pipeline
+====================
+
+2.1 Unit list
+-------------
+
+The units are listed below in data-flow order. One module is kept per
+file in rtl/.
+
+=================================  ==================  =========
+Unit                               Module              Count
+=================================  ==================  =========
+Ingest lane                        ``dlf_ingest_lane``  4
+Bank write port                    ``dlf_bank_write``   4
+SRAM wrapper                       ``dlf_sram_512x32``  8
+Bank read port and arbiter         ``dlf_bank_read``    4
+Leaf prefetch buffer               ``dlf_leaf``         ``FAN_IN``
+Two-input merge node               ``dlf_merge_node``   ``FAN_IN`` - 1
+Tile sequencer and run table       ``dlf_merge_ctrl``   1
+Duplicate filter                   ``dlf_dup_filter``   1
+Packetizer with CRC-32             ``dlf_packetizer``   1
+AXI4-Lite register file            ``dlf_axil_regs``    1
+Time base                          ``dlf_timebase``     1
+Reset synchronizer                 ``dlf_reset_sync``   3
+Two-flop synchronizer              ``dlf_sync``         as needed
+Clock gate                         ``dlf_clock_gate``   as needed
+=================================  ==================  =========
+
+2.2 Ingest lane and bank write port
+-----------------------------------
+
+A lane registers each accepted beat, decides the tile's slot at its
+first beat (Interface, section 2.3) and writes its detections to the
+half of its bank that the slot owns, one per cycle, at consecutive
+addresses from 0. The bank write port drives both macros of the bank,
+the low word (bits 31:0) to the first and the high word to the second,
+with address bit 8 selecting the half.
+
+The lane starts a run at the tile's first detection and wherever the
+range bin falls. At each run start it asks the merge control for a run
+number in the tile's slot, and it reports the run's start address and,
+as the run grows, its length. It tells the merge control when the tile
+closes and how many detections and runs it discarded. Beats with
+``tuser`` = 1 write nothing.
+
+2.3 Merge control
+-----------------
+
+``dlf_merge_ctrl`` keeps the two tile slots: their tile numbers, which
+lanes have joined, closed or are absent, their run counts and their
+overflow flags. Run numbers are handed out at run start, so each run is
+bound to its leaf while the tile is still being collected. Up to four
+runs may start in one cycle, and they are numbered in lane order.
+
+A slot becomes the current tile of the tree once it is complete and the
+previous slot has left the tree. Its halves are returned to their lanes
+when the tile's last detection has left the root. The merge control also
+holds the pending frame sync (Interface, section 4.3), and inserts the
+frame sync marker into the merge stream behind the last tile that it
+waits for. It sends each tile's overflow flags with the tile's first
+detection, and an empty-tile marker for a tile without detections.
+
+2.4 Leaves and bank read ports
+------------------------------
+
+Leaf *i* serves run *i* of each slot, from whichever bank holds it. A
+leaf holds at least as many entries as its read round trip, so one leaf
+alone can be drained at one detection per cycle. It fetches a run's
+entries as soon as they are written, including those of a tile that is
+still open, so the heads of all runs wait in the leaves when the tile
+closes. The head of a run that starts in the last cycles before the close
+is taken from the write path. A leaf serves its slots in tile order. A
+leaf whose run of the current tile is exhausted goes on with its run of
+the next tile, and a leaf without a run in a complete tile presents an
+empty run to its node.
+
+Each bank read port grants one read per cycle among the leaves that hold
+a run in the bank and have free space, in round-robin order. Both macros
+of the bank read the same address. The read data leaves the macros after
+the falling edge of ``clk``, so it has half a cycle to the capture
+register, which stands at the macros' read pins. A leaf never reads an
+address that is written in the same cycle.
+
+2.5 Merge tree
+--------------
+
+The tree is a binary tree of ``dlf_merge_node`` with ``FAN_IN`` leaves.
+Each link carries a detection, its tie-break tag {lane, run number within
+the lane}, a last-entry flag and an empty-run marker. A node compares the
+keys {range bin, Doppler bin, tag} of its two heads and passes the
+smaller on, so the order is exact and the tags make every key unique. A
+node knows that an input's run is exhausted from the last-entry flag or
+the empty-run marker, without an extra cycle. Its output's last-entry flag
+is set on the entry that exhausts both inputs, and it sends one empty-run
+marker when both inputs were empty. A node then starts the next tile.
+
+Each node holds a two-entry buffer on each input, which passes data
+straight to the compare when it is empty, so a tree level costs one cycle.
+The compare-and-pop loop (the 27-bit compare, the select and the buffer
+pointer update that drive the 64-bit multiplexers) closes in one cycle,
+and the buffer's ready signal toward the child is registered.
+
+2.6 Duplicate filter
+--------------------
+
+The filter applies the rules of the Interface, section 4, in two pipeline
+stages. The first compares the arriving detection with all 16 window
+entries (tile, key, azimuth and elevation distance, SNR) and with the band
+threshold of its tile. The second updates the window: it drops one
+detection of a repeat pair, resolves held entries, appends the arrival and
+sends the oldest entry that may leave. It accepts and sends one detection
+per cycle.
+
+2.7 Packetizer
+--------------
+
+The packetizer fills a 128-bit beat register with two slots, sends the
+header beat when a packet opens, each detection beat when its two slots
+are filled, and the trailer beat when the packet closes. The CRC-32 is
+updated one beat per cycle as beats are formed, over 16 bytes for beats 0
+to 30 and 12 bytes for beat 31. An output register with a skid entry
+decouples the DMA's ready from the filter.
+
+2.8 Internal streams
+--------------------
+
+The merge stream runs from the tree's root to the filter, and the filter
+stream from the filter to the packetizer. Both use valid and ready.
+
+==================  =====  ====================================================
+Merge stream        Width  Meaning
+==================  =====  ====================================================
+``merge_valid``     1      beat valid
+``merge_ready``     1      filter accepts the beat
+``merge_data``      64     detection, or the tile number in bits 15:0 of a marker
+``merge_kind``      2      0 detection, 1 empty-tile marker, 2 frame sync marker
+``merge_last``      1      last detection of its tile
+``merge_flags``     2      bit 0 run overflow, bit 1 half overflow
+==================  =====  ====================================================
+
+==================  =====  ====================================================
+Filter stream       Width  Meaning
+==================  =====  ====================================================
+``filter_valid``    1      beat valid
+``filter_ready``    1      packetizer accepts the beat
+``filter_data``     64     detection
+``filter_close``    1      close marker, no detection
+``filter_reason``   2      close reason of a marker, 2 frame, 3 flush
+``filter_flags``    3      bit 0 run overflow, bit 1 half overflow, bit 2 window overflow
+==================  =====  ====================================================
+
+2.9 Latency
+-----------
+
+The latency from a tile's close to its first packet data beat is budgeted
+below for ``FAN_IN`` = 32, with the block otherwise idle, the DMA ready,
+the filter window empty and the tile's first detection outside its upper
+overlap band. The heads of the runs wait in the leaves at the close.
+
+==============================================  ======
+Step                                            Cycles
+==============================================  ======
+Close of the last lane registered and gathered  2
+Merge tree, five levels                         5
+Duplicate filter                                2
+Packetizer, header beat then first data beat    3
+Total, against 16 allowed                       12
+==============================================  ======
+
+2.10 Register file and counters
+-------------------------------
+
+``dlf_axil_regs`` holds the AXI4-Lite protocol and the configuration
+registers on ``cfg_clk``, and the counters and the sticky interrupt
+events on ``clk``, where their events occur. Each counter takes up to four
+events per cycle. Paths between the two domains are timed as a
+synchronous pair. A command (``FLUSH``, ``CLEAR``, a write of 1 to
+``IRQ_STATUS``) is held for one ``cfg_clk`` cycle, and the core acts on
+its rising edge, so it acts once, and a register file reset issues none.
+
+2.11 Time base
+--------------
+
+``dlf_timebase`` counts in binary on ``tb_clk`` and registers the Gray
+code of each count. The core synchronizes both Gray counts through two
+flip-flops per bit, and converts them to binary with a parallel prefix of
+exclusive-ORs. The core's timestamp flag is cleared through a reset
+synchronizer whose asynchronous clear is ``tb_rst_n``, so it falls before
+a torn count can reach the synchronizer's output, and rises 8 cycles
+after the synchronized release.
+
+3 Memories
+==========
+
+Each bank is two sky130_sram_2kbyte_1rw1r_32x512_8 macros side by side,
+holding the two 32-bit halves of one 64-bit detection. Port 0 (read and
+write) is used only for writes by the ingest lane, and port 1 (read only)
+serves the merge. Address bit 8 selects the half, so each lane has 256
+entries per tile and one tile in each half. A half is taken by a lane at
+its tile's first beat and returned to it when the tile's last detection
+has left the tree.
+
+The macros have a typical Liberty view only. Every figure that rests on
+their timing or power is therefore an estimate, and sign-off applies a
+10% derate to them. Their 0.04 ns input slew limit, which no cell meets,
+is listed as a macro pin limit.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+==========  ========  =================================  ======================
+Clock       Period    Source                             Registers behind it
+==========  ========  =================================  ======================
+``clk``     12.5 ns   SoC PLL                            data path, counters
+``cfg_clk`` 25 ns     SoC, ``clk`` divided by 2          register file
+``tb_clk``  40 ns     SoC timer, asynchronous            time base
+==========  ========  =================================  ======================
+
+``clk`` and ``cfg_clk`` are timed as one synchronous pair. The only
+crossings between ``tb_clk`` and ``clk`` are the two Gray counts and the
+time-base reset to the timestamp flag. Their paths are bounded by a
+maximum delay of one ``clk`` period, so that the bits of one Gray code
+change arrive within one sampling period.
+
+4.2 Resets
+----------
+
+Each reset enters ``dlf_reset_sync`` in its own domain, which
+synchronizes assertion and release through two flip-flops. The logic of
+the domain is reset synchronously from its output. An asynchronous clear
+therefore never changes a register that another domain samples as part
+of the synchronous pair. In test mode (``test_mode`` = 1) the
+synchronizers are bypassed and the reset port acts directly. The reset
+lengths and what each domain sees are given in the Interface, section 7.
+
+4.3 Modes and test
+------------------
+
+The block has two modes. In the functional mode, ``func``, the clocks run
+as above with ``scan_en`` and ``test_mode`` at 0. In the scan shift mode,
+``shift``, ``scan_en`` and ``test_mode`` are 1 and every clock port runs
+at 25 MHz. Every flip-flop is a scan flip-flop, in 16 chains kept within
+one clock domain: fourteen on ``clk``, one on ``cfg_clk`` and one on
+``tb_clk``. No chain ends on the first stage of a synchronizer. The scan
+ports stand in the RTL with ``scan_out`` tied low until the chains are
+stitched in the layout.
+
+The clock gates are sky130_fd_sc_hd__sdlclkp cells behind
+``dlf_clock_gate``, with their test enable on ``scan_en``. They gate the
+leaf buffers, the run table, the filter window and the register file.
+
+5 Sign-off targets
+==================
+
+The block signs off at ss_100C_1v60 (setup and hold) and ff_n40C_1v95
+(hold) with 5% OCV, in both modes, with the product line's
+manufacturability rules in force. The limits are those of the
+specification's sign-off limits file, and the block is single-level, so
+flat timing across a hierarchy does not apply.

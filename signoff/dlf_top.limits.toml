@@ -1,0 +1,98 @@
+# =============================================================================
+# dlf_top.limits.toml    Sign-off limits of the detection list framer
+# =============================================================================
+
+kind  = "block"
+kit   = "sky130hd"
+cells = 72000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "met4"
+top_supply_layer = "met5"
+
+# Static IR drop at the slow corner, each SRAM taken at 3 mW
+[power]
+corner = "ss_100C_1v60"
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 3.0
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 12.5
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.clock]]
+name           = "cfg_clk"
+modes          = ["func"]
+period_ns      = 25.0
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.clock]]
+name           = "tb_clk"
+modes          = ["func"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.375]
+
+# Scan shift at 25 MHz on every clock port
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.375]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+# Engine streams
+[[timing.port]]
+name      = "s_eng*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Packet stream to the DMA
+[[timing.port]]
+name      = "m_pkt_*"
+modes     = ["func"]
+input_ns  = [0.0, 6.25]
+output_ns = [0.0, 6.25]
+
+# Register file
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["func"]
+input_ns  = [0.0, 11.0]
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 11.0]
+
+# Time base
+[[timing.port]]
+name      = "frame_sync"
+modes     = ["func"]
+input_ns  = [0.0, 18.0]
+
+# -----------------------------------------------------------------------------
+# Bench figures
+# -----------------------------------------------------------------------------
+
+# One detection per core cycle through the merge tree
+[[goal]]
+figure = "bench_merge_rate_pct"
+min    = 100.0
+
+# Tile close to its first detection beat
+[[goal]]
+figure = "bench_tile_latency_cycles"
+max    = 16
