@@ -186,8 +186,8 @@ packet's 60 slots in order and packets are filled across tile borders.
 A packet closes when:
 
 1. its 60th slot is filled (close reason 0, full);
-2. no detection has reached the packetizer for ``PKT_TIMEOUT`` cycles of
-   ``clk`` (close reason 1, timeout);
+2. no detection or close marker has waited at the packetizer for
+   ``PKT_TIMEOUT`` cycles of ``clk`` (close reason 1, timeout);
 3. a frame sync has passed the filter (close reason 2, frame);
 4. a flush has passed the filter (close reason 3, flush).
 
@@ -255,9 +255,11 @@ without being sent in some packet's trailer.
 Tiles are range strips in ascending range order within a frame. Tile
 *t* covers range bins *t*·2\ :sup:`k` to (*t* + 1)·2\ :sup:`k` + *V* - 1,
 where *k* is ``STRIP_SHIFT`` and *V* is ``OVERLAP``, and *t* is the
-tile number. Its upper overlap band is range bins
-(*t* + 1)·2\ :sup:`k` and above, computed without overflow, so a tile
-whose band starts beyond range bin 4095 has none.
+tile number field of the detection itself. Its upper overlap band is range
+bins (*t* + 1)·2\ :sup:`k` to (*t* + 1)·2\ :sup:`k` + *V* - 1, the part
+of the strip that the next tile also covers. It is computed without
+overflow, so a tile whose band starts beyond range bin 4095 has none, and
+an ``OVERLAP`` of 0 gives no band.
 
 A detection *d* is a repeat of a held detection *h* when their tile
 numbers differ, their range bins and Doppler bins are equal, their
@@ -287,10 +289,15 @@ A held detection *h* of tile *t* is resolved when:
 5. a frame sync or a flush reaches the filter.
 
 An arriving detection is first compared with the held detections of other
-tiles, with the oldest match taken, and then resolves them by rule 1. A
-detection that arrives while the window is full pushes the oldest entry
-out at once, filtered or not. Such an entry that was still held is counted
-in ``WINDOW_DROPS`` and carries the window overflow flag.
+tiles, with the oldest match taken, and then resolves held detections by
+rules 1 and 2. Only then, if it needs an entry of a full window, it pushes
+the oldest entry out at once, filtered or not. Such an entry that was
+still held is counted in ``WINDOW_DROPS`` and carries the window overflow
+flag. A detection dropped as a repeat takes no entry. A detection that is
+kept from a repeat pair on arrival is held like any other if it lies in
+its band, and it can then take part in a later pair. A frame sync or flush
+marker waits in the window behind the detections that it releases and
+takes one of its 16 entries.
 
 4.3 Frame sync and flush
 ------------------------
@@ -332,18 +339,21 @@ core sees a frame sync only while the timestamp is valid.
 The register file is an AXI4-Lite subordinate on ``cfg_clk`` with a
 12-bit byte address and 32-bit data. Registers are word aligned and
 address bits 1:0 are ignored. ``AWREADY`` and ``WREADY`` rise together
-for one cycle once both ``AWVALID`` and ``WVALID`` are high and no write
-response is waiting. The write takes effect in that cycle, and
-``BVALID`` rises in the next. ``ARREADY`` rises for one cycle once
-``ARVALID`` is high and no read response is waiting, and ``RVALID``
-rises in the next with the data read in the handshake cycle. ``WSTRB``
+for one cycle, in the cycle after both ``AWVALID`` and ``WVALID`` are seen
+high with no write response waiting. The write takes effect in that
+handshake cycle, and ``BVALID`` rises in the next. ``ARREADY`` rises for
+one cycle, in the cycle after ``ARVALID`` is seen high with no read
+response waiting, and ``RVALID`` rises in the next with the data read in
+the handshake cycle. ``FLUSH``, ``CLEAR`` and a write of 1 to
+``IRQ_STATUS`` act at the first ``clk`` edge after the handshake's
+``cfg_clk`` edge. ``WSTRB``
 selects the bytes written. Reads of unmapped addresses return 0, writes
 to them and to read-only fields are ignored, and every response is OKAY.
 
 When a read and a write of the same register are accepted in the same
 cycle, the read returns the value before the write. When a hardware event
-and a write of 1 to clear the same ``IRQ_STATUS`` bit meet in one cycle,
-the bit stays set. When a counter increments in the cycle in which
+and a write of 1 to clear the same ``IRQ_STATUS`` bit meet in the ``clk``
+cycle that starts at the handshake edge, the bit stays set. When a counter increments in the cycle in which
 ``CONTROL.CLEAR`` reaches it, it reads 0 afterwards.
 
 6.2 Register map

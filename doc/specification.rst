@@ -158,7 +158,9 @@ header beat when a packet opens, each detection beat when its two slots
 are filled, and the trailer beat when the packet closes. The CRC-32 is
 updated one beat per cycle as beats are formed, over 16 bytes for beats 0
 to 30 and 12 bytes for beat 31. An output register with a skid entry
-decouples the DMA's ready from the filter.
+decouples the DMA's ready from the filter. A packet that closes before its
+60th slot sends its remaining zero beats and the trailer at one a cycle,
+so the filter stream can stall for up to 30 cycles after an early close.
 
 2.8 Internal streams
 --------------------
