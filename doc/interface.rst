@@ -112,12 +112,17 @@ Each engine has its own bank, whose two halves hold one tile each. An
 engine's ``tready`` is high while the lane has a half to write into,
 which is always the case while the block keeps up. It is low while the
 core is in reset, while both halves of the lane hold tiles that wait for
-the merge, and for at most two cycles at the first beat of a tile while
-the lane finds the tile's slot (section 2.3).
+the merge, and for at most three cycles at the first beat of a tile
+while the lane finds the tile's slot (section 2.3). Only one slot opens
+in a cycle, so the third cycle is taken only when two lanes open slots
+for different tiles at once, which happens only in realignment.
 
-A half holds 256 detections. The detections of a tile beyond the 256th
-are accepted and discarded, with ``tready`` kept high, and counted in
-``HALF_DROPS``. The tile still closes at its ``tlast`` beat.
+A half holds 256 detections. Every detection of a lane's tile takes a
+place in its half, also one of a dropped run (section 2.4). The
+detections beyond the 256th are accepted and discarded, with ``tready``
+kept high, counted in ``HALF_DROPS``, and no run begins among them. The
+tile still closes at its ``tlast`` beat. ``DETECTIONS_IN`` counts every
+accepted detection, also a discarded one.
 
 2.3 Tile slots and alignment
 ----------------------------
@@ -127,11 +132,13 @@ tile slots, each holding the tile number of one tile in collection or
 in the merge. When a lane begins a tile with tile number *t*:
 
 1. If an open slot that the lane has neither joined nor been marked
-   absent from holds *t*, the lane joins that slot.
+   absent from holds *t*, the lane joins that slot, and it is marked
+   absent from every other open slot with an older tile number that it
+   has not joined.
 2. Otherwise, if *t* is newer than the tile number of every open slot,
-   the lane is marked absent from every open slot that it has not
-   joined, and it opens a free slot with *t* and joins it. If no slot is
-   free, the lane waits with ``tready`` low until one is.
+   the lane is marked absent at once from every open slot that it has
+   not joined. It then opens a free slot with *t* and joins it, and if
+   no slot is free, it waits with ``tready`` low until one is.
 3. Otherwise *t* is older than an open slot's tile number. The lane
    discards the tile up to its ``tlast`` beat and counts it in
    ``TILE_DROPS``.
@@ -308,7 +315,8 @@ which tile slots are open at that moment. Once every one of those tiles
 has left the merge tree, the frame sync enters the filter behind them,
 releases the held detections and closes the open packet after them. If
 no slot is open, it enters at once. A frame sync that arrives while
-another is pending is merged with it.
+another is pending is merged with it and keeps the first one's place. One
+that arrives while the marker is being sent waits behind it.
 
 A write of 1 to ``CONTROL.FLUSH`` enters the filter in the same way but
 at once, without waiting for open tiles, so it releases the held

@@ -60,7 +60,7 @@ Duplicate filter                   ``dlf_dup_filter``   1
 Packetizer with CRC-32             ``dlf_packetizer``   1
 AXI4-Lite register file            ``dlf_axil_regs``    1
 Time base                          ``dlf_timebase``     1
-Reset synchronizer                 ``dlf_reset_sync``   3
+Reset synchronizer                 ``dlf_reset_sync``   4
 Two-flop synchronizer              ``dlf_sync``         as needed
 Clock gate                         ``dlf_clock_gate``   as needed
 =================================  ==================  =========
@@ -97,7 +97,8 @@ when the tile's last detection has left the root. The merge control also
 holds the pending frame sync (Interface, section 4.3), and inserts the
 frame sync marker into the merge stream behind the last tile that it
 waits for. It sends each tile's overflow flags with the tile's first
-detection, and an empty-tile marker for a tile without detections.
+detection, and an empty-tile marker for a tile without detections. Each
+marker takes one cycle of the merge stream.
 
 2.4 Leaves and bank read ports
 ------------------------------
@@ -107,11 +108,15 @@ leaf holds at least as many entries as its read round trip, so one leaf
 alone can be drained at one detection per cycle. It fetches a run's
 entries as soon as they are written, including those of a tile that is
 still open, so the heads of all runs wait in the leaves when the tile
-closes. The head of a run that starts in the last cycles before the close
-is taken from the write path. A leaf serves its slots in tile order. A
-leaf whose run of the current tile is exhausted goes on with its run of
-the next tile, and a leaf without a run in a complete tile presents an
-empty run to its node.
+closes. A detection that a leaf waits for is taken from the write path
+in the cycle in which it is written, through the bank's capture register
+in a cycle without read data, so the head of a run that starts on a
+tile's last beat reaches its leaf at once. The macros take the read
+address in the grant cycle, so the read round trip is four cycles and a
+leaf holds four entries. A leaf serves its slots in tile order. A leaf
+whose run of the current tile is exhausted goes on with its run of the
+next complete tile at once, and a leaf without a run in a complete tile
+presents an empty run to its node.
 
 Each bank read port grants one read per cycle among the leaves that hold
 a run in the bank and have free space, in round-robin order. Both macros
@@ -124,20 +129,23 @@ address that is written in the same cycle.
 --------------
 
 The tree is a binary tree of ``dlf_merge_node`` with ``FAN_IN`` leaves.
-Each link carries a detection, its tie-break tag {lane, run number within
-the lane}, a last-entry flag and an empty-run marker. A node compares the
-keys {range bin, Doppler bin, tag} of its two heads and passes the
-smaller on, so the order is exact and the tags make every key unique. A
+Each link carries a detection, its lane, a last-entry flag and an
+empty-run marker. A node compares the keys {range bin, Doppler bin, lane}
+of its two heads and passes the smaller on, and on equal keys it takes
+the left input, whose subtree holds the lower-numbered runs. This gives
+the order of the tie-break tag {lane, run number within the lane} of the
+Interface, section 2.5, with a 22-bit compare. A
 node knows that an input's run is exhausted from the last-entry flag or
 the empty-run marker, without an extra cycle. Its output's last-entry flag
 is set on the entry that exhausts both inputs, and it sends one empty-run
 marker when both inputs were empty. A node then starts the next tile.
 
-Each node holds a two-entry buffer on each input, which passes data
-straight to the compare when it is empty, so a tree level costs one cycle.
-The compare-and-pop loop (the 27-bit compare, the select and the buffer
+Each node holds a two-entry buffer on each input, which registers the
+winner of the child below, so a tree level costs one cycle. The
+compare-and-pop loop (the 22-bit compare, the select and the buffer
 pointer update that drive the 64-bit multiplexers) closes in one cycle,
-and the buffer's ready signal toward the child is registered.
+and the buffer's ready signal toward the child is registered. A two-entry
+buffer after the root feeds the merge stream.
 
 2.6 Duplicate filter
 --------------------
@@ -173,7 +181,8 @@ Merge stream        Width  Meaning
 ==================  =====  ====================================================
 ``merge_valid``     1      beat valid
 ``merge_ready``     1      filter accepts the beat
-``merge_data``      64     detection, or the tile number in bits 15:0 of a marker
+``merge_data``      64     detection, the tile number in bits 15:0 of an empty-tile
+                           marker, zero for a frame sync marker
 ``merge_kind``      2      0 detection, 1 empty-tile marker, 2 frame sync marker
 ``merge_last``      1      last detection of its tile
 ``merge_flags``     2      bit 0 run overflow, bit 1 half overflow

@@ -1,0 +1,121 @@
+// =============================================================================
+// dlf_bank_read.sv    Bank read port, arbiter and capture register
+// =============================================================================
+
+module dlf_bank_read #(
+  parameter int FAN_IN = 16
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // leaves
+  input  logic [FAN_IN-1:0]      request,
+  output logic [FAN_IN-1:0]      grant,
+  input  logic [FAN_IN-1:0][8:0] address,
+  output logic [FAN_IN-1:0]      busy,
+  output logic [FAN_IN-1:0]      owner,
+  output logic                   forwarded,
+  output logic [63:0]            capture,
+
+  // write of the bank's lane
+  input  logic                   write_request,
+  input  logic [63:0]            write_data,
+
+  // read port of both macros
+  output logic                   read_enable,
+  output logic [8:0]             read_address,
+  input  logic [63:0]            read_word
+);
+
+  logic [FAN_IN-1:0] priority_mask;
+  logic [FAN_IN-1:0] masked;
+  logic [FAN_IN-1:0] masked_prefix;
+  logic [FAN_IN-1:0] request_prefix;
+  logic              masked_any;
+  logic [FAN_IN-1:0] sampled;
+  logic [8:0]        selected;
+
+  // ---------------------------------------------------------------------------
+  // Round-robin arbiter
+  // ---------------------------------------------------------------------------
+
+  // Prefix ORs of the requests, in log depth. The leaf after the winner
+  // gets the highest priority in the next cycle.
+  always_comb begin
+    masked       = request & priority_mask;
+    masked_prefix  = masked;
+    request_prefix = request;
+    for (int step = 1; step < FAN_IN; step = step * 2) begin
+      for (int leaf = FAN_IN - 1; leaf >= step; leaf--) begin
+        masked_prefix[leaf]  = masked_prefix[leaf] | masked_prefix[leaf-step];
+        request_prefix[leaf] = request_prefix[leaf] | request_prefix[leaf-step];
+      end
+    end
+    masked_any = masked_prefix[FAN_IN-1];
+    if (masked_any) begin
+      grant = masked_prefix & ~(masked_prefix << 1);
+    end else begin
+      grant = request_prefix & ~(request_prefix << 1);
+    end
+  end
+
+  // priority after the winner
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_mask <= '1;
+    end else if (masked_any) begin
+      priority_mask <= masked_prefix << 1;
+    end else if (|request) begin
+      priority_mask <= request_prefix << 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read pipeline
+  // ---------------------------------------------------------------------------
+
+  // The address goes to the macros in the cycle of the grant, because the
+  // macros register it themselves. This keeps the round trip at four cycles.
+  always_comb begin
+    selected = '0;
+    for (int leaf = 0; leaf < FAN_IN; leaf++) begin
+      selected = selected | (address[leaf] & {9{grant[leaf]}});
+    end
+  end
+
+  // macro read port
+  assign read_enable  = |grant;
+  assign read_address = selected;
+  assign busy         = sampled;
+
+  // reads in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sampled <= '0;
+      owner   <= '0;
+    end else begin
+      sampled <= grant;
+      owner   <= sampled;
+    end
+  end
+
+  // Read data leaves the macros after the falling edge, so the capture
+  // register has half a cycle. In a cycle without read data it takes the
+  // detection that the lane writes, for a leaf that waits for exactly it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forwarded <= 1'b0;
+    end else begin
+      forwarded <= write_request & ~|sampled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|sampled) begin
+      capture <= read_word;
+    end else if (write_request) begin
+      capture <= write_data;
+    end
+  end
+
+endmodule
