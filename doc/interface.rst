@@ -18,48 +18,48 @@ The ports are listed below by interface. Every input and output is
 synchronous to the clock named in its row, except the resets and the test
 ports.
 
-=====================  ===  =====  ==========  ==================================================
-Port                   Dir  Width  Clock       Function
-=====================  ===  =====  ==========  ==================================================
-``clk``                in   1                  Core clock, 80 MHz
-``rst_n``              in   1      async       Core reset, active low
-``s_engN_tvalid``      in   1      ``clk``     Engine N beat valid (N = 0 to 3)
-``s_engN_tready``      out  1      ``clk``     Engine N beat accepted
-``s_engN_tdata``       in   64     ``clk``     Engine N detection
-``s_engN_tlast``       in   1      ``clk``     Last beat of the engine's tile
-``s_engN_tuser``       in   1      ``clk``     Beat carries no detection
-``m_pkt_tvalid``       out  1      ``clk``     Packet beat valid
-``m_pkt_tready``       in   1      ``clk``     DMA accepts the beat
-``m_pkt_tdata``        out  128    ``clk``     Packet beat
-``m_pkt_tlast``        out  1      ``clk``     Beat 31 of a packet
-``cfg_clk``            in   1                  Register clock, ``clk`` divided by 2
-``cfg_rst_n``          in   1      async       Register file reset, active low
-``s_axil_awvalid``     in   1      ``cfg_clk`` Write address valid
-``s_axil_awready``     out  1      ``cfg_clk`` Write address accepted
-``s_axil_awaddr``      in   12     ``cfg_clk`` Write byte address
-``s_axil_wvalid``      in   1      ``cfg_clk`` Write data valid
-``s_axil_wready``      out  1      ``cfg_clk`` Write data accepted
-``s_axil_wdata``       in   32     ``cfg_clk`` Write data
-``s_axil_wstrb``       in   4      ``cfg_clk`` Write byte strobes
-``s_axil_bvalid``      out  1      ``cfg_clk`` Write response valid
-``s_axil_bready``      in   1      ``cfg_clk`` Write response accepted
-``s_axil_bresp``       out  2      ``cfg_clk`` Write response, always OKAY (0)
-``s_axil_arvalid``     in   1      ``cfg_clk`` Read address valid
-``s_axil_arready``     out  1      ``cfg_clk`` Read address accepted
-``s_axil_araddr``      in   12     ``cfg_clk`` Read byte address
-``s_axil_rvalid``      out  1      ``cfg_clk`` Read data valid
-``s_axil_rready``      in   1      ``cfg_clk`` Read data accepted
-``s_axil_rdata``       out  32     ``cfg_clk`` Read data
-``s_axil_rresp``       out  2      ``cfg_clk`` Read response, always OKAY (0)
-``irq``                out  1      ``cfg_clk`` Interrupt, active high, level
-``tb_clk``             in   1                  Time-base clock, 25 MHz, asynchronous
-``tb_rst_n``           in   1      async       Time-base reset, active low
-``frame_sync``         in   1      ``tb_clk``  Frame start, rising edge counts
-``scan_en``            in   1      static      Scan shift enable
-``test_mode``          in   1      static      Test mode, bypasses reset synchronizers
-``scan_in``            in   16     shift       Scan chain inputs
-``scan_out``           out  16     shift       Scan chain outputs
-=====================  ===  =====  ==========  ==================================================
+==================  ===  =====  ===========  =======================================
+Port                Dir  Width  Clock        Function
+==================  ===  =====  ===========  =======================================
+``clk``             in   1                   Core clock, 80 MHz
+``rst_n``           in   1      async        Core reset, active low
+``s_engN_tvalid``   in   1      ``clk``      Engine N beat valid (N = 0 to 3)
+``s_engN_tready``   out  1      ``clk``      Engine N beat accepted
+``s_engN_tdata``    in   64     ``clk``      Engine N detection
+``s_engN_tlast``    in   1      ``clk``      Last beat of the engine's tile
+``s_engN_tuser``    in   1      ``clk``      Beat carries no detection
+``m_pkt_tvalid``    out  1      ``clk``      Packet beat valid
+``m_pkt_tready``    in   1      ``clk``      DMA accepts the beat
+``m_pkt_tdata``     out  128    ``clk``      Packet beat
+``m_pkt_tlast``     out  1      ``clk``      Beat 31 of a packet
+``cfg_clk``         in   1                   Register clock, ``clk`` divided by 2
+``cfg_rst_n``       in   1      async        Register file reset, active low
+``s_axil_awvalid``  in   1      ``cfg_clk``  Write address valid
+``s_axil_awready``  out  1      ``cfg_clk``  Write address accepted
+``s_axil_awaddr``   in   12     ``cfg_clk``  Write byte address
+``s_axil_wvalid``   in   1      ``cfg_clk``  Write data valid
+``s_axil_wready``   out  1      ``cfg_clk``  Write data accepted
+``s_axil_wdata``    in   32     ``cfg_clk``  Write data
+``s_axil_wstrb``    in   4      ``cfg_clk``  Write byte strobes
+``s_axil_bvalid``   out  1      ``cfg_clk``  Write response valid
+``s_axil_bready``   in   1      ``cfg_clk``  Write response accepted
+``s_axil_bresp``    out  2      ``cfg_clk``  Write response, always OKAY (0)
+``s_axil_arvalid``  in   1      ``cfg_clk``  Read address valid
+``s_axil_arready``  out  1      ``cfg_clk``  Read address accepted
+``s_axil_araddr``   in   12     ``cfg_clk``  Read byte address
+``s_axil_rvalid``   out  1      ``cfg_clk``  Read data valid
+``s_axil_rready``   in   1      ``cfg_clk``  Read data accepted
+``s_axil_rdata``    out  32     ``cfg_clk``  Read data
+``s_axil_rresp``    out  2      ``cfg_clk``  Read response, always OKAY (0)
+``irq``             out  1      ``cfg_clk``  Interrupt, active high, level
+``tb_clk``          in   1                   Time-base clock, 25 MHz, asynchronous
+``tb_rst_n``        in   1      async        Time-base reset, active low
+``frame_sync``      in   1      ``tb_clk``   Frame start, rising edge counts
+``scan_en``         in   1      static       Scan shift enable
+``test_mode``       in   1      static       Test mode, bypasses reset synchronizers
+``scan_in``         in   16     shift        Scan chain inputs
+``scan_out``        out  16     shift        Scan chain outputs
+==================  ===  =====  ===========  =======================================
 
 In the functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 ``cfg_clk`` must be ``clk`` divided by two, with its rising edges aligned
@@ -70,16 +70,16 @@ with every other rising edge of ``clk`` at the block's pins.
 
 A detection is one 64-bit word. The merge key is its upper 20 bits.
 
-=======  ===========  ======================================
-Bits     Field        Coding
-=======  ===========  ======================================
-63:52    range bin    unsigned
-51:44    Doppler bin  unsigned
-43:34    azimuth      two's complement
-33:26    elevation    two's complement
-25:16    SNR          unsigned code, larger is stronger
-15:0     tile number  unsigned, compared modulo 2\ :sup:`16`
-=======  ===========  ======================================
+=====  ===========  ======================================
+Bits   Field        Coding
+=====  ===========  ======================================
+63:52  range bin    unsigned
+51:44  Doppler bin  unsigned
+43:34  azimuth      two's complement
+33:26  elevation    two's complement
+25:16  SNR          unsigned code, larger is stronger
+15:0   tile number  unsigned, compared modulo 2\ :sup:`16`
+=====  ===========  ======================================
 
 2 Engine streams
 ================
@@ -206,17 +206,17 @@ or the packet closes.
 3.2 Header beat
 ---------------
 
-=========  ==================================================================
-Bits       Field
-=========  ==================================================================
-15:0       sync word, 16'hD1F0
-31:16      packet sequence number, 0 after a core reset, plus 1 each packet
-47:32      tile number of the packet's first detection
-48         timestamp valid
-63:49      zero
-79:64      frame count, zero when the timestamp is not valid
-127:80     time-base count, zero when the timestamp is not valid
-=========  ==================================================================
+======  ================================================================
+Bits    Field
+======  ================================================================
+15:0    sync word, 16'hD1F0
+31:16   packet sequence number, 0 after a core reset, plus 1 each packet
+47:32   tile number of the packet's first detection
+48      timestamp valid
+63:49   zero
+79:64   frame count, zero when the timestamp is not valid
+127:80  time-base count, zero when the timestamp is not valid
+======  ================================================================
 
 3.3 Detection beats
 -------------------
@@ -228,21 +228,21 @@ as in section 1.2.
 3.4 Trailer beat
 ----------------
 
-=========  ==================================================================
-Bits       Field
-=========  ==================================================================
-7:0        number of filled slots, 0 to 60
-9:8        close reason (section 3.1)
-15:10      zero
-16         run overflow: a tile whose first detection is in this packet had
-           more than ``FAN_IN`` runs
-17         half overflow: a tile whose first detection is in this packet lost
-           detections beyond 256 in a lane
-18         window overflow: a detection in this packet left the duplicate
-           window early, unfiltered
-95:19      zero
-127:96     CRC-32 of packet bytes 0 to 507
-=========  ==================================================================
+======  ==================================================================
+Bits    Field
+======  ==================================================================
+7:0     number of filled slots, 0 to 60
+9:8     close reason (section 3.1)
+15:10   zero
+16      run overflow: a tile whose first detection is in this packet had
+        more than ``FAN_IN`` runs
+17      half overflow: a tile whose first detection is in this packet lost
+        detections beyond 256 in a lane
+18      window overflow: a detection in this packet left the duplicate
+        window early, unfiltered
+95:19   zero
+127:96  CRC-32 of packet bytes 0 to 507
+======  ==================================================================
 
 Packet byte 16\ *b* + *i* is bits 8\ *i* + 7 to 8\ *i* of beat *b*. The
 CRC is the IEEE 802.3 CRC-32 (reflected, initial value and final XOR
@@ -367,31 +367,31 @@ cycle that starts at the handshake edge, the bit stays set. When a counter incre
 6.2 Register map
 ----------------
 
-=======  ================  ======  ============  ==================================================
-Offset   Name              Access  Reset         Fields
-=======  ================  ======  ============  ==================================================
-0x000    ID                RO      0x444C4601    Block identifier and version
-0x004    CONTROL           WO      0             bit 0 FLUSH, bit 1 CLEAR (write 1; read as 0)
-0x008    STATUS            RO      n/a           bit 0 core out of reset, bit 1 timestamp valid,
-                                                 bit 2 packet open
-0x010    STRIP_SHIFT       RW      7             bits 3:0 strip width exponent *k*, 0 to 11
-0x014    OVERLAP           RW      8             bits 11:0 overlap *V* in range bins
-0x018    AZ_TOL            RW      2             bits 9:0 azimuth tolerance
-0x01C    EL_TOL            RW      2             bits 7:0 elevation tolerance
-0x020    HOLD_TIMEOUT      RW      256           bits 15:0 filter hold timeout in ``clk`` cycles
-0x024    PKT_TIMEOUT       RW      1024          bits 15:0 packet idle timeout in ``clk`` cycles
-0x030    IRQ_STATUS        RW1C    0             bit 0 run drop, bit 1 half drop, bit 2 tile drop,
-                                                 bit 3 window drop, bit 4 packet sent
-0x034    IRQ_ENABLE        RW      0             bits 4:0, as ``IRQ_STATUS``
-0x040    DETECTIONS_IN     RO      0             detections accepted from the engines
-0x044    DETECTIONS_OUT    RO      0             detections sent in packet slots
-0x048    PACKETS           RO      0             packets whose last beat was sent
-0x04C    DUP_DROPS         RO      0             repeats dropped by the filter
-0x050    HALF_DROPS        RO      0             detections discarded at a full half
-0x054    RUN_DROPS         RO      0             runs discarded beyond ``FAN_IN``
-0x058    TILE_DROPS        RO      0             lane tiles discarded by alignment
-0x05C    WINDOW_DROPS      RO      0             held detections pushed out of the window
-=======  ================  ======  ============  ==================================================
+======  ==============  ======  ==========  =================================================
+Offset  Name            Access  Reset       Fields
+======  ==============  ======  ==========  =================================================
+0x000   ID              RO      0x444C4601  Block identifier and version
+0x004   CONTROL         WO      0           bit 0 FLUSH, bit 1 CLEAR (write 1; read as 0)
+0x008   STATUS          RO      n/a         bit 0 core out of reset, bit 1 timestamp valid,
+                                            bit 2 packet open
+0x010   STRIP_SHIFT     RW      7           bits 3:0 strip width exponent *k*, 0 to 11
+0x014   OVERLAP         RW      8           bits 11:0 overlap *V* in range bins
+0x018   AZ_TOL          RW      2           bits 9:0 azimuth tolerance
+0x01C   EL_TOL          RW      2           bits 7:0 elevation tolerance
+0x020   HOLD_TIMEOUT    RW      256         bits 15:0 filter hold timeout in ``clk`` cycles
+0x024   PKT_TIMEOUT     RW      1024        bits 15:0 packet idle timeout in ``clk`` cycles
+0x030   IRQ_STATUS      RW1C    0           bit 0 run drop, bit 1 half drop, bit 2 tile drop,
+                                            bit 3 window drop, bit 4 packet sent
+0x034   IRQ_ENABLE      RW      0           bits 4:0, as ``IRQ_STATUS``
+0x040   DETECTIONS_IN   RO      0           detections accepted from the engines
+0x044   DETECTIONS_OUT  RO      0           detections sent in packet slots
+0x048   PACKETS         RO      0           packets whose last beat was sent
+0x04C   DUP_DROPS       RO      0           repeats dropped by the filter
+0x050   HALF_DROPS      RO      0           detections discarded at a full half
+0x054   RUN_DROPS       RO      0           runs discarded beyond ``FAN_IN``
+0x058   TILE_DROPS      RO      0           lane tiles discarded by alignment
+0x05C   WINDOW_DROPS    RO      0           held detections pushed out of the window
+======  ==============  ======  ==========  =================================================
 
 The counters are 32 bits wide, count in the core clock domain and wrap.
 They are cleared by a core reset and by ``CONTROL.CLEAR``. An
@@ -412,18 +412,18 @@ and the logic behind it is reset synchronously, so every change that one
 domain sees from the other is launched by a clock. The minimum lengths
 below cover the synchronizer and one cycle of action.
 
-===============  ==========================  ==================================================
-Reset            Minimum length              What the other domains see
-===============  ==========================  ==================================================
-``rst_n``        8 ``clk`` cycles            Registers keep their values and read counters as 0
-                                             and ``STATUS`` bit 0 as 0. The time base runs on.
-``cfg_rst_n``    4 ``cfg_clk`` cycles        The core runs on with the reset values of the
-                                             configuration registers from the cycle in which
-                                             the reset acts. No flush or clear is issued.
-``tb_rst_n``     4 ``tb_clk`` cycles         The timestamp of packets is not valid from the
-                                             assertion until 8 ``clk`` cycles after the release
-                                             is seen. The core runs on.
-===============  ==========================  ==================================================
+=============  ====================  ==================================================
+Reset          Minimum length        What the other domains see
+=============  ====================  ==================================================
+``rst_n``      8 ``clk`` cycles      Registers keep their values and read counters as 0
+                                     and ``STATUS`` bit 0 as 0. The time base runs on.
+``cfg_rst_n``  4 ``cfg_clk`` cycles  The core runs on with the reset values of the
+                                     configuration registers from the cycle in which
+                                     the reset acts. No flush or clear is issued.
+``tb_rst_n``   4 ``tb_clk`` cycles   The timestamp of packets is not valid from the
+                                     assertion until 8 ``clk`` cycles after the release
+                                     is seen. The core runs on.
+=============  ====================  ==================================================
 
 While ``rst_n`` acts, ``s_engN_tready`` and ``m_pkt_tvalid`` are low. A
 packet in flight is abandoned, so a DMA that is not reset with the core

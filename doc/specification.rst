@@ -23,19 +23,19 @@ controls the block and holds its counters.
 
 The main figures are listed below.
 
-=====================================  ==========================================
-Figure                                 Value
-=====================================  ==========================================
-Core clock ``clk``                     80 MHz (12.5 ns)
-Register clock ``cfg_clk``             40 MHz, ``clk`` divided by 2
-Time-base clock ``tb_clk``             25 MHz, asynchronous
-Merge throughput                       1 detection per ``clk`` cycle, sustained
-Tile close to first detection beat     at most 16 ``clk`` cycles, block idle
-Merge fan-in ``FAN_IN``                16 runs per tile
-SRAM macros                            8 x sky130_sram_2kbyte_1rw1r_32x512_8
-Placed instances                       about 36,000
-Starting utilization                   46%
-=====================================  ==========================================
+==================================  ========================================
+Figure                              Value
+==================================  ========================================
+Core clock ``clk``                  80 MHz (12.5 ns)
+Register clock ``cfg_clk``          40 MHz, ``clk`` divided by 2
+Time-base clock ``tb_clk``          25 MHz, asynchronous
+Merge throughput                    1 detection per ``clk`` cycle, sustained
+Tile close to first detection beat  at most 16 ``clk`` cycles, block idle
+Merge fan-in ``FAN_IN``             16 runs per tile
+SRAM macros                         8 x sky130_sram_2kbyte_1rw1r_32x512_8
+Placed instances                    about 36,000
+Starting utilization                46%
+==================================  ========================================
 
 2 Units and pipeline
 ====================
@@ -46,24 +46,24 @@ Starting utilization                   46%
 The units are listed below in data-flow order. One module is kept per
 file in rtl/.
 
-=================================  ==================  =========
-Unit                               Module              Count
-=================================  ==================  =========
-Ingest lane                        ``dlf_ingest_lane``  4
-Bank write port                    ``dlf_bank_write``   4
-SRAM wrapper                       ``dlf_sram_512x32``  8
-Bank read port and arbiter         ``dlf_bank_read``    4
-Leaf prefetch buffer               ``dlf_leaf``         ``FAN_IN``
-Two-input merge node               ``dlf_merge_node``   ``FAN_IN`` - 1
-Tile sequencer and run table       ``dlf_merge_ctrl``   1
-Duplicate filter                   ``dlf_dup_filter``   1
-Packetizer with CRC-32             ``dlf_packetizer``   1
-AXI4-Lite register file            ``dlf_axil_regs``    1
-Time base                          ``dlf_timebase``     1
-Reset synchronizer                 ``dlf_reset_sync``   4
-Two-flop synchronizer              ``dlf_sync``         as needed
-Clock gate                         ``dlf_clock_gate``   as needed
-=================================  ==================  =========
+============================  ===================  ==============
+Unit                          Module               Count
+============================  ===================  ==============
+Ingest lane                   ``dlf_ingest_lane``  4
+Bank write port               ``dlf_bank_write``   4
+SRAM wrapper                  ``dlf_sram_512x32``  8
+Bank read port and arbiter    ``dlf_bank_read``    4
+Leaf prefetch buffer          ``dlf_leaf``         ``FAN_IN``
+Two-input merge node          ``dlf_merge_node``   ``FAN_IN`` - 1
+Tile sequencer and run table  ``dlf_merge_ctrl``   1
+Duplicate filter              ``dlf_dup_filter``   1
+Packetizer with CRC-32        ``dlf_packetizer``   1
+AXI4-Lite register file       ``dlf_axil_regs``    1
+Time base                     ``dlf_timebase``     1
+Reset synchronizer            ``dlf_reset_sync``   4
+Two-flop synchronizer         ``dlf_sync``         as needed
+Clock gate                    ``dlf_clock_gate``   as needed
+============================  ===================  ==============
 
 2.2 Ingest lane and bank write port
 -----------------------------------
@@ -176,28 +176,28 @@ so the filter stream can stall for up to 30 cycles after an early close.
 The merge stream runs from the tree's root to the filter, and the filter
 stream from the filter to the packetizer. Both use valid and ready.
 
-==================  =====  ====================================================
-Merge stream        Width  Meaning
-==================  =====  ====================================================
-``merge_valid``     1      beat valid
-``merge_ready``     1      filter accepts the beat
-``merge_data``      64     detection, the tile number in bits 15:0 of an empty-tile
-                           marker, zero for a frame sync marker
-``merge_kind``      2      0 detection, 1 empty-tile marker, 2 frame sync marker
-``merge_last``      1      last detection of its tile
-``merge_flags``     2      bit 0 run overflow, bit 1 half overflow
-==================  =====  ====================================================
+===============  =====  ========================================================
+Merge stream     Width  Meaning
+===============  =====  ========================================================
+``merge_valid``  1      beat valid
+``merge_ready``  1      filter accepts the beat
+``merge_data``   64     detection, the tile number in bits 15:0 of an empty-tile
+                        marker, zero for a frame sync marker
+``merge_kind``   2      0 detection, 1 empty-tile marker, 2 frame sync marker
+``merge_last``   1      last detection of its tile
+``merge_flags``  2      bit 0 run overflow, bit 1 half overflow
+===============  =====  ========================================================
 
-==================  =====  ====================================================
-Filter stream       Width  Meaning
-==================  =====  ====================================================
-``filter_valid``    1      beat valid
-``filter_ready``    1      packetizer accepts the beat
-``filter_data``     64     detection
-``filter_close``    1      close marker, no detection
-``filter_reason``   2      close reason of a marker, 2 frame, 3 flush
-``filter_flags``    3      bit 0 run overflow, bit 1 half overflow, bit 2 window overflow
-==================  =====  ====================================================
+=================  =====  ==============================================================
+Filter stream      Width  Meaning
+=================  =====  ==============================================================
+``filter_valid``   1      beat valid
+``filter_ready``   1      packetizer accepts the beat
+``filter_data``    64     detection
+``filter_close``   1      close marker, no detection
+``filter_reason``  2      close reason of a marker, 2 frame, 3 flush
+``filter_flags``   3      bit 0 run overflow, bit 1 half overflow, bit 2 window overflow
+=================  =====  ==============================================================
 
 2.9 Latency
 -----------
@@ -261,13 +261,13 @@ is listed as a macro pin limit.
 4.1 Clocks
 ----------
 
-==========  ========  =================================  ======================
-Clock       Period    Source                             Registers behind it
-==========  ========  =================================  ======================
-``clk``     12.5 ns   SoC PLL                            data path, counters
-``cfg_clk`` 25 ns     SoC, ``clk`` divided by 2          register file
-``tb_clk``  40 ns     SoC timer, asynchronous            time base
-==========  ========  =================================  ======================
+===========  =======  =========================  ===================
+Clock        Period   Source                     Registers behind it
+===========  =======  =========================  ===================
+``clk``      12.5 ns  SoC PLL                    data path, counters
+``cfg_clk``  25 ns    SoC, ``clk`` divided by 2  register file
+``tb_clk``   40 ns    SoC timer, asynchronous    time base
+===========  =======  =========================  ===================
 
 ``clk`` and ``cfg_clk`` are timed as one synchronous pair. The only
 crossings between ``tb_clk`` and ``clk`` are the two Gray counts and the
@@ -302,7 +302,123 @@ The clock gates are sky130_fd_sc_hd__sdlclkp cells behind
 ``dlf_clock_gate``, with their test enable on ``scan_en``. They gate the
 leaf buffers, the run table, the filter window and the register file.
 
-5 Sign-off targets
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+Utilization is the area of the standard cells at the floorplan, with
+every flip-flop counted as its scan twin and without taps or repair
+buffers, plus the macros, over the core area less the keep-out. The
+outline follows from the synthesized netlist at 46% and an aspect ratio
+of 1.5, and is fixed at the first floorplan. The figures below come from
+the first full-size synthesis at ``FAN_IN`` = 16.
+
+=============================  ===================================
+Quantity                       Value
+=============================  ===================================
+Standard cells, scan flops in  0.723 mm\ :sup:`2`
+Eight macros                   2.276 mm\ :sup:`2`
+Keep-out                       0.040 mm\ :sup:`2`
+Core, (0.723 + 2.276) / 0.46   6.56 mm\ :sup:`2` with the keep-out
+Core width x height            3137.2 x 2091.7 um
+Die margin                     5.44 um on each side
+=============================  ===================================
+
+5.2 Regions
+-----------
+
+The banks stand in two rows of four macros, banks 0 and 1 in the south
+row and banks 2 and 3 in the north row. Every read edge (port 1) faces
+the central street and every write edge faces the die's margin. The north
+row is flipped top to bottom, and within each bank the high-word macro is
+mirrored left to right, so the read control pins of a bank's two macros
+face one 40 um channel and the write control pins of neighbouring banks
+share the channel between the banks. The macros' top edges lie 0.8 um
+above a multiple of 6.9 um.
+
+============  =========  ==================================================
+Region        Height     Contents
+============  =========  ==================================================
+South margin  about 80   write ports of banks 0 and 1, south pins
+South row     416.5      banks 0 and 1
+Street        963.5      lanes in the west, read ports, leaves and tree in
+                         the centre, filter, packetizer, register file and
+                         time base in the east
+North row     416.5      banks 2 and 3
+North margin  about 210  write ports of banks 2 and 3, keep-out in the east
+============  =========  ==================================================
+
+The keep-out is a 200 um square at the core's north-east corner and
+reaches to the die's edges. It holds no cell, wire, via, pin or power
+shape. The engine pins stand on the west edge and the packet, register
+and ``cfg_clk`` pins on the east edge, at the street's height. ``clk``
+stands on met4 on the south edge in the channel between banks 0 and 1,
+with the other south pins (``rst_n``, the time base and the test pins)
+beside it. The placement density is held to 55% in every 100 um window
+of the street.
+
+5.3 Power grid
+--------------
+
+The grid has met1 rails on the rows, vertical met4 straps of 1.6 um every
+32 met4 tracks (29.44 um) and horizontal met5 straps of 1.6 um every
+27.2 um. The met4 straps stand halfway between reserved tracks. Over each
+macro the met5 straps cross and join its vertical met4 ``vccd1`` and
+``vssd1`` ring. The block's supply pins are its met5 straps. Static IR
+drop must stay within 3% of the supply at the slow corner, with each
+macro taken at 3 mW.
+
+5.4 Manufacturability rules
+---------------------------
+
+The product line's rules are applied by script at build time.
+
+================================  ================================================
+Rule                              Implementation
+================================  ================================================
+Clock trunks on met3 and met4     The routing layer range of every net from a
+                                  clock root to the last buffer before the leaves
+                                  is set to met3 and met4 after the tree is built.
+One site of padding on each side  Placement padding of one site on each side of
+of scan flops and cells with      every master found by a query of its signal
+five or more signal pins          pins, set before global placement and kept
+                                  through every legalization.
+Every fourth met4 track free      Routing obstructions on met4 on each track whose
+outside the macros                index from the die's first met4 track is a
+                                  multiple of four, outside the macro footprints,
+                                  each as wide as the wire and its spacing on both
+                                  sides.
+================================  ================================================
+
+A project script reads the routed database and reports the trunk wire
+segments on met1 or met2, the listed instances without a free site on
+either side (fill, tap and decap cells aside) and the block's shapes on
+reserved tracks. All three counts must be zero.
+
+6 Merge fan-in
+==============
+
+``FAN_IN`` is the value from 16 to 32 whose placed instance count comes
+nearest the planned 36,000. The counts of the first full-size synthesis
+at ss_100C_1v60 are listed below.
+
+======  =================  =========  ============================
+FAN_IN  Synthesized cells  Registers  Placed instances, taps aside
+======  =================  =========  ============================
+16      65,637             14,413     about 84,000
+32      about 110,600      24,400     not placed
+======  =================  =========  ============================
+
+Every value in the range lies above the plan, so ``FAN_IN`` is 16. The
+registers are mostly data: a leaf holds four 64-bit entries and a node two
+per input, and together they take about 9,000 flip-flops at 16. The
+planned 36,000 instances is therefore low by a factor of about 2.3. The
+specification's cell limit of 72,000 holds for the synthesized netlist,
+and the outline at 46% absorbs the difference.
+
+7 Sign-off targets
 ==================
 
 The block signs off at ss_100C_1v60 (setup and hold) and ff_n40C_1v95

@@ -1,0 +1,152 @@
+==========================================
+Detection List Framer: Design Review
+==========================================
+
+The plan was reviewed twice before design work, each time against the
+requirements alone, by working concrete cases through it. The first review
+found nine faults (R1 to R9) and the second five more (S1 to S5). The
+table below keeps each failing case, its severity, the fix that the
+specification now carries and the bench run or flow step that covers it.
+Bench runs are named as in the Verification Plan.
+
+1 Findings
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tile 5 ends with a target at range bin 130 and SNR 200, and tile 6
+       carries it with SNR 350. A packet that closes with its tile lets the
+       weaker copy go before the stronger arrives.
+     - High
+     - Packets fill across tile borders and close only when full, on a
+       timeout, at a frame sync or on a flush. The filter holds each
+       detection of a tile's upper overlap band until the next tile
+       resolves it, and keeps tile order.
+     - ``repeats``: later copy stronger, weaker and equal, and a band
+       released by the hold timeout
+   * - R2
+     - Two vehicles in tile 7 at range bin 120 and Doppler bin 33 with
+       azimuths +10 and -25 sit side by side after the merge, and a filter
+       that compares keys alone drops one.
+     - High
+     - A repeat needs different tile numbers, equal range and Doppler bins
+       and azimuth and elevation within programmed tolerances.
+     - ``repeats``: both targets of an equal-key pair kept beside a true
+       repeat
+   * - R3
+     - Engine 1 sends 300 detections in tile 9. With ``tready`` low at a
+       full half, ``tlast`` is never taken, the tile never closes and all
+       engines stall.
+     - High
+     - A lane keeps ``tready`` high at a full half, discards and counts the
+       detections up to ``tlast``.
+     - ``limits``: a 300-detection tile closes, ``HALF_DROPS`` counts 44,
+       the next tile flows
+   * - R4
+     - Four leaves per bank lose three runs of a 7, 3, 3, 3 split, and a run
+       split on the full key breaks at a repeated range bin.
+     - High
+     - Any leaf takes any run of any bank, a run ends only when the range
+       bin falls, and a run beyond ``FAN_IN`` is dropped whole, counted and
+       flagged.
+     - ``limits``: 16 runs from one engine, 17 runs, and runs that repeat a
+       range bin at a lower Doppler bin
+   * - R5
+     - Back-to-back tiles of 64 detections lose 7 cycles at each border,
+       and tiles of 16 detections each take a whole packet.
+     - Medium
+     - Leaves are bound to runs at run start and take the next complete
+       tile at once. Packets span tiles, and the rate is measured over the
+       whole workload.
+     - ``workload`` (``merge_rate_pct``) and ``stream`` (small tiles back to
+       back)
+   * - R6
+     - ``tb_rst_n`` falls 2 ns before a ``clk`` edge at count 13207, and a
+       packet opening next marks a partly cleared count valid.
+     - Medium
+     - The timestamp flag is cleared through an asynchronously asserted
+       reset synchronizer in the core and rises 8 cycles after the
+       synchronized release. The time base clears its count only two
+       ``tb_clk`` cycles after ``tb_rst_n`` falls.
+     - ``resets_core``: time-base resets in every phase against a packet
+       opening
+   * - R7
+     - ``rst_n`` falls at beat 17 of a packet while the DMA holds ``tready``
+       low, and a DMA that is not reset sees one transfer of 49 beats.
+     - Medium
+     - ``rst_n`` is asserted with the DMA channel's reset, and the interface
+       states what a DMA that is not reset sees.
+     - ``resets_core``: the DMA model reset with ``rst_n`` mid-packet, the
+       first packet after release whole
+   * - R8
+     - Utilization over the standard cells alone gave a 3.6 mm\ :sup:`2`
+       core whose east region ran at 72 to 75% and whose street lacked
+       tracks.
+     - High
+     - Utilization counts cells and macros over the core less the keep-out.
+       Two macro rows face a central street that holds the logic along the
+       data flow, and the street's density is held to 55%.
+     - Placement: 46.0% at the floorplan, densest 100 um window of the
+       street 0.52, global-route probe overflow reported
+   * - R9
+     - With output registers on each node and a 2-entry buffer, a level cost
+       two cycles and the budget reached 17 to 19 cycles, and a head written
+       on the last beat took six cycles to its leaf.
+     - Medium
+     - A level costs one cycle, and a detection that a leaf waits for is
+       forwarded from the write path.
+     - ``latency``: ``tile_latency_cycles`` for a tile whose last run starts
+       on its last beat
+   * - S1
+     - Engine 0 has closed tile 7 when a core reset alone arrives, so after
+       release it sends tile 8 while the others finish tile 7. Every later
+       tile pairs engine 0's tile *n* + 1 with the others' tile *n*.
+     - High
+     - Every beat carries the tile number. Tiles are paired in slots by tile
+       number, a lane that begins a newer tile is marked absent from the
+       older slots, and a lane that begins an older tile discards and counts
+       it.
+     - ``limits``: unequal tile numbers between lanes, ``TILE_DROPS``, and
+       ``resets_core``: core resets in mid-traffic
+   * - S2
+     - A frame sync arrives while tiles 14 and 15 wait in the banks. It
+       releases the window after tile 14, so tile 15's repeat finds nothing,
+       and tile 15's own band stays held into the next frame.
+     - Medium
+     - The core records the open slots at the frame sync and sends the frame
+       marker behind the last of them.
+     - ``repeats``: a frame sync while tiles are queued
+   * - S3
+     - With an overlap of 8 bins, a tile whose first 12 detections lie
+       within 8 bins in the middle of its strip holds its first detection
+       for 12 cycles, which breaks the 16-cycle latency.
+     - Medium
+     - The strip borders are set in the register file (``STRIP_SHIFT``,
+       ``OVERLAP``), and only detections in a tile's upper overlap band are
+       held.
+     - ``latency`` (first detections clustered mid-strip) and ``repeats``
+   * - S4
+     - After a core reset alone, the timestamp flag waits for the time-base
+       count to pass its reset value, which takes about 130 days.
+     - Medium
+     - The flag rises 8 cycles after the synchronized release of
+       ``tb_rst_n`` is seen, whatever the count.
+     - ``resets_core``: core reset alone, timestamp valid in the next packet
+   * - S5
+     - ``cfg_rst_n`` asserted alone just before a ``clk`` edge changes the
+       overlap, tolerance and timeout registers inside the core's setup
+       window, since the pair is timed as synchronous.
+     - Medium
+     - Every reset's assertion is synchronized too, and each domain resets
+       synchronously, so every change between the pair is launched by a
+       clock and timed.
+     - ``registers``: register file reset in each cycle of a command
+       transfer, and static timing of the pair
