@@ -1,0 +1,351 @@
+==========================================
+Detection List Framer: Verification
+==========================================
+
+1 Testbench
+===========
+
+The block is verified by one self-checking top-level testbench, ``dlf_tb``
+(tb/dlf_tb.sv), written from the Detection List Framer Interface. It
+instantiates ``dlf_top`` with its default parameters, drives every input
+port, and compares every beat of ``m_pkt`` with the packets that the
+reference model (model/dlf_model.py) expects. The model and the cases are
+written in Python with the standard library only. The generator
+model/make_cases.py builds each run's stimulus, runs the model on it and
+writes the case file tests/cases/NAME.txt, which the testbench reads at
+time zero. A run is selected with ``+test=NAME``, and ``+period_ns`` sets
+the core clock (12.5 ns when absent).
+
+1.1 Parts of the testbench
+--------------------------
+
+The parts of the testbench are listed below.
+
+=====================  ============================================================
+Part                   Function
+=====================  ============================================================
+Clocks                 ``clk`` from ``+period_ns``; ``cfg_clk`` toggles on every
+                       rising edge of ``clk``, so its rising edges align with
+                       every other one; ``tb_clk`` at 40 ns with its own phase
+Resets                 all three asserted at time zero for their minimum lengths;
+                       later resets from the case file or from a sequence
+Engines                one driver per lane; a beat is offered from its cycle on
+                       and held until it transfers
+DMA                    ``m_pkt_tready`` always high, random, stalled, or holding
+                       each trailer beat until released; low while ``rst_n`` is
+                       low, since the DMA's stream channel is reset with the core
+Register master        AXI4-Lite reads and writes on ``cfg_clk``, with responses
+                       taken after 0 to 2 cycles
+Time base              ``frame_sync`` pulses of two ``tb_clk`` cycles, and a
+                       record of the counts that the time base has reached
+Checkers               packet stream, engine ports, register port, interrupt,
+                       reset windows and a watchdog
+=====================  ============================================================
+
+Every handshake is sampled at the clock edge like a register, and the
+register master drives its outputs 1 ns after an edge. The testbench
+overrides no parameter, reaches into no instance, uses no DPI and writes
+no file.
+
+1.2 Case files
+--------------
+
+A case file holds one record per line. Its first line states that it is
+generated and by which program.
+
+======  ====================================================================
+Record  Meaning
+======  ====================================================================
+``O``   option: ``watchdog`` cycles, ``rate`` detections for a rate figure,
+        ``rate_from`` and ``rate_to`` for its window, ``seed`` of the DMA
+``N``   name of the rate figure
+``E``   cycle by which all stimulus has been applied
+``B``   engine beat: lane, earliest cycle, ``tlast``, ``tuser``, segment, data
+``W``   register write: cycle, address, data, strobes
+``R``   register read: cycle, address, expected value, mask of the bits checked
+``K``   register sequence (section 2.4): cycle, kind and three arguments
+``F``   frame sync at the first ``tb_clk`` edge after a cycle
+``D``   DMA ready mode from a cycle
+``X``   reset: cycle, domain, length, offset after the edge, engine handling
+``L``   window of cycles whose packets are checked for form only
+``P``   expected packet: slot count, close reason, flags, then one ``S``
+        line per slot
+``Z``   core reset: packets expected before it may be cut short
+``M``   tile number whose latency is measured
+======  ====================================================================
+
+Cycles count rising edges of ``clk`` from time zero.
+
+1.3 Reference model
+-------------------
+
+The model takes the four engine streams with the cycle at which each beat
+is offered, the register writes, the frame syncs and any DMA stall, and
+produces the exact packet stream and the counters. It follows the
+Interface, sections 2 to 4: run starts and run numbering by cycle and
+lane, the 256-entry half, the tile slots with absent lanes and discarded
+older tiles, the greedy merge with its tie-break, the duplicate window with
+its rules of release, packet filling and closing, the flags, and the
+CRC-32 of zlib. Its CRC, packet layout and rules are checked on their own
+by model/test_dlf_model.py, against zlib and against cases worked by hand.
+
+The model also keeps an approximate timeline, with fixed delays from a
+tile's close to the filter (8 cycles), from the filter to the packetizer
+(2), from ``frame_sync`` to the core (12) and from a register write to the
+core (3). The timeline decides nothing in a packet. It serves only to
+prove that every case stays clear of the timing that the Interface leaves
+open, as listed below.
+
+1.4 Cases free of timing ambiguity
+----------------------------------
+
+Where timing could change the outcome, the cases are built so that it
+cannot, and the generator stops with an error on any case that breaks one
+of these rules:
+
+- Every gap between detections at the filter while a detection is held,
+  and at the packetizer while a packet is open, differs from the timeout
+  in force by at least a quarter of it or 32 cycles.
+- A flush reaches the filter at least 32 cycles away from any merge
+  traffic, and a frame sync reaches the core at least 32 cycles away from
+  any tile slot opening or leaving the tree.
+- The duplicate window never holds more than 12 entries, except in the
+  full-window case, where every entry is held and the count is exact.
+  Where the DMA applies back-pressure, every held detection is resolved
+  within 8 arrivals.
+- A run that decides whether the fan-in is exceeded starts at least 20
+  cycles after any other run start, or in the same cycle as one in
+  another lane, in the middle of both tiles where ``tready`` cannot fall.
+- A lane that begins a tile of another number does so at least 20 cycles
+  away from the other lanes' tile starts.
+- A counter or status read lies at least 150 cycles after the last event
+  that the model counts and at least 60 cycles before the next.
+
+A rate figure is written only for a case in which the model's timeline
+delivers exactly one detection per cycle through the measured window.
+
+2 Checks
+========
+
+2.1 Packet stream
+-----------------
+
+Every beat of ``m_pkt`` is checked. Once ``tvalid`` is high it must stay
+high with ``tdata`` and ``tlast`` unchanged until the beat transfers,
+except at a core reset. ``tlast`` must be set on beat 31 and on no other
+beat. No control output may be unknown after the first reset has acted.
+
+The checks of each packet are listed below.
+
+===================  ============================================================
+Field                Check
+===================  ============================================================
+Header               sync word, sequence number (0 after a core reset, then plus
+                     one per packet), tile number equal to that of slot 0, bits
+                     63:49 zero
+Timestamp            see below
+Slots                equal to the expected packet, unused slots zero
+Trailer              slot count, close reason and flags equal to the expected
+                     packet, reserved bits zero
+CRC                  recomputed by the testbench over bytes 0 to 507; the
+                     function is checked against the value of zlib for the
+                     string 123456789 at time zero
+===================  ============================================================
+
+The time base is asynchronous, so the timestamp is checked by rule. Each
+core edge records the ``tb_clk`` edges since the last release of
+``tb_rst_n`` and the frame count, or marks the edge as in reset. A packet
+opens after the tile of its first detection closed and before its header
+becomes valid. A valid timestamp must equal, within 4 counts and one
+frame, what the time base held at some edge of that span, so a count torn
+by a time-base reset cannot pass. A timestamp that is not valid must be
+zero, and it must be valid when neither the core nor the time base has
+been in reset within 24 cycles before the span.
+
+2.2 Engine ports
+----------------
+
+``s_engN_tready`` must be low while a core reset acts. A beat offered
+through a core reset must transfer within 6 cycles of the release, which
+covers the synchronizer and the two cycles that a lane may take to find
+the tile's slot.
+
+2.3 Register port and interrupt
+-------------------------------
+
+``AWREADY`` and ``WREADY`` must be equal and may be high only while both
+``AWVALID`` and ``WVALID`` are. ``BVALID`` and ``RVALID`` must hold until
+taken, with ``RDATA`` unchanged, must follow a request, and must carry an
+OKAY response. While a register file reset acts, no ready or valid output
+and no ``irq`` may be high. A read is compared with the value that the
+model gives under the mask of its record.
+
+The interrupt is checked at every ``cfg_clk`` edge. ``irq`` must be low
+while ``IRQ_ENABLE`` is zero. While only the packet sent bit is enabled,
+``irq`` must follow that bit, which the testbench sets from each transfer
+of a trailer beat and clears at a write of one, and each read of
+``IRQ_STATUS`` must show it. The bit is taken as unknown after a core or
+register file reset until the next packet.
+
+2.4 Register sequences
+----------------------
+
+Some checks need the register master and the other ports in step. They
+are run as ``K`` records.
+
+====  ===================================================================
+Kind  Sequence
+====  ===================================================================
+1, 2  A write of one to the packet sent bit of ``IRQ_STATUS``, with the
+      trailer beat let go so that it transfers at offsets of -3 to +3 core
+      cycles from the write handshake; ``IRQ_STATUS`` is read after each.
+      The outcome must change once, from cleared to set.
+3, 4  The same with ``CONTROL.CLEAR`` against the increment of
+      ``PACKETS``. The counter must change outcome no earlier than the
+      interrupt bit, since a set wins over a clear in the same cycle and a
+      clear wins over an increment.
+5     A register file reset asserted at offsets of -2 to +3 core cycles
+      from the handshake of a ``CONTROL.CLEAR`` write; ``DETECTIONS_IN``
+      must read zero if the write was accepted and its old value if not.
+6     A core reset asserted at offsets of -2 to +3 core cycles from the
+      handshake of a ``CONTROL.FLUSH`` write while a packet is open; the
+      counters must read zero and ``STATUS`` must show no open packet.
+7     The DMA stalls after beat 17 of the next packet and is reset with
+      the core three cycles later; the first packet after the release
+      must be whole.
+8     A read and a write of one register accepted in the same cycle; the
+      read must return the value before the write.
+9     A write with the address ahead of the data, or the data ahead of the
+      address, by three cycles.
+10    A register file reset at its minimum length with a read or a write
+      presented once the reset has acted; it must be accepted within 8
+      core cycles of the release and act as usual.
+====  ===================================================================
+
+An access presented at the assertion of a register file reset may be
+taken in the two edges before the reset acts, so the sequences present
+accesses only once it has.
+
+2.5 Resets and the watchdog
+---------------------------
+
+A reset acts from the third edge of its clock after assertion to the
+second edge after release. The checks of section 2.2 and 2.3 apply from
+the fourth edge after assertion to the first edge after release. At a core
+reset the engine drivers drop the rest of their current tiles, as engines
+reset with the core would, and the case's next tiles follow, so the
+packets after the reset are exact again. In one case the engines run on
+through the reset: the tiles cut by it are checked for form only until
+the next tiles, after a counter clear. Every run ends with a check that no
+beat is left, and fails if it has not finished by its watchdog cycle.
+
+3 Runs
+======
+
+The runs are listed below. Each is one case file and one plusargs entry.
+
+==============  ======  =================================================================
+Run             Cycles  Drives and checks
+==============  ======  =================================================================
+workload        15,029  64 tiles of 170 to 230 detections in strips of 64 range bins,
+                        up to 16 runs spread over the lanes, engines at full rate
+                        ahead of the merge, DMA always ready; up to three detections
+                        per tile in the overlap band, each repeated weaker or equal in
+                        the next tile; frame syncs before and after; ``merge_rate_pct``
+latency          3,581  seven isolated tiles, packet timeout 64: four lanes with two
+                        runs each, a last run starting on the last beat with the
+                        smallest key, two detections in one lane, a lane ending on a
+                        beat without a detection, 16 runs, a lane closing last with
+                        the smallest keys, tiles paced at one beat in three;
+                        ``tile_latency_cycles``
+repeats         21,301  repeats across a border with the later copy stronger, weaker
+                        and equal, azimuth and elevation at and beyond tolerance and
+                        across zero; equal keys in one tile beside a true repeat; two
+                        copies of one held detection; a flag carried by the kept copy;
+                        release by timeout, by an empty tile, by the end of a tile,
+                        by a frame sync and by a flush; no band beyond bin 4095;
+                        narrow strips and changed tolerances
+limits          15,511  300 detections in one lane's tile and the next tile; 16 runs
+                        from one engine; 17 runs from one engine, over the lanes, and
+                        in two lanes in one cycle; a range bin repeated at a lower
+                        Doppler bin; empty tiles; a lane that skips a tile, one that
+                        begins an older tile, tile numbers that wrap; a full
+                        duplicate window and copies of entries pushed out of it
+stream          15,311  48 tiles of 16 detections back to back (``small_tile_rate_pct``);
+                        30 tiles with repeats under random DMA back-pressure and a
+                        stall; a frame sync while two tiles wait behind a stalled DMA;
+                        a flush while the next tile is being collected, and flushes
+                        with nothing open
+registers       20,252  reset values, every field, byte strobes, ignored address bits,
+                        read-only and unmapped addresses; sequences 1 to 4 and 8 to
+                        10; the interrupt from packets; the packet open and timestamp
+                        bits of ``STATUS`` through a time-base reset
+resets_core     23,699  a core reset at its minimum length in mid-traffic with beats
+                        offered through it; a longer one with reads while it acts; one
+                        with the engines running on; sequences 6 and 7; all three
+                        resets at their minimum lengths together in mid-traffic
+resets_clocks   35,413  a register file reset alone in mid-traffic; a configuration
+                        returned to reset values by one; sequence 5; a time-base reset
+                        alone in mid-traffic; 24 time-base resets at offsets stepping
+                        through every phase of ``tb_clk`` and ``clk`` around a packet
+                        opening
+random_1        19,588  eight episodes of one to six tiles with random sizes, runs,
+                        empty lanes and tiles, pacing, repeats and tolerances, under
+                        random back-pressure, each ended by a flush, a frame sync or
+                        the timeouts
+random_2        20,802  the same with another seed
+==============  ======  =================================================================
+
+Every run begins with all three resets together at their minimum lengths,
+and every run reads the counters and ``IRQ_STATUS`` at the quiet points of
+its case.
+
+4 Figures
+=========
+
+4.1 Merge rate
+--------------
+
+The workload run prints ``FIGURE merge_rate_pct``. Let *a* and *b* be the
+edges at which beat 16 transfers in the first and in the last packet of
+the run that hold at least 32 detections, and *N* the number of detections
+that leave the merge tree between the one in slot 31 of the first such
+packet and the one in slot 31 of the last, repeats dropped by the filter
+included, as counted by the model. The figure is 100·\ *N* / (*b* - *a*).
+One detection per core cycle through the tree gives *b* - *a* = *N*, which
+reads 100. Beat 16 stands clear of the header and trailer beats, so their
+insertion does not move it.
+
+The workload is built so that the filter adds no delay that persists: each
+band detection held at the end of a tile is resolved by its weaker or
+equal copy at the head of the next, and the last tile has no band. The run
+spans 15,029 core cycles, about 188 us at 80 MHz, and gives the activity
+for power.
+
+4.2 Small tiles
+---------------
+
+The stream run prints ``FIGURE small_tile_rate_pct`` by the same
+definition over its 48 tiles of 16 detections.
+
+4.3 Tile latency
+----------------
+
+The latency run prints ``FIGURE tile_latency_cycles``, the largest over
+its seven tiles of the cycles from the edge at which the last lane's
+``tlast`` of the tile transfers to the edge at which the first packet beat
+among beats 1 to 30 that holds one of its detections transfers. Each tile
+follows 400 idle cycles, so the block is idle, the DMA ready, the
+duplicate window empty and no packet open, and no detection of these
+tiles lies in an overlap band.
+
+5 Running
+=========
+
+The script tb/run_bench.sh builds the testbench and runs every case file,
+or the runs named, in Verilator (``tb/run_bench.sh verilator``) or in the
+project's simulator (``tb/run_bench.sh simulator``), whose command line is
+kept with the other tool settings in tools/. The build uses every file in
+rtl/, the behavioral clock gate cells in tb/models/ and the SRAM model of
+the PDK. ``python3 model/make_cases.py`` writes the case files again, and
+``python3 model/test_dlf_model.py`` checks the model.
