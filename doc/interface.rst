@@ -112,8 +112,8 @@ Each engine has its own bank, whose two halves hold one tile each. An
 engine's ``tready`` is high while the lane has a half to write into,
 which is always the case while the block keeps up. It is low while the
 core is in reset, while both halves of the lane hold tiles that wait for
-the merge, and for at most three cycles at the first beat of a tile
-while the lane finds the tile's slot (section 2.3). Only one slot opens
+the merge, and for up to three cycles after the first beat of a tile is
+accepted, while the lane finds the tile's slot (section 2.3). Only one slot opens
 in a cycle, so the third cycle is taken only when two lanes open slots
 for different tiles at once, which happens only in realignment.
 
@@ -259,12 +259,15 @@ without being sent in some packet's trailer.
 4.1 Strips and repeats
 ----------------------
 
-Tiles are range strips in ascending range order within a frame. Tile
-*t* covers range bins *t*·2\ :sup:`k` to (*t* + 1)·2\ :sup:`k` + *V* - 1,
-where *k* is ``STRIP_SHIFT`` and *V* is ``OVERLAP``, and *t* is the
-tile number field of the detection itself. Its upper overlap band is range
-bins (*t* + 1)·2\ :sup:`k` to (*t* + 1)·2\ :sup:`k` + *V* - 1, the part
-of the strip that the next tile also covers. It is computed without
+Tiles are range strips in ascending range order within a frame, and tile
+numbers keep increasing from one frame to the next. The strip of tile *t*
+is *s* = *t* mod 2\ :sup:`12-k`, where *k* is ``STRIP_SHIFT`` and *t* is
+the tile number field of the detection itself, so the SoC numbers the
+tiles of frame *f* as *f*·2\ :sup:`12-k` + *s*. Tile *t* covers range
+bins *s*·2\ :sup:`k` to (*s* + 1)·2\ :sup:`k` + *V* - 1, where *V* is
+``OVERLAP``. Its upper overlap band is range bins (*s* + 1)·2\ :sup:`k`
+to (*s* + 1)·2\ :sup:`k` + *V* - 1, the part of the strip that the next
+tile also covers. It is computed without
 overflow, so a tile whose band starts beyond range bin 4095 has none, and
 an ``OVERLAP`` of 0 gives no band.
 
@@ -384,7 +387,7 @@ Offset  Name            Access  Reset       Fields
                                             bit 3 window drop, bit 4 packet sent
 0x034   IRQ_ENABLE      RW      0           bits 4:0, as ``IRQ_STATUS``
 0x040   DETECTIONS_IN   RO      0           detections accepted from the engines
-0x044   DETECTIONS_OUT  RO      0           detections sent in packet slots
+0x044   DETECTIONS_OUT  RO      0           detections placed in packet slots
 0x048   PACKETS         RO      0           packets whose last beat was sent
 0x04C   DUP_DROPS       RO      0           repeats dropped by the filter
 0x050   HALF_DROPS      RO      0           detections discarded at a full half
@@ -396,7 +399,8 @@ Offset  Name            Access  Reset       Fields
 The counters are 32 bits wide, count in the core clock domain and wrap.
 They are cleared by a core reset and by ``CONTROL.CLEAR``. An
 ``IRQ_STATUS`` bit is set in the cycle after its event and stays set
-until written with 1. ``irq`` is high while any bit of ``IRQ_STATUS``
+until written with 1 or until a register file reset. A core reset leaves
+``IRQ_STATUS`` as it is. ``irq`` is high while any bit of ``IRQ_STATUS``
 and ``IRQ_ENABLE`` are both set. The configuration registers take effect
 in the core within two ``clk`` cycles of the write.
 
@@ -420,6 +424,7 @@ Reset          Minimum length        What the other domains see
 ``cfg_rst_n``  4 ``cfg_clk`` cycles  The core runs on with the reset values of the
                                      configuration registers from the cycle in which
                                      the reset acts. No flush or clear is issued.
+                                     ``IRQ_STATUS`` and ``IRQ_ENABLE`` return to 0.
 ``tb_rst_n``   4 ``tb_clk`` cycles   The timestamp of packets is not valid from the
                                      assertion until 8 ``clk`` cycles after the release
                                      is seen. The core runs on.
@@ -436,5 +441,9 @@ no response is given, and ``irq`` is low. ``tb_rst_n`` is asserted to
 the core's timestamp flag at once, without a synchronizer, so that no
 count taken while the time base is being reset is marked valid.
 
-A port that is in reset accepts no transfer. In the first cycle after a
-reset's action ends, each of its ports accepts transfers as usual.
+A reset acts from the second rising edge of its clock after the reset
+port falls and ends at the second rising edge after it rises. A port that
+is in reset accepts no transfer. From the first cycle after a reset's
+action ends, each of its ports accepts transfers as usual, with its ready
+signals at most two cycles later than from an idle block (engine
+``tready`` and ``AWREADY``, ``WREADY`` and ``ARREADY`` are registered).

@@ -112,7 +112,9 @@ module dlf_dup_filter (
   logic signed [11:0]        azimuth_tolerance;
   logic signed [9:0]         elevation_tolerance;
   logic [12:0]               load_above_overlap;
+  logic [11:0]               load_strip;
   logic                      s1_inside_overlap;
+  logic [11:0]               s1_strip_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -136,12 +138,16 @@ module dlf_dup_filter (
   assign elevation_tolerance = {2'b00, el_tol};
   assign load_above_overlap  = {1'b0, load_data[63:52]} - {1'b0, overlap};
 
+  // A tile's strip is its tile number modulo the strips of a frame
+  assign load_strip          = load_data[11:0] & (12'hFFF >> strip_shift);
+
   // Distance bounds are formed on the way in, so that the compare against
   // the window needs only magnitude comparators.
   always_ff @(posedge clk) begin
     if (!stall) begin
       s1_data           <= load_data;
-      s1_inside_overlap <= load_above_overlap[12] | (({4'd0, load_above_overlap[11:0]} >> strip_shift) <= load_data[15:0]);
+      s1_strip_index    <= load_strip;
+      s1_inside_overlap <= load_above_overlap[12] | ((load_above_overlap[11:0] >> strip_shift) <= load_strip);
       s1_azimuth_low    <= load_azimuth - azimuth_tolerance;
       s1_azimuth_high   <= load_azimuth + azimuth_tolerance;
       s1_elevation_low  <= load_elevation - elevation_tolerance;
@@ -204,7 +210,7 @@ module dlf_dup_filter (
 
   // upper overlap band, from the next strip's start to the tile's top
   assign s1_strip = {4'd0, s1_data[63:52]} >> strip_shift;
-  assign s1_band  = (s1_strip > s1_data[15:0]) & s1_inside_overlap;
+  assign s1_band  = (s1_strip > {4'd0, s1_strip_index}) & s1_inside_overlap;
 
   always_comb begin
     for (int j = 0; j <= DEPTH; j++) begin
