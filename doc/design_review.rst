@@ -76,7 +76,7 @@ Bench runs are named as in the Verification Plan.
        reset synchronizer in the core and rises 8 cycles after the
        synchronized release. The time base clears its count only two
        ``tb_clk`` cycles after ``tb_rst_n`` falls.
-     - ``resets_core``: time-base resets in every phase against a packet
+     - ``resets_clocks``: time-base resets in 24 phases against a packet
        opening
    * - R7
      - ``rst_n`` falls at beat 17 of a packet while the DMA holds ``tready``
@@ -132,7 +132,8 @@ Bench runs are named as in the Verification Plan.
      - The strip borders are set in the register file (``STRIP_SHIFT``,
        ``OVERLAP``), and only detections in a tile's upper overlap band are
        held.
-     - ``latency`` (first detections clustered mid-strip) and ``repeats``
+     - ``latency``: first detections clustered mid-strip within the overlap
+       width
    * - S4
      - After a core reset alone, the timestamp flag waits for the time-base
        count to pass its reset value, which takes about 130 days.
@@ -148,5 +149,5 @@ Bench runs are named as in the Verification Plan.
      - Every reset's assertion is synchronized too, and each domain resets
        synchronously, so every change between the pair is launched by a
        clock and timed.
-     - ``registers``: register file reset in each cycle of a command
+     - ``resets_clocks``: register file reset in each cycle of a command
        transfer, and static timing of the pair

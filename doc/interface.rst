@@ -143,7 +143,9 @@ in the merge. When a lane begins a tile with tile number *t*:
    discards the tile up to its ``tlast`` beat and counts it in
    ``TILE_DROPS``.
 
-Tile numbers are compared modulo 2\ :sup:`16`: *a* is newer than *b*
+Lanes that begin tiles in the same cycle are taken in lane order, so a
+lane sees the slot that a lower-numbered lane opened in that cycle. Tile
+numbers are compared modulo 2\ :sup:`16`: *a* is newer than *b*
 when (*a* - *b*) mod 2\ :sup:`16` lies in 1 to 32767. A slot is
 complete when every lane has either accepted its ``tlast`` beat in it or
 is absent from it. Complete slots are merged in the order in which they
@@ -293,7 +295,8 @@ A held detection *h* of tile *t* is resolved when:
 1. a detection of another tile with a range bin above *h*'s reaches
    the filter;
 2. a tile other than *t* ends at the filter, with its last detection or
-   as an empty tile;
+   as an empty tile, the tile being named by the tile number field of that
+   detection or marker;
 3. it takes part in a repeat pair and is kept;
 4. no detection has reached the filter for ``HOLD_TIMEOUT`` cycles;
 5. a frame sync or a flush reaches the filter.
@@ -319,7 +322,8 @@ has left the merge tree, the frame sync enters the filter behind them,
 releases the held detections and closes the open packet after them. If
 no slot is open, it enters at once. A frame sync that arrives while
 another is pending is merged with it and keeps the first one's place. One
-that arrives while the marker is being sent waits behind it.
+that arrives after the last tile that the marker waits for has left the
+tree, and before the filter has taken the marker, waits behind it.
 
 A write of 1 to ``CONTROL.FLUSH`` enters the filter in the same way but
 at once, without waiting for open tiles, so it releases the held
@@ -441,9 +445,10 @@ no response is given, and ``irq`` is low. ``tb_rst_n`` is asserted to
 the core's timestamp flag at once, without a synchronizer, so that no
 count taken while the time base is being reset is marked valid.
 
-A reset acts from the second rising edge of its clock after the reset
-port falls and ends at the second rising edge after it rises. A port that
-is in reset accepts no transfer. From the first cycle after a reset's
-action ends, each of its ports accepts transfers as usual, with its ready
-signals at most two cycles later than from an idle block (engine
-``tready`` and ``AWREADY``, ``WREADY`` and ``ARREADY`` are registered).
+Through its two-flop synchronizer a reset holds its ports idle from the
+fourth rising edge of its clock after the port falls to the second rising
+edge after it rises. A port that is in reset accepts no transfer. From
+the third edge after the reset port rises, each port accepts transfers as
+usual, with its ready signals at most two cycles later than from an idle
+block (engine ``tready`` and ``AWREADY``, ``WREADY`` and ``ARREADY`` are
+registered).

@@ -39,7 +39,7 @@ Register master        AXI4-Lite reads and writes on ``cfg_clk``, with responses
 Time base              ``frame_sync`` pulses of two ``tb_clk`` cycles, and a
                        record of the counts that the time base has reached
 Checkers               packet stream, engine ports, register port, interrupt,
-                       reset windows and a watchdog
+                       reset windows, figures and a watchdog
 =====================  ============================================================
 
 Every handshake is sampled at the clock edge like a register, and the
@@ -57,7 +57,8 @@ generated and by which program.
 Record  Meaning
 ======  ====================================================================
 ``O``   option: ``watchdog`` cycles, ``rate`` detections for a rate figure,
-        ``rate_from`` and ``rate_to`` for its window, ``seed`` of the DMA
+        ``rate_from`` and ``rate_to`` for the numbers of its first and last
+        packet, ``seed`` of the DMA
 ``N``   name of the rate figure
 ``E``   cycle by which all stimulus has been applied
 ``B``   engine beat: lane, earliest cycle, ``tlast``, ``tuser``, segment, data
@@ -74,20 +75,27 @@ Record  Meaning
 ``M``   tile number whose latency is measured
 ======  ====================================================================
 
-Cycles count rising edges of ``clk`` from time zero.
+Cycles count rising edges of ``clk`` from time zero, and packets are
+numbered from 0 in the order in which they are sent.
 
 1.3 Reference model
 -------------------
 
 The model takes the four engine streams with the cycle at which each beat
-is offered, the register writes, the frame syncs and any DMA stall, and
-produces the exact packet stream and the counters. It follows the
-Interface, sections 2 to 4: run starts and run numbering by cycle and
-lane, the 256-entry half, the tile slots with absent lanes and discarded
-older tiles, the greedy merge with its tie-break, the duplicate window with
-its rules of release, packet filling and closing, the flags, and the
-CRC-32 of zlib. Its CRC, packet layout and rules are checked on their own
-by model/test_dlf_model.py, against zlib and against cases worked by hand.
+is offered, the register writes, the register file resets, the frame syncs
+and any DMA stall, and produces the exact packet stream and the counters.
+It follows the Interface, sections 2 to 4 and 6: run starts and run
+numbering by cycle and lane, the 256 places of a half that dropped runs
+take too, the tile slots with absent lanes and discarded older tiles, the
+greedy merge with its tie-break, the strip and band of each tile number,
+the duplicate window with its order of compare, release and push-out and
+the entries that markers take, the pending frame sync, packet filling and
+closing, the flags, the counters and ``IRQ_STATUS``, and the CRC-32 of
+zlib. Lanes that begin tiles in the same cycle are taken in lane order.
+``IRQ_STATUS`` is carried from one core reset's segment into the next and
+cleared by a register file reset. The model's CRC, packet layout and rules
+are checked on their own by model/test_dlf_model.py, against zlib and
+against cases worked by hand.
 
 The model also keeps an approximate timeline, with fixed delays from a
 tile's close to the filter (8 cycles), from the filter to the packetizer
@@ -109,20 +117,26 @@ of these rules:
 - A flush reaches the filter at least 32 cycles away from any merge
   traffic, and a frame sync reaches the core at least 32 cycles away from
   any tile slot opening or leaving the tree.
-- The duplicate window never holds more than 12 entries, except in the
-  full-window case, where every entry is held and the count is exact.
-  Where the DMA applies back-pressure, every held detection is resolved
-  within 8 arrivals.
+- The duplicate window never holds more than 12 entries, markers
+  included, except in the full-window cases, where the held entries and
+  the count are exact. Where the DMA applies back-pressure, every held
+  detection is resolved within 8 arrivals.
 - A run that decides whether the fan-in is exceeded starts at least 20
   cycles after any other run start, or in the same cycle as one in
   another lane, in the middle of both tiles where ``tready`` cannot fall.
 - A lane that begins a tile of another number does so at least 20 cycles
-  away from the other lanes' tile starts.
+  away from the other lanes' tile starts, or in the same cycle as one of
+  them.
 - A counter or status read lies at least 150 cycles after the last event
-  that the model counts and at least 60 cycles before the next.
+  that the model counts and at least 60 cycles before the next, and an
+  interrupt event lies at least 60 cycles away from a core reset and from
+  a read of ``IRQ_STATUS``.
 
-A rate figure is written only for a case in which the model's timeline
-delivers exactly one detection per cycle through the measured window.
+A frame sync that the model is not told of is placed where its marker
+finds no packet open and no held detection, so that only the frame count
+shows it. A rate figure is written only for a case in which the model's
+timeline delivers exactly one detection per cycle through the measured
+window.
 
 2 Checks
 ========
@@ -156,9 +170,10 @@ The time base is asynchronous, so the timestamp is checked by rule. Each
 core edge records the ``tb_clk`` edges since the last release of
 ``tb_rst_n`` and the frame count, or marks the edge as in reset. A packet
 opens after the tile of its first detection closed and before its header
-becomes valid. A valid timestamp must equal, within 4 counts and one
-frame, what the time base held at some edge of that span, so a count torn
-by a time-base reset cannot pass. A timestamp that is not valid must be
+becomes valid. A valid timestamp must equal what the time base held at
+some edge of that span, within 4 counts, with the frame count of that edge
+or of the edge 16 cycles before it, so a count torn by a time-base reset
+or a lost frame sync cannot pass. A timestamp that is not valid must be
 zero, and it must be valid when neither the core nor the time base has
 been in reset within 24 cycles before the span.
 
@@ -166,9 +181,9 @@ been in reset within 24 cycles before the span.
 ----------------
 
 ``s_engN_tready`` must be low while a core reset acts. A beat offered
-through a core reset must transfer within 6 cycles of the release, which
-covers the synchronizer and the two cycles that a lane may take to find
-the tile's slot.
+through a core reset must transfer within 4 cycles of the first edge
+that samples ``rst_n`` high. An idle lane takes it at the third such edge,
+and its ``tready`` may come two cycles later than that.
 
 2.3 Register port and interrupt
 -------------------------------
@@ -184,8 +199,9 @@ The interrupt is checked at every ``cfg_clk`` edge. ``irq`` must be low
 while ``IRQ_ENABLE`` is zero. While only the packet sent bit is enabled,
 ``irq`` must follow that bit, which the testbench sets from each transfer
 of a trailer beat and clears at a write of one, and each read of
-``IRQ_STATUS`` must show it. The bit is taken as unknown after a core or
-register file reset until the next packet.
+``IRQ_STATUS`` must show it. The bit and ``IRQ_ENABLE`` keep their values
+through a core reset. A register file reset clears both, and the bit is
+taken as unknown only when a trailer is sent while that reset acts.
 
 2.4 Register sequences
 ----------------------
@@ -199,7 +215,9 @@ Kind  Sequence
 1, 2  A write of one to the packet sent bit of ``IRQ_STATUS``, with the
       trailer beat let go so that it transfers at offsets of -3 to +3 core
       cycles from the write handshake; ``IRQ_STATUS`` is read after each.
-      The outcome must change once, from cleared to set.
+      The outcome must change once, from cleared to set, at offset 0:
+      the clear acts at the first ``clk`` edge after the handshake, where
+      a trailer sent at the handshake edge sets the bit.
 3, 4  The same with ``CONTROL.CLEAR`` against the increment of
       ``PACKETS``. The counter must change outcome no earlier than the
       interrupt bit, since a set wins over a clear in the same cycle and a
@@ -218,87 +236,120 @@ Kind  Sequence
 9     A write with the address ahead of the data, or the data ahead of the
       address, by three cycles.
 10    A register file reset at its minimum length with a read or a write
-      presented once the reset has acted; it must be accepted within 8
-      core cycles of the release and act as usual.
+      presented once the reset has acted. It must not be taken by the
+      second ``cfg_clk`` edge after the release, and must be taken by the
+      sixth, since an idle register file sees it at the third edge and
+      takes it at the fourth; it then acts as usual.
+11    A time-base reset at its minimum length, with a ``frame_sync`` rising
+      edge in the first ``tb_clk`` cycle after the reset ends; the next
+      packet's frame count must show it.
 ====  ===================================================================
 
 An access presented at the assertion of a register file reset may be
-taken in the two edges before the reset acts, so the sequences present
+taken in the edges before the reset acts, so the sequences present
 accesses only once it has.
 
 2.5 Resets and the watchdog
 ---------------------------
 
-A reset acts from the third edge of its clock after assertion to the
-second edge after release. The checks of section 2.2 and 2.3 apply from
-the fourth edge after assertion to the first edge after release. At a core
-reset the engine drivers drop the rest of their current tiles, as engines
-reset with the core would, and the case's next tiles follow, so the
-packets after the reset are exact again. In one case the engines run on
-through the reset: the tiles cut by it are checked for form only until
-the next tiles, after a counter clear. Every run ends with a check that no
-beat is left, and fails if it has not finished by its watchdog cycle.
+Each reset passes a two-flop synchronizer, so its logic is reset at the
+third edge of its clock after the port falls. Its ports are idle at the
+edges from the fourth after the port falls to the second after the port
+rises, and the checks of sections 2.2 and 2.3 apply at those edges. At a
+core reset the engine drivers drop the rest of their current tiles, as
+engines reset with the core would, and the case's next tiles follow, so
+the packets after the reset are exact again. In two cases the engines run
+on through the reset. In one, the tiles cut by it are checked for form
+only until the next tiles, after a counter clear. In the other, engine 0
+has closed its tile before the reset and begins the next one through it,
+while the other engines finish theirs after the release, and the packets
+are exact. Every run ends with a check that no beat is left, and fails if
+it has not finished by its watchdog cycle.
 
 3 Runs
 ======
 
 The runs are listed below. Each is one case file and one plusargs entry.
+The design review's items are named where a run covers them.
 
-==============  ======  =================================================================
-Run             Cycles  Drives and checks
-==============  ======  =================================================================
-workload        15,029  64 tiles of 170 to 230 detections in strips of 64 range bins,
-                        up to 16 runs spread over the lanes, engines at full rate
-                        ahead of the merge, DMA always ready; up to three detections
-                        per tile in the overlap band, each repeated weaker or equal in
-                        the next tile; frame syncs before and after; ``merge_rate_pct``
-latency          3,581  seven isolated tiles, packet timeout 64: four lanes with two
-                        runs each, a last run starting on the last beat with the
-                        smallest key, two detections in one lane, a lane ending on a
-                        beat without a detection, 16 runs, a lane closing last with
-                        the smallest keys, tiles paced at one beat in three;
-                        ``tile_latency_cycles``
-repeats         21,301  repeats across a border with the later copy stronger, weaker
-                        and equal, azimuth and elevation at and beyond tolerance and
-                        across zero; equal keys in one tile beside a true repeat; two
-                        copies of one held detection; a flag carried by the kept copy;
-                        release by timeout, by an empty tile, by the end of a tile,
-                        by a frame sync and by a flush; no band beyond bin 4095;
-                        narrow strips and changed tolerances
-limits          15,511  300 detections in one lane's tile and the next tile; 16 runs
-                        from one engine; 17 runs from one engine, over the lanes, and
-                        in two lanes in one cycle; a range bin repeated at a lower
-                        Doppler bin; empty tiles; a lane that skips a tile, one that
-                        begins an older tile, tile numbers that wrap; a full
-                        duplicate window and copies of entries pushed out of it
-stream          15,311  48 tiles of 16 detections back to back (``small_tile_rate_pct``);
-                        30 tiles with repeats under random DMA back-pressure and a
-                        stall; a frame sync while two tiles wait behind a stalled DMA;
-                        a flush while the next tile is being collected, and flushes
-                        with nothing open
-registers       20,252  reset values, every field, byte strobes, ignored address bits,
-                        read-only and unmapped addresses; sequences 1 to 4 and 8 to
-                        10; the interrupt from packets; the packet open and timestamp
-                        bits of ``STATUS`` through a time-base reset
-resets_core     23,699  a core reset at its minimum length in mid-traffic with beats
-                        offered through it; a longer one with reads while it acts; one
-                        with the engines running on; sequences 6 and 7; all three
-                        resets at their minimum lengths together in mid-traffic
-resets_clocks   35,413  a register file reset alone in mid-traffic; a configuration
-                        returned to reset values by one; sequence 5; a time-base reset
-                        alone in mid-traffic; 24 time-base resets at offsets stepping
-                        through every phase of ``tb_clk`` and ``clk`` around a packet
-                        opening
-random_1        19,588  eight episodes of one to six tiles with random sizes, runs,
-                        empty lanes and tiles, pacing, repeats and tolerances, under
-                        random back-pressure, each ended by a flush, a frame sync or
-                        the timeouts
-random_2        20,802  the same with another seed
-==============  ======  =================================================================
+==============  =======  =================================================================
+Run             Cycles   Drives and checks
+==============  =======  =================================================================
+workload        15,029   64 tiles of 170 to 230 detections in strips of 64 range bins,
+                         up to 16 runs spread over the lanes, engines at full rate
+                         ahead of the merge, DMA always ready; up to three detections
+                         per tile in the overlap band, each repeated weaker or equal in
+                         the next tile; frame syncs before and after; ``merge_rate_pct``
+                         (R5)
+latency         12,485   40 measured tiles, packet timeout 64: four lanes with two runs
+                         each, a last run starting on the last beat with the smallest
+                         key (R9), two detections in one lane, a lane ending on a beat
+                         without a detection, 16 runs, a lane closing last with the
+                         smallest keys, tiles paced at one beat in three, first
+                         detections clustered within the overlap width in the middle of
+                         the strip (S3), and a last run on the last beat for every leaf
+                         in both tile slots; ``tile_latency_cycles``
+repeats         137,377  repeats across a border with the later copy stronger, weaker
+                         and equal, azimuth and elevation at and beyond tolerance and
+                         across zero (R1); an equal-key pair of distinct targets beside
+                         a true repeat (R2); one held detection against two copies;
+                         a detection just above the band; a flag carried by the kept
+                         copy; release by the hold timeout (R1), also at its largest
+                         value, by an empty tile, by the end of a tile, by a frame sync
+                         and by a flush; the first and last bins of the band and the
+                         bins beside it; a narrower overlap; no band beyond bin 4095; a
+                         frame sync while two tiles of the next frame wait behind a
+                         stalled DMA (S2); narrow strips with tile numbers beyond the
+                         strips of a frame, and changed tolerances; the packet timeout
+                         at its largest value
+limits          37,315   300 detections in one lane's tile and the next tile, with
+                         ``HALF_DROPS`` 44 (R3); 16 runs from one engine; 17 runs from
+                         one engine, over the lanes, and in two lanes in one cycle; a
+                         range bin repeated at a lower Doppler bin (R4); empty tiles; a
+                         lane that skips a tile, one that begins an older tile
+                         (``TILE_DROPS``, S1), one that joins a newer slot and is marked
+                         absent from the older, one that waits for a free slot; two
+                         lanes that begin different tiles in one cycle; the places that
+                         a dropped run takes in its half, and no run beyond the 256th
+                         detection; tiles of 16 runs back to back; one lane's 16 and 17
+                         runs in the second slot; tile numbers that wrap; full
+                         duplicate windows, copies of entries pushed out of them, and
+                         detections below the band that fill them
+stream          30,506   48 tiles of 16 detections back to back with no overlap band,
+                         each with a copy of the tile before's detection where the
+                         band would be (``small_tile_rate_pct``); 30 tiles with repeats
+                         under random DMA back-pressure and a stall; a frame sync while
+                         two tiles wait behind a stalled DMA; a second frame sync merged
+                         with a pending one; frame syncs that wait behind a marker; a
+                         flush while the next tile is being collected, and flushes with
+                         nothing open
+registers       20,252   reset values, every field, byte strobes, ignored address bits,
+                         read-only and unmapped addresses; sequences 1 to 4 and 8 to
+                         10; the interrupt from packets; ``DETECTIONS_OUT`` while a
+                         packet is open; the packet open and timestamp bits of
+                         ``STATUS`` through a time-base reset
+resets_core     26,090   a core reset at its minimum length in mid-traffic with beats
+                         offered through it, and the timestamp valid in the next packet
+                         (S4); a longer one with reads of the counters, ``STATUS``,
+                         ``IRQ_STATUS`` and ``IRQ_ENABLE`` while it acts; two with the
+                         engines running on, one of them with engine 0 a tile ahead
+                         (S1); sequences 6 and 7 (R7); all three resets at their
+                         minimum lengths together in mid-traffic
+resets_clocks   37,523   a register file reset alone in mid-traffic; a configuration
+                         returned to reset values by one; sequence 5 (S5); a time-base
+                         reset alone in mid-traffic; 24 time-base resets at offsets
+                         stepping through every phase of ``tb_clk`` and ``clk`` around a
+                         packet opening (R6); sequence 11
+random_1        19,588   eight episodes of one to six tiles with random sizes, runs,
+                         empty lanes and tiles, pacing, repeats and tolerances, under
+                         random back-pressure, each ended by a flush, a frame sync or
+                         the timeouts
+random_2        20,802   the same with another seed
+==============  =======  =================================================================
 
 Every run begins with all three resets together at their minimum lengths,
 and every run reads the counters and ``IRQ_STATUS`` at the quiet points of
-its case.
+its case. The ten runs take 10 to 15 s together in Verilator.
 
 4 Figures
 =========
@@ -308,13 +359,21 @@ its case.
 
 The workload run prints ``FIGURE merge_rate_pct``. Let *a* and *b* be the
 edges at which beat 16 transfers in the first and in the last packet of
-the run that hold at least 32 detections, and *N* the number of detections
-that leave the merge tree between the one in slot 31 of the first such
-packet and the one in slot 31 of the last, repeats dropped by the filter
-included, as counted by the model. The figure is 100·\ *N* / (*b* - *a*).
+the measured window that hold at least 32 detections, and *N* the number
+of detections that leave the merge tree between the one in slot 31 of
+the first such packet and the one in slot 31 of the last, repeats dropped
+by the filter included, as counted by the model. The figure is
+100·\ *N* / (*b* - *a*), and the run fails when *b* - *a* exceeds *N*.
 One detection per core cycle through the tree gives *b* - *a* = *N*, which
 reads 100. Beat 16 stands clear of the header and trailer beats, so their
-insertion does not move it.
+insertion does not move it, and it leaves when slot 31 is filled.
+
+The window starts at the first packet whose slot 31 follows the first
+repeat that the filter drops. A held detection that a copy resolves leaves
+the window after the copy is compared, so the filter may run one entry
+deeper from the first such border on, with no detection lost afterwards.
+Both ends of the window then see the filter in the same state, and the
+figure measures rate and not that one change of latency.
 
 The workload is built so that the filter adds no delay that persists: each
 band detection held at the end of a tile is resolved by its weaker or
@@ -326,18 +385,21 @@ for power.
 ---------------
 
 The stream run prints ``FIGURE small_tile_rate_pct`` by the same
-definition over its 48 tiles of 16 detections.
+definition over its 48 tiles of 16 detections, from the first packet on,
+since no detection is held there.
 
 4.3 Tile latency
 ----------------
 
 The latency run prints ``FIGURE tile_latency_cycles``, the largest over
-its seven tiles of the cycles from the edge at which the last lane's
+its 40 measured tiles of the cycles from the edge at which the last lane's
 ``tlast`` of the tile transfers to the edge at which the first packet beat
-among beats 1 to 30 that holds one of its detections transfers. Each tile
-follows 400 idle cycles, so the block is idle, the DMA ready, the
-duplicate window empty and no packet open, and no detection of these
-tiles lies in an overlap band.
+among beats 1 to 30 that holds one of its detections transfers, and fails
+when it exceeds 16. Each tile follows at least 250 idle cycles, so the
+block is idle, the DMA ready and the duplicate window empty, and no
+detection of these tiles lies in an overlap band. A tile measured in the
+second slot follows a one-beat tile on every lane that is still in the
+merge when it begins.
 
 5 Running
 =========
@@ -346,6 +408,6 @@ The script tb/run_bench.sh builds the testbench and runs every case file,
 or the runs named, in Verilator (``tb/run_bench.sh verilator``) or in the
 project's simulator (``tb/run_bench.sh simulator``), whose command line is
 kept with the other tool settings in tools/. The build uses every file in
-rtl/, the behavioral clock gate cells in tb/models/ and the SRAM model of
-the PDK. ``python3 model/make_cases.py`` writes the case files again, and
-``python3 model/test_dlf_model.py`` checks the model.
+rtl/, the behavioral models of kit cells in tb/models/ and the SRAM model
+of the PDK. ``python3 model/make_cases.py`` writes the case files again,
+and ``python3 model/test_dlf_model.py`` checks the model.

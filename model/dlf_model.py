@@ -217,8 +217,16 @@ class Config:
         value = (getattr(self, name) & ~bytes_mask | data & bytes_mask) & mask
         setattr(self, name, value)
 
-    def band_start(self, tile):
-        return (tile + 1) << self.strip_shift
+    def band(self, tile):
+        # The strip is the tile number modulo the strips of a frame, and the
+        # band is empty beyond range bin 4095 or with no overlap.
+        if self.strip_shift >= 12 or self.overlap == 0:
+            return None
+        strip = tile % (1 << (12 - self.strip_shift))
+        start = (strip + 1) << self.strip_shift
+        if start > 4095:
+            return None
+        return start, start + self.overlap - 1
 
     def copy(self):
         return Config(**self.__dict__)
@@ -323,9 +331,10 @@ class Entry:
 # -----------------------------------------------------------------------------
 
 class Framer:
-    def __init__(self, config=None, margin=32):
+    def __init__(self, config=None, margin=32, irq_status=0):
         self.config = (config or Config()).copy()
         self.margin = margin
+        self.irq_initial = irq_status
         self.counts = {name: 0 for name in COUNTERS.values()}
         self.events = []
         self.irq_events = []
@@ -356,6 +365,7 @@ class Framer:
         self.pending_frame = None
         self.window = []
         self.arrivals = 0
+        self.drop_indices = []
         self.last_filter_detection = None
         self.last_filter_item = None
         self.filter_out = deque()
@@ -429,6 +439,7 @@ class Framer:
             elif address is None:
                 self.config_cycles.append(cycle)
                 self.config = Config()
+                self.irq_writes.append((cycle, 0x1F))
             elif address in CONFIG_FIELDS:
                 self.config_cycles.append(cycle)
                 self.config.write(address, data, strobe)
@@ -441,7 +452,9 @@ class Framer:
             for event_cycle, _ in self.slot_events:
                 if abs(event_cycle - cycle) < self.margin:
                     self.ambiguous(f"frame sync seen at {cycle} near a slot event at {event_cycle}")
-            if self.pending_frame is not None:
+            # A frame sync is pending until its marker enters the filter, and
+            # one that arrives meanwhile is merged with it.
+            if self.pending_frame is not None or any(entry[1][0] == "frame" for entry in self.merge_items):
                 continue
             latest = max(self.slots, key=lambda slot: slot.order, default=None)
             if latest is None or latest.scheduled:
@@ -480,6 +493,9 @@ class Framer:
             if slot.tile == tile and lane.index not in slot.joined and lane.index not in slot.absent:
                 if lane.halves >= 2:
                     return False
+                for other in opened:
+                    if other is not slot and newer(tile, other.tile) and lane.index not in other.joined:
+                        other.absent.add(lane.index)
                 self.join(lane, slot, cycle)
                 return True
         if all(newer(tile, slot.tile) for slot in opened):
@@ -580,8 +596,8 @@ class Framer:
     # ---- duplicate filter ---------------------------------------------------
 
     def held_tile(self, data):
-        start = self.config.band_start(tile_of(data))
-        return start <= 4095 and range_of(data) >= start
+        band = self.config.band(tile_of(data))
+        return band is not None and band[0] <= range_of(data) <= band[1]
 
     def repeat(self, arriving, held):
         if tile_of(arriving) == tile_of(held):
@@ -633,6 +649,7 @@ class Framer:
             for entry in self.window:
                 if entry.kind == "detection" and entry.held and self.repeat(data, entry.data):
                     self.count(cycle, "dup_drops")
+                    self.drop_indices.append(self.arrivals)
                     if snr_of(data) > snr_of(entry.data):
                         self.window.remove(entry)
                         self.held_distance.append(self.arrivals - entry.arrival_index)
@@ -646,17 +663,7 @@ class Framer:
                 if entry.held and tile_of(entry.data) != tile_of(data) and range_of(data) > range_of(entry.data):
                     self.resolve(entry)
             if kept:
-                occupancy = sum(1 for entry in self.window if entry.kind == "detection")
-                self.max_occupancy = max(self.max_occupancy, occupancy)
-                if occupancy >= WINDOW_ENTRIES:
-                    oldest = next(entry for entry in self.window if entry.kind == "detection")
-                    self.window.remove(oldest)
-                    if oldest.held:
-                        oldest.held = False
-                        oldest.flags |= FLAG_WINDOW
-                        self.count(cycle, "window_drops")
-                        self.irq(cycle, IRQ_WINDOW_DROP)
-                    self.push_out(oldest, cycle)
+                self.take_entry(cycle)
                 self.window.append(Entry(data, flags, self.held_tile(data), self.arrivals))
             if last:
                 self.end_tile(tile_of(data))
@@ -666,11 +673,22 @@ class Framer:
             reason = CLOSE_FRAME if kind == "frame" else item[1]
             for entry in self.window:
                 self.resolve(entry)
+            self.take_entry(cycle)
             self.window.append(Entry(0, 0, False, self.arrivals, "close", reason))
 
-    def push_out(self, entry, cycle):
-        # An entry pushed out leaves ahead of everything behind it in the window.
-        self.filter_out.append((cycle + FILTER_TO_PACKETIZER, entry))
+    def take_entry(self, cycle):
+        # Markers take entries too. The oldest entry of a full window is
+        # pushed out ahead of everything behind it, held or not.
+        self.max_occupancy = max(self.max_occupancy, min(len(self.window) + 1, WINDOW_ENTRIES))
+        if len(self.window) < WINDOW_ENTRIES:
+            return
+        oldest = self.window.pop(0)
+        if oldest.held:
+            oldest.held = False
+            oldest.flags |= FLAG_WINDOW
+            self.count(cycle, "window_drops")
+            self.irq(cycle, IRQ_WINDOW_DROP)
+        self.filter_out.append((cycle + FILTER_TO_PACKETIZER, oldest))
 
     def end_tile(self, tile):
         for entry in self.window:
@@ -705,6 +723,7 @@ class Framer:
                 self.packet = Packet(self.sequence, [], 0, 0, open_cycle=cycle)
                 self.sequence = (self.sequence + 1) & 0xFFFF
             self.packet.slots.append(entry.data)
+            self.count(cycle, "detections_out")
             self.packet.arrivals.append(cycle)
             self.packet.merge_indices.append(entry.arrival_index)
             self.packet.flags |= entry.flags
@@ -719,7 +738,6 @@ class Framer:
         packet.reason = reason
         packet.close_cycle = cycle
         self.packets.append(packet)
-        self.count(cycle, "detections_out", len(packet.slots))
         self.count(cycle, "packets")
         self.irq(cycle, IRQ_PACKET_SENT)
         self.packet = None
@@ -740,20 +758,27 @@ class Framer:
             self.ambiguous(f"a held detection waits {max(self.held_distance)} arrivals")
         return self
 
-    def rate_packets(self, start=0, end=None):
-        return [packet for packet in self.packets if len(packet.slots) >= 32
-                and packet.open_cycle >= start and (end is None or packet.open_cycle <= end)]
+    def rate_window(self, until=None, after_drop=False):
+        # Packets numbered from 0 that reach slot 31, opened by the given
+        # cycle. After a border whose band was resolved by a dropped copy, the
+        # filter may run one entry deeper, so a window that must not see that
+        # step starts behind the first dropped repeat.
+        numbers = [number for number, packet in enumerate(self.packets) if len(packet.slots) >= 32
+                   and (until is None or packet.open_cycle <= until)]
+        if after_drop:
+            numbers = [number for number in numbers
+                       if self.packets[number].merge_indices[31] > self.drop_indices[0]]
+        return numbers[0], numbers[-1]
 
-    def rate_span(self, start=0, end=None):
+    def rate_span(self, first, last):
         # Detections that leave the merge between slot 31 of the first packet
-        # and slot 31 of the last packet that reach it. Beat 16, which holds
-        # that slot, stands clear of the header and trailer of its packet.
-        packets = self.rate_packets(start, end)
-        return packets[-1].merge_indices[31] - packets[0].merge_indices[31]
+        # and slot 31 of the last. Beat 16, which holds that slot, stands clear
+        # of the header and trailer of its packet.
+        return self.packets[last].merge_indices[31] - self.packets[first].merge_indices[31]
 
-    def ideal_rate(self, start=0, end=None):
-        packets = self.rate_packets(start, end)
-        return 100.0 * self.rate_span(start, end) / (packets[-1].arrivals[31] - packets[0].arrivals[31])
+    def ideal_rate(self, first, last):
+        cycles = self.packets[last].arrivals[31] - self.packets[first].arrivals[31]
+        return 100.0 * self.rate_span(first, last) / cycles
 
     def counters_at(self, cycle):
         values = {name: 0 for name in self.counts}
@@ -767,13 +792,14 @@ class Framer:
         return values
 
     def irq_status_at(self, cycle):
-        changes = [(event_cycle, 0, 1 << bit) for event_cycle, bit in self.irq_events]
-        changes += [(write_cycle, 1, bits) for write_cycle, bits in self.irq_writes]
-        status = 0
-        for change_cycle, clear, bits in sorted(changes):
+        # A set and a clear in the same cycle leave the bit set.
+        changes = [(event_cycle, 1, 1 << bit) for event_cycle, bit in self.irq_events]
+        changes += [(write_cycle, 0, bits) for write_cycle, bits in self.irq_writes]
+        status = self.irq_initial
+        for change_cycle, set_bits, bits in sorted(changes):
             if change_cycle > cycle:
                 break
-            status = status & ~bits if clear else status | bits
+            status = status | bits if set_bits else status & ~bits
         return status
 
     def packet_open_at(self, cycle):

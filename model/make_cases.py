@@ -67,6 +67,7 @@ class Case:
         self.records = []
         self.options = {"seed": seed}
         self.figure = None
+        self.rate = None
         self.end = 0
         self.lane_cycle = [0, 0, 0, 0]
         self.occupancy = 12
@@ -121,6 +122,10 @@ class Case:
 
     def checkpoint(self, cycle, status=True, packet_open=None):
         self.segment.checkpoints.append((cycle, status, packet_open))
+        self.end = max(self.end, cycle + 200)
+
+    def irq_read(self, cycle):
+        self.segment.checkpoints.append((cycle, "irq", None))
         self.end = max(self.end, cycle + 200)
 
     def special(self, cycle, kind, b=0, c=0, d=0):
@@ -188,9 +193,18 @@ class Case:
     # ---- output -------------------------------------------------------------
 
     def run_models(self):
+        # IRQ_STATUS lives through a core reset, so each segment starts from
+        # the status that the one before it reached.
+        irq_status = 0
         for segment in self.segments:
-            framer = m.Framer(segment.config, self.margin)
+            framer = m.Framer(segment.config, self.margin, irq_status)
             framer.run(segment.stimulus)
+            if segment.end is not None:
+                for event_cycle, bit in framer.irq_events:
+                    if bit != m.IRQ_PACKET_SENT and abs(event_cycle - segment.end) < 60:
+                        raise m.AmbiguousCase(f"{self.name}: interrupt event at {event_cycle} "
+                                              f"near a core reset at {segment.end}")
+                irq_status = framer.irq_status_at(segment.end + m.WRITE_TO_CORE)
             segment.framer = framer
             horizon = segment.end if segment.end is not None else None
             check(framer, horizon, self.occupancy, self.distance, self.name)
@@ -198,6 +212,12 @@ class Case:
                 self.expect_registers(framer, cycle, status, packet_open)
 
     def expect_registers(self, framer, cycle, status, packet_open):
+        if status == "irq":
+            for event_cycle, bit in framer.irq_events:
+                if bit != m.IRQ_PACKET_SENT and abs(event_cycle - cycle) < 60:
+                    raise m.AmbiguousCase(f"{self.name}: IRQ_STATUS read at {cycle} near an event")
+            self.read(cycle, m.IRQ_STATUS, framer.irq_status_at(cycle), 0x0F)
+            return
         last = framer.last_event(cycle)
         upcoming = framer.next_event(cycle)
         if last > cycle - 150 or (upcoming is not None and upcoming < cycle + 60):
@@ -222,13 +242,15 @@ class Case:
 
     def write_file(self, directory):
         self.run_models()
-        if "rate" in self.options:
+        if self.rate is not None:
             framer = self.segments[0].framer
-            window = (self.options.get("rate_from", 0), self.options.get("rate_to"))
-            rate = framer.ideal_rate(*window)
+            first, last = framer.rate_window(**self.rate)
+            rate = framer.ideal_rate(first, last)
             if abs(rate - 100.0) > 1e-9:
                 raise m.AmbiguousCase(f"{self.name}: an ideal pipeline measures {rate:.3f} percent")
-            self.options["rate"] = framer.rate_span(*window)
+            self.options["rate"] = framer.rate_span(first, last)
+            self.options["rate_from"] = first
+            self.options["rate_to"] = last
         if "watchdog" not in self.options:
             self.options["watchdog"] = self.end + 20000
         path = os.path.join(directory, f"{self.name}.txt")
@@ -364,7 +386,7 @@ def workload():
         case.write(cycle, m.IRQ_STATUS, 0x10)
     case.frame(finish + 200)
     case.checkpoint(finish + 1500)
-    case.options["rate"] = 0
+    case.rate = {"after_drop": True}
     return case
 
 
@@ -421,6 +443,31 @@ def latency():
     # Tiles paced at one beat every three cycles
     next_tile([ascending(200, 8), ascending(201, 8), ascending(202, 8), ascending(203, 8)], pace=3)
 
+    # The first twelve detections cluster within the overlap width in the
+    # middle of the strip, and none of them is held
+    middle = (tile % 32) * 128 + 60
+    next_tile([[det(middle + (3 * lane + index) % 8, lane * 3 + index, tile) for index in range(3)]
+               + [det(middle + 30 + index, lane, tile) for index in range(4)] for lane in range(4)])
+
+    # The last run starts on the last beat with the smallest key, for every
+    # leaf and in both slots. A one-beat tile still in the merge when the
+    # measured tile begins puts the measured tile in the other slot.
+    for leaf in range(16):
+        for behind in (False, True):
+            start = cycle
+            if behind:
+                case.tile(cycle, tile, [[det(300, lane, tile)] for lane in range(4)])
+                tile += 1
+                start += 1
+            runs = [[det(200 - 10 * run, run, tile), det(205 - 10 * run, run, tile)] for run in range(leaf)]
+            entries = [data for run in runs for data in run] + [det(5, 9, tile)]
+            # A lone detection would wait for its beat's second slot
+            partner = [det(250, 1, tile), det(251, 1, tile)] if leaf == 0 else []
+            case.measure(tile)
+            last = case.tile(start, tile, [entries, partner, [], []])
+            cycle = last + 250
+            tile += 1
+
     case.checkpoint(cycle + 200)
     return case
 
@@ -432,11 +479,19 @@ def repeats():
     case.write(44, m.PKT_TIMEOUT, 1500)
     case.lane_cycle = [300] * 4
 
-    def body(tile, count=12, strip=128):
-        return interior(tile, tile * strip + 8, tile * strip + strip - 1, count, generator)
+    def body(tile, count=12, shift=7):
+        base = (tile % (1 << (12 - shift))) << shift
+        return interior(tile, base + 8, base + (1 << shift) - 1, count, generator)
 
     def send(tile, special, count=12, at=0):
         return case.send(tile, spread(special + body(tile, count), generator), at)
+
+    def send_in_lane(tile, special, at=0):
+        # The special detections go to lane 0 as one run, in the order given
+        # where their range bins are equal.
+        lanes = spread(body(tile), generator)
+        lanes[0] = sorted(lanes[0] + special, key=m.range_of)
+        return case.send(tile, [split_runs(lane, 1) if lane else [] for lane in lanes], at)
 
     # Copies later stronger, weaker, equal, and out of tolerance
     send(4, [])
@@ -451,12 +506,13 @@ def repeats():
     # Distinct targets with equal keys beside a true repeat
     lanes = spread(body(7), generator)
     lanes[0] = sorted(lanes[0] + [det(900, 33, 7, 300, 11, 0), det(1030, 5, 7, 300, 0, 0)], key=m.range_of)
-    lanes[1] = sorted(lanes[1] + [det(1030, 5, 7, 310, 1, 0), det(1040, 6, 7, 200, 0, 0)], key=m.range_of)
+    lanes[1] = sorted(lanes[1] + [det(1030, 5, 7, 310, 1, 0), det(1028, 6, 7, 200, 0, 0)], key=m.range_of)
     case.send(7, [split_runs(lane, 1) if lane else [] for lane in lanes])
 
-    # One held detection against two copies, the later copy weaker and then stronger
-    send(8, [det(1030, 5, 8, 100, 0, 0), det(1040, 6, 8, 100, 0, 0), det(1040, 6, 8, 50, 0, 0),
-             det(1160, 2, 8, 100, 0, 0), det(1153, 0, 8, 500, 0, 0)])
+    # One held detection against two copies, the first weaker and the second
+    # stronger, which finds it resolved; a detection just above the band
+    send_in_lane(8, [det(1030, 5, 8, 100, 0, 0), det(1028, 6, 8, 100, 0, 0), det(1028, 6, 8, 300, 0, 0),
+                     det(1160, 2, 8, 100, 0, 0), det(1153, 0, 8, 500, 0, 0)])
 
     # A tile whose first detection is a dropped copy and that loses its seventeenth run
     runs = [[det(1153, 0, 9, 100), det(1160, 2, 9, 300), det(1160, 2, 9, 250), det(1170, 1, 9, 80)]]
@@ -466,6 +522,21 @@ def repeats():
     # No following tile, so the hold timeout releases the band
     send(10, [det(1410, 3, 10, 200), det(1412, 4, 10, 200)])
     send(11, [det(1410, 3, 11, 100), det(1412, 4, 11, 100)], at=case.idle_after(3000))
+
+    # The hold timeout at its largest value releases the band, and a copy
+    # that comes later is sent beside it. The packet before it closes on the
+    # packet timeout at its largest value.
+    at = case.idle_after(3000)
+    case.write(at, m.HOLD_TIMEOUT, 0xFFFF)
+    case.write(at + 10, m.PKT_TIMEOUT, 0xFFFF)
+    send(40, [], at=at + 100)
+    case.send(41, [[det(1282, 7, 41, 200)], [], [], []], at=case.idle_after(20000))
+    send(42, [det(1282, 7, 42, 100)], at=case.idle_after(82000))
+    at = case.idle_after(2000)
+    case.write(at, m.CONTROL, 1)
+    case.write(at + 200, m.HOLD_TIMEOUT, 400)
+    case.write(at + 210, m.PKT_TIMEOUT, 1500)
+    case.lane_cycle = [at + 300] * 4
 
     # An empty tile ends and releases the band
     send(12, [det(1667, 8, 12, 300)], at=case.idle_after(3000))
@@ -483,21 +554,54 @@ def repeats():
     send(19, [det(2563, 3, 19, 300)], at=case.idle_after(3000))
     case.write(case.idle_after(150), m.CONTROL, 1)
 
+    # The first and last bins of the band are held, the bins beside it are not
+    edges = [(2943, 1), (2944, 2), (2951, 3), (2952, 4)]
+    send(22, [det(bin, doppler, 22, 300) for bin, doppler in edges], at=case.idle_after(3000))
+    send(23, [det(bin, doppler, 23, 100) for bin, doppler in edges])
+
+    # A narrower overlap bounds the band
+    at = case.idle_after(600)
+    case.write(at, m.OVERLAP, 3)
+    send(24, [det(3202, 5, 24, 200), det(3203, 6, 24, 200)], at=at + 100)
+    send(25, [det(3202, 5, 25, 400), det(3203, 6, 25, 400)])
+    at = case.idle_after(600)
+    case.write(at, m.OVERLAP, 8)
+
     # No band beyond range bin 4095
-    send(31, [det(4000 + index, index, 31, 100) for index in range(10)], at=case.idle_after(3000))
+    send(31, [det(4000 + index, index, 31, 100) for index in range(10)], at=at + 2400)
     case.checkpoint(case.idle_after(2600))
 
-    # Narrow strips, then azimuth and elevation tolerances
+    # A frame sync while two tiles of the next frame wait behind a stalled
+    # DMA. Its marker follows the second tile, whose repeat still finds the
+    # first tile's band, and whose own band it releases.
     at = case.idle_after(3000)
+    case.write(at, m.HOLD_TIMEOUT, 0xFFFF)
+    case.write(at + 10, m.PKT_TIMEOUT, 0xFFFF)
+    stall = at + 200
+    case.stall(stall, stall + 2500)
+    send(58, [det(3458, 9, 58, 300)], count=60, at=stall + 20)
+    send(59, [det(3458, 9, 59, 200), det(3586, 4, 59, 300)], count=60)
+    case.frame(stall + 1200)
+    at = case.quiet_after(600)
+    send(64, [det(3586, 4, 64, 100)], at=at)
+    at = case.quiet_after(600)
+    case.write(at, m.CONTROL, 1)
+    case.write(at + 200, m.HOLD_TIMEOUT, 400)
+    case.write(at + 210, m.PKT_TIMEOUT, 1500)
+    case.checkpoint(at + 600)
+
+    # Narrow strips with tile numbers beyond the strips of a frame, then
+    # azimuth and elevation tolerances
+    at += 900
     case.write(at, m.STRIP_SHIFT, 4)
     case.write(at + 10, m.AZ_TOL, 0)
     case.write(at + 20, m.EL_TOL, 5)
     at += 100
-    case.send(40, spread([det(640 + index, index, 40) for index in range(8, 16)]
-                         + [det(660, 1, 40, 100, 3, 0), det(662, 1, 40, 100, 3, 0)], generator), at)
-    case.send(41, spread([det(656 + index, index + 20, 41) for index in range(8, 16)]
-                         + [det(660, 1, 41, 200, 3, 5), det(662, 1, 41, 200, 4, 0)], generator))
-    case.send(42, spread([det(672 + index, index, 42) for index in range(8, 16)], generator))
+    case.send(296, spread([det(640 + index, index, 296) for index in range(8, 16)]
+                          + [det(660, 1, 296, 100, 3, 0), det(662, 1, 296, 100, 3, 0)], generator), at)
+    case.send(297, spread([det(656 + index, index + 20, 297) for index in range(8, 16)]
+                          + [det(660, 1, 297, 200, 3, 5), det(662, 1, 297, 200, 4, 0)], generator))
+    case.send(298, spread([det(672 + index, index, 298) for index in range(8, 16)], generator))
     case.checkpoint(case.idle_after(2600))
     return case
 
@@ -509,6 +613,7 @@ def line(tile, low, count, step=1, doppler=0, snr=100):
 def limits():
     case = Case("limits", seed=14)
     case.occupancy = None
+    generator = case.random
     case.write(40, m.HOLD_TIMEOUT, 64)
     case.write(44, m.PKT_TIMEOUT, 200)
     case.write(48, m.IRQ_ENABLE, 0x1F)
@@ -519,6 +624,10 @@ def limits():
         case.checkpoint(at)
         case.write(at + 150, m.IRQ_STATUS, 0x1F)
         return at + 300
+
+    def lane_tile(lane, tile, at, entries, pace=1):
+        for index, data in enumerate(entries):
+            case.beat(lane, at + pace * index, data, int(index == len(entries) - 1))
 
     def timed_runs(tile, at, events, end):
         # Each event starts a run in its lane at its cycle; a run starts with
@@ -591,6 +700,87 @@ def limits():
     case.send(52, [None, None, None, line(52, 40, 10)], at + 60)
     at = settle()
 
+    # A lane that joins a newer slot is marked absent from the older one
+    lane_tile(0, 70, at, line(70, 20, 40, 2), pace=2)
+    lane_tile(3, 71, at + 20, line(71, 30, 10))
+    lane_tile(1, 71, at + 40, line(71, 31, 10))
+    lane_tile(2, 71, at + 40, line(71, 32, 10))
+    lane_tile(0, 71, at + 120, line(71, 33, 10))
+    at = settle()
+
+    # A lane that begins a third tile waits for a free slot, marked absent
+    # from both open slots at once
+    lane_tile(0, 72, at, line(72, 20, 30, 2), pace=3)
+    lane_tile(1, 73, at + 20, line(73, 21, 30, 2), pace=3)
+    lane_tile(2, 74, at + 40, line(74, 22, 10))
+    lane_tile(3, 72, at + 60, line(72, 23, 10))
+    lane_tile(0, 73, at + 130, line(73, 24, 10))
+    lane_tile(3, 74, at + 200, line(74, 25, 10))
+    lane_tile(0, 74, at + 260, line(74, 26, 10))
+    lane_tile(1, 74, at + 260, line(74, 27, 10))
+    at = settle()
+
+    # The detections of a dropped run take places in the half
+    runs = [line(76, 2000 - 100 * run, 10, 1, run) for run in range(16)]
+    runs.append(line(76, 300, 100, 1, 16))
+    case.send(76, [[data for run in runs for data in run], [], [], []], at)
+    at = settle()
+
+    # No run begins beyond the 256th detection, so later runs in other lanes keep their numbers
+    runs = [line(77, 2000 - 100 * run, 10, 1, run) for run in range(12)]
+    runs.append(line(77, 300, 136, 1, 12))
+    runs.append([det(250 - 20 * run, 200 + run, 77) for run in range(3)])
+    lane_tile(0, 77, at, [data for run in runs for data in run])
+    lane_tile(1, 77, at + 290, line(77, 400, 4))
+    lane_tile(2, 77, at + 320, line(77, 410, 4))
+    lane_tile(3, 77, at + 350, line(77, 420, 4))
+    at = settle()
+
+    # Tiles of sixteen runs of random lengths back to back, so that every node
+    # sees one input finish its tile before the other
+    for tile in range(80, 88):
+        lanes = []
+        for lane in range(4):
+            entries = []
+            for run in range(4):
+                low = 1500 - 100 * run
+                entries += [det(low + 3 * index, generator.randrange(256), tile)
+                            for index in range(generator.randint(1, 12))]
+            lanes.append(entries)
+        case.send(tile, lanes, at)
+    at = settle()
+
+    # One lane's sixteen runs, and then seventeen, bound in the second slot
+    # while the tile before waits for a slow lane
+    tile = 90
+    for lane, count in ((0, 16), (1, 16), (2, 16), (3, 16), (2, 17)):
+        slow = (lane + 1) % 4
+        for other in range(4):
+            entries = line(tile, 20 + other, 30, 1) if other == slow else [det(20 + other, other, tile)]
+            lane_tile(other, tile, at, entries, pace=4 if other == slow else 1)
+        runs = [line(tile + 1, 1000 - 40 * run, 2, 5, run) for run in range(count)]
+        lane_tile(lane, tile + 1, at + 20, [data for run in runs for data in run])
+        for other in range(4):
+            if other != lane:
+                start = at + 160 if other == slow else at + 60
+                case.beat(other, start, det(0, 0, tile + 1), 1, 1)
+        at = settle()
+        tile += 2
+
+    # Two lanes begin tiles of different numbers in the same cycle, and the
+    # rules apply to them in lane order. An older tile in the lower lane
+    # opens first and the newer one opens beside it; a newer tile in the lower
+    # lane opens first and the older one is discarded.
+    for older, newer in ((0, 1), (3, 2)):
+        lane_tile(older, tile, at, line(tile, 10, 10))
+        lane_tile(newer, tile + 1, at, line(tile + 1, 20, 10))
+        for other in range(4):
+            if other not in (older, newer):
+                lane_tile(other, tile + 1, at + 40, line(tile + 1, 30 + other, 10))
+        lane_tile(older, tile + 1, at + 80, line(tile + 1, 40, 10))
+        at = settle()
+        tile += 2
+
     # Tile numbers wrap
     for tile in (65534, 65535, 0, 1):
         case.send(tile, [line(tile, 10 * lane, 6) for lane in range(4)], at)
@@ -598,10 +788,20 @@ def limits():
 
     # A full duplicate window, and copies of entries pushed out and still held
     case.write(at, m.STRIP_SHIFT, 4)
+    case.write(at + 10, m.OVERLAP, 32)
     at += 100
     case.send(60, [line(60, 980, 20, 1, 0, 200), [], [], []], at)
     case.send(61, [[det(980, 0, 61, 100), det(995, 15, 61, 100), det(1000, 1, 61, 100)], [], [], []])
     at = settle()
+
+    # Held entries followed by detections below the band, which release
+    # nothing, so the window fills and pushes out held entries and then the
+    # others behind them
+    for tile, held in ((62, 15), (64, 13), (66, 14)):
+        low = (tile % 256 + 1) * 16 + 2
+        case.send(tile, [line(tile, low, held, 1, 0, 200), [], [], []], at)
+        case.send(tile + 1, [line(tile + 1, 900, 20, 1, 50), [], [], []])
+        at = settle()
     return case
 
 
@@ -610,25 +810,31 @@ def stream():
     case.distance = 8
     generator = case.random
     case.write(40, m.IRQ_ENABLE, 0x10)
+    case.write(44, m.OVERLAP, 0)
     case.lane_cycle = [300] * 4
 
-    # Small tiles back to back, beyond the strips so that nothing is held
+    # Small tiles back to back, with no overlap band so that nothing is held.
+    # Each carries a detection where its band would be and a copy of the one
+    # of the tile before, and both copies are sent.
+    previous = None
     for tile in range(100, 148):
         body = [det(generator.randrange(4096), generator.randrange(256), tile, generator.randint(1, 900))
-                for _ in range(16)]
+                for _ in range(14)]
+        edge = det(((tile % 32) + 1) * 128 + generator.randrange(8), 77, tile, 500)
+        body += [edge, copy_of(previous, tile, 300) if previous else det(5, 78, tile)]
+        previous = edge
         lanes = [[] for _ in range(4)]
         for index, data in enumerate(body):
             lanes[index % 4].append(data)
         case.send(tile, [split_runs(lane, generator.randint(1, 3)) for lane in lanes])
-    case.options["rate_from"] = 0
-    case.options["rate_to"] = case.quiet_after(100)
-    case.options["rate"] = 0
+    case.rate = {"until": case.quiet_after(100)}
     case.figure = "small_tile_rate_pct"
     at = case.quiet_after(1500)
     case.checkpoint(at)
 
     # Back-pressure with repeats across borders
     case.write(at + 200, m.STRIP_SHIFT, 5)
+    case.write(at + 205, m.OVERLAP, 8)
     case.write(at + 210, m.HOLD_TIMEOUT, 0xFFFF)
     case.write(at + 220, m.PKT_TIMEOUT, 0xFFFF)
     at += 400
@@ -667,6 +873,38 @@ def stream():
     case.write(at, m.CONTROL, 1)
     at += 1000
     case.checkpoint(at)
+
+    # A second frame sync while the first still waits for its tile is merged
+    # with it, so only the first tile's packet closes on a frame
+    stall = at + 200
+    case.stall(stall, stall + 2500)
+    case.send(70, spread(interior(70, 70 * 32 + 8, 70 * 32 + 31, 60, generator)
+                         + [det(71 * 32 + 1, 5, 70, 300)], generator), stall + 20)
+    case.frame(stall + 600)
+    case.send(71, spread(interior(71, 71 * 32 + 8, 71 * 32 + 31, 60, generator)
+                         + [det(71 * 32 + 1, 5, 71, 100), det(72 * 32 + 3, 6, 71, 300)], generator), stall + 900)
+    case.frame(stall + 1400)
+    at = case.quiet_after(400)
+    case.write(at, m.CONTROL, 1)
+    at += 1000
+    case.checkpoint(at)
+
+    # Three frame syncs while a stalled DMA holds a tile in the filter. With
+    # tiles of a size that has left the merge tree but fills the filter, the
+    # first one's marker waits to be sent, and the later ones wait behind it.
+    # Their markers find no packet open, so only the frame count shows them.
+    for size in range(22, 28):
+        stall = at + 200
+        case.stall(stall, stall + 700)
+        case.send(72, spread(interior(72, 72 * 32 + 8, 72 * 32 + 31, size, generator), generator), stall + 20)
+        case.frame(stall + 300)
+        case.frame(stall + 400, modeled=False)
+        case.frame(stall + 500, modeled=False)
+        at = case.quiet_after(400)
+        case.write(at, m.CONTROL, 1)
+        at += 500
+    case.checkpoint(at)
+    at += 200
 
     # Flush while the next tile is still being collected
     case.send(60, spread(interior(60, 60 * 32 + 8, 60 * 32 + 31, 30, generator)
@@ -788,7 +1026,7 @@ def registers():
     case.write(at, m.PKT_TIMEOUT, 3000)
     case.send(tile, [line(tile, 30, 3), [], [], []], at + 50)
     at += 400
-    case.read(at, m.STATUS, 0x7, 0x7)
+    case.checkpoint(at, packet_open=True)
     case.write(at + 100, m.CONTROL, 1)
     at += 500
     case.read(at, m.STATUS, 0x3, 0x7)
@@ -842,12 +1080,17 @@ def resets_core():
     case.checkpoint(at)
     at += 300
 
-    # A longer core reset with register reads while it acts
-    tile = traffic(case, tile, 10, at, generator)
-    reset = at + 250
+    # A longer core reset with register reads while it acts; a run drop
+    # before it stays in IRQ_STATUS
+    runs = [line(tile, 400 - 12 * run, 2, 5, run) for run in range(17)]
+    case.send(tile, [[data for run in runs for data in run], [], [], []], at)
+    tile = traffic(case, tile + 1, 10, at + 60, generator)
+    reset = at + 300
     case.reset(reset, CORE, length_ns=800)
     case.read(reset + 14, m.DETECTIONS_IN, 0)
     case.read(reset + 30, m.STATUS, 0x0, 0x1)
+    case.irq_read(reset + 44)
+    case.read(reset + 60, m.IRQ_ENABLE, 0x10)
     case.read(reset + 90, m.PKT_TIMEOUT, 300)
     case.read(reset + 110, m.STATUS, 0x1, 0x1)
     tile = traffic(case, tile, 4, reset + 130, generator)
@@ -869,6 +1112,29 @@ def resets_core():
     case.write(resume - 400, m.CONTROL, 2)
     case.write(resume - 380, m.IRQ_STATUS, 0x1F)
     tile = traffic(case, partial + 1, 6, resume, generator)
+    at = case.quiet_after(1500)
+    case.checkpoint(at)
+    at += 300
+
+    # Engine 0 has closed its tile when a core reset alone arrives, and the
+    # engines run on. Engine 0 begins the next tile while the others finish
+    # theirs, which they then discard, and the next tile is merged whole.
+    ahead = tile
+    for index, data in enumerate(line(ahead, 10, 10)):
+        case.beat(0, at + index, data, int(index == 9), modeled=False)
+    reset = at + 90
+    behind = {lane: line(ahead, 100 + lane, 60, 2) for lane in (1, 2, 3)}
+    for lane in (1, 2, 3):
+        for index, data in enumerate(behind[lane][:25]):
+            case.beat(lane, at + 3 * index, data, modeled=False)
+    case.reset(reset, CORE, engines=1)
+    for lane in (1, 2, 3):
+        for index, data in enumerate(behind[lane][25:]):
+            case.beat(lane, reset + 60 + 3 * index, data, int(index == 34))
+    for index, data in enumerate(line(ahead + 1, 20, 20)):
+        case.beat(0, reset + 2 + index, data, int(index == 19))
+    case.send(ahead + 1, [None] + [line(ahead + 1, 30 + lane, 20) for lane in (1, 2, 3)])
+    tile = traffic(case, ahead + 2, 3, 0, generator)
     at = case.quiet_after(1500)
     case.checkpoint(at)
     at += 300
@@ -979,6 +1245,14 @@ def resets_clocks():
         opened = next(packet.open_cycle for packet in framer.packets if packet.first_tile == number)
         cycle = opened - 16 + step
         case.reset(cycle, TB, offset_ps=(step * 3700) % 12500 + 200)
+    at = case.quiet_after(1500)
+    case.checkpoint(at)
+    at += 300
+
+    # A frame sync in the first tb_clk cycle after a time-base reset ends
+    # counts, and the next packet's frame count shows it
+    case.special(at, 11)
+    case.send(tile, [[det(20, 1, tile), det(21, 1, tile)], [], [], []], at + 300)
     at = case.quiet_after(1500)
     case.checkpoint(at)
     return case

@@ -143,5 +143,74 @@ class Filter(unittest.TestCase):
         self.assertEqual(len(framer.packets[0].slots), 20)
 
 
+class Band(unittest.TestCase):
+
+    def test_strip_from_tile_number(self):
+        config = m.Config()
+        self.assertEqual(config.band(5), (768, 775))
+        self.assertEqual(config.band(37), (768, 775))
+        self.assertIsNone(config.band(31))
+
+    def test_overlap_bounds_band(self):
+        config = m.Config(overlap=3)
+        self.assertEqual(config.band(24), (3200, 3202))
+        config = m.Config(overlap=0)
+        self.assertIsNone(config.band(24))
+        config = m.Config(strip_shift=12)
+        self.assertIsNone(config.band(0))
+
+    def test_detection_above_band_not_held(self):
+        stimulus = m.Stimulus(100)
+        stimulus.beat(0, 100, m.detection(775, 1, 0, 0, 200, 5))
+        stimulus.beat(0, 101, m.detection(776, 2, 0, 0, 200, 5), last=1)
+        for lane in (1, 2, 3):
+            stimulus.beat(lane, 100, m.detection(0, 0, 0, 0, 0, 5), last=1, user=1)
+        stimulus.beat(0, 120, m.detection(775, 1, 0, 0, 100, 6))
+        stimulus.beat(0, 121, m.detection(776, 2, 0, 0, 100, 6), last=1)
+        for lane in (1, 2, 3):
+            stimulus.beat(lane, 120, m.detection(0, 0, 0, 0, 0, 6), last=1, user=1)
+        framer = m.Framer().run(stimulus)
+        slots = [(m.range_of(d), m.tile_of(d)) for p in framer.packets for d in p.slots]
+        self.assertEqual(slots, [(775, 5), (776, 5), (776, 6)])
+
+
+class Slots(unittest.TestCase):
+
+    def test_join_marks_lane_absent_from_older_slot(self):
+        stimulus = m.Stimulus(100)
+        for index in range(20):
+            stimulus.beat(0, 100 + 2 * index, m.detection(10 + index, 0, 0, 0, 1, 70), last=int(index == 19))
+        stimulus.beat(3, 120, m.detection(30, 0, 0, 0, 1, 71), last=1)
+        stimulus.beat(1, 140, m.detection(31, 0, 0, 0, 1, 71), last=1)
+        stimulus.beat(2, 140, m.detection(32, 0, 0, 0, 1, 71), last=1)
+        stimulus.beat(0, 200, m.detection(33, 0, 0, 0, 1, 71), last=1)
+        framer = m.Framer().run(stimulus)
+        tiles = [m.tile_of(d) for p in framer.packets for d in p.slots]
+        self.assertEqual(tiles, [70] * 20 + [71] * 4)
+        self.assertEqual(framer.counts["tile_drops"], 0)
+
+
+class Registers(unittest.TestCase):
+
+    def test_detections_out_counts_placed_slots(self):
+        framer = run_tile([[(10, 0, 0, 0, 1), (11, 0, 0, 0, 1)], [], [], []])
+        placed = [cycle for cycle, name, _ in framer.events if name == "detections_out"]
+        self.assertEqual(len(placed), 2)
+        self.assertLess(max(placed), framer.packets[0].close_cycle)
+
+    def test_register_file_reset_clears_irq_status(self):
+        stimulus = m.Stimulus(100)
+        stimulus.write(400, None, 0)
+        framer = m.Framer(irq_status=0x11).run(stimulus)
+        self.assertEqual(framer.irq_status_at(300), 0x11)
+        self.assertEqual(framer.irq_status_at(500), 0)
+
+    def test_set_wins_over_clear(self):
+        framer = m.Framer()
+        framer.irq_events = [(200, m.IRQ_TILE_DROP)]
+        framer.irq_writes = [(200, 0x1F)]
+        self.assertEqual(framer.irq_status_at(200), 1 << m.IRQ_TILE_DROP)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -37,6 +37,13 @@ module dlf_reset_sync #(
 
   end
 
-  assign reset_out_n = test_mode ? reset_in_n : second_stage;
+  // The bypass is a cell of its own, kept through synthesis, so that no gate
+  // merges the raw reset into the logic behind it in functional mode.
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (second_stage),
+    .A1 (reset_in_n),
+    .S  (test_mode),
+    .X  (reset_out_n)
+  );
 
 endmodule

@@ -353,8 +353,10 @@ module dlf_tb;
   // Reset windows
   // ===========================================================================
 
-  // A reset acts from the third edge of its clock after assertion until the
-  // second edge after release; the windows below sit inside that span.
+  // Each reset passes a two-flop synchronizer, so its logic is reset at the
+  // third edge of its clock after the port falls, and its ports are idle from
+  // the fourth edge to the second after the port rises. The windows below are
+  // those edges.
   int     core_low_edges  = 0;
   int     core_high_edges = 0;
   int     core_last_low   = 0;
@@ -486,7 +488,9 @@ module dlf_tb;
         if (head.last)
           if (!tile_close.exists(lane_tile[lane]) || tile_close[lane_tile[lane]] < cycle)
             tile_close[lane_tile[lane]] = cycle;
-        if (offered >= 0 && offered < core_release && cycle > core_release + 6)
+        // An idle lane takes it at the third edge after release, and tready
+        // may come two cycles later than that.
+        if (offered >= 0 && offered < core_release && cycle > core_release + 4)
           fail($sformatf("s_eng%0d took a beat offered through a core reset %0d edges after release",
                          lane, cycle - core_release));
         offered = -1;
@@ -653,9 +657,11 @@ module dlf_tb;
         continue;
       if (stamp_tb[at % HISTORY] < 0)
         continue;
+      // The frame count reaches the core through the same synchronizers as
+      // the time count, so it may show the value of up to 16 cycles earlier.
       if (count <= stamp_tb[at % HISTORY] && count + 4 >= stamp_tb[at % HISTORY]
           && (frames_value == stamp_frames[at % HISTORY][15:0]
-              || frames_value + 16'd1 == stamp_frames[at % HISTORY][15:0]))
+              || (at >= 16 && frames_value == stamp_frames[(at - 16) % HISTORY][15:0])))
         return 1'b1;
     end
     return 1'b0;
@@ -736,7 +742,7 @@ module dlf_tb;
       end
     end
 
-    if (count >= 32 && beat_cycle[0] >= rate_from && beat_cycle[0] <= rate_to) begin
+    if (count >= 32 && packets_seen >= rate_from && packets_seen <= rate_to) begin
       if (rate_first < 0)
         rate_first = beat_cycle[16];
       rate_last = beat_cycle[16];
@@ -1152,9 +1158,14 @@ module dlf_tb;
         break;
       end
     end
-    if ((write ? aw_cycle : ar_cycle) < cfg_release)
+    // An idle register file sees the request at the third cfg_clk edge after
+    // release and takes it at the fourth, and its ready may come two cycles
+    // later than that.
+    $display("INFO access after a register file reset accepted %0d core edges after release",
+             (write ? aw_cycle : ar_cycle) - cfg_release);
+    if ((write ? aw_cycle : ar_cycle) <= cfg_release + 2)
       fail("access accepted in a register file reset");
-    else if ((write ? aw_cycle : ar_cycle) > cfg_release + 8)
+    else if ((write ? aw_cycle : ar_cycle) > cfg_release + 10)
       fail($sformatf("access presented through a register file reset accepted %0d core edges after release",
                      (write ? aw_cycle : ar_cycle) - cfg_release));
     s_axil_awvalid = 1'b0;
@@ -1165,6 +1176,22 @@ module dlf_tb;
     wait_response(write, cfg_resets, ok);
     if (!write && r_data !== expect_value)
       fail($sformatf("register %h reads %h after a register file reset, expected %h", address, r_data, expect_value));
+  endtask
+
+  // A time-base reset at its minimum length, and a frame_sync edge in the
+  // first tb_clk cycle after the reset ends, which the next packet's frame
+  // count must show.
+  task automatic reset_frame();
+    tb_reset(TB_RESET_NS);
+    @(posedge tb_rst_n);
+    repeat (2)
+      @(posedge tb_clk);
+    #1.0;
+    frame_sync = 1'b1;
+    repeat (2)
+      @(posedge tb_clk);
+    #1.0;
+    frame_sync = 1'b0;
   endtask
 
   task automatic same_cycle_access(input logic [11:0] address, input logic [31:0] data,
@@ -1236,7 +1263,13 @@ module dlf_tb;
         "K": begin
           case (ops[i].a)
             1: sweep_step(REG_IRQ_STATUS, 32'h10, int'(signed'(ops[i].b)), REG_IRQ_STATUS, 4);
-            2: irq_switch = sweep_verdict("interrupt set against clear");
+            2: begin
+              // The clear acts at the first clk edge after the handshake, and
+              // a trailer sent at the handshake edge sets the bit at that edge.
+              irq_switch = sweep_verdict("interrupt set against clear");
+              if (irq_switch != 0)
+                fail($sformatf("a trailer %0d cycles from the clear handshake wins over it", irq_switch));
+            end
             3: sweep_step(REG_CONTROL, 32'h2, int'(signed'(ops[i].b)), REG_PACKETS, 0);
             4: begin
               counter_switch = sweep_verdict("counter increment against clear");
@@ -1252,6 +1285,7 @@ module dlf_tb;
             8: same_cycle_access(ops[i].b[11:0], ops[i].c, ops[i].d, ops[i].c);
             9: axi_write(ops[i].b[11:0], ops[i].c, 4'hF, int'(signed'(ops[i].d)), accepted, handshake);
             10: reset_access(ops[i].b[11:0], ops[i].c, ops[i].d[0]);
+            11: reset_frame();
             default: fail("unknown special sequence");
           endcase
         end
@@ -1341,17 +1375,29 @@ module dlf_tb;
     last_rdata  = s_axil_rdata;
   end
 
+  // IRQ_STATUS and IRQ_ENABLE live through a core reset and return to zero at
+  // a register file reset. A trailer sent while one acts leaves the bit unknown.
+  bit cfg_reset_seen = 1'b0;
+  bit sent_unknown   = 1'b0;
+
   always @(posedge clk) begin
     if (m_pkt_tvalid && m_pkt_tready && m_pkt_tlast && !core_in_reset) begin
       sent_event = cycle;
       sent_state = 1;
       sent_since = cycle + 2;
+      if (cfg_reset_seen)
+        sent_unknown = 1'b1;
     end
-    if (!rst_n || !cfg_rst_n)
-      sent_state = 2;
-    if (!cfg_rst_n) begin
+    if (!cfg_rst_n || cfg_in_reset) begin
+      cfg_reset_seen = 1'b1;
+      sent_state     = 2;
       enable_mirror  = '0;
       enable_changed = cycle;
+    end else if (cfg_reset_seen && cfg_high_edges > 3) begin
+      cfg_reset_seen = 1'b0;
+      sent_state     = sent_unknown || sent_event >= cycle - 8 ? 2 : 0;
+      sent_since     = cycle;
+      sent_unknown   = 1'b0;
     end
   end
 
@@ -1408,14 +1454,20 @@ module dlf_tb;
     if (rate_merged > 0) begin
       if (rate_last <= rate_first)
         fail("no detection traffic to measure the merge rate");
-      else
+      else begin
         $display("FIGURE %s %0.2f", rate_figure, 100.0 * rate_merged / (rate_last - rate_first));
+        if (rate_last - rate_first > rate_merged)
+          fail($sformatf("%0d detections left the merge in %0d cycles", rate_merged, rate_last - rate_first));
+      end
     end
     if (latency_tiles.size() > 0) begin
       if (latency_done.size() != latency_tiles.size())
         fail($sformatf("latency measured for %0d of %0d tiles", latency_done.size(), latency_tiles.size()));
-      else
+      else begin
         $display("FIGURE tile_latency_cycles %0d", latency_max);
+        if (latency_max > 16)
+          fail("tile latency above 16 cycles");
+      end
     end
 
     $display("INFO %0d packets checked in %0d cycles", packets_seen, cycle);

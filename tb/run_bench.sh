@@ -25,7 +25,7 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1r
 files=$build/files.f
 {
   ls rtl/*.sv
-  echo tb/models/sky130_fd_sc_hd__sdlclkp.sv
+  ls tb/models/*.sv
   echo "$sram"
   echo tb/dlf_tb.sv
 } > "$files"
