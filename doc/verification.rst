@@ -411,3 +411,37 @@ kept with the other tool settings in tools/. The build uses every file in
 rtl/, the behavioral models of kit cells in tb/models/ and the SRAM model
 of the PDK. ``python3 model/make_cases.py`` writes the case files again,
 and ``python3 model/test_dlf_model.py`` checks the model.
+
+6 Mutants and coverage
+======================
+
+The sign-off command draws mutants from the RTL and runs every run of the
+bench on each. The figures below are from the run of
+``signoff run signoff/dlf_top.toml --only mutants`` on commit 4953998.
+
+========================  ========  =====
+Draw                      Caught    Bar
+========================  ========  =====
+30 over all modules       29 (97%)  85%
+20 in control logic       18 (90%)  70%
+========================  ========  =====
+
+Three mutants survive. Each was run against added timing sweeps and cases
+without a difference at the ports, and none is removed from the draw. The
+reasons below are inferred from the mutant's place and the port
+waveforms, and are not proved.
+
+=========  ==================================  ===============================================
+Mutant     Place                               Why no run catches it
+=========  ==================================  ===============================================
+9          ``dlf_axil_regs``, reset value of   The inverted bit clears the tile-drop interrupt
+           the interrupt clear level, bit 2    while the register file reset already clears it.
+108        ``dlf_packetizer``, condition that  A close marker held in the skid entry never
+           loads ``skid_reason``               meets an open packet in any case tried.
+109        ``dlf_merge_ctrl``, run end word    The run's end is known again at the tile's
+           at a run start                      close, before the merge reads it.
+=========  ==================================  ===============================================
+
+Coverage over all runs is 99.90% of the RTL's lines (969 of 970) and
+99.44% of its branches (357 of 359), against bars of 90%. No line or
+branch is excluded.
