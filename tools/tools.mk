@@ -17,3 +17,13 @@ LAYOUT_RUN      = $(LAYOUT) -exit -no_splash -no_init -threads $(THREADS) -log $
 
 # Equivalence of a placed netlist with the RTL
 EQUIV_RUN      := tools/equiv.sh
+
+# Four-state simulation of a netlist with the kit's cell models, from
+# unknown registers: $(call NETLIST_SIM,TOP,FILES)
+NETLIST_SIM     = $(SIMULATOR) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --threads 4 --top $(1) $(2)
+
+# The tools that the checks call must be on the path
+tools-present:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
