@@ -414,14 +414,19 @@ module dlf_packetizer (
 
   always_ff @(posedge clk) begin
     if (out_accept && (out_skid_valid || emit_any)) begin
-      if (out_skid_valid) begin
+      if (out_skid_valid)
         m_pkt_tdata <= out_skid_data;
-        m_pkt_tlast <= out_skid_last;
-      end else begin
+      else
         m_pkt_tdata <= emit_word;
-        m_pkt_tlast <= emit_trailer;
-      end
     end
+  end
+
+  // tlast is a control output, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      m_pkt_tlast <= 1'b0;
+    else if (out_accept && (out_skid_valid || emit_any))
+      m_pkt_tlast <= out_skid_valid ? out_skid_last : emit_trailer;
   end
 
   always_ff @(posedge clk) begin
