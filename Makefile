@@ -34,8 +34,14 @@ SRAM          := sky130_sram_2kbyte_1rw1r_32x512_8
 
 TECH_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF        := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-SRAM_LEF      := $(SRAM_DIR)/lef/$(SRAM).lef
+SRAM_KIT_LEF  := $(SRAM_DIR)/lef/$(SRAM).lef
+SRAM_LEF      := $(VIEW_DIR)/$(SRAM).lef
+SRAM_GDS      := $(SRAM_DIR)/gds/$(SRAM).gds
+CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+LAYER_TECH    := $(PLATFORM_DIR)/sky130hd.lyt
+RC_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
 SLOW_LIB      := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB   := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 FAST_LIB      := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_KIT_LIB  := $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LIB      := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
@@ -43,9 +49,10 @@ SRAM_LIB      := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
 
 export TOP FAN_IN THREADS RTL_FILES NETLIST SYNTH_DIR LAYOUT_DIR REPORT_DIR IMAGE_DIR
-export PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB
+export PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB RC_RULES
 
-.PHONY: all synth floorplan place timing images equiv check check-layout check-layout-fault clean
+.PHONY: all ci tools-present synth floorplan place route gds timing images equiv check check-layout check-layout-fault \
+        check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -59,6 +66,13 @@ all: place
 $(SRAM_LIB): $(SRAM_KIT_LIB)
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The macro's LEF states no gate area on its inputs, so the router would see
+# no antenna on the nets into them. The copy gives each input 0.06 um2.
+$(SRAM_LEF): $(SRAM_KIT_LEF)
+	@mkdir -p $(@D)
+	sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' \
+	    -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # =============================================================================
 # Synthesis
@@ -76,10 +90,10 @@ $(NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc flow/settings.tcl 
 # Layout stages
 # =============================================================================
 
-STAGE_FILES := flow/settings.tcl flow/common.tcl constraints/func.sdc $(SRAM_LIB)
+STAGE_FILES := flow/settings.tcl flow/common.tcl constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF)
 
 floorplan: $(LAYOUT_DIR)/4_grid.odb
-place: $(LAYOUT_DIR)/6_place.odb timing images
+place: $(LAYOUT_DIR)/6_place.odb timing $(IMAGE_DIR)/6_place.png
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) flow/scan.tcl
 $(LAYOUT_DIR)/2_macros.odb:    $(LAYOUT_DIR)/1_floorplan.odb
@@ -87,6 +101,11 @@ $(LAYOUT_DIR)/3_pins.odb:      $(LAYOUT_DIR)/2_macros.odb
 $(LAYOUT_DIR)/4_grid.odb:      $(LAYOUT_DIR)/3_pins.odb
 $(LAYOUT_DIR)/5_scan.odb:      $(LAYOUT_DIR)/4_grid.odb flow/scan.tcl
 $(LAYOUT_DIR)/6_place.odb:     $(LAYOUT_DIR)/5_scan.odb
+$(LAYOUT_DIR)/7_cts.odb:       $(LAYOUT_DIR)/6_place.odb
+$(LAYOUT_DIR)/8_groute.odb:    $(LAYOUT_DIR)/7_cts.odb
+$(LAYOUT_DIR)/9_route.odb:     $(LAYOUT_DIR)/8_groute.odb
+$(LAYOUT_DIR)/10_eco.odb:      $(LAYOUT_DIR)/9_route.odb
+$(LAYOUT_DIR)/11_final.odb:    $(LAYOUT_DIR)/10_eco.odb
 
 $(LAYOUT_DIR)/%.odb: flow/%.tcl $(STAGE_FILES)
 	@mkdir -p $(LAYOUT_DIR) $(REPORT_DIR)
@@ -95,6 +114,27 @@ $(LAYOUT_DIR)/%.odb: flow/%.tcl $(STAGE_FILES)
 	@grep -h "^\[stage\]" $(LAYOUT_DIR)/$*.log
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+
+# =============================================================================
+# Routed block
+# =============================================================================
+
+FINAL_DEF     := $(LAYOUT_DIR)/11_final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/11_final.v
+FINAL_GDS     := $(LAYOUT_DIR)/$(TOP).gds
+
+route: $(LAYOUT_DIR)/11_final.odb
+gds: $(FINAL_GDS)
+
+$(FINAL_NETLIST) $(LAYOUT_DIR)/11_final_max.spef $(LAYOUT_DIR)/11_final_nom.spef \
+    $(LAYOUT_DIR)/11_final_min.spef: $(LAYOUT_DIR)/11_final.odb ;
+
+# The cells' and macros' layouts merged under the routed DEF
+$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py $(SRAM_LEF)
+	FINAL_DEF=$(FINAL_DEF) FINAL_GDS=$@ LAYER_TECH=$(LAYER_TECH) CELL_GDS=$(CELL_GDS) SRAM_GDS=$(SRAM_GDS) \
+	    klayout -zz -r flow/stream_gds.py > $(LAYOUT_DIR)/stream.log 2>&1 \
+	    || (tail -20 $(LAYOUT_DIR)/stream.log; rm -f $@; exit 1)
+	@grep -h "^\[stage\]" $(LAYOUT_DIR)/stream.log
 
 # =============================================================================
 # Timing and pictures
@@ -107,7 +147,7 @@ $(REPORT_DIR)/6_place_%.log: $(LAYOUT_DIR)/6_place.odb flow/timing.tcl constrain
 	    || (tail -30 $@; exit 1)
 	@grep -h "^\[stage\]" $@
 
-images: $(IMAGE_DIR)/6_place.png
+images: $(IMAGE_DIR)/6_place.png $(IMAGE_DIR)/7_cts.png $(IMAGE_DIR)/11_final.png
 
 $(IMAGE_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/image.tcl
 	@mkdir -p $(IMAGE_DIR)
@@ -145,11 +185,142 @@ check-layout-fault: $(PLACED_DEF) flow/check_layout.tcl tests/cases/layout_damag
 	PLACED_DEF=$(DAMAGED_DEF) $(OPENROAD) flow/check_layout.tcl > $(CHECK_DIR)/damaged.log 2>&1; \
 	    status=$$?; $(CHECK_LINES) $(CHECK_DIR)/damaged.log | grep -v "^PASS"; test $$status -eq 1
 	@for item in keepout pins/sides macros/orientation scan/chain_3 routing/reserved_tracks; do \
-	    grep -q "^FAIL $$item " $(CHECK_DIR)/damaged.log || (echo "the damaged layout passed $$item"; exit 1); \
+	    grep -q "^FAIL $$item " $(CHECK_DIR)/damaged.log || { echo "the damaged layout passed $$item"; exit 1; }; \
 	done
 	@grep -q "^FAIL scan/chain_.*ends on a synchronizer" $(CHECK_DIR)/damaged.log \
 	    || (echo "the damaged layout passed the synchronizer rule"; exit 1)
 	@echo "damaged layout failed as expected"
 
+# =============================================================================
+# Checks of the routed block
+# =============================================================================
+
+RULE_LINES   := grep -E "^(PASS|FAIL|RULE CHECK)"
+RULE_DAMAGED := $(CHECK_DIR)/11_final_damaged.def
+
+check-rules: $(FINAL_DEF) flow/check_rules.tcl
+	@mkdir -p $(CHECK_DIR)
+	ROUTED_DEF=$(FINAL_DEF) $(OPENROAD) flow/check_rules.tcl > $(CHECK_DIR)/rules.log 2>&1; \
+	    status=$$?; $(RULE_LINES) $(CHECK_DIR)/rules.log; test $$status -eq 0 && grep -q "^RULE CHECK PASS" $(CHECK_DIR)/rules.log
+
+# A copy with one fault of each rule must raise each rule's count
+check-rules-fault: $(FINAL_DEF) flow/check_rules.tcl tests/cases/rules_damage.tcl
+	@mkdir -p $(CHECK_DIR)
+	ROUTED_DEF=$(FINAL_DEF) $(OPENROAD) flow/check_rules.tcl > $(CHECK_DIR)/rules_clean.log 2>&1; \
+	    grep -q "^RULE CHECK" $(CHECK_DIR)/rules_clean.log
+	ROUTED_DEF=$(FINAL_DEF) DAMAGED_DEF=$(RULE_DAMAGED) $(OPENROAD) tests/cases/rules_damage.tcl \
+	    > $(CHECK_DIR)/rules_damage.log 2>&1 || (tail -20 $(CHECK_DIR)/rules_damage.log; exit 1)
+	ROUTED_DEF=$(RULE_DAMAGED) $(OPENROAD) flow/check_rules.tcl > $(CHECK_DIR)/rules_damaged.log 2>&1; \
+	    status=$$?; $(RULE_LINES) $(CHECK_DIR)/rules_damaged.log; test $$status -eq 1
+	@for rule in trunk_layers padding reserved_tracks; do \
+	    clean=$$(awk -v rule=$$rule '$$2 == rule {print $$3}' $(CHECK_DIR)/rules_clean.log); \
+	    damaged=$$(awk -v rule=$$rule '$$2 == rule {print $$3}' $(CHECK_DIR)/rules_damaged.log); \
+	    test -n "$$clean" -a -n "$$damaged" && test $$damaged -gt $$clean \
+	        || { echo "the damaged layout did not raise $$rule ($$clean, then $$damaged)"; exit 1; }; \
+	done
+	@echo "damaged layout failed as expected"
+
+# Insertion delay and skew at each mode and corner, on extracted wires
+MODES   := func shift
+CORNERS := slow typical fast
+
+CORNER_LIB_slow    := $(SLOW_LIB)
+CORNER_LIB_typical := $(TYPICAL_LIB)
+CORNER_LIB_fast    := $(FAST_LIB)
+CORNER_RC_slow     := max
+CORNER_RC_typical  := nom
+CORNER_RC_fast     := min
+
+check-clocks: $(FINAL_DEF) $(LAYOUT_DIR)/11_final.odb flow/check_clocks.tcl
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for mode in $(MODES); do \
+	    for corner in $(CORNERS); do \
+	        case $$corner in \
+	            slow)    lib=$(CORNER_LIB_slow);    rc=$(CORNER_RC_slow) ;; \
+	            typical) lib=$(CORNER_LIB_typical); rc=$(CORNER_RC_typical) ;; \
+	            fast)    lib=$(CORNER_LIB_fast);    rc=$(CORNER_RC_fast) ;; \
+	        esac; \
+	        log=$(CHECK_DIR)/clocks_$${mode}_$${corner}.log; \
+	        MODE=$$mode CORNER=$$corner CELL_LIB=$$lib SPEF=$(LAYOUT_DIR)/11_final_$$rc.spef FINAL_DEF=$(FINAL_DEF) \
+	            $(OPENROAD) flow/check_clocks.tcl > $$log 2>&1 || status=1; \
+	        grep -E "^(PASS|FAIL|CLOCK CHECK)" $$log || { echo "no verdict in $$log"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
+
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+               $(SRAM_DIR)/verilog/$(SRAM).v
+
+# A pattern through every chain of the final netlist, two-state. The kit's
+# flops are primitives that update at once, so in a netlist without delays a
+# flop whose clock comes through more buffers than its neighbour's takes the
+# neighbour's new value. The cell models from the kit's Liberty update their
+# flops at the end of the time step, as a real tree with hold met does.
+SCAN_DIR    := $(CHECK_DIR)/scan_shift
+SCAN_MODELS := $(CHECK_DIR)/liberty_cells.v
+
+$(SCAN_MODELS): $(TYPICAL_LIB)
+	@mkdir -p $(CHECK_DIR)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(CHECK_DIR)/liberty_cells.log 2>&1 \
+	    || (tail -20 $(CHECK_DIR)/liberty_cells.log; rm -f $@; exit 1)
+
+check-scan: $(FINAL_NETLIST) $(SCAN_MODELS) tests/cases/scan_shift_tb.sv tests/cases/scan_cells.v
+	@mkdir -p $(CHECK_DIR)
+	verilator --binary --timing -j $(THREADS) --Mdir $(SCAN_DIR) --top-module scan_shift_tb -o scan_shift \
+	    -Wno-fatal -Wno-lint -Wno-style \
+	    $(SCAN_MODELS) tests/cases/scan_cells.v $(SRAM_DIR)/verilog/$(SRAM).v $(FINAL_NETLIST) \
+	    tests/cases/scan_shift_tb.sv > $(CHECK_DIR)/scan_build.log 2>&1 \
+	    || (tail -20 $(CHECK_DIR)/scan_build.log; exit 1)
+	$(SCAN_DIR)/scan_shift +chains=$(LAYOUT_DIR)/5_scan.chains > $(CHECK_DIR)/scan_shift.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|SCAN SHIFT)|^chain" $(CHECK_DIR)/scan_shift.log; \
+	    test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" $(CHECK_DIR)/scan_shift.log
+
+# Control outputs known after reset, four-state from unknown registers, with
+# the kit's own cell models
+check-reset: $(FINAL_NETLIST) tests/cases/reset_tb.sv
+	@mkdir -p $(CHECK_DIR)
+	$(call NETLIST_SIM,reset_tb,$(CELL_MODELS) $(FINAL_NETLIST) tests/cases/reset_tb.sv) > $(CHECK_DIR)/reset.log 2>&1; \
+	    status=$$?; grep -E "RESET CHECK|after release" $(CHECK_DIR)/reset.log | head -20; \
+	    test $$status -eq 0 && grep -q "RESET CHECK PASS" $(CHECK_DIR)/reset.log
+
+# The floorplan targets on the routed layout: utilization, keep-out, pins
+check-final-layout: $(FINAL_DEF) flow/check_layout.tcl
+	@mkdir -p $(CHECK_DIR)
+	PLACED_DEF=$(FINAL_DEF) $(OPENROAD) flow/check_layout.tcl > $(CHECK_DIR)/final_layout.log 2>&1; \
+	    status=$$?; $(CHECK_LINES) $(CHECK_DIR)/final_layout.log; \
+	    test $$status -eq 0 && grep -q "^LAYOUT CHECK PASS" $(CHECK_DIR)/final_layout.log
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+PROJECT_CHECKS := check-layout check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout
+
+# Every check runs, and the target fails if any did
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) images
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	for target in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
+
+# =============================================================================
+# Landing checks
+# =============================================================================
+
+CI_DIR := build/signoff
+
+# Model tests, then sign-off on the sources with mutants, the flow through
+# placement with equivalence and the floorplan check, and the early sign-off
+# of the placed layout
+ci: tools-present
+	python3 -m unittest discover -s model -p 'test_*.py'
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/ci
+	$(MAKE) --no-print-directory place equiv check
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early

@@ -59,6 +59,12 @@ set step    [expr {$reserved_track_step * $pitch}]
 set clock_x [expr {$origin + (round(($bank_channel - $origin) / $step) + 0.5) * $step}]
 place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x 0] -force_to_die_boundary
 
+# tb_clk enters on met4 too, so that its whole trunk keeps to met3 and met4,
+# east of the south row below the time base
+set east_gap    [expr {([lindex $south end 1] + $core_x1) / 2}]
+set time_base_x [expr {$origin + (round(($east_gap - $origin) / $step) + 0.5) * $step}]
+place_pin -pin_name tb_clk -layer $clock_pin_layer -location [list $time_base_x 0] -force_to_die_boundary
+
 # =============================================================================
 # Scan chains
 # =============================================================================
@@ -92,7 +98,7 @@ foreach engine {0 1 2 3} {
 set east_pins [get_ports {m_pkt_* s_axil_* irq cfg_clk cfg_rst_n}]
 set_io_pin_constraint -pin_names $east_pins -region right:$street_y0-$street_y1
 
-set south_pins [get_ports {rst_n tb_clk tb_rst_n frame_sync scan_en test_mode}]
+set south_pins [get_ports {rst_n tb_rst_n frame_sync scan_en test_mode}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 
 # Nothing stands beside the keep-out

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/common.tcl
 
 # =============================================================================
 # Targets
@@ -127,8 +128,8 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[in_keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        foreach shape [wire_shapes $wire] {
+            if {[in_keepout {*}[lrange $shape 2 5]]} {
                 lappend in_square "[$net getName] wire"
             }
         }
@@ -423,8 +424,8 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    foreach shape [wire_shapes $wire] {
+        if {[[$tech findLayer [lindex $shape 1]] getRoutingLevel] > $top_level} {
             lappend high [$net getName]
             break
         }
@@ -446,15 +447,17 @@ proc on_reserved {x0 x1} {
     }
     return 0
 }
-proc in_macro {box} {
-    global block
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set footprint [$inst getBBox]
-            if {[$box xMin] >= [$footprint xMin] && [$box xMax] <= [$footprint xMax]
-                && [$box yMin] >= [$footprint yMin] && [$box yMax] <= [$footprint yMax]} {
-                return 1
-            }
+set footprints {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend footprints [$inst getBBox]
+    }
+}
+proc in_macro {x0 y0 x1 y1} {
+    foreach footprint $::footprints {
+        if {$x0 >= [$footprint xMin] && $x1 <= [$footprint xMax]
+            && $y0 >= [$footprint yMin] && $y1 <= [$footprint yMax]} {
+            return 1
         }
     }
     return 0
@@ -463,16 +466,18 @@ set blocked {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $layer && [on_reserved [$box xMin] [$box xMax]] && ![in_macro $box]} {
+            if {![$box isVia] && [$box getTechLayer] eq $layer && [on_reserved [$box xMin] [$box xMax]]
+                && ![in_macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
                 lappend blocked "[$net getName] strap at [um [$box xMin]]"
             }
         }
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [$shape getTechLayer] eq $layer && [on_reserved [$shape xMin] [$shape xMax]] && ![in_macro $shape]} {
-                lappend blocked "[$net getName] wire at [um [$shape xMin]]"
+        foreach shape [wire_shapes $wire] {
+            lassign $shape kind metal x0 y0 x1 y1
+            if {$kind eq "wire" && $metal eq $reserved_layer && [on_reserved $x0 $x1] && ![in_macro $x0 $y0 $x1 $y1]} {
+                lappend blocked "[$net getName] wire at [um $x0]"
             }
         }
     }

@@ -38,9 +38,12 @@ proc read_constraints {file} {
 
 # So does an endpoint that no constraint reaches. The timer lists endpoints
 # that only a set_max_delay bounds as well, so a path to each is looked for.
+# Once port delays count from a reference pin it also lists the address and
+# data inputs that drive nothing, which hold no path and are passed over.
 proc check_endpoints {} {
     tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints}
-    set open {}
+    set block [ord::get_db_block]
+    set open  {}
     foreach line [split $messages "\n"] {
         if {![regexp {^\s+(\S+)$} $line -> name]} {
             continue
@@ -48,6 +51,11 @@ proc check_endpoints {} {
         set endpoint [get_pins -quiet $name]
         if {![llength $endpoint]} {
             set endpoint [get_ports -quiet $name]
+            set bterm    [$block findBTerm $name]
+            if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+                && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+                continue
+            }
         }
         if {![llength $endpoint] || ![llength [find_timing_paths -to $endpoint -path_delay max]]} {
             lappend open $name
@@ -113,4 +121,130 @@ proc set_padding {} {
     }
     set_placement_padding -masters $masters -left $pad_sites -right $pad_sites
     return [llength $masters]
+}
+
+# Clock nets from the clock ports down to the last buffer before the
+# registers: every net of a clock network that feeds a buffer, inverter or
+# clock gate. The nets into registers and macros alone are the leaves.
+proc clock_trunks {block} {
+    global clock_ports
+    set trunks  {}
+    set visited {}
+    set front   [lmap port $clock_ports {[$block findBTerm $port] getNet}]
+    while {[llength $front]} {
+        set net   [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {[dict exists $visited $net]} {
+            continue
+        }
+        dict set visited $net 1
+        set feeds_cell 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![clock_cell_input $iterm]} {
+                continue
+            }
+            set feeds_cell 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend front [$output getNet]
+                }
+            }
+        }
+        if {$feeds_cell} {
+            lappend trunks $net
+        }
+    }
+    return $trunks
+}
+
+# The clock input of a buffer, inverter, delay cell or clock gate
+proc clock_cell_input {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    if {[regexp {__s?dlclkp_} $master]} {
+        return [expr {$pin eq "CLK"}]
+    }
+    return [expr {$pin eq "A" && [regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|buf|inv|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} $master]}]
+}
+
+# Markers of the router's own rule check on the wires as they stand
+proc router_markers {} {
+    tee -quiet -variable messages {detailed_route -check_only}
+    puts -nonewline $messages
+    if {![regexp {Number of violations = (\d+)} [lindex [regexp -all -inline {Number of violations = \d+} $messages] end] -> count]} {
+        error "the router's check gave no count"
+    }
+    return $count
+}
+
+# The shapes of a net's routing as {wire|via LAYER x0 y0 x1 y1}, a via by
+# its metal on each of its two routing layers
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths  [odb::dbWirePathItr]
+    set path   [odb::dbWirePath]
+    set piece  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {![$shape isVia]} {
+                lappend shapes [list wire [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [via_metal $via] outline metal
+            set dx [expr {[$shape xMin] - [lindex $outline 0]}]
+            set dy [expr {[$shape yMin] - [lindex $outline 1]}]
+            foreach box $metal {
+                lassign $box layer x0 y0 x1 y1
+                lappend shapes [list via $layer [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# A via's outline and its metal boxes, in its own coordinates
+proc via_metal {via} {
+    global via_metal_cache
+    set key [$via getName]
+    if {[info exists via_metal_cache($key)]} {
+        return $via_metal_cache($key)
+    }
+    set metal {}
+    set xs    {}
+    set ys    {}
+    foreach box [$via getBoxes] {
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+        if {[[$box getTechLayer] getType] eq "ROUTING"} {
+            lappend metal [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set outline [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys]]
+    set via_metal_cache($key) [list $outline $metal]
+    return $via_metal_cache($key)
+}
+
+# A box of a master as placed, by the instance's outline and orientation
+proc placed_box {inst box} {
+    set master  [$inst getMaster]
+    set outline [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {[$inst getOrient] in {MY R180}} {
+        lassign [list [expr {[$master getWidth] - $x1}] [expr {[$master getWidth] - $x0}]] x0 x1
+    }
+    if {[$inst getOrient] in {MX R180}} {
+        lassign [list [expr {[$master getHeight] - $y1}] [expr {[$master getHeight] - $y0}]] y0 y1
+    }
+    return [list [expr {[$outline xMin] + $x0}] [expr {[$outline yMin] + $y0}] \
+                 [expr {[$outline xMin] + $x1}] [expr {[$outline yMin] + $y1}]]
 }

@@ -63,6 +63,9 @@ set route_adjustment       0.2
 set reserved_layer         met4
 set reserved_track_step    4
 
+# Length of the opening left in a reserved track for a stub into an SRAM pin
+set pin_access_length      5.0
+
 # =============================================================================
 # Power grid
 # =============================================================================
@@ -83,6 +86,60 @@ set channel_density_limit  0.25
 set density_window         100.0
 set pad_sites              1
 set pad_pin_count          5
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+set clock_ports            {clk cfg_clk tb_clk}
+# Plain buffers take some 50 ps less than clock buffers of the same size at
+# the slow corner, which keeps a tree of ten levels under 3.5 ns there
+set clock_buffers          {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16}
+set clock_root_buffer      sky130_fd_sc_hd__buf_16
+set clock_cluster_size     24
+set clock_gate_cell        sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_sinks       48
+set clock_trunk_layers     met3-met4
+
+# Slew at the slow corner. At 0.25 ns the typical corner read up to 167 ps
+# at the clock pins, over its limit of 150 ps.
+set clock_max_slew         0.22
+set clock_max_skew         0.25
+
+# The register clock reaches its registers within this much of the core
+# clock's mean latency, as the two are timed as one synchronous pair. Its
+# root takes delay cells of some 0.5 ns at the slow corner while the gap is
+# wider than the coarse gap, and clock buffers of some 0.17 ns after that.
+set clock_pair_tolerance   0.10
+set clock_coarse_gap       0.70
+set clock_delay_cell       sky130_fd_sc_hd__clkdlybuf4s25_2
+set clock_trim_cell        sky130_fd_sc_hd__clkbuf_2
+set clock_max_delays       12
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+
+set setup_margin           0.05
+set hold_margin            0.10
+
+# Slew and load limits are met with a margin, in percent, as sign-off reads
+# the slow corner with the maximum RC of the kit's rules
+set slew_margin            20
+set cap_margin             20
+
+# =============================================================================
+# Routing stages
+# =============================================================================
+
+# Antenna repair keeps this share under the rule's ratio, as the router's
+# later detours can add to a net
+set diode_cell             sky130_fd_sc_hd__diode_2
+set antenna_margin         30
+set fill_cells             {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set route_end_iteration    64
+set antenna_rounds         3
+set eco_rounds             3
 
 # =============================================================================
 # Scan

@@ -1,0 +1,93 @@
+# =============================================================================
+# 8_groute.tcl    Global routing, repair on global routes and antennas
+# =============================================================================
+
+source flow/settings.tcl
+source flow/common.tcl
+
+set ::clock_tree_built 1
+read_stage 7_cts {slow fast}
+
+set block      [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_dont_use $dont_use_cells
+set_padding
+
+set trunks [clock_trunks $block]
+set_net_routing -layers $clock_trunk_layers [lmap net $trunks {$net getName}]
+
+# =============================================================================
+# Global routing
+# =============================================================================
+
+tee -quiet -file $report_dir/8_groute_route.txt \
+    [list global_route -congestion_report_file $report_dir/8_groute_congestion.rpt -verbose]
+set channel [open $report_dir/8_groute_route.txt]
+set routes  [read $channel]
+close $channel
+if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $routes -> resource demand usage horizontal vertical overflow]} {
+    error "no congestion report in $report_dir/8_groute_route.txt"
+}
+
+# The overflow counts against the capacity less the adjustment. An edge with
+# no free track at all stops the flow, as detailed routing could not mend it.
+if {$overflow > 0 && ![regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $routes]} {
+    error "global routing leaves gcell edges with no free track"
+}
+
+# So does a clock missed by more than repair on global routes can close
+estimate_parasitics -global_routing
+set placed_setup [sta::worst_slack -max]
+set placed_hold  [sta::worst_slack -min]
+if {$placed_setup < -0.05 * [get_property [get_clocks clk] period]} {
+    error "worst setup slack on global routes is $placed_setup ns"
+}
+
+# =============================================================================
+# Repair on global routes
+# =============================================================================
+
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_constraints constraints/func.sdc
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+tee -quiet -variable rerouted {global_route -end_incremental}
+puts -nonewline $rerouted
+set repaired_overflow 0
+regexp {exceed the adjusted capacity by (\d+) tracks} $rerouted -> repaired_overflow
+estimate_parasitics -global_routing
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies $block
+check_endpoints
+
+save_stage 8_groute
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/8_groute_endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end > $report_dir/8_groute_hold_endpoints.txt
+report_checks -path_delay max -fields {slew cap input fanout} > $report_dir/8_groute_worst_path.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_groute_electrical.txt
+set antennas [check_antennas -report_file $report_dir/8_groute_antennas.txt]
+
+report_stage [format "%.1f%% of tracks used, overflow %d; before repair worst setup slack %.3f ns, worst hold slack %.3f ns" \
+    $usage $overflow $placed_setup $placed_hold]
+report_stage [format "overflow %d after repair; worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns, %d antenna nets left (func, slow and fast, global routes)" \
+    $repaired_overflow [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $antennas]

@@ -1,0 +1,64 @@
+# =============================================================================
+# 9_route.tcl    Detailed routing on met1 to met4
+# =============================================================================
+
+source flow/settings.tcl
+source flow/common.tcl
+
+set ::clock_tree_built 1
+read_stage 8_groute {slow fast}
+
+set block      [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+set trunks [clock_trunks $block]
+set_net_routing -layers $clock_trunk_layers [lmap net $trunks {$net getName}]
+
+# =============================================================================
+# Detailed routing
+# =============================================================================
+
+set route_options [list \
+    -output_drc           $report_dir/9_route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer    $max_routing_layer \
+    -droute_end_iter      $route_end_iteration \
+    -verbose              1]
+detailed_route {*}$route_options
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+# Detours of the detailed routes break the ratio on nets that the global
+# routes kept under it, so diodes go in again and their nets are rerouted
+set antennas [check_antennas]
+set first_antennas $antennas
+for {set round 0} {$antennas && $round < $antenna_rounds} {incr round} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    check_placement -verbose
+    detailed_route {*}$route_options
+    set antennas [check_antennas]
+}
+global_connect
+
+set markers  [router_markers]
+set antennas [check_antennas -report_file $report_dir/9_route_antennas.txt]
+set faults   [check_wiring]
+
+save_stage 9_route
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/9_route_endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end > $report_dir/9_route_hold_endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_route_electrical.txt
+
+report_stage [format "%d router markers, %d antenna nets (%d before %d repair rounds), %d wiring faults" \
+    $markers $antennas $first_antennas $round $faults]
+report_stage [format "worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns (func, slow and fast, extracted)" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

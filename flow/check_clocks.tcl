@@ -1,0 +1,75 @@
+# =============================================================================
+# check_clocks.tcl    Clock insertion delay and skew of the routed block
+# =============================================================================
+
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+
+set max_insertion 3.5
+set max_skew      0.6
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(SRAM_LEF)
+read_liberty $::env(CELL_LIB)
+read_liberty $::env(SRAM_LIB)
+read_def $::env(FINAL_DEF)
+
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+read_spef $::env(SPEF)
+
+# The earliest and latest arrival at the register and macro clock pins of a
+# clock, from the timer's latency report; clock gates are no sinks
+proc latencies {clock} {
+    tee -quiet -variable text [list report_clock_latency -clock $clock -digits 4]
+    set found {}
+    set edge  ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> edge]} {
+            set early_pin ""
+            set late_pin  ""
+        } elseif {[regexp {^\s{0,3}[0-9.]+\s+network latency (\S+)$} $line -> early_pin]} {
+        } elseif {[regexp {^\s{6,}[0-9.]+ network latency (\S+)$} $line -> late_pin]} {
+        } elseif {[regexp {^\s+([0-9.]+)\s+([0-9.]+) latency$} $line -> low high]} {
+            if {$edge eq "" || $early_pin eq "" || $late_pin eq ""} {
+                error "unread latency report for $clock:\n$text"
+            }
+            lappend found $edge [list $low $high $early_pin $late_pin]
+        }
+    }
+    if {![llength $found]} {
+        error "no latency report for $clock:\n$text"
+    }
+    return $found
+}
+
+# Insertion delay is the latest arrival with the late derate of the mode's
+# constraints. Skew is the spread of the arrivals with the derates taken
+# off, as the derates' share between two registers is timed by the checks.
+set insertion {}
+foreach clock [lmap object [all_clocks] {get_name $object}] {
+    dict set insertion $clock [latencies $clock]
+}
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late  1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late  1.0 -net_delay
+
+set failures 0
+dict for {clock edges} $insertion {
+    foreach {edge figures} [latencies $clock] {
+        lassign $figures low high early_pin late_pin
+        set latest  [lindex [dict get $edges $edge] 1]
+        set spread  [expr {$high - $low}]
+        set passed  [expr {$latest <= $max_insertion && $spread <= $max_skew}]
+        if {!$passed} {
+            incr failures
+        }
+        puts [format "%-4s %-22s insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), earliest %s, latest %s" \
+            [expr {$passed ? "PASS" : "FAIL"}] "$clock/$edge/$mode/$corner" $latest $max_insertion $spread $max_skew $early_pin $late_pin]
+    }
+}
+
+puts [expr {$failures ? "CLOCK CHECK FAIL ($failures)" : "CLOCK CHECK PASS"}]
+exit [expr {$failures ? 1 : 0}]
