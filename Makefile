@@ -51,7 +51,7 @@ NETLIST       := $(SYNTH_DIR)/$(TOP).v
 export TOP FAN_IN THREADS RTL_FILES NETLIST SYNTH_DIR LAYOUT_DIR REPORT_DIR IMAGE_DIR
 export PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB RC_RULES
 
-.PHONY: all ci tools-present synth floorplan place route gds timing images equiv check check-layout check-layout-fault \
+.PHONY: all ci tools-present readme-picture synth floorplan place route gds timing images equiv check check-layout check-layout-fault \
         check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout signoff clean
 .DELETE_ON_ERROR:
 
@@ -168,7 +168,7 @@ equiv: $(LAYOUT_DIR)/6_place.odb $(EQUIV_RUN) tools/equiv_netlist.tcl
 
 PLACED_DEF   := $(LAYOUT_DIR)/6_place.def
 DAMAGED_DEF  := $(CHECK_DIR)/6_place_damaged.def
-CHECK_LINES  := grep -E "^(PASS|FAIL|LAYOUT CHECK)"
+CHECK_LINES  := grep -E "^(PASS|FAIL|NOTE|LAYOUT CHECK)"
 
 check: check-layout check-layout-fault
 
@@ -288,7 +288,7 @@ check-reset: $(FINAL_NETLIST) tests/cases/reset_tb.sv
 # The floorplan targets on the routed layout: utilization, keep-out, pins
 check-final-layout: $(FINAL_DEF) flow/check_layout.tcl
 	@mkdir -p $(CHECK_DIR)
-	PLACED_DEF=$(FINAL_DEF) $(OPENROAD) flow/check_layout.tcl > $(CHECK_DIR)/final_layout.log 2>&1; \
+	ROUTED=1 PLACED_DEF=$(FINAL_DEF) $(OPENROAD) flow/check_layout.tcl > $(CHECK_DIR)/final_layout.log 2>&1; \
 	    status=$$?; $(CHECK_LINES) $(CHECK_DIR)/final_layout.log; \
 	    test $$status -eq 0 && grep -q "^LAYOUT CHECK PASS" $(CHECK_DIR)/final_layout.log
 
@@ -324,3 +324,11 @@ ci: tools-present
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/ci
 	$(MAKE) --no-print-directory place equiv check
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early
+
+# =============================================================================
+# Picture for the README
+# =============================================================================
+
+# A small copy of the routed block's picture, committed with the README
+readme-picture: $(IMAGE_DIR)/11_final.png
+	convert $< -resize 640x doc/layout.png

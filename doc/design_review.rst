@@ -4,7 +4,9 @@ Detection List Framer: Design Review
 
 The plan was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The first review
-found nine faults (R1 to R9) and the second five more (S1 to S5). The
+found nine faults (R1 to R9) and the second five more (S1 to S5). One
+more (R10) was found at the first routed layout and reviewed in the same
+way. The
 table below keeps each failing case, its severity, the fix that the
 specification now carries and the bench run or flow step that covers it.
 Bench runs are named as in the Verification Plan.
@@ -151,3 +153,18 @@ Bench runs are named as in the Verification Plan.
        clock and timed.
      - ``resets_clocks``: register file reset in each cycle of a command
        transfer, and static timing of the pair
+   * - R10
+     - The plan reserved every fourth met4 track outside the macro
+       footprints, so 282 SRAM met4 pins lay on reserved tracks. The
+       macro's met3 obstruction strip and its met4 obstructions beside the
+       pins leave no room for a via inside it, so each such pin needed a
+       5 um stub through a reserved track, and the rule check counted 434
+       block shapes on reserved tracks. Those track pieces over the street
+       are also blocked by the macros to the north and south, so the SoC
+       could not route across the block on them.
+     - High
+     - The reserved tracks are every fourth of the met4 tracks whose wire
+       and spacing clear every macro's columns, closed over the die's
+       height. No SRAM pin lies on one.
+     - The rule check on the routed database (reserved tracks), and the
+       layout check in CI on the placed database

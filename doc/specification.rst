@@ -312,17 +312,18 @@ Utilization is the area of the standard cells at the floorplan, with
 every flip-flop counted as its scan twin and without taps or repair
 buffers, plus the macros, over the core area less the keep-out. The
 outline follows from the synthesized netlist at 46% and an aspect ratio
-of 1.5, and is fixed at the first floorplan. The figures below come from
-the first full-size synthesis at ``FAN_IN`` = 16.
+of 1.5. The floorplan stage computes it from each synthesis, so it is
+fixed with the RTL at freeze. The figures below come from the synthesis
+of the frozen RTL at ``FAN_IN`` = 16 (run r05).
 
 =============================  ===================================
 Quantity                       Value
 =============================  ===================================
-Standard cells, scan flops in  0.723 mm\ :sup:`2`
+Standard cells, scan flops in  0.711 mm\ :sup:`2`
 Eight macros                   2.276 mm\ :sup:`2`
 Keep-out                       0.040 mm\ :sup:`2`
-Core, (0.723 + 2.276) / 0.46   6.56 mm\ :sup:`2` with the keep-out
-Core width x height            3137.2 x 2091.7 um
+Core, (0.711 + 2.276) / 0.46   6.53 mm\ :sup:`2` with the keep-out
+Core width x height            3128.9 x 2086.2 um
 Die margin                     5.44 um on each side
 =============================  ===================================
 
@@ -385,12 +386,23 @@ One site of padding on each side  Placement padding of one site on each side of
 of scan flops and cells with      every master found by a query of its signal
 five or more signal pins          pins, set before global placement and kept
                                   through every legalization.
-Every fourth met4 track free      Routing obstructions on met4 on each track whose
-outside the macros                index from the die's first met4 track is a
-                                  multiple of four, outside the macro footprints,
-                                  each as wide as the wire and its spacing on both
-                                  sides.
+Every fourth met4 track clear of  A met4 routing obstruction over the die's height
+the macros free                   on each track whose wire and spacing clear every
+                                  macro's columns and whose index from the die's
+                                  first met4 track is a multiple of four. The
+                                  router keeps the wire and its spacing on both
+                                  sides free.
 ================================  ================================================
+
+A met4 track that crosses a macro is blocked there by the macro's own met4,
+so only the tracks clear of the macro columns can carry the SoC's wires
+across the block. These lie in the west and east margins and in the
+channels between the macro columns, 110 of them at this outline. The plan
+first reserved every fourth track outside the macro footprints, including
+the pieces over the street. That reading left 282 SRAM met4 pins on
+reserved tracks, which the macro's own obstructions let no via reach from
+the side, so the router needed stubs through the reserved tracks
+(Design Review, finding R10).
 
 A project script reads the routed database and reports the trunk wire
 segments on met1 or met2, the listed instances without a free site on

@@ -95,8 +95,16 @@ foreach inst [$block getInsts] {
 set usable      [expr {[um [$core dx]] * [um [$core dy]] - $target_keepout * $target_keepout}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $usable}]
 set aspect      [expr {double([$die dx]) / [$die dy]}]
-judge utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" $utilization $cell_area $macro_area $usable]
+set utilization_text [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
+    $utilization $cell_area $macro_area $usable]
+
+# The specification's utilization is the floorplan's, before taps, the tree
+# and repair, so a routed layout only reports its own
+if {[info exists ::env(ROUTED)]} {
+    puts [format "%-4s %-26s %s" NOTE utilization "$utilization_text, routed"]
+} else {
+    judge utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] $utilization_text
+}
 judge aspect [expr {abs($aspect - $target_aspect) <= $aspect_margin}] [format "%.3f (%.1f x %.1f um)" $aspect [um [$die dx]] [um [$die dy]]]
 
 # =============================================================================
@@ -433,41 +441,41 @@ foreach net [$block getNets] {
 }
 judge routing/layers [expr {[llength $high] == 0}] "[llength $high] signal nets above $top_signal_layer [lrange $high 0 3]"
 
-# Nothing of the block's own on a reserved met4 track outside the macros
+# Nothing of the block's own on a reserved met4 track, the fourth of the
+# tracks whose wire and spacing clear every macro's columns
 set layer     [$tech findLayer $reserved_layer]
 set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
 set step      [expr {$reserved_track_step * $pitch}]
-proc on_reserved {x0 x1} {
-    global origin step clearance
-    set track [expr {$origin + round(double($x0 - $origin) / $step) * $step}]
-    foreach near [list [expr {$track - $step}] $track [expr {$track + $step}]] {
-        if {$x1 > $near - $clearance && $x0 < $near + $clearance} {
-            return 1
-        }
-    }
-    return 0
-}
 set footprints {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend footprints [$inst getBBox]
     }
 }
-proc in_macro {x0 y0 x1 y1} {
+proc clear_of_macros {x} {
     foreach footprint $::footprints {
-        if {$x0 >= [$footprint xMin] && $x1 <= [$footprint xMax]
-            && $y0 >= [$footprint yMin] && $y1 <= [$footprint yMax]} {
+        if {$x + $::clearance > [$footprint xMin] && $x - $::clearance < [$footprint xMax]} {
+            return 0
+        }
+    }
+    return 1
+}
+proc on_reserved {x0 x1} {
+    global origin step clearance
+    set track [expr {$origin + round(double($x0 - $origin) / $step) * $step}]
+    foreach near [list [expr {$track - $step}] $track [expr {$track + $step}]] {
+        if {$x1 > $near - $clearance && $x0 < $near + $clearance && [clear_of_macros $near]} {
             return 1
         }
     }
     return 0
 }
+
 set blocked {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $layer && [on_reserved [$box xMin] [$box xMax]]
-                && ![in_macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            if {![$box isVia] && [$box getTechLayer] eq $layer && [on_reserved [$box xMin] [$box xMax]]} {
                 lappend blocked "[$net getName] strap at [um [$box xMin]]"
             }
         }
@@ -476,7 +484,7 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         foreach shape [wire_shapes $wire] {
             lassign $shape kind metal x0 y0 x1 y1
-            if {$kind eq "wire" && $metal eq $reserved_layer && [on_reserved $x0 $x1] && ![in_macro $x0 $y0 $x1 $y1]} {
+            if {$kind eq "wire" && $metal eq $reserved_layer && [on_reserved $x0 $x1]} {
                 lappend blocked "[$net getName] wire at [um $x0]"
             }
         }

@@ -206,8 +206,9 @@ judge padding $crowded "sides of $listed listed instances without a free site"
 # Reserved tracks
 # =============================================================================
 
-# Every fourth met4 track from the die's first, widened by the layer's
-# spacing on both sides, is the SoC's outside the macro footprints
+# Of the met4 tracks whose wire and spacing clear every macro's columns,
+# every fourth from the die's first, widened by the layer's spacing on both
+# sides, is the SoC's
 set layer     [$tech findLayer $reserved_layer]
 set grid      [$block findTrackGrid $layer]
 lassign [$grid getGridPatternX 0] origin count pitch
@@ -220,13 +221,13 @@ foreach inst [$block getInsts] {
         lappend footprints [$inst getBBox]
     }
 }
-proc in_footprint {x0 y0 x1 y1} {
+proc clear_of_macros {x} {
     foreach box $::footprints {
-        if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
-            return 1
+        if {$x + $::clearance > [$box xMin] && $x - $::clearance < [$box xMax]} {
+            return 0
         }
     }
-    return 0
+    return 1
 }
 proc on_reserved {x0 y0 x1 y1} {
     global origin step clearance
@@ -234,8 +235,8 @@ proc on_reserved {x0 y0 x1 y1} {
     set last  [expr {int(ceil(double($x1 + $clearance - $origin) / $step))}]
     for {set track $first} {$track <= $last} {incr track} {
         set x [expr {$origin + $track * $step}]
-        if {$track >= 0 && $x1 > $x - $clearance && $x0 < $x + $clearance} {
-            return [expr {![in_footprint $x0 $y0 $x1 $y1]}]
+        if {$track >= 0 && $x1 > $x - $clearance && $x0 < $x + $clearance && [clear_of_macros $x]} {
+            return 1
         }
     }
     return 0
@@ -314,7 +315,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-judge reserved_tracks $on_tracks "block shapes on reserved $reserved_layer tracks outside the macros"
+judge reserved_tracks $on_tracks "block shapes on reserved $reserved_layer tracks"
 
 puts [expr {$failures ? "RULE CHECK FAIL ($failures)" : "RULE CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

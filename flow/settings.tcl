@@ -58,13 +58,10 @@ set side_pin_layer         met3
 set south_pin_layer        met2
 set route_adjustment       0.2
 
-# Every fourth met4 track, counted from the die's first, is kept free for the
-# SoC outside the macros
+# Of the met4 tracks clear of the macros, every fourth, counted from the
+# die's first, is kept free for the SoC
 set reserved_layer         met4
 set reserved_track_step    4
-
-# Length of the opening left in a reserved track for a stub into an SRAM pin
-set pin_access_length      5.0
 
 # =============================================================================
 # Power grid

@@ -1,0 +1,26 @@
+======
+Runs
+======
+
+The table lists every run that decided something, with the stage that it
+reached. Slacks are the worst at the slow corner for setup and at the
+fast corner for hold, in ns. Overflow is the global router's count after
+repair, and DRC the router's markers of the final layout. Area is the
+standard-cell area in um2. A record of each run stands beside this file.
+
+====  =====================  =========  =====  ======  ========  ===  =======  ==========================
+Run   Stage reached          WNS        TNS    Hold    Overflow  DRC  Area     Verdict
+====  =====================  =========  =====  ======  ========  ===  =======  ==========================
+r01   placement              +0.937     0      n/a     38        n/a  723,423  setup met, ideal clocks
+r02   whole sign-off         +2.478     0      +0.117  327       12   866,741  FAIL, eight groups
+r03   whole sign-off         +1.949     0      +0.118  n/a       0    853,422  FAIL, ir and record
+r04   whole sign-off         +1.213     0      +0.122  133       0    855,483  FAIL, record
+r05   whole sign-off         +1.793     0      +0.086  1064      0    855,902  FAIL, antenna, electrical
+====  =====================  =========  =====  ======  ========  ===  =======  ==========================
+
+Run r01 placed with ideal clocks and probed global routing. The slack of
+r01 is from placement, the others from the sign-off's extracted timing.
+The overflow of r05 counts tracks over the router's adjusted capacity,
+with free tracks left on every edge, and detailed routing finished with no
+marker. Run r03 has no overflow figure because its logs were overwritten
+by the next build.
