@@ -316,12 +316,12 @@ clean:
 
 CI_DIR := build/signoff
 
-# Model tests, then sign-off on the sources with mutants, the flow through
-# placement with equivalence and the floorplan check, and the early sign-off
-# of the placed layout
+# Model tests, then sign-off on the sources with coverage and mutants, the
+# flow through placement with equivalence and the floorplan check, and the
+# early sign-off of the placed layout
 ci: tools-present
 	python3 -m unittest discover -s model -p 'test_*.py'
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/ci
 	$(MAKE) --no-print-directory place equiv check
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early
 
