@@ -51,7 +51,7 @@ NETLIST       := $(SYNTH_DIR)/$(TOP).v
 export TOP FAN_IN THREADS RTL_FILES NETLIST SYNTH_DIR LAYOUT_DIR REPORT_DIR IMAGE_DIR
 export PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB RC_RULES
 
-.PHONY: all ci tools-present readme-picture synth floorplan place route gds timing images equiv check check-layout check-layout-fault \
+.PHONY: all ci tools-present readme-picture handoff synth floorplan place route gds timing images equiv check check-layout check-layout-fault \
         check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout signoff clean
 .DELETE_ON_ERROR:
 
@@ -332,3 +332,32 @@ ci: tools-present
 # A small copy of the routed block's picture, committed with the README
 readme-picture: $(IMAGE_DIR)/11_final.png
 	convert $< -resize 640x doc/layout.png
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+HANDOFF_DIR := build/flow/handoff
+VIEW_SDC    := $(HANDOFF_DIR)/func_views.sdc
+
+# The timing views are written from constraints without the driving cells,
+# which would count a port's driver into every arc
+$(VIEW_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v "set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_slow.lib: $(LAYOUT_DIR)/11_final.odb flow/12_views.tcl $(VIEW_SDC)
+	VIEW_CORNER=slow VIEW_RC=max VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
+	    $(call LAYOUT_RUN,$(HANDOFF_DIR)/views_slow.log,flow/12_views.tcl) > /dev/null 2>&1 \
+	    || (tail -20 $(HANDOFF_DIR)/views_slow.log; exit 1)
+
+$(HANDOFF_DIR)/$(TOP)_fast.lib: $(LAYOUT_DIR)/11_final.odb flow/12_views.tcl $(VIEW_SDC)
+	VIEW_CORNER=fast VIEW_RC=min VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
+	    $(call LAYOUT_RUN,$(HANDOFF_DIR)/views_fast.log,flow/12_views.tcl) > /dev/null 2>&1 \
+	    || (tail -20 $(HANDOFF_DIR)/views_fast.log; exit 1)
+
+# GDS, LEF, Liberty at both corners, netlist, SPEF at each RC corner and SDC
+handoff: $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+	cp $(FINAL_GDS) $(FINAL_DEF) $(LAYOUT_DIR)/11_final_max.spef $(LAYOUT_DIR)/11_final_nom.spef \
+	    $(LAYOUT_DIR)/11_final_min.spef constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
