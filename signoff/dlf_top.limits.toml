@@ -96,3 +96,12 @@ min    = 100.0
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max    = 16
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Die of 3140.26 x 2097.12 um, from 46% starting utilization at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 6590000
