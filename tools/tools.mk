@@ -12,8 +12,11 @@ SYNTH_SCRIPT   := tools/synth.tcl
 SYNTH_RUN       = $(SYNTHESIS) $(SYNTH_SCRIPT)
 SYNTH_SUMMARY  := grep -h "FLOW-040"
 
-# A layout script with its log: $(call LAYOUT_RUN,LOG,SCRIPT)
+# A layout script with its log: $(call LAYOUT_RUN,LOG,SCRIPT). The stages
+# find the tool's own commands in the hooks.
 LAYOUT_RUN      = $(LAYOUT) -exit -no_splash -no_init -threads $(THREADS) -log $(1) $(2)
+LAYOUT_HOOKS   := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # Equivalence of a placed netlist with the RTL
 EQUIV_RUN      := tools/equiv.sh

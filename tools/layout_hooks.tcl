@@ -1,0 +1,88 @@
+# =============================================================================
+# layout_hooks.tcl    Layout tool commands and messages used by the stages
+# =============================================================================
+
+# The stages keep to OpenROAD's commands. What only the layout tool has, and
+# every reading of a tool's message text, stands here.
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# A constraint that matches nothing stops the flow
+proc read_constraints {file} {
+    tee -quiet -variable messages [list read_sdc $file]
+    puts -nonewline $messages
+    if {[regexp -line {^.*not found.*$} $messages line]} {
+        error "$file matches nothing: $line"
+    }
+}
+
+# Late arrival of a clock's rising edge at a pin, in one corner
+proc clock_arrival_at {clock pin corner} {
+    tee -quiet -variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no arrival of $clock at $pin:\n$text"
+    }
+    return $late
+}
+
+# =============================================================================
+# Clock trees and routing layers
+# =============================================================================
+
+proc build_clock_trees {nets buffers root cluster distance max_slew max_skew} {
+    clock_tree_synthesis \
+        -clk_nets                 $nets \
+        -buf_list                 $buffers \
+        -root_buf                 $root \
+        -sink_clustering_size     $cluster \
+        -distance_between_buffers $distance \
+        -max_slew                 $max_slew \
+        -max_skew                 $max_skew
+}
+
+proc route_nets_on_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
+
+# =============================================================================
+# Routed database
+# =============================================================================
+
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+}
+
+# Rounds of repair on extracted wires, each routed and kept only if it gains
+proc repair_on_routes {rounds hold_margin rules slew_margin cap_margin bottom top} {
+    repair_routed_timing \
+        -rounds       $rounds \
+        -setup_margin 0.0 \
+        -hold_margin  $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -design_args  [list -slew_margin $slew_margin -cap_margin $cap_margin] \
+        -route_args   [list -bottom_routing_layer $bottom -top_routing_layer $top]
+}
+
+# The router's markers mended, and the count left
+proc mend_route_markers {} {
+    return [finish_route]
+}
+
+# Opens and loops in the wiring of the routed nets
+proc wiring_faults {} {
+    return [check_wiring]
+}
+
+# Markers of the router's own rule check on the wires as they stand
+proc router_markers {} {
+    tee -quiet -variable messages {detailed_route -check_only}
+    puts -nonewline $messages
+    if {![regexp {Number of violations = (\d+)} [lindex [regexp -all -inline {Number of violations = \d+} $messages] end] -> count]} {
+        error "the router's check gave no count"
+    }
+    return $count
+}
