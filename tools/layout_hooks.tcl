@@ -33,15 +33,19 @@ proc clock_arrival_at {clock pin corner} {
 # Clock trees and routing layers
 # =============================================================================
 
+# Trees on the listed nets, or from the clock sources where none is listed
 proc build_clock_trees {nets buffers root cluster distance max_slew max_skew} {
-    clock_tree_synthesis \
-        -clk_nets                 $nets \
+    set options [list \
         -buf_list                 $buffers \
         -root_buf                 $root \
         -sink_clustering_size     $cluster \
         -distance_between_buffers $distance \
         -max_slew                 $max_slew \
-        -max_skew                 $max_skew
+        -max_skew                 $max_skew]
+    if {[llength $nets]} {
+        lappend options -clk_nets $nets
+    }
+    clock_tree_synthesis {*}$options
 }
 
 proc route_nets_on_layers {layers nets} {
@@ -56,9 +60,12 @@ proc extract_for_timing {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
 
-# Rounds of repair on extracted wires, each routed and kept only if it gains
+# Rounds of repair on extracted wires, each routed and kept only if it gains.
+# Its own antenna repair places buffers without the padding, so the stage
+# repairs antennas itself after the last round.
 proc repair_on_routes {rounds hold_margin rules slew_margin cap_margin bottom top} {
     repair_routed_timing \
+        -skip_antennas \
         -rounds       $rounds \
         -setup_margin 0.0 \
         -hold_margin  $hold_margin \
