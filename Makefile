@@ -62,10 +62,16 @@ all: place
 # =============================================================================
 
 # The macro's 0.04 ns limit on its address and mask pins stops the repair of
-# every net into them, so the flow reads a copy without it
+# every net into them, so the flow reads a copy in which every input but
+# the clocks carries the specification's 0.2 ns instead. The count fails
+# the rule if a new view breaks the pattern.
 $(SRAM_LIB): $(SRAM_KIT_LIB)
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.2 ;/' \
+	    -e '/^ *\(bus(din0)\|pin(csb[01])\|pin(web0)\) *{/,/capacitance/{/capacitance/a\        max_transition : 0.2 ;' \
+	    -e '}' $< > $@.tmp
+	test $$(grep -c 'max_transition : 0\.2 ;' $@.tmp) -eq 7
+	mv $@.tmp $@
 
 # The macro's LEF states no gate area on its inputs, so the router would see
 # no antenna on the nets into them. The copy gives each input 0.06 um2.
@@ -90,7 +96,7 @@ $(NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc flow/settings.tcl 
 # Layout stages
 # =============================================================================
 
-STAGE_FILES := flow/settings.tcl flow/common.tcl constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF)
+STAGE_FILES := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS) constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF)
 
 floorplan: $(LAYOUT_DIR)/4_grid.odb
 place: $(LAYOUT_DIR)/6_place.odb timing $(IMAGE_DIR)/6_place.png
@@ -244,7 +250,7 @@ check-clocks: $(FINAL_DEF) $(LAYOUT_DIR)/11_final.odb flow/check_clocks.tcl
 	        log=$(CHECK_DIR)/clocks_$${mode}_$${corner}.log; \
 	        MODE=$$mode CORNER=$$corner CELL_LIB=$$lib SPEF=$(LAYOUT_DIR)/11_final_$$rc.spef FINAL_DEF=$(FINAL_DEF) \
 	            $(OPENROAD) flow/check_clocks.tcl > $$log 2>&1 || status=1; \
-	        grep -E "^(PASS|FAIL|CLOCK CHECK)" $$log || { echo "no verdict in $$log"; status=1; }; \
+	        grep -E "^(PASS|FAIL|PART|CLOCK CHECK)" $$log || { echo "no verdict in $$log"; status=1; }; \
 	    done; \
 	done; \
 	exit $$status
@@ -298,10 +304,13 @@ check-final-layout: $(FINAL_DEF) flow/check_layout.tcl
 
 PROJECT_CHECKS := check-layout check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout
 
-# Every check runs, and the target fails if any did
+# Every check runs, and the target fails if any did. SIGNOFF_FLAGS=--record
+# records a release run.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_GDS) $(FINAL_NETLIST) images
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
@@ -337,8 +346,35 @@ readme-picture: $(IMAGE_DIR)/11_final.png
 # Hand-off views
 # =============================================================================
 
-HANDOFF_DIR := build/flow/handoff
-VIEW_SDC    := $(HANDOFF_DIR)/func_views.sdc
+.PHONY: handoff-check handoff-check-fault
+
+HANDOFF_DIR   := build/flow/handoff
+HANDOFF_WORK  := $(HANDOFF_DIR)/work
+HANDOFF_CHECK := $(HANDOFF_DIR)/check
+STA           := sta -no_splash -exit -threads $(THREADS)
+
+SLOW_CORNER := $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
+FAST_CORNER := $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(FAST_LIB)))
+SLOW_VIEW   := $(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).lib
+FAST_VIEW   := $(HANDOFF_DIR)/$(TOP)_$(FAST_CORNER).lib
+ABSTRACT    := $(HANDOFF_DIR)/$(TOP).lef
+VIEW_SDC    := $(HANDOFF_WORK)/func_views.sdc
+
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(ABSTRACT) $(SLOW_VIEW) $(FAST_VIEW) $(HANDOFF_DIR)/$(TOP).v \
+                 $(foreach rc,max nom min,$(HANDOFF_DIR)/$(TOP)_$(rc).spef) \
+                 $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
+                 $(HANDOFF_DIR)/$(TOP).odb $(HANDOFF_DIR)/$(TOP).def $(HANDOFF_DIR)/$(TOP)_rules.log
+
+# Files of an earlier hand-off that are no view of this one are removed
+handoff: $(HANDOFF_VIEWS)
+	@for file in $(HANDOFF_DIR)/*; do \
+	    test -f $$file || continue; \
+	    case " $(HANDOFF_VIEWS) " in \
+	        *" $$file "*) ;; \
+	        *) echo "removing $$file, which is no view of this hand-off"; rm -f $$file ;; \
+	    esac; \
+	done
+	@ls -l $(HANDOFF_VIEWS)
 
 # The timing views are written from constraints without the driving cells,
 # which would count a port's driver into every arc
@@ -346,18 +382,158 @@ $(VIEW_SDC): constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v "set_driving_cell" $< > $@
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_slow.lib: $(LAYOUT_DIR)/11_final.odb flow/12_views.tcl $(VIEW_SDC)
-	VIEW_CORNER=slow VIEW_RC=max VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
-	    $(call LAYOUT_RUN,$(HANDOFF_DIR)/views_slow.log,flow/12_views.tcl) > /dev/null 2>&1 \
-	    || (tail -20 $(HANDOFF_DIR)/views_slow.log; exit 1)
+$(ABSTRACT) $(SLOW_VIEW) &: $(LAYOUT_DIR)/11_final.odb flow/12_views.tcl $(VIEW_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	VIEW_CORNER=slow VIEW_RC=max VIEW_LIBRARY=$(TOP)_$(SLOW_CORNER) VIEW_LEF=$(ABSTRACT) \
+	VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) VIEW_SDC=$(VIEW_SDC) \
+	    $(call LAYOUT_RUN,$(HANDOFF_WORK)/views_slow.log,flow/12_views.tcl) > /dev/null 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/views_slow.log; rm -f $(ABSTRACT) $(SLOW_VIEW); exit 1)
+	@grep -h "^\[stage\]" $(HANDOFF_WORK)/views_slow.log
 
-$(HANDOFF_DIR)/$(TOP)_fast.lib: $(LAYOUT_DIR)/11_final.odb flow/12_views.tcl $(VIEW_SDC)
-	VIEW_CORNER=fast VIEW_RC=min VIEW_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC) \
-	    $(call LAYOUT_RUN,$(HANDOFF_DIR)/views_fast.log,flow/12_views.tcl) > /dev/null 2>&1 \
-	    || (tail -20 $(HANDOFF_DIR)/views_fast.log; exit 1)
+$(FAST_VIEW): $(LAYOUT_DIR)/11_final.odb flow/12_views.tcl $(VIEW_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	VIEW_CORNER=fast VIEW_RC=min VIEW_LIBRARY=$(TOP)_$(FAST_CORNER) \
+	VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) VIEW_SDC=$(VIEW_SDC) \
+	    $(call LAYOUT_RUN,$(HANDOFF_WORK)/views_fast.log,flow/12_views.tcl) > /dev/null 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/views_fast.log; exit 1)
+	@grep -h "^\[stage\]" $(HANDOFF_WORK)/views_fast.log
 
-# GDS, LEF, Liberty at both corners, netlist, SPEF at each RC corner and SDC
-handoff: $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
-	cp $(FINAL_GDS) $(FINAL_DEF) $(LAYOUT_DIR)/11_final_max.spef $(LAYOUT_DIR)/11_final_nom.spef \
-	    $(LAYOUT_DIR)/11_final_min.spef constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(LAYOUT_DIR)/11_final.odb flow/12_constraints.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	VIEW_MODE=$* VIEW_SDC_OUT=$@ VIEW_WORK=$(HANDOFF_WORK) \
+	    $(call LAYOUT_RUN,$(HANDOFF_WORK)/constraints_$*.log,flow/12_constraints.tcl) > /dev/null 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1)
+	@grep -h "^\[stage\]" $(HANDOFF_WORK)/constraints_$*.log
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/11_final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).odb: $(LAYOUT_DIR)/11_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).def: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# check-rules writes the report and fails on a violation, so the report is
+# taken as it stands, once it is newer than the routed DEF
+$(HANDOFF_DIR)/$(TOP)_rules.log: $(FINAL_DEF) $(wildcard $(CHECK_DIR)/rules.log)
+	@test -f $(CHECK_DIR)/rules.log || { echo "no rule-check report $(CHECK_DIR)/rules.log: run make check-rules"; exit 1; }
+	@test $(CHECK_DIR)/rules.log -nt $(FINAL_DEF) \
+	    || { echo "$(CHECK_DIR)/rules.log is older than $(FINAL_DEF): run make check-rules"; exit 1; }
+	@grep -q "^RULE CHECK" $(CHECK_DIR)/rules.log || { echo "no verdict in $(CHECK_DIR)/rules.log"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(CHECK_DIR)/rules.log $@
+
+# =============================================================================
+# Read-back of the hand-off views
+# =============================================================================
+
+HANDOFF_LINES  := grep -hE "^(PASS|FAIL|NOTE|READ) "
+HANDOFF_LOGS   := $(HANDOFF_CHECK)/abstract.log $(HANDOFF_CHECK)/gds.log \
+                  $(foreach corner,$(CORNERS),$(HANDOFF_CHECK)/timing_func_$(corner).log) \
+                  $(foreach corner,slow fast,$(HANDOFF_CHECK)/timing_shift_$(corner).log) \
+                  $(foreach corner,slow fast,$(HANDOFF_CHECK)/arcs_$(corner).log)
+DAMAGED_LEF    := $(HANDOFF_CHECK)/$(TOP)_damaged.lef
+
+CORNER_VIEW_slow := $(SLOW_VIEW)
+CORNER_VIEW_fast := $(FAST_VIEW)
+
+# Each log must end on its verdict, or the run did not finish and the log
+# is removed
+$(HANDOFF_CHECK)/abstract.log: $(ABSTRACT) $(HANDOFF_DIR)/$(TOP).def flow/handoff_check.tcl
+	@mkdir -p $(@D)
+	HANDOFF_LEF=$(ABSTRACT) HANDOFF_DEF=$(HANDOFF_DIR)/$(TOP).def $(OPENROAD) flow/handoff_check.tcl > $@ 2>&1; \
+	    grep -qE "^ABSTRACT CHECK (PASS|FAIL)" $@ || { tail -20 $@; rm -f $@; exit 1; }
+
+$(HANDOFF_CHECK)/gds.log: $(HANDOFF_DIR)/$(TOP).gds $(ABSTRACT) flow/handoff_gds.py
+	@mkdir -p $(@D)
+	HANDOFF_GDS=$(HANDOFF_DIR)/$(TOP).gds HANDOFF_LEF=$(ABSTRACT) klayout -zz -r flow/handoff_gds.py > $@ 2>&1; \
+	    grep -qE "^GDS CHECK (PASS|FAIL)" $@ || { tail -20 $@; rm -f $@; exit 1; }
+
+$(HANDOFF_CHECK)/timing_%.log: $(HANDOFF_DIR)/$(TOP).v $(foreach rc,max nom min,$(HANDOFF_DIR)/$(TOP)_$(rc).spef) \
+        $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(SRAM_LIB) flow/handoff_timing.tcl
+	@mkdir -p $(@D)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	case $$corner in \
+	    slow)    lib=$(CORNER_LIB_slow);    rc=$(CORNER_RC_slow) ;; \
+	    typical) lib=$(CORNER_LIB_typical); rc=$(CORNER_RC_typical) ;; \
+	    fast)    lib=$(CORNER_LIB_fast);    rc=$(CORNER_RC_fast) ;; \
+	esac; \
+	MODE=$$mode CELL_LIB=$$lib SPEF=$(HANDOFF_DIR)/$(TOP)_$$rc.spef \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_$$mode.sdc \
+	    $(STA) flow/handoff_timing.tcl > $@ 2>&1; \
+	    grep -qE "^TIMING READ (PASS|FAIL)" $@ || { tail -20 $@; rm -f $@; exit 1; }
+
+$(HANDOFF_CHECK)/arcs_%.log: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc $(SLOW_VIEW) $(FAST_VIEW) \
+        $(foreach rc,max min,$(HANDOFF_DIR)/$(TOP)_$(rc).spef) $(SRAM_LIB) flow/handoff_arcs.tcl
+	@mkdir -p $(@D)
+	CELL_LIB=$(CORNER_LIB_$*) BLOCK_LIB=$(CORNER_VIEW_$*) SPEF=$(HANDOFF_DIR)/$(TOP)_$(CORNER_RC_$*).spef \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc \
+	ARC_TABLE=$(HANDOFF_CHECK)/arcs_$*.rst WRAPPER=$(HANDOFF_CHECK)/wrapper.v \
+	    $(STA) flow/handoff_arcs.tcl > $@ 2>&1; \
+	    grep -qE "^ARC READ (PASS|FAIL)" $@ || { tail -20 $@; rm -f $@; exit 1; }
+
+# Every view read back by the open tool that takes it in the SoC's flow,
+# and every file of the hand-off folder that no tool read named
+handoff-check: $(HANDOFF_LOGS)
+	@$(HANDOFF_LINES) $(HANDOFF_LOGS) | grep -v "^NOTE arcs/"
+	@for table in $(HANDOFF_CHECK)/arcs_*.rst; do echo; cat $$table; done
+	@echo
+	@for view in $(HANDOFF_DIR)/*; do \
+	    test -f $$view || continue; \
+	    grep -qF "READ $$view " $(HANDOFF_LOGS) && continue; \
+	    case $$view in \
+	        *.odb) echo "NOT READ $$view: the layout tool's own database, which no open tool reads; its DEF was read" ;; \
+	        *.log) echo "NOT READ $$view: a report, read by people" ;; \
+	        *)     echo "NOT READ $$view" ;; \
+	    esac; \
+	done
+	@if grep -q "^FAIL " $(HANDOFF_LOGS); then echo "HANDOFF CHECK FAIL"; exit 1; fi
+	@echo "HANDOFF CHECK PASS"
+
+# A copy of the abstract with one pin moved and one obstruction over a
+# reserved track must fail both items
+handoff-check-fault: $(ABSTRACT) $(HANDOFF_DIR)/$(TOP).def flow/handoff_check.tcl tests/cases/abstract_damage.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	tclsh tests/cases/abstract_damage.tcl $(ABSTRACT) $(DAMAGED_LEF) > $(HANDOFF_CHECK)/abstract_damage.log 2>&1 \
+	    || (tail -20 $(HANDOFF_CHECK)/abstract_damage.log; exit 1)
+	HANDOFF_LEF=$(DAMAGED_LEF) HANDOFF_DEF=$(HANDOFF_DIR)/$(TOP).def $(OPENROAD) flow/handoff_check.tcl \
+	    > $(HANDOFF_CHECK)/abstract_damaged.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|ABSTRACT CHECK)" $(HANDOFF_CHECK)/abstract_damaged.log; test $$status -eq 1
+	@for item in pins/position reserved_tracks; do \
+	    grep -q "^FAIL $$item " $(HANDOFF_CHECK)/abstract_damaged.log || { echo "the damaged abstract passed $$item"; exit 1; }; \
+	done
+	@echo "damaged abstract failed as expected"
+
+# =============================================================================
+# Generated tables of the documents
+# =============================================================================
+
+.PHONY: integration-tables unit-sizes
+
+# The integration notes' tables, from the routed DEF and the scan stitching
+integration-tables: $(FINAL_DEF) $(LAYOUT_DIR)/5_scan.chains flow/integration_tables.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	INTEGRATION_DEF=$(FINAL_DEF) SCAN_CHAINS=$(LAYOUT_DIR)/5_scan.chains INTEGRATION_TABLES=doc/integration_tables.rst \
+	    $(OPENROAD) flow/integration_tables.tcl > $(HANDOFF_WORK)/integration_tables.log 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/integration_tables.log; exit 1)
+	@tail -1 $(HANDOFF_WORK)/integration_tables.log
+
+# The specification's cells and registers by unit, from the synthesized
+# netlist
+unit-sizes: $(NETLIST) flow/unit_sizes.tcl $(SRAM_LIB)
+	@mkdir -p $(HANDOFF_WORK)
+	UNIT_NETLIST=$(NETLIST) UNIT_TABLE=doc/unit_sizes.rst $(STA) flow/unit_sizes.tcl > $(HANDOFF_WORK)/unit_sizes.log 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/unit_sizes.log; exit 1)
+	@tail -1 $(HANDOFF_WORK)/unit_sizes.log

@@ -34,8 +34,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk cfg_
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4    -pin X [all_inputs -no_clocks]
 set_load 0.02 [all_outputs]
 
-# The SRAM address and mask pins carry a 0.04 ns limit that no cell meets.
-# They are held to this design-wide limit instead.
+# The timer takes no slew limit on a single pin, so the SRAM inputs get
+# their 0.2 ns from the flow's copy of the macro's view. In the kit's
+# view the address and mask pins carry 0.04 ns, which no cell meets, and
+# they are held to this design-wide limit instead.
 set_max_transition 0.75 [current_design]
 
 # =============================================================================
@@ -133,9 +135,10 @@ set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 # Resets
 # =============================================================================
 
-# Each reset is asserted asynchronously and released through a two-flop
-# synchronizer in every domain that uses it. The bound holds its spread to
-# the synchronizers within one core period.
+# Each reset passes two flops in every domain that uses it and is asserted
+# and released synchronously from the second. Only the timestamp flag's
+# synchronizer on clk is cleared directly by tb_rst_n. The bound holds the
+# spread to the synchronizers within one core period.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n tb_rst_n}]
-# Release is resolved by the synchronizers, so no hold relation exists
+# The synchronizers resolve both edges, so no hold relation exists
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n tb_rst_n}]

@@ -34,8 +34,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk cfg_
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4    -pin X [all_inputs -no_clocks]
 set_load 0.02 [all_outputs]
 
-# The SRAM address and mask pins carry a 0.04 ns limit that no cell meets.
-# They are held to this design-wide limit instead.
+# The timer takes no slew limit on a single pin, so the SRAM inputs get
+# their 0.2 ns from the flow's copy of the macro's view. In the kit's
+# view the address and mask pins carry 0.04 ns, which no cell meets, and
+# they are held to this design-wide limit instead.
 set_max_transition 0.75 [current_design]
 
 # =============================================================================
@@ -138,5 +140,5 @@ set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 # domain. The tester holds it through the shift, and the bound keeps its
 # spread within one shift period.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n tb_rst_n}]
-# Release is resolved by the synchronizers, so no hold relation exists
+# The resets stay steady while the chains shift, so no hold relation exists
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n tb_rst_n}]

@@ -5,8 +5,8 @@ Detection List Framer: Design Review
 The plan was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The first review
 found nine faults (R1 to R9) and the second five more (S1 to S5). One
-more (R10) was found at the first routed layout and reviewed in the same
-way. The
+more (R10) was found at the first routed layout, and one (R11) at the
+closure of routing, and both were reviewed in the same way. The
 table below keeps each failing case, its severity, the fix that the
 specification now carries and the bench run or flow step that covers it.
 Bench runs are named as in the Verification Plan.
@@ -168,3 +168,16 @@ Bench runs are named as in the Verification Plan.
        height. No SRAM pin lies on one.
      - The rule check on the routed database (reserved tracks), and the
        layout check in CI on the placed database
+   * - R11
+     - With the plan's channels of 30 to 40 um, the channel between banks
+       0 and 1 (and 2 and 3) carries the write data, mask and address of
+       two macros, their write control pins and the ``clk`` trunk down to
+       the margin, while the placer fills it with logic. Global routing
+       left 198 congested gcell edges in run r05 and 471 in run r06's
+       first try, all vertical, in those two channels.
+     - High
+     - The channel between banks is 100 um wide, the read channels stay
+       at 40 um, every channel is a soft placement blockage, and global
+       routing keeps 5% of met2 and none of met3 and met4 in reserve.
+     - The routing stage, which stops on any congested gcell edge before
+       detailed routing

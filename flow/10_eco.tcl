@@ -15,7 +15,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_t
 set_dont_use $dont_use_cells
 set_padding
 set trunks [clock_trunks $block]
-set_net_routing -layers $clock_trunk_layers [lmap net $trunks {$net getName}]
+route_nets_on_layers $clock_trunk_layers [lmap net $trunks {$net getName}]
 
 # =============================================================================
 # Timing
@@ -26,21 +26,38 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.
 
 # Each round repairs on extracted wires, routes the changed nets and keeps
 # the round only if it gains
-repair_routed_timing \
-    -rounds       $eco_rounds \
-    -setup_margin 0.0 \
-    -hold_margin  $hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -design_args  [list -slew_margin $slew_margin -cap_margin $cap_margin] \
-    -route_args   [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+repair_on_routes $eco_rounds $hold_margin $rules $slew_margin $cap_margin $min_routing_layer $max_routing_layer
+
+# Cells that the repair placed or resized beside padded cells are legalized
+# again, and the nets of any that move are routed again
+set route_options  [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+                         -droute_end_iter $route_end_iteration]
+detailed_placement
+detailed_route {*}$route_options
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+# The repair's reroutes are the last change to the wires, so the antenna
+# repair of the routing stage runs again on them
+set first_antennas [check_antennas]
+set antennas       $first_antennas
+for {set round 0} {$antennas && $round < $antenna_rounds} {incr round} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_placement
+    check_placement -verbose
+    detailed_route {*}$route_options
+    set antennas [check_antennas]
+}
 
 # =============================================================================
 # Markers
 # =============================================================================
 
-set markers  [finish_route]
+set markers  [mend_route_markers]
 set antennas [check_antennas -report_file $report_dir/10_eco_antennas.txt]
-set faults   [check_wiring]
+set faults   [wiring_faults]
 
 global_connect
 check_placement -verbose
@@ -53,12 +70,12 @@ save_stage 10_eco
 # Reports
 # =============================================================================
 
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing $rules
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/10_eco_endpoints.txt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/10_eco_hold_endpoints.txt
 report_checks -path_delay max -fields {slew cap input fanout} > $report_dir/10_eco_worst_path.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/10_eco_electrical.txt
 
-report_stage [format "%d router markers, %d antenna nets, %d wiring faults" $markers $antennas $faults]
+report_stage [format "%d router markers, %d antenna nets (%d before %d repair rounds), %d wiring faults" $markers $antennas $first_antennas $round $faults]
 report_stage [format "worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns (func, slow and fast, extracted)" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

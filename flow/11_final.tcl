@@ -25,7 +25,7 @@ check_endpoints
 
 set markers  [router_markers]
 set antennas [check_antennas -report_file $report_dir/11_final_antennas.txt]
-set faults   [check_wiring]
+set faults   [wiring_faults]
 
 # The router's patches go with the first extraction, so the database is
 # written before it
@@ -48,7 +48,7 @@ foreach rc {max nom min} {
 # Reports
 # =============================================================================
 
-extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.max.calibre -for_timing
+extract_for_timing $rules_dir/rules.openrcx.sky130A.max.calibre
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/11_final_endpoints.txt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/11_final_hold_endpoints.txt
 report_checks -path_delay max -fields {slew cap input fanout} > $report_dir/11_final_worst_path.txt

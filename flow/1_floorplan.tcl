@@ -36,24 +36,21 @@ foreach inst [$block getInsts] {
 }
 
 set keepout_area [expr {$keepout_size * $keepout_size}]
-set core_area    [expr {($cell_area + $macro_area) / $utilization + $keepout_area}]
 
 foreach library [$db getLibs] {
     if {[$library findSite $site] ne "NULL"} {
         set site_object [$library findSite $site]
     }
 }
-set site_width   [expr {[$site_object getWidth]  / double($dbu)}]
-set row_height   [expr {[$site_object getHeight] / double($dbu)}]
-set core_height  [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width   [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
 
+# The die is frozen. The utilization that this netlist would give it, and
+# the aspect, are reported for the floorplan check.
 set core_x0 $die_margin
 set core_y0 $die_margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $die_margin}]
-set die_y1  [expr {$core_y1 + $die_margin}]
+set die_x1  $die_width
+set die_y1  $die_height
+set core_x1 [expr {$die_x1 - $die_margin}]
+set core_y1 [expr {$die_y1 - $die_margin}]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_x1 $die_y1] \
@@ -109,5 +106,5 @@ foreach row [$block getRows] {
 set swapped [swap_scan_flops $block [[$block findBTerm scan_en] getNet]]
 
 save_stage 1_floorplan
-report_stage [format "core %.1f x %.1f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%, %d scan flops" \
-    $core_width $core_height $cell_area $macro_area $planned $swapped]
+report_stage [format "core %.1f x %.1f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%, aspect %.3f, %d scan flops" \
+    $core_width $core_height $cell_area $macro_area $planned [expr {$die_x1 / $die_y1}] $swapped]

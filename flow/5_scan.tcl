@@ -11,7 +11,9 @@ read_stage 4_grid
 set block [ord::get_db_block]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
 set_dont_use $dont_use_cells
 set padded [set_padding]
 

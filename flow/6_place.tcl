@@ -12,7 +12,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
 set_dont_use $dont_use_cells
 set_padding
 
@@ -81,16 +83,16 @@ foreach left $macros {
     }
 }
 
-# The placer may fill the channels with logic that belongs in the street,
-# which then overflows global routing at their mouths. Where it did, a soft
-# blockage keeps global placement out and leaves legalization free.
-collect_cells $block
+# The placer filled the channels with logic that belongs in the street,
+# and global routing then overflowed at their mouths (run r06), since the
+# write buses pass through them. Soft blockages keep global placement out
+# of every channel and leave the repair's buffers at the SRAM pins free.
+# A partial blockage would do the same, but the taps under it fail the
+# placement check.
 set blocked 0
 foreach channel $channels {
-    if {[cell_density {*}$channel] > $channel_density_limit} {
-        create_blockage -region $channel -soft
-        incr blocked
-    }
+    create_blockage -region $channel -soft
+    incr blocked
 }
 
 # =============================================================================
@@ -161,18 +163,12 @@ report_checks -path_delay max -group_path_count 20 -format end > $report_dir/6_p
 report_checks -path_delay max -fields {slew cap input fanout} > $report_dir/6_place_worst_path.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_place_electrical.txt
 
-report_stage [format "utilization %.1f%% (%.1f%% with taps), street density at most %.2f at %s (limit %.2f), %d soft blockages" \
+report_stage [format "utilization %.1f%% (%.1f%% with taps), street density at most %.2f at %s (limit %.2f), %d channels blocked to global placement" \
     $utilization $with_taps $densest $window_at $street_density_limit $blocked]
 report_stage [format "worst setup slack %.3f ns, total %.1f ns (func, ss, ideal clocks)" $worst $total]
 
 # A global route as a probe of congestion, after the database is saved so
 # that the routes are not kept
-tee -quiet -file $report_dir/6_place_route.txt {global_route -allow_congestion -verbose}
-set channel [open $report_dir/6_place_route.txt]
-set routes  [read $channel]
-close $channel
-if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $routes -> resource demand usage horizontal vertical overflow]} {
-    error "no congestion report in $report_dir/6_place_route.txt"
-}
-report_stage [format "global route probe: %.1f%% of tracks used, overflow %d, worst edges %d horizontal and %d vertical" \
-    $usage $overflow $horizontal $vertical]
+clear_congestion $block
+global_route -allow_congestion -congestion_report_file $report_dir/6_place_congestion.rpt
+report_stage [format "global route probe: %d congested gcell edges" [congested_edges $block]]

@@ -10,7 +10,9 @@ read_stage 6_place {slow fast}
 set block [ord::get_db_block]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
 set_dont_use $dont_use_cells
 set_padding
 
@@ -35,7 +37,8 @@ proc split_by_place {points max} {
 # The filter window's gate alone drives over a thousand registers, and the
 # tree below such a gate sets the latency of the whole core clock. Each gate
 # is copied until no copy drives more than a few clusters, every copy with
-# the gate's own clock, enable and scan enable and placed among its sinks.
+# the gate's own clock, enable and scan enable, and each gate and copy
+# stands among its own sinks.
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set gates       {}
 foreach inst [$block getInsts] {
@@ -54,8 +57,13 @@ foreach gate $gates {
             lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
     }
+    set groups [split_by_place $points $clock_gate_sinks]
+    set first  [lindex $groups 0]
+    $gate setLocation [expr {round([tcl::mathop::+ {*}[lmap point $first {lindex $point 1}]] / double([llength $first]))}] \
+                      [expr {round([tcl::mathop::+ {*}[lmap point $first {lindex $point 2}]] / double([llength $first]))}]
+    $gate setPlacementStatus PLACED
     set index 0
-    foreach group [lrange [split_by_place $points $clock_gate_sinks] 1 end] {
+    foreach group [lrange $groups 1 end] {
         incr index
         set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy_$index"]
         foreach pin {CLK GATE SCE} {
@@ -83,18 +91,94 @@ global_connect
 detailed_placement
 
 # =============================================================================
+# Clock input buffers
+# =============================================================================
+
+# Each clock port drives a single buffer beside its pin, so that the port's
+# own wire is a few microns long
+proc buffer_clock_port {block port master} {
+    set bterm [$block findBTerm $port]
+    set net   [$bterm getNet]
+    set pin   [$bterm getBBox]
+    set core  [$block getCoreArea]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+
+    set buffer [odb::dbInst_create $block $master ${port}_input]
+    set output [odb::dbNet_create $block ${port}_buffered]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+set input_master [[ord::get_db] findMaster $clock_input_buffer]
+set inputs {}
+foreach port $clock_ports {
+    lappend inputs [buffer_clock_port $block $port $input_master]
+}
+global_connect
+detailed_placement
+foreach buffer $inputs {
+    $buffer setPlacementStatus FIRM
+}
+
+# =============================================================================
 # Trees
 # =============================================================================
 
-# The SRAM clock pins are sinks of the core clock's tree like its flops
+# The tree builder grows each tree from its port and balances the branches
+# behind the gates against the rest. It puts roots of its own beside the
+# input buffer, and of a chain of buffers there only the last is kept, so
+# that one buffer at the pin drives the trunk up the channel to the tree.
+# The SRAM clock pins are sinks of the core clock's tree like its flops.
 estimate_parasitics -placement
-clock_tree_synthesis \
-    -buf_list             $clock_buffers \
-    -root_buf             $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size \
-    -max_slew             $clock_max_slew \
-    -max_skew             $clock_max_skew
+build_clock_trees {} $clock_buffers $clock_root_buffer $clock_cluster_size $clock_buffer_distance \
+    $clock_max_slew $clock_max_skew
 detailed_placement
+
+proc input_loads {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+set removed 0
+foreach port $clock_ports {
+    set port_net [[$block findBTerm $port] getNet]
+    while {1} {
+        set loads [input_loads $port_net]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set first [[lindex $loads 0] getInst]
+        set next  [input_loads [[$first findITerm X] getNet]]
+        if {[llength $next] != 1 || [[[lindex $next 0] getMTerm] getName] ne "A"
+            || [[[[lindex $next 0] getInst] getMaster] getName] ne $clock_root_buffer} {
+            break
+        }
+        set second [[lindex $next 0] getInst]
+        lassign [$first getLocation] x0 y0
+        lassign [$second getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) > $clock_pin_reach * [$block getDbUnitsPerMicron]} {
+            break
+        }
+        set output [[$first findITerm X] getNet]
+        [lindex $next 0] disconnect
+        [lindex $next 0] connect $port_net
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $output
+        $second setPlacementStatus FIRM
+        incr removed
+    }
+}
+global_connect
 
 # Port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
@@ -115,7 +199,7 @@ while {$pair_gap > $clock_pair_tolerance} {
         error "the register clock still arrives $pair_gap ns ahead of the core clock"
     }
     set cell [expr {$pair_gap > $clock_coarse_gap ? $clock_delay_cell : $clock_trim_cell}]
-    set root [[$block findBTerm cfg_clk] getNet]
+    set root [[[[lindex [[[$block findBTerm cfg_clk] getNet] getITerms] 0] getInst] findITerm X] getNet]
     insert_buffer -net [$root getName] -buffer_cell $cell -buffer_name cfg_clk_delay -net_name cfg_clk_delayed
     incr delays
     detailed_placement
@@ -131,7 +215,7 @@ if {$pair_gap < -$clock_pair_tolerance} {
 # =============================================================================
 
 set trunks [clock_trunks $block]
-set_net_routing -layers $clock_trunk_layers [lmap net $trunks {$net getName}]
+route_nets_on_layers $clock_trunk_layers [lmap net $trunks {$net getName}]
 
 # =============================================================================
 # Repair
@@ -168,7 +252,22 @@ report_checks -path_delay min -group_path_count 20 -format end > $report_dir/7_c
 report_checks -path_delay max -fields {slew cap input fanout} > $report_dir/7_cts_worst_path.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_cts_electrical.txt
 
-report_stage [format "%d gates with %d copies, %d trunk nets on %s, %d delay cells on cfg_clk, clk and cfg_clk means %.3f and %.3f ns (slow)" \
-    [llength $gates] $copies [llength $trunks] $clock_trunk_layers $delays [mean_clock_arrival clk slow] [mean_clock_arrival cfg_clk slow]]
+foreach port $clock_ports {
+    set input [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
+    set trunk [[$input getInst] findITerm X]
+    set loads {}
+    foreach iterm [[$trunk getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set pin_delay  [clock_arrival_at $port [$trunk getName] slow]
+    set root_delay [tcl::mathfunc::max {*}[lmap iterm $loads {clock_arrival_at $port [$iterm getName] slow}]]
+    set mean       [mean_clock_arrival $port slow]
+    report_stage [format "%s: input buffer %s %.3f ns, trunk to %d loads %.3f ns, tree to the mean sink %.3f ns, mean %.3f ns (slow, placed wires)" \
+        $port [[$input getInst] getName] $pin_delay [llength $loads] [expr {$root_delay - $pin_delay}] [expr {$mean - $root_delay}] $mean]
+}
+report_stage [format "%d gates with %d copies, %d roots at the pins merged, %d trunk nets on %s, %d delay cells on cfg_clk, clk and cfg_clk means %.3f and %.3f ns (slow)" \
+    [llength $gates] $copies $removed [llength $trunks] $clock_trunk_layers $delays [mean_clock_arrival clk slow] [mean_clock_arrival cfg_clk slow]]
 report_stage [format "worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns (func, slow and fast, placed wires)" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

@@ -12,31 +12,22 @@ set block      [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
 set_dont_use $dont_use_cells
 set_padding
 
 set trunks [clock_trunks $block]
-set_net_routing -layers $clock_trunk_layers [lmap net $trunks {$net getName}]
+route_nets_on_layers $clock_trunk_layers [lmap net $trunks {$net getName}]
 
 # =============================================================================
 # Global routing
 # =============================================================================
 
-tee -quiet -file $report_dir/8_groute_route.txt \
-    [list global_route -congestion_report_file $report_dir/8_groute_congestion.rpt -verbose]
-set channel [open $report_dir/8_groute_route.txt]
-set routes  [read $channel]
-close $channel
-if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $routes -> resource demand usage horizontal vertical overflow]} {
-    error "no congestion report in $report_dir/8_groute_route.txt"
-}
-
-# The overflow counts against the capacity less the adjustment. An edge with
-# no free track at all stops the flow, as detailed routing could not mend it.
-if {$overflow > 0 && ![regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $routes]} {
-    error "global routing leaves gcell edges with no free track"
-}
+clear_congestion $block
+global_route -congestion_report_file $report_dir/8_groute_congestion.rpt
+set first_overflow [congested_edges $block]
 
 # So does a clock missed by more than repair on global routes can close
 estimate_parasitics -global_routing
@@ -58,10 +49,16 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-tee -quiet -variable rerouted {global_route -end_incremental}
-puts -nonewline $rerouted
-set repaired_overflow 0
-regexp {exceed the adjusted capacity by (\d+) tracks} $rerouted -> repaired_overflow
+global_route -end_incremental
+
+# The repair's buffers are routed again with every other net, and detailed
+# routing starts only from global routes without overflow
+clear_congestion $block
+global_route -congestion_report_file $report_dir/8_groute_repaired_congestion.rpt
+set overflow [congested_edges $block]
+if {$overflow > $route_overflow_limit} {
+    error "global routing leaves $overflow congested gcell edges"
+}
 estimate_parasitics -global_routing
 
 # =============================================================================
@@ -87,7 +84,7 @@ report_checks -path_delay max -fields {slew cap input fanout} > $report_dir/8_gr
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_groute_electrical.txt
 set antennas [check_antennas -report_file $report_dir/8_groute_antennas.txt]
 
-report_stage [format "%.1f%% of tracks used, overflow %d; before repair worst setup slack %.3f ns, worst hold slack %.3f ns" \
-    $usage $overflow $placed_setup $placed_hold]
-report_stage [format "overflow %d after repair; worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns, %d antenna nets left (func, slow and fast, global routes)" \
-    $repaired_overflow [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $antennas]
+report_stage [format "%d congested gcell edges; before repair worst setup slack %.3f ns, worst hold slack %.3f ns" \
+    $first_overflow $placed_setup $placed_hold]
+report_stage [format "%d congested gcell edges after repair; worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns, %d antenna nets left (func, slow and fast, global routes)" \
+    $overflow [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $antennas]

@@ -13,7 +13,7 @@ set report_dir $::env(REPORT_DIR)
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 set trunks [clock_trunks $block]
-set_net_routing -layers $clock_trunk_layers [lmap net $trunks {$net getName}]
+route_nets_on_layers $clock_trunk_layers [lmap net $trunks {$net getName}]
 
 # =============================================================================
 # Detailed routing
@@ -45,7 +45,7 @@ global_connect
 
 set markers  [router_markers]
 set antennas [check_antennas -report_file $report_dir/9_route_antennas.txt]
-set faults   [check_wiring]
+set faults   [wiring_faults]
 
 save_stage 9_route
 
@@ -53,7 +53,7 @@ save_stage 9_route
 # Reports
 # =============================================================================
 
-extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+extract_for_timing $::env(RC_RULES)
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/9_route_endpoints.txt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/9_route_hold_endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_route_electrical.txt

@@ -71,5 +71,40 @@ dict for {clock edges} $insertion {
     }
 }
 
+# Where the time goes: from the port through the input buffer, along the
+# trunk to the loads of the input buffer's net, and down the tree
+proc rising_arrival {clock pin} {
+    tee -quiet -variable text [list report_arrival -digits 4 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no arrival of $clock at $pin:\n$text"
+    }
+    return $late
+}
+
+set block [ord::get_db_block]
+foreach clock [lmap object [all_clocks] {get_name $object}] {
+    set inputs [[[$block findBTerm $clock] getNet] getITerms]
+    if {[llength $inputs] != 1} {
+        puts [format "FAIL %-22s the port drives %d pins, not one input buffer" "$clock/parts/$mode/$corner" [llength $inputs]]
+        incr failures
+        continue
+    }
+    set buffer [[lindex $inputs 0] getInst]
+    set output [$buffer findITerm X]
+    set loads  {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getName]
+        }
+    }
+    set input_delay [rising_arrival $clock [$output getName]]
+    set trunk_delay [expr {[tcl::mathfunc::max {*}[lmap pin $loads {rising_arrival $clock $pin}]] - $input_delay}]
+    set latest      [lindex [dict get $insertion $clock] 1 1]
+    puts [format "PART %-22s port and input buffer %s %.3f ns, trunk to %d loads %.3f ns, tree %.3f ns (late derate)" \
+        "$clock/$mode/$corner" [$buffer getName] $input_delay [llength $loads] $trunk_delay [expr {$latest - $input_delay - $trunk_delay}]]
+}
+
 puts [expr {$failures ? "CLOCK CHECK FAIL ($failures)" : "CLOCK CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

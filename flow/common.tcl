@@ -2,6 +2,8 @@
 # common.tcl    Procedures shared by the layout stages
 # =============================================================================
 
+source $::env(LAYOUT_HOOKS)
+
 # The slow corner alone times the stages, and the fast one joins it where
 # the flow repairs
 proc read_views {{corners slow}} {
@@ -25,15 +27,6 @@ proc read_stage {stage {corners slow}} {
     read_db $::env(LAYOUT_DIR)/$stage.odb
     read_constraints constraints/func.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
-}
-
-# A constraint that matches nothing stops the flow
-proc read_constraints {file} {
-    tee -quiet -variable messages [list read_sdc $file]
-    puts -nonewline $messages
-    if {[regexp -line {^.*not found.*$} $messages line]} {
-        error "$file matches nothing: $line"
-    }
 }
 
 # So does an endpoint that no constraint reaches. The timer lists endpoints
@@ -84,6 +77,30 @@ proc check_supplies {block} {
             error "the $net grid is not in one piece"
         }
     }
+}
+
+# Congested gcell edges, as the markers that global routing leaves in the
+# database. A route without congestion leaves none, but guides on its nets.
+proc clear_congestion {block} {
+    foreach category [$block getMarkerCategories] {
+        if {[$category getName] eq "Global route"} {
+            odb::dbMarkerCategory_destroy $category
+        }
+    }
+}
+
+proc congested_edges {block} {
+    foreach category [$block getMarkerCategories] {
+        if {[$category getName] eq "Global route"} {
+            return [$category getMarkerCount]
+        }
+    }
+    foreach net [$block getNets] {
+        if {[llength [$net getGuides]]} {
+            return 0
+        }
+    }
+    error "global routing left neither guides nor congestion markers"
 }
 
 proc save_stage {stage} {
@@ -166,16 +183,6 @@ proc clock_cell_input {iterm} {
         return [expr {$pin eq "CLK"}]
     }
     return [expr {$pin eq "A" && [regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|buf|inv|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} $master]}]
-}
-
-# Markers of the router's own rule check on the wires as they stand
-proc router_markers {} {
-    tee -quiet -variable messages {detailed_route -check_only}
-    puts -nonewline $messages
-    if {![regexp {Number of violations = (\d+)} [lindex [regexp -all -inline {Number of violations = \d+} $messages] end] -> count]} {
-        error "the router's check gave no count"
-    }
-    return $count
 }
 
 # The shapes of a net's routing as {wire|via LAYER x0 y0 x1 y1}, a via by

@@ -27,9 +27,11 @@ set site                   unithd
 # =============================================================================
 
 # Utilization counts standard cells (scan flops in) and macros over the core
-# less the keep-out
+# less the keep-out. The die was sized to it at RTL freeze and is fixed since.
 set utilization            0.46
 set aspect_ratio           1.5
+set die_width              3140.26
+set die_height             2097.12
 set die_margin             5.44
 set keepout_size           200.0
 
@@ -38,7 +40,9 @@ set keepout_size           200.0
 set south_margin           80.0
 set north_margin           210.0
 set read_channel           40.0
-set write_channel          40.0
+# The channel between banks carries the write buses of two macros and the
+# clock trunk down to the south margin, and overflowed at 40 um (run r06)
+set write_channel          100.0
 set macro_halo             4.0
 set min_row_width          14.0
 set tap_distance           14.0
@@ -56,7 +60,13 @@ set max_routing_layer      met4
 set clock_pin_layer        met4
 set side_pin_layer         met3
 set south_pin_layer        met2
-set route_adjustment       0.2
+# Share of each layer's tracks that global routing leaves to detailed
+# routing. Cell pins are reached on met1 and met2. met3 and met4 carry no
+# cell pin and lose their blocked tracks to the grid and the reserved
+# tracks already. In run r05 detailed routing finished clean from global
+# routes 1,064 tracks over a flat 0.2.
+set route_adjustments      {met1 0.2 met2 0.05 met3 0.0 met4 0.0}
+set route_overflow_limit   0
 
 # Of the met4 tracks clear of the macros, every fourth, counted from the
 # die's first, is kept free for the SoC
@@ -79,7 +89,6 @@ set met5_strap_pitch       27.2
 
 set place_density          0.55
 set street_density_limit   0.55
-set channel_density_limit  0.25
 set density_window         100.0
 set pad_sites              1
 set pad_pin_count          5
@@ -89,11 +98,17 @@ set pad_pin_count          5
 # =============================================================================
 
 set clock_ports            {clk cfg_clk tb_clk}
-# Plain buffers take some 50 ps less than clock buffers of the same size at
-# the slow corner, which keeps a tree of ten levels under 3.5 ns there
-set clock_buffers          {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16}
+
+# Plain buffers of one size build the trees. At the slow corner they take
+# some 50 ps less a stage than clock buffers, which brought the core clock's
+# latest register 0.42 ns earlier at placement (trial runs c13 and c10).
+set clock_input_buffer     sky130_fd_sc_hd__buf_16
+set clock_buffers          {sky130_fd_sc_hd__buf_16}
 set clock_root_buffer      sky130_fd_sc_hd__buf_16
 set clock_cluster_size     24
+set clock_buffer_distance  1000.0
+set clock_pin_reach        40.0
+
 set clock_gate_cell        sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_sinks       48
 set clock_trunk_layers     met3-met4
@@ -150,4 +165,13 @@ set scan_chains {
     clk      14
     cfg_clk  1
     tb_clk   1
+}
+
+# =============================================================================
+# Trial settings
+# =============================================================================
+
+# A trial run reads its changes from a file of its own
+if {[info exists ::env(TRIAL_SETTINGS)]} {
+    source $::env(TRIAL_SETTINGS)
 }
