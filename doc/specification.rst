@@ -275,6 +275,21 @@ time-base reset to the timestamp flag. Their paths are bounded by a
 maximum delay of one ``clk`` period, so that the bits of one Gray code
 change arrive within one sampling period.
 
+Each clock port drives one sky130_fd_sc_hd__buf_16 beside its pin, so
+that the port's own wire is a few microns long. The ``clk`` buffer stands
+at the south edge in the channel between banks 0 and 1 and drives the
+trunk up the channel, on met3 and met4, to the tree's root in the street.
+The trees are built of buf_16 cells, which take some 50 ps less a stage
+than clock buffers at the slow corner. The tree builder balances the
+branches behind the clock gates against the rest, and each gate is copied
+until no copy drives more than 48 registers, every copy among its own
+registers. The root of ``cfg_clk`` takes delay cells until the mean
+arrival of ``cfg_clk`` lies within 0.1 ns of that of ``clk``, as the two
+are timed as one pair. Insertion delay is the latest arrival at a
+register or macro clock pin at the slow corner with the 5% late derate,
+and must stay within 3.5 ns, and skew, the spread of the arrivals without
+the derates, within 0.6 ns.
+
 4.2 Resets
 ----------
 
@@ -311,10 +326,13 @@ leaf buffers, the run table, the filter window and the register file.
 Utilization is the area of the standard cells at the floorplan, with
 every flip-flop counted as its scan twin and without taps or repair
 buffers, plus the macros, over the core area less the keep-out. The
-outline follows from the synthesized netlist at 46% and an aspect ratio
-of 1.5. The floorplan stage computes it from each synthesis, so it is
-fixed with the RTL at freeze. The figures below come from the synthesis
-of the frozen RTL at ``FAN_IN`` = 16 (run r05).
+outline followed from the synthesized netlist at 46% and an aspect ratio
+of 1.5, and it was frozen with the RTL: the die is 3140.26 x 2097.12 um
+(6.5855 mm\ :sup:`2`, against the die-area goal of 6.59 mm\ :sup:`2`).
+The floorplan stage takes the die from its settings and reports the
+utilization that each synthesis would give it, with the aspect. The
+figures below come from the synthesis of the frozen RTL at ``FAN_IN`` =
+16 (run r05).
 
 =============================  ===================================
 Quantity                       Value
@@ -336,7 +354,9 @@ the central street and every write edge faces the die's margin. The north
 row is flipped top to bottom, and within each bank the high-word macro is
 mirrored left to right, so the read control pins of a bank's two macros
 face one 40 um channel and the write control pins of neighbouring banks
-share the channel between the banks. The macros' top edges lie 0.8 um
+share the 100 um channel between the banks. The write buses of those two
+macros and the ``clk`` trunk also pass through that channel to the south
+margin, and at 40 um it overflowed global routing (run r06). The macros' top edges lie 0.8 um
 above a multiple of 6.9 um.
 
 ============  =========  ==================================================
@@ -357,7 +377,9 @@ shape. The engine pins stand on the west edge and the packet, register
 and ``cfg_clk`` pins on the east edge, at the street's height. ``clk``
 stands on met4 on the south edge in the channel between banks 0 and 1,
 with the other south pins (``rst_n``, the time base and the test pins)
-beside it. The placement density is held to 55% in every 100 um window
+beside it. Global placement is kept out of every channel by a soft
+blockage, which leaves the SRAM pins' own buffers free to stand there.
+The placement density is held to 55% in every 100 um window
 of the street.
 
 5.3 Power grid
@@ -409,6 +431,55 @@ segments on met1 or met2, the listed instances without a free site on
 either side (fill, tap and decap cells aside) and the block's shapes on
 reserved tracks. All three counts must be zero.
 
+5.5 SRAM input slew
+-------------------
+
+Every input of the SRAM macro loads its net with 6.89 fF, and the macro's
+timing tables end at an input slew of 0.04 ns. Every input other than the
+clocks is therefore held to a limit that one buffer at the macro's edge
+meets at the slow corner. A write input (``addr0``, ``din0``, ``wmask0``,
+``csb0`` or ``web0``) gets a buffer of its own at each macro. The read
+inputs ``addr1`` and ``csb1`` of a bank's two macros face each other
+across the 40 um channel, so one buffer there drives both pins.
+
+The wire is taken at 0.25 fF/um, the most that the kit's maximum-RC
+extraction rules give for minimum-width met3 or met4 between neighbours
+at minimum spacing. Its resistance stays below 10 ohm at 50 um and is
+neglected. The macro's view measures slew from 10% to 90% of the supply
+and the cell library from 20% to 80%, so the slew at the macro's pin is
+4/3 of the driving cell's own figure. The slews at the pin below were
+computed with OpenSTA from the kit's Liberty at ss_100C_1v60, with a
+0.15 ns slew at the buffer's input. A 0.6 ns input slew adds at most
+0.011 ns.
+
+=========================  ==============  ==============  ===============
+Buffer                     One pin, 20 um  One pin, 50 um  Two pins, 50 um
+=========================  ==============  ==============  ===============
+sky130_fd_sc_hd__buf_2     0.149 ns        0.221 ns        0.289 ns
+sky130_fd_sc_hd__buf_4     0.106 ns        0.145 ns        0.182 ns
+sky130_fd_sc_hd__buf_8     0.075 ns        0.098 ns        0.119 ns
+sky130_fd_sc_hd__clkbuf_4  0.119 ns        0.161 ns        0.200 ns
+=========================  ==============  ==============  ===============
+
+The limit is 0.2 ns on every SRAM input except ``clk0`` and ``clk1``. The
+layout repairs each net to 20% under its limit, and that target of
+0.16 ns is met by a buf_4 up to 60 um from a write pin and by a buf_8 up
+to about 100 um from a pair of read pins. The timer accepts no slew limit
+on a single pin from the constraints, so the flow's copy of the macro's
+view carries the limit. It replaces the view's 0.04 ns on the address and
+mask inputs and adds 0.2 ns to the data, select and write enable inputs.
+The clock inputs are set by the clock tree, which is built to 0.22 ns at
+the slow corner on the cell library's thresholds. That reads up to
+0.29 ns at the macro's pin.
+
+The limit still lies five times above the tables' last index of 0.04 ns,
+against almost nineteen times for the design-wide 0.75 ns, and the clock
+inputs can lie up to 7.3 times above it. The setup and hold tables hold
+one value over their whole range (0.103 ns and -0.056 ns), so the timer
+carries it past the index and the checks at the SRAM inputs do not follow
+the slew. The SRAM view is typical-only, so the pin capacitance, the
+slews at the pin and these checks are estimates.
+
 6 Merge fan-in
 ==============
 
@@ -429,6 +500,25 @@ per input, and together they take about 9,000 flip-flops at 16. The
 planned 36,000 instances is therefore low by a factor of about 2.3. The
 specification's cell limit of 72,000 holds for the synthesized netlist,
 and the outline at 46% absorbs the difference.
+
+The synthesis of the frozen RTL (run r05) is divided by unit in the table
+below. The table was generated by flow/unit_sizes.tcl from the synthesized
+netlist build/flow/synth/dlf_top.v, with the area of each cell from the
+kit's Liberty at ss_100C_1v60. Registers and macros carry their unit in
+their instance names (``gen_bank[1].u_read``, ``gen_leaf[12]``,
+``u_merge_ctrl``). Synthesis leaves combinational cells unnamed, so each is
+counted with the unit that takes most of its loads, and the logic in front
+of an SRAM pin with the port that drives the pin. The rest is the reset
+synchronizers and the glue at the top.
+
+.. include:: unit_sizes.rst
+
+The sixteen leaves and fifteen merge nodes hold 36,414 of the 64,785
+cells, 8,950 of the 14,393 registers and 58% of the cell area. A leaf
+stores four 64-bit entries and a node two for each input, which gives 295
+registers to a leaf and 282 to a node. The tree alone therefore comes
+near the planned 36,000 instances, and the filter's 16-entry window with
+its comparators adds another 13% of the cell area.
 
 7 Sign-off targets
 ==================

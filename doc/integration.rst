@@ -1,0 +1,354 @@
+==========================================
+Detection List Framer: Integration Notes
+==========================================
+
+The detection list framer, ``dlf_top``, is delivered to the SoC as one hard
+block in sky130 (sky130_fd_sc_hd with eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros), laid out flat and routed on met1
+to met4 with its supply straps on met5. What it does at its ports is stated
+in the Detection List Framer Interface, and how it is built in the
+Detection List Framer Specification. This document gives what the SoC team
+needs to place the block, connect it and time it.
+
+Figures marked run r05 come from the routed layout of the frozen RTL in
+that run. The block is not signed off in run r05, and the README lists
+its open items. The tables said to be generated are written by
+flow/integration_tables.tcl from the routed DEF and the scan stitching
+report (``make integration-tables``), and every position is in microns from
+the block's origin.
+
+1 Outline and placement
+=======================
+
+The block is a rectangle with its origin at the south-west corner of the
+die. Its outline is the die, and the core lies a few microns inside it.
+The outline, the core and the keep-out are given below (generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+The block must be placed unrotated and unmirrored (R0). Its pin edges
+follow the SoC's floorplan (engines on the west, DMA and register bus on
+the east, time base on the south), and the keep-out must stay at the
+north-east corner for the SoC's temperature and process monitor.
+
+2 Pins
+======
+
+2.1 Edges
+---------
+
+Every signal pin is a rectangle on the die's edge. The engine streams
+stand on the west edge and the packet stream, the AXI4-Lite port,
+``irq``, ``cfg_clk`` and ``cfg_rst_n`` on the east edge, all at the height
+of the street between the macro rows. ``clk``, ``tb_clk``, the resets other
+than ``cfg_rst_n``, ``frame_sync``, the test pins and the scan ports stand
+on the south edge. The north edge has no pin. The pins of each edge are
+summarized below (generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pin_summary
+   :end-before: .. end pin_summary
+
+The abstract keeps one routing pitch of the pin's layer open on either
+side of each pin along the edge, so that the SoC's router can reach it
+from outside the block. Deeper in, the block's own wire continues under
+the obstruction.
+
+2.2 West edge
+-------------
+
+The west pins are listed below from south to north (generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins_west
+   :end-before: .. end pins_west
+
+2.3 East edge
+-------------
+
+The east pins are listed below from south to north (generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins_east
+   :end-before: .. end pins_east
+
+2.4 South edge
+--------------
+
+The south pins are listed below from west to east (generated). ``clk`` and
+``tb_clk`` are on met4, each halfway between two reserved tracks.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins_south
+   :end-before: .. end pins_south
+
+3 Supply
+========
+
+The supply pins ``VDD`` and ``VSS`` are the block's horizontal met5
+straps, given below (generated). The straps end a few microns inside the
+west and east edges, and those in the keep-out's rows end at the
+keep-out. The SoC joins them on met5 from the west and east edges. Nothing
+else of the block lies on met5.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+The specification limits the static IR drop to 3% of the supply on each
+rail, with every SRAM macro drawing 3 mW. The block is a single level, so
+the whole 3% is its share. Its own drop was 0.047% on ``VDD`` and 0.041%
+on ``VSS`` in run r05, an estimate (section 11), computed with every met5
+strap held at the supply over its full length. The drop along the straps from the points where the
+SoC feeds them adds to it and must stay within the same 3%.
+
+4 Keep-out and reserved tracks
+==============================
+
+4.1 Keep-out
+------------
+
+The keep-out is a 200 um square at the north-east corner of the core,
+widened to the die's edges (section 1). It holds no cell, wire, via, pin
+or supply strap of the block, and the abstract has no obstruction there on
+any layer. It lies inside the block's outline, so the SoC's monitor is
+placed there by a fixed placement, since a placer takes the whole outline
+of a block as occupied.
+
+4.2 Reserved met4 tracks
+------------------------
+
+Of the met4 tracks whose wire and spacing clear the columns of SRAM
+macros, every fourth, counted from the die's first met4 track, is left to
+the SoC for its routing between the engine cluster and the memory fabric
+(Detection List Framer Specification, section 5.4). Each is open over the
+die's full height, with the layer's spacing on both sides, in the layout
+and in the abstract. The figures and the centre of every reserved track
+are listed below (generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin track_figures
+   :end-before: .. end track_figures
+
+.. include:: integration_tables.rst
+   :start-after: .. begin tracks
+   :end-before: .. end tracks
+
+4.3 Obstructions
+----------------
+
+The abstract obstructs li1 to met4 over the whole outline, except for the
+keep-out, the reserved met4 tracks and the openings beside the pins. It
+leaves met5 open apart from the supply straps, so the SoC may cross the
+block on met5 between them.
+
+5 Clocks
+========
+
+5.1 Clock ports
+---------------
+
+The block has three clock ports, listed below. Their pins are given in
+section 2.
+
+===========  ========================  ====================  ==========================================
+Clock        Functional mode           Scan shift            Source
+===========  ========================  ====================  ==========================================
+``clk``      80 MHz (12.5 ns)          25 MHz (40 ns)        SoC PLL
+``cfg_clk``  40 MHz (25 ns)            25 MHz (40 ns)        ``clk`` divided by two in the SoC
+``tb_clk``   25 MHz (40 ns)            25 MHz (40 ns)        SoC timer, asynchronous to the other two
+===========  ========================  ====================  ==========================================
+
+``cfg_clk`` and ``clk`` are timed as one synchronous pair. The rising
+edges of ``cfg_clk`` must coincide with every other rising edge of ``clk``
+at the block's pins. The skew between the two that the block tolerates
+there is given in section 5.3. The constraints take each clock port as
+driven by a sky130_fd_sc_hd__clkbuf_8.
+
+5.2 Insertion delay
+-------------------
+
+The SoC balances its own clock tree against the block's insertion delays,
+given below (run r05). The insertion delay is the latest arrival of the
+rising edge at a register or macro clock pin, counted from the clock
+port, with the 5% late derate. The skew is the spread of those arrivals
+without the derate. The mean arrival at the registers, from the sign-off
+report, is the point from which the port budgets of section 8 count. The
+functional and scan shift modes give the same figures.
+
+=============  =============  ==============  =========  =================
+Clock          Corner         Insertion (ns)  Skew (ns)  Mean arrival (ns)
+=============  =============  ==============  =========  =================
+``clk``        ss_100C_1v60   4.654           0.461      4.311
+``clk``        tt_025C_1v80   2.529           0.236      2.385
+``clk``        ff_n40C_1v95   1.652           0.149      1.561
+``cfg_clk``    ss_100C_1v60   3.784           0.027      3.601
+``cfg_clk``    tt_025C_1v80   2.018           0.020      1.926
+``cfg_clk``    ff_n40C_1v95   1.323           0.023      1.260
+``tb_clk``     ss_100C_1v60   0.926           0.008      0.884
+``tb_clk``     tt_025C_1v80   0.516           0.005      0.494
+``tb_clk``     ff_n40C_1v95   0.344           0.004      0.329
+=============  =============  ==============  =========  =================
+
+The insertion delays of ``clk`` and ``cfg_clk`` at ss_100C_1v60 lie above
+the specification's 3.5 ns in run r05 and are an open item.
+
+5.3 Skew between cfg_clk and clk
+--------------------------------
+
+A ``cfg_clk`` edge that reaches the block's pin late shortens the hold
+margin of paths from ``clk`` to ``cfg_clk`` and the setup margin of paths
+back, and an early edge does the reverse. The smallest of those slacks
+bounds the skew at the pins that the block tolerates beyond its clock
+uncertainty (0.375 ns for setup, 0.05 ns for hold). The bounds below were
+measured on the hand-off views of run r05 (``make handoff-check``).
+
+=============  ==============================  ===============================
+Corner         ``cfg_clk`` later by at most    ``cfg_clk`` earlier by at most
+=============  ==============================  ===============================
+ss_100C_1v60   1.598 ns                        0.973 ns
+tt_025C_1v80   0.827 ns                        0.374 ns
+ff_n40C_1v95   0.504 ns                        0.195 ns
+=============  ==============================  ===============================
+
+The fast corner binds, so the SoC must deliver ``cfg_clk`` to the pin no
+more than 0.50 ns after and 0.19 ns before the matching ``clk`` edge.
+
+6 Resets
+========
+
+Each clock domain has its own active-low reset, listed below with the
+minimum lengths of the Detection List Framer Interface, section 7, which
+the Detection List Framer Specification, section 4.2, refers to.
+
+=============  ===========  ====================  ==========================================
+Reset          Domain       Minimum length        Sequencing
+=============  ===========  ====================  ==========================================
+``rst_n``      ``clk``      8 ``clk`` cycles      asserted and released together with the
+                                                  reset of the DMA's stream channel
+``cfg_rst_n``  ``cfg_clk``  4 ``cfg_clk`` cycles  none
+``tb_rst_n``   ``tb_clk``   4 ``tb_clk`` cycles   none
+=============  ===========  ====================  ==========================================
+
+A reset may be asserted and released at any time, since the block passes
+both edges through two flip-flops of the reset's own clock. Its clock must
+therefore run while the reset is asserted. A packet in flight is
+abandoned at a core reset, which is why the DMA's stream channel must be
+reset together with ``rst_n``. ``test_mode`` must be low in the functional
+mode, since it bypasses the reset synchronizers.
+
+7 Scan
+======
+
+The block has 16 scan chains, each within one clock domain: fourteen on
+``clk``, one on ``cfg_clk`` and one on ``tb_clk``. Chain *n* runs from
+``scan_in[n]`` to ``scan_out[n]``. The chains, their lengths and their
+ports are listed below (generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+The tester shifts at 25 MHz on all three clock ports with ``scan_en`` and
+``test_mode`` held high. In the functional mode the SoC must hold both at
+0, and the constraints take them as constant there.
+
+8 Port timing budgets
+=====================
+
+The budgets of each mode are given below, in ns, as the SoC's share of
+the clock period on its side of the pin. An input budget is the latest
+time after the clock edge at which the SoC presents the input at the pin,
+and an output budget is the time that the SoC's path from the pin to its
+own register needs. Each budget counts from the mean arrival of the clock
+at the block's registers (section 5.2), so it holds as stated for SoC
+registers that are balanced to the block. Every minimum delay is 0.
+
+===================  =========================  ===========  ===============  ===============
+Interface            Ports                      Clock        Functional mode  Scan shift mode
+===================  =========================  ===========  ===============  ===============
+Engine streams       ``s_engN_*``, in and out   ``clk``      5.0              5.0
+Packet stream        ``m_pkt_*``, in and out    ``clk``      6.25             6.25
+AXI4-Lite            ``s_axil_*``, in and out   ``cfg_clk``  11.0             11.0
+Interrupt            ``irq``, out               ``cfg_clk``  11.0             11.0
+Frame sync           ``frame_sync``, in         ``tb_clk``   18.0             18.0
+Scan chains 0 to 13  ``scan_in``, ``scan_out``  ``clk``      3.125            10.0
+Scan chain 14        ``scan_in``, ``scan_out``  ``cfg_clk``  6.25             10.0
+Scan chain 15        ``scan_in``, ``scan_out``  ``tb_clk``   10.0             10.0
+===================  =========================  ===========  ===============  ===============
+
+The resets have no budget. Inside the block each is bounded to one
+``clk`` period (12.5 ns) from its pin to its synchronizers in the
+functional mode and to 40 ns in the scan shift mode. The constraints
+take every input other than a clock as driven by a
+sky130_fd_sc_hd__buf_4 and every output as loaded with 20 fF. A weaker
+driver or a heavier load must be checked with the block's timing views.
+
+9 Power
+=======
+
+On the testbench's sustained workload (run ``workload``, one detection
+per ``clk`` cycle) the block draws the power below, in the functional mode
+at ss_100C_1v60 (run r05, sign-off power check). The SRAMs are taken at
+their Liberty figures plus 3 mW each, so the figures are estimates
+(section 11).
+
+====================  ==========
+Part                  Power (mW)
+====================  ==========
+Eight SRAM macros     59.6
+Clock network         17.2
+Sequential cells      24.4
+Combinational logic   12.0
+Total                 113.2
+====================  ==========
+
+Leakage takes 0.7 mW of the total.
+
+10 Hand-off views
+=================
+
+``make handoff`` writes the views below into build/flow/handoff from the
+final routed database. ``make handoff-check`` reads each of them back
+with the open tool that takes it in the SoC's flow and compares the
+abstract with the routed DEF.
+
+===================================  ==========================================================
+File                                 Content
+===================================  ==========================================================
+``dlf_top.gds``                      layout with the cells' and macros' layouts merged, pins
+                                     labelled on the pin and drawing datatypes
+``dlf_top.lef``                      abstract: pins, supply straps and obstructions
+``dlf_top_ss_100C_1v60.lib``         timing view at the slow corner, functional mode
+``dlf_top_ff_n40C_1v95.lib``         timing view at the fast corner, functional mode
+``dlf_top.v``                        netlist, with fill and tap cells and no supply ports
+``dlf_top_max.spef``                 parasitics with the kit's maximum RC, for ss_100C_1v60
+``dlf_top_nom.spef``                 parasitics with the nominal RC, for tt_025C_1v80
+``dlf_top_min.spef``                 parasitics with the minimum RC, for ff_n40C_1v95
+``dlf_top_func.sdc``                 constraints of the functional mode
+``dlf_top_shift.sdc``                constraints of the scan shift mode
+``dlf_top.def``, ``dlf_top.odb``     routed database, as DEF and in the layout tool's format
+``dlf_top_rules.log``                report of the manufacturability rule check
+===================================  ==========================================================
+
+The constraints are those of the project with every port budget tied to
+a named register of the routed block, so they need no script beside them.
+The timing views were written one corner at a time from the routed block
+with its extracted parasitics and without the ports' driving cells. The
+read-back of run r05 found that their setup and hold values agree with
+the routed timing under the 5% derate to within 0.12 ns at ss_100C_1v60
+and 0.04 ns at ff_n40C_1v95. Their clock-to-output values are those of the
+routed timing without the derate, 0.23 to 0.38 ns inside the derated
+figures at ss_100C_1v60. The SoC's own cell derate applied to the block's
+arcs restores them, and it leaves the setup and hold checks as they are.
+
+11 Estimates
+============
+
+The SRAM macros have a typical timing and power view only. Every figure
+that rests on it is an estimate: the slack of the SRAM read and write
+paths inside the block, the load of the SRAM clock pins in the insertion
+delays of section 5.2, the SRAM share of the power in section 9 and the
+IR drop of section 3.
