@@ -192,6 +192,8 @@ estimate_parasitics -placement
 # The register clock's tree is the smaller, so its root is delayed until its
 # mean arrival meets the core clock's. Delay cells take the bulk of the gap
 # and clock buffers, whose steps are under twice the tolerance, the rest.
+# They stand between the port and the input buffer, which goes on driving
+# the tree, as a delay cell there drove the gates at 0.97 ns (run r07).
 set pair_gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival cfg_clk slow]}]
 set delays   0
 while {$pair_gap > $clock_pair_tolerance} {
@@ -199,7 +201,7 @@ while {$pair_gap > $clock_pair_tolerance} {
         error "the register clock still arrives $pair_gap ns ahead of the core clock"
     }
     set cell [expr {$pair_gap > $clock_coarse_gap ? $clock_delay_cell : $clock_trim_cell}]
-    set root [[[[lindex [[[$block findBTerm cfg_clk] getNet] getITerms] 0] getInst] findITerm X] getNet]
+    set root [[$block findBTerm cfg_clk] getNet]
     insert_buffer -net [$root getName] -buffer_cell $cell -buffer_name cfg_clk_delay -net_name cfg_clk_delayed
     incr delays
     detailed_placement
