@@ -16,11 +16,19 @@ r02   whole sign-off         +2.478     0      +0.117  327       12   866,741  F
 r03   whole sign-off         +1.949     0      +0.118  n/a       0    853,422  FAIL, ir and record
 r04   whole sign-off         +1.213     0      +0.122  133       0    855,483  FAIL, record
 r05   whole sign-off         +1.793     0      +0.086  1064      0    855,902  FAIL, antenna, electrical
+r06   trials, sign-off       +1.783     0      +0.115  0         0    879,416  FAIL, electrical; stopped
+      stopped in drc                                                           before drc
+r07   whole sign-off,        +1.906     0      +0.104  0         0    878,105  PASS; clock insertion
+      release                                                                  open
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
 r01 is from placement, the others from the sign-off's extracted timing.
 The overflow of r05 counts tracks over the router's adjusted capacity,
 with free tracks left on every edge, and detailed routing finished with no
-marker. Run r03 has no overflow figure because its logs were overwritten
+marker. From r06 on it counts congested gcell edges, and the routing
+stage stops on any. The slacks of r06 are the flow's own, on its
+extraction at the slow and fast corners, for the last of its main builds,
+whose whole sign-off was stopped in ``drc`` once ``electrical`` had failed
+on four clock gate pins. Run r03 has no overflow figure because its logs were overwritten
 by the next build.
