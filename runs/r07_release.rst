@@ -94,6 +94,53 @@ tree about eight buf_16 stages. Plain buffers rise more slowly than they
 fall at the slow corner (3.719 against 3.400 ns); trees with inverters
 balanced the edges at placement but gained 0.07 to 0.09 ns on the rising
 edge only (trials i1 and i2 against i0, 3.714 and 3.690 against
-3.784 ns), not enough for the target, so they were not taken. The item
-stands in signoff/pending after three attempts at its cause (runs r06 and
-r07).
+3.784 ns), not enough for the target, so they were not taken. After the release,
+a trial from this run's placement with gates copied to 24 registers and
+clusters of 32 (trial V1, 8 threads) routed to 3.611 ns, still over the
+target, and the same with inverters (V2) left two congested gcell edges.
+The item stands in signoff/pending after three attempts at its cause
+(runs r06 and r07), with the release's figure.
+
+4 Hand-off views
+================
+
+``make handoff``, ``make handoff-check`` and ``make handoff-check-fault``
+then ran on this run's database, 01:10 to 01:14. They built the GDS, the
+LEF abstract, Liberty at ss_100C_1v60 and ff_n40C_1v95, the netlist, SPEF
+at the three RC corners, the SDC of both modes, the routed database and
+DEF, and the rule report. The read-back passed on every item: the
+abstract's 553 pins match the routed DEF in name, direction, layer, edge
+and position, its supply pins are the 76 ``VDD`` and 77 ``VSS`` met5
+straps, and all 111 reserved met4 tracks and the keep-out are open. KLayout
+read the GDS (top cell dlf_top, 553 pin labels), and OpenSTA read the
+netlist, each SPEF and both SDC files at every corner (func at ss +1.692
+ns setup and +0.455 ns hold, at ff +4.493 and +0.110 ns). The damaged
+abstract failed its pin position and reserved track items. The routed
+database in the layout tool's format was read by no open tool; its DEF
+was read in its place.
+
+The Liberty views' arcs were compared with the routed block's own timing
+at the same corner, for ports of each interface. Some rows at
+ss_100C_1v60 follow. Setup and hold agree within 0.14 ns at ss (0.04 ns
+at ff). The clock-to-output values of the views carry no derate and lie
+0.20 to 0.36 ns inside the derated routed figures, which the SoC's own
+derate restores.
+
+================  =======  =============  =========  ===========  ==========
+Port              Clock    Check          View (ns)  Routed (ns)  Difference
+================  =======  =============  =========  ===========  ==========
+s_eng0_tdata[0]   clk      setup          -0.799     -0.886       +0.087
+s_eng0_tdata[0]   clk      hold           2.362      2.226        +0.136
+s_eng0_tready     clk      output, late   7.295      7.654        -0.359
+s_eng0_tready     clk      output, early  4.929      4.682        +0.247
+m_pkt_tready      clk      setup          0.256      0.255        +0.001
+m_pkt_tready      clk      hold           2.138      2.137        +0.001
+m_pkt_tdata[0]    clk      output, late   4.476      4.697        -0.221
+m_pkt_tdata[0]    clk      output, early  4.254      4.040        +0.214
+s_axil_wdata[0]   cfg_clk  setup          -0.732     -0.732       +0.000
+s_axil_wdata[0]   cfg_clk  hold           2.514      2.513        +0.001
+s_axil_rdata[0]   cfg_clk  output, late   4.303      4.516        -0.213
+s_axil_rdata[0]   cfg_clk  output, early  4.101      3.897        +0.204
+frame_sync        tb_clk   setup          0.518      0.518        +0.000
+frame_sync        tb_clk   hold           -0.069     -0.069       +0.000
+================  =======  =============  =========  ===========  ==========
