@@ -282,7 +282,7 @@ trunk up the channel, on met3 and met4, to the tree's root in the street.
 The trees are built of buf_16 cells, which take some 50 ps less a stage
 than clock buffers at the slow corner. The tree builder balances the
 branches behind the clock gates against the rest, and each gate is copied
-until no copy drives more than 48 registers, every copy among its own
+until no copy drives more than 16 registers, every copy among its own
 registers. The root of ``cfg_clk`` takes delay cells until the mean
 arrival of ``cfg_clk`` lies within 0.1 ns of that of ``clk``, as the two
 are timed as one pair. Insertion delay is the latest arrival at a

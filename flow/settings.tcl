@@ -105,12 +105,15 @@ set clock_ports            {clk cfg_clk tb_clk}
 set clock_input_buffer     sky130_fd_sc_hd__buf_16
 set clock_buffers          {sky130_fd_sc_hd__buf_16}
 set clock_root_buffer      sky130_fd_sc_hd__buf_16
-set clock_cluster_size     24
+set clock_cluster_size     32
 set clock_buffer_distance  1000.0
 set clock_pin_reach        40.0
 
+# Gates copied to 16 registers and leaf clusters of 32 took the core
+# clock's rising edge at ss from 3.719 to 3.390 ns once routed (trial W1
+# against run r07); 24 and 40 gave 4.077 ns (trial W2)
 set clock_gate_cell        sky130_fd_sc_hd__sdlclkp_4
-set clock_gate_sinks       48
+set clock_gate_sinks       16
 set clock_trunk_layers     met3-met4
 
 # Slew at the slow corner. At 0.25 ns the typical corner read up to 167 ps
