@@ -20,6 +20,8 @@ r06   trials, sign-off       +1.783     0      +0.115  0         0    879,416  F
       stopped in drc                                                           before drc
 r07   whole sign-off,        +1.906     0      +0.104  0         0    878,105  PASS; clock insertion
       release                                                                  open
+r08   whole sign-off,        +0.823     0      +0.119  0         0    885,627  PASS; all project checks
+      release 1.0                                                              pass
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
