@@ -10,13 +10,11 @@ in the Detection List Framer Interface, and how it is built in the
 Detection List Framer Specification. This document gives what the SoC team
 needs to place the block, connect it and time it.
 
-Figures marked run r07 come from the release run, in which the frozen RTL
+Figures marked run r08 come from the release run, in which the frozen RTL
 was built from synthesis to the routed layout and taken through sign-off.
-In run r07 the sign-off command passed in both modes at both corners, but
-the project's clock check found the insertion delay of the rising edge of
-``clk`` over the specification's limit at ss_100C_1v60 (section 5.2). The
-block is therefore not signed off, and the README lists its open items.
-The tables said to be generated are written by
+In run r08 the sign-off command passed in both modes at both corners and
+every project check passed, the clock check included, so the block is
+signed off in that run. The tables said to be generated are written by
 flow/integration_tables.tcl from the routed DEF and the scan stitching
 report (``make integration-tables``), and every position is in microns from
 the block's origin.
@@ -104,7 +102,7 @@ else of the block lies on met5.
 The specification limits the static IR drop to 3% of the supply on each
 rail, with every SRAM macro drawing 3 mW. The block is a single level, so
 the whole 3% is its share. Its own drop was 0.047% (0.75 mV) on ``VDD``
-and 0.041% (0.66 mV) on ``VSS`` in run r07, an estimate (section 11),
+and 0.041% (0.66 mV) on ``VSS`` in run r08, an estimate (section 11),
 computed by the sign-off command with every met5 strap held at the supply
 over its full length. The drop along the straps from the points where the
 SoC feeds them adds to it and must stay within the same 3%.
@@ -176,7 +174,7 @@ driven by a sky130_fd_sc_hd__clkbuf_8.
 -------------------
 
 The SoC balances its own clock tree against the block's insertion delays,
-given below for each edge (run r07). They were measured by the project's
+given below for each edge (run r08). They were measured by the project's
 clock check on the routed layout with extracted parasitics. The insertion
 delay is the latest arrival of the edge at a register or macro clock pin,
 counted from the clock port, with the 5% late derate. The skew is the
@@ -189,21 +187,21 @@ same figures.
 Clock        Corner        Insertion,   Skew,        Insertion,   Skew,        Mean
                            rise (ns)    rise (ns)    fall (ns)    fall (ns)    arrival (ns)
 ===========  ============  ===========  ===========  ===========  ===========  ============
-``clk``      ss_100C_1v60  3.719        0.560        3.400        0.406        3.329
-``clk``      tt_025C_1v80  2.044        0.282        1.924        0.222        1.877
-``clk``      ff_n40C_1v95  1.338        0.166        1.314        0.144        1.245
-``cfg_clk``  ss_100C_1v60  3.362        0.051        3.458        0.031        3.165
-``cfg_clk``  tt_025C_1v80  1.811        0.024        1.865        0.014        1.717
-``cfg_clk``  ff_n40C_1v95  1.200        0.020        1.234        0.008        1.137
-``tb_clk``   ss_100C_1v60  1.018        0.010        0.981        0.008        0.959
+``clk``      ss_100C_1v60  3.390        0.556        3.348        0.542        3.054
+``clk``      tt_025C_1v80  1.883        0.287        1.879        0.281        1.737
+``clk``      ff_n40C_1v95  1.269        0.197        1.291        0.193        1.166
+``cfg_clk``  ss_100C_1v60  3.187        0.033        3.289        0.123        3.002
+``cfg_clk``  tt_025C_1v80  1.739        0.039        1.799        0.089        1.638
+``cfg_clk``  ff_n40C_1v95  1.161        0.038        1.205        0.065        1.086
+``tb_clk``   ss_100C_1v60  1.019        0.011        0.981        0.008        0.959
 ``tb_clk``   tt_025C_1v80  0.587        0.007        0.567        0.006        0.557
-``tb_clk``   ff_n40C_1v95  0.405        0.005        0.395        0.005        0.383
+``tb_clk``   ff_n40C_1v95  0.405        0.006        0.395        0.005        0.383
 ===========  ============  ===========  ===========  ===========  ===========  ============
 
-At ss_100C_1v60 the rising edge of ``clk`` reaches its latest register
-3.719 ns after the port, 0.219 ns above the specification's 3.5 ns. This
-is an open item of run r07. Every other clock, edge and corner meets
-3.5 ns, and every skew meets the specification's 0.6 ns.
+Every clock meets the specification's 3.5 ns and 0.6 ns on both edges at
+every corner. The largest insertion delay is that of the rising edge of
+``clk`` at ss_100C_1v60, which reaches its latest register 3.390 ns after
+the port, and the largest skew is that of the same edge, 0.556 ns.
 
 5.3 Skew between cfg_clk and clk
 --------------------------------
@@ -213,18 +211,18 @@ margin of paths from ``clk`` to ``cfg_clk`` and the setup margin of paths
 back, and an early edge does the reverse. The smallest of those slacks
 bounds the skew at the pins that the block tolerates beyond its clock
 uncertainty (0.375 ns for setup, 0.05 ns for hold). The bounds below were
-measured on the hand-off views of run r07 (``make handoff-check``).
+measured on the hand-off views of run r08 (``make handoff-check``).
 
 =============  ==============================  ===============================
 Corner         ``cfg_clk`` later by at most    ``cfg_clk`` earlier by at most
 =============  ==============================  ===============================
-ss_100C_1v60   1.146 ns                        1.184 ns
-tt_025C_1v80   0.584 ns                        0.531 ns
-ff_n40C_1v95   0.336 ns                        0.298 ns
+ss_100C_1v60   1.039 ns                        1.069 ns
+tt_025C_1v80   0.549 ns                        0.461 ns
+ff_n40C_1v95   0.316 ns                        0.260 ns
 =============  ==============================  ===============================
 
 The fast corner binds, so the SoC must deliver ``cfg_clk`` to the pin no
-more than 0.33 ns after and 0.29 ns before the matching ``clk`` edge.
+more than 0.31 ns after and 0.26 ns before the matching ``clk`` edge.
 
 6 Resets
 ========
@@ -301,7 +299,7 @@ driver or a heavier load must be checked with the block's timing views.
 
 On the testbench's sustained workload (run ``workload``, one detection
 per ``clk`` cycle) the block draws the power below, in the functional mode
-at ss_100C_1v60 (run r07, sign-off power check). The SRAMs are taken at
+at ss_100C_1v60 (run r08, sign-off power check). The SRAMs are taken at
 their Liberty figures plus 3 mW each, so the figures are estimates
 (section 11).
 
@@ -309,10 +307,10 @@ their Liberty figures plus 3 mW each, so the figures are estimates
 Part                  Power (mW)
 ====================  ==========
 Eight SRAM macros     59.6
-Clock network         20.0
+Clock network         19.7
 Sequential cells      24.4
-Combinational logic   12.5
-Total                 116.5
+Combinational logic   12.6
+Total                 116.3
 ====================  ==========
 
 Leakage takes 0.7 mW of the total.
@@ -348,14 +346,14 @@ a named register of the routed block, so they need no script beside them.
 The timing views were written one corner at a time from the routed block
 with its extracted parasitics and without the ports' driving cells.
 
-In run r07 every view was read back without a fault. The layout tool's
+In run r08 every view was read back without a fault. The layout tool's
 database was not read, since no open tool reads it, and its DEF was read
 in its place. The rule report is read by people. The read-back found
 that the setup and hold values of the timing views agree with the routed
-timing under the 5% derate to within 0.136 ns at ss_100C_1v60 and
-0.042 ns at ff_n40C_1v95. Their clock-to-output values are those of the
-routed timing without the derate, 0.20 to 0.36 ns inside the derated
-figures at ss_100C_1v60 and 0.07 to 0.13 ns at ff_n40C_1v95. The SoC's own
+timing under the 5% derate to within 0.132 ns at ss_100C_1v60 and
+0.041 ns at ff_n40C_1v95. Their clock-to-output values are those of the
+routed timing without the derate, 0.20 to 0.39 ns inside the derated
+figures at ss_100C_1v60 and 0.07 to 0.14 ns at ff_n40C_1v95. The SoC's own
 cell derate applied to the block's arcs restores them, and it leaves the
 setup and hold checks as they are.
 

@@ -84,3 +84,48 @@ checks passed.
 Nothing is left in signoff/pending. Every figure that rests on the
 typical-only SRAM view (the SRAM read paths, the SRAM pin slews, the
 power and the IR drop) is an estimate.
+
+3 Hand-off views
+================
+
+``make handoff``, ``make handoff-check``, ``make handoff-check-fault``,
+``make integration-tables`` and ``make unit-sizes`` then ran on this run's
+database. They built the GDS, the LEF abstract, Liberty at ss_100C_1v60
+and ff_n40C_1v95, the netlist, SPEF at the three RC corners, the SDC of
+both modes, the routed database and DEF, and the rule report. The
+read-back passed on every item: the abstract's 553 pins match the routed
+DEF in name, direction, layer, edge and position, its supply pins are the
+76 ``VDD`` and 77 ``VSS`` met5 straps, and all 111 reserved met4 tracks
+and the keep-out are open. KLayout read the GDS (top cell dlf_top, 553
+pin labels), and OpenSTA read the netlist, each SPEF and both SDC files at
+every corner (func at ss +0.613 ns setup and +0.535 ns hold, at ff +4.496
+and +0.128 ns, on the views' own constraints). The damaged abstract failed
+its pin position and reserved track items. The routed database in the
+layout tool's format was read by no open tool; its DEF was read in its
+place, and the rule report is read by people.
+
+The Liberty views' arcs were compared with the routed block's own timing
+at the same corner, for ports of each interface. Some rows at
+ss_100C_1v60 follow. Setup and hold agree within 0.132 ns at ss and
+0.041 ns at ff. The views' clock-to-output values carry no derate and lie
+0.20 to 0.39 ns inside the derated routed figures at ss, which the SoC's
+own derate restores.
+
+================  =======  =============  =========  ===========  ==========
+Port              Clock    Check          View (ns)  Routed (ns)  Difference
+================  =======  =============  =========  ===========  ==========
+s_eng0_tdata[0]   clk      setup          -0.686     -0.764       +0.078
+s_eng0_tdata[0]   clk      hold           2.179      2.047        +0.132
+s_eng0_tready     clk      output, late   7.768      8.155        -0.387
+s_eng0_tready     clk      output, early  4.782      4.542        +0.240
+m_pkt_tready      clk      setup          0.484      0.482        +0.002
+m_pkt_tready      clk      hold           1.993      1.992        +0.001
+m_pkt_tdata[0]    clk      output, late   4.661      4.892        -0.231
+m_pkt_tdata[0]    clk      output, early  4.385      4.165        +0.220
+s_axil_wdata[0]   cfg_clk  setup          -0.597     -0.597       +0.000
+s_axil_wdata[0]   cfg_clk  hold           2.294      2.294        +0.000
+s_axil_rdata[0]   cfg_clk  output, late   4.176      4.383        -0.207
+s_axil_rdata[0]   cfg_clk  output, early  3.971      3.774        +0.197
+frame_sync        tb_clk   setup          0.520      0.521        -0.001
+frame_sync        tb_clk   hold           -0.072     -0.072       +0.000
+================  =======  =============  =========  ===========  ==========
