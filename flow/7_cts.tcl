@@ -36,6 +36,81 @@ proc split_by_place {points max {reach 0}} {
                    [split_by_place [lrange $sorted $half end] $max $reach]]
 }
 
+proc centre_of {group} {
+    list [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}] \
+         [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+}
+
+# The load that a driver at a group's centre would see: the input
+# capacitance of its sinks and the wire of a minimum spanning tree over the
+# driver and the sinks, which came within 14% of the routed length on run
+# r11's leaf nets (median 0.95 of it).
+proc pin_capacitance {iterm} {
+    global pin_capacitances
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![info exists pin_capacitances($key)]} {
+        set pins [get_lib_pins -quiet */$key]
+        if {![llength $pins]} {
+            error "no Liberty capacitance for $key"
+        }
+        set pin_capacitances($key) [get_property [lindex $pins 0] capacitance]
+    }
+    return $pin_capacitances($key)
+}
+
+proc spanning_length {points} {
+    set count  [llength $points]
+    set done   [lrepeat $count 0]
+    set reach  [lreplace [lrepeat $count 1e18] 0 0 0]
+    set length 0
+    for {set step 0} {$step < $count} {incr step} {
+        set next -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $done $i] && ($next < 0 || [lindex $reach $i] < [lindex $reach $next])} {
+                set next $i
+            }
+        }
+        lset done $next 1
+        set length [expr {$length + [lindex $reach $next]}]
+        lassign [lindex $points $next] x0 y0
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $done $i]} {
+                lassign [lindex $points $i] x y
+                set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$distance < [lindex $reach $i]} {
+                    lset reach $i $distance
+                }
+            }
+        }
+    }
+    return $length
+}
+
+proc driver_load {group wire_cap {driver {}}} {
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+    set points [list [expr {[llength $driver] ? $driver : [centre_of $group]}]]
+    set load   0.0
+    foreach item $group {
+        lassign $item iterm x y
+        lappend points [list $x $y]
+        set load [expr {$load + [pin_capacitance $iterm]}]
+    }
+    return [expr {$load + [spanning_length $points] / double($dbu) * $wire_cap}]
+}
+
+# A group whose load from the given driver point would pass the limit is
+# halved by place until each part's load from there holds
+proc split_by_load {group limit wire_cap driver} {
+    if {[llength $group] < 2 || [driver_load $group $wire_cap $driver] <= $limit} {
+        return [list $group]
+    }
+    set result {}
+    foreach half [split_by_place $group [expr {([llength $group] + 1) / 2}]] {
+        lappend result {*}[split_by_load $half $limit $wire_cap $driver]
+    }
+    return $result
+}
+
 # The filter window's gate alone drives over a thousand registers. Each gate
 # is copied until no copy drives more than a few registers close together,
 # every copy with the gate's own clock, enable and scan enable, and each
@@ -58,7 +133,10 @@ foreach gate $gates {
             lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
     }
-    set groups [split_by_place $points $clock_gate_sinks [expr {round($clock_gate_reach * [$block getDbUnitsPerMicron])}]]
+    set groups {}
+    foreach group [split_by_place $points $clock_gate_sinks [expr {round($clock_gate_reach * [$block getDbUnitsPerMicron])}]] {
+        lappend groups {*}[split_by_load $group $clock_gate_load $clock_gate_wire_cap [centre_of $group]]
+    }
     set first  [lindex $groups 0]
     $gate setLocation [expr {round([tcl::mathop::+ {*}[lmap point $first {lindex $point 1}]] / double([llength $first]))}] \
                       [expr {round([tcl::mathop::+ {*}[lmap point $first {lindex $point 2}]] / double([llength $first]))}]
@@ -291,14 +369,10 @@ foreach inst [$block getInsts] {
 # =============================================================================
 
 # Behind each tap, the sinks are grouped by place into leaf clusters, each
-# driven by a buffer at its centre, and the leaf buffers and the gates into
-# groups of a few, level by level, until the tap drives a few cells. The
-# tree builder's own trees branch in two at every level and were 0.3 to
-# 0.5 ns later at the slow corner.
-proc centre_of {group} {
-    list [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}] \
-         [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
-}
+# driven from its centre, and the leaf drivers and the gates into groups of
+# a few buffers, level by level, until the tap drives a few cells. The tree
+# builder's own trees branch in two at every level and were 0.3 to 0.5 ns
+# later at the slow corner.
 
 proc drive_groups {block master net groups prefix} {
     set cells {}
@@ -321,7 +395,55 @@ proc drive_groups {block master net groups prefix} {
     return $cells
 }
 
-proc build_local_tree {block root master cluster fanout} {
+# A leaf is driven by a pair of clock inverters at the cluster's centre.
+# The output inverter's edges are even: at the typical corner and 0.14 pF,
+# sky130_fd_sc_hd__clkinv_16 rises in 0.10 ns, where the plain and clock
+# buffers of size 16 take 0.16 ns (Liberty tables), and a leaf of 32
+# registers with some 700 um of wire loads about that much. The first
+# inverter is small, so that the level above sees less load than a buffer's
+# input. The registers see the clock's own edge. Each leaf's first inverter
+# is returned, as it takes the leaf's balancing delay.
+proc drive_leaves {block masters net groups prefix first_index} {
+    lassign $masters first last
+    set leaves {}
+    foreach group $groups {
+        lassign [centre_of $group] x y
+        set name   ${prefix}_leaf_[expr {$first_index + [llength $leaves]}]
+        set inst   [odb::dbInst_create $block $first $name]
+        set drive  [odb::dbInst_create $block $last ${name}_drive]
+        set inner  [odb::dbNet_create $block ${name}_inner]
+        set output [odb::dbNet_create $block ${name}_out]
+        $inner setSigType CLOCK
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [output_iterm $inst] connect $inner
+        [$drive findITerm A] connect $inner
+        [output_iterm $drive] connect $output
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $inst setLocation [expr {$x - [$first getWidth]}] [expr {$y - [$first getHeight] / 2}]
+        $drive setLocation $x [expr {$y - [$last getHeight] / 2}]
+        foreach cell [list $inst $drive] {
+            $cell setPlacementStatus PLACED
+        }
+        lappend leaves $inst
+    }
+    return $leaves
+}
+
+# The levels are grouped over the clusters of 32 registers. A cluster whose
+# load would pass the limit then keeps the first of its parts, and its
+# other parts get drivers of their own beside it, on the same level net, so
+# that the level's wire stays as it was. Halving the heavy clusters ahead
+# of the levels regrouped every level of the taps, and drivers at the
+# parts' own centres lengthened the level nets: the latest register came
+# 0.10 to 0.13 ns later at placement than without the split (trials of
+# release 1.2).
+proc build_local_tree {block root master leaf_masters cluster load fanout root_fanout} {
+    global clock_leaf_wire_cap
     set net   [[output_iterm $root] getNet]
     set sinks {}
     set items {}
@@ -338,7 +460,8 @@ proc build_local_tree {block root master cluster fanout} {
         }
     }
     set prefix [$root getName]
-    set leaves [drive_groups $block $master $net [split_by_place $sinks $cluster] ${prefix}_leaf]
+    set groups [split_by_place $sinks $cluster]
+    set leaves [drive_leaves $block $leaf_masters $net $groups $prefix 0]
     foreach leaf $leaves {
         lassign [$leaf getLocation] x y
         lappend items [list [$leaf findITerm A] $x $y]
@@ -350,13 +473,58 @@ proc build_local_tree {block root master cluster fanout} {
             list [$cell findITerm A] $x $y
         }]
     }
-    return $leaves
+    # The root drives at most a few cells, and more roots beside it, on
+    # the same trunk net, drive the rest. A root driving the eight cells of
+    # its top level across the tap's region gave them 0.46 ns of slew at
+    # the slow corner. Four cells to a root put the latest register 0.14 ns
+    # earlier at placement, and two cells 0.08 ns, as the trunk's last
+    # inverters then drive up to eight roots (trials of release 1.2).
+    set index 0
+    foreach group [lrange [split_by_place $items $root_fanout] 1 end] {
+        incr index
+        set extra  [odb::dbInst_create $block [$root getMaster] ${prefix}_$index]
+        set output [odb::dbNet_create $block ${prefix}_${index}_out]
+        $output setSigType CLOCK
+        [$extra findITerm A] connect [[$root findITerm A] getNet]
+        [output_iterm $extra] connect $output
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lassign [$root getLocation] x y
+        $extra setLocation $x $y
+        $extra setPlacementStatus PLACED
+        lappend ::extra_roots $extra
+    }
+
+    set parts {}
+    foreach leaf $leaves group $groups {
+        set split [split_by_load $group $load $clock_leaf_wire_cap [centre_of $group]]
+        if {[llength $split] == 1} {
+            continue
+        }
+        foreach part [lrange $split 1 end] {
+            set added [drive_leaves $block $leaf_masters [[$leaf findITerm A] getNet] [list $part] \
+                $prefix [expr {[llength $leaves] + [llength $parts]}]]
+            set drive [$block findInst "[[lindex $added 0] getName]_drive"]
+            lassign [$leaf getLocation] x y
+            [lindex $added 0] setLocation $x $y
+            $drive setLocation [expr {$x + [[$leaf getMaster] getWidth]}] $y
+            lappend parts {*}$added
+        }
+    }
+    return [concat $leaves $parts]
 }
 
+set leaf_masters [lmap name $clock_leaf_cells {[ord::get_db] findMaster $name}]
 set leaves {}
+set ::extra_roots {}
 foreach root $roots {
-    lappend leaves {*}[build_local_tree $block $root $tap_master $clock_cluster_size $clock_fanout]
+    lappend leaves {*}[build_local_tree $block $root $tap_master $leaf_masters $clock_cluster_size $clock_leaf_load \
+        $clock_fanout $clock_root_fanout]
 }
+lappend roots {*}$::extra_roots
 global_connect
 detailed_placement
 

@@ -55,6 +55,7 @@ global_route -end_incremental
 # routing starts only from global routes without overflow
 clear_congestion $block
 global_route -congestion_report_file $report_dir/8_groute_repaired_congestion.rpt
+relieve_congestion $block $report_dir/8_groute_repaired_congestion.rpt $congestion_rounds
 set overflow [congested_edges $block]
 if {$overflow > $route_overflow_limit} {
     error "global routing leaves $overflow congested gcell edges"

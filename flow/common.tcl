@@ -112,6 +112,52 @@ proc congested_edges {block} {
     error "global routing left neither guides nor congestion markers"
 }
 
+# Where global routing leaves edges over their capacity, the movable cells
+# within a gcell of each edge get a free site on either side and are
+# legalized again, and the block is routed again, for a few rounds. The
+# repair's hold buffers land in the densest windows of the street, and in
+# trials of release 1.2 one edge there came out one track over on
+# placements that were clean before repair.
+proc relieve_congestion {block report rounds} {
+    set padded {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set edges [congested_edges $block]
+        if {$edges == 0} {
+            return
+        }
+        set boxes {}
+        foreach category [$block getMarkerCategories] {
+            if {[$category getName] ne "Global route"} {
+                continue
+            }
+            foreach marker [$category getAllMarkers] {
+                set box    [$marker getBBox]
+                set margin [expr {max([$box dx], [$box dy])}]
+                lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+                continue
+            }
+            set cell [$inst getBBox]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+                    dict set padded [$inst getName] 1
+                    break
+                }
+            }
+        }
+        puts [format "congestion round %d: %d edges over, %d cells padded" $round $edges [dict size $padded]]
+        set_placement_padding -instances [dict keys $padded] -left 1 -right 1
+        detailed_placement
+        clear_congestion $block
+        global_route -congestion_report_file $report
+    }
+}
+
 proc save_stage {stage} {
     write_db  $::env(LAYOUT_DIR)/$stage.odb
     write_def $::env(LAYOUT_DIR)/$stage.def

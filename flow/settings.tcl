@@ -69,6 +69,9 @@ set south_pin_layer        met2
 set route_adjustments      {met1 0.2 met2 0.05 met3 0.0 met4 0.0}
 set route_overflow_limit   0
 
+# Rounds of padding around edges that stay over capacity after repair
+set congestion_rounds      3
+
 # Of the met4 tracks clear of the macros, every fourth, counted from the
 # die's first, is kept free for the SoC
 set reserved_layer         met4
@@ -155,6 +158,17 @@ set clock_trunk_layers     met3-met4
 set clock_root_buffer      sky130_fd_sc_hd__buf_16
 set clock_cluster_size     32
 set clock_fanout           12
+set clock_root_fanout      4
+
+# Each leaf is driven by a small clock inverter and a large one. A leaf of
+# 0.15 pF then rises in about 0.11 ns at the typical corner, against the
+# clock-pin limit of 150 ps there; clusters whose estimated load passes it
+# are split. Wire capacitance per um of the leaf nets, in pF, as extracted
+# at the typical corner in run r11 (0.098 pF on 722 um to 0.22 pF on
+# 1,874 um).
+set clock_leaf_cells       {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
+set clock_leaf_load        0.15
+set clock_leaf_wire_cap    0.000120
 
 # Each gate is copied until no copy drives more than 8 registers within
 # 150 um, and drives them itself. With 16 registers within 250 um and a
@@ -163,6 +177,14 @@ set clock_fanout           12
 set clock_gate_cell        sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_sinks       8
 set clock_gate_reach       150.0
+
+# The gate's output rises in 0.12 ns into 0.035 pF and 0.16 ns into
+# 0.05 pF at the typical corner (Liberty tables): groups whose estimated
+# load passes this are split further. In run r11, copies with 8 registers
+# on some 160 um of wire loaded 0.041 to 0.043 pF, of which 0.027 pF wire
+# (per um as below), and drove their clock pins at 0.13 to 0.15 ns.
+set clock_gate_load        0.040
+set clock_gate_wire_cap    0.000177
 
 # The test clock's tree is the tree builder's. Slew at the slow corner: at
 # 0.25 ns the typical corner read up to 167 ps at the clock pins, over its
