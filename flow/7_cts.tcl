@@ -440,8 +440,8 @@ proc drive_leaves {block masters net groups prefix first_index} {
 # that the level's wire stays as it was. Halving the heavy clusters ahead
 # of the levels regrouped every level of the taps, and drivers at the
 # parts' own centres lengthened the level nets: the latest register came
-# 0.10 to 0.13 ns later at placement than without the split (trials of
-# release 1.2).
+# 0.10 to 0.13 ns later at placement than without the split (run r12
+# trials).
 proc build_local_tree {block root master leaf_masters cluster load fanout root_fanout} {
     global clock_leaf_wire_cap
     set net   [[output_iterm $root] getNet]
@@ -478,7 +478,7 @@ proc build_local_tree {block root master leaf_masters cluster load fanout root_f
     # its top level across the tap's region gave them 0.46 ns of slew at
     # the slow corner. Four cells to a root put the latest register 0.14 ns
     # earlier at placement, and two cells 0.08 ns, as the trunk's last
-    # inverters then drive up to eight roots (trials of release 1.2).
+    # inverters then drive up to eight roots (run r12 trials).
     set index 0
     foreach group [lrange [split_by_place $items $root_fanout] 1 end] {
         incr index

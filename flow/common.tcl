@@ -116,8 +116,8 @@ proc congested_edges {block} {
 # within a gcell of each edge get a free site on either side and are
 # legalized again, and the block is routed again, for a few rounds. The
 # repair's hold buffers land in the densest windows of the street, and in
-# trials of release 1.2 one edge there came out one track over on
-# placements that were clean before repair.
+# a run r12 trial one edge there came out one track over on a placement
+# that was clean before repair.
 proc relieve_congestion {block report rounds} {
     set padded {}
     for {set round 1} {$round <= $rounds} {incr round} {
