@@ -8,7 +8,8 @@ found nine faults (R1 to R9) and the second five more (S1 to S5). One
 more (R10) was found at the first routed layout, and one (R11) at the
 closure of routing, and both were reviewed in the same way. Three more
 (G1 to G3) were found when release 1.0 was read as a block that a chip
-team takes in, and release 1.1 carries their fixes. The
+team takes in, and one (G4) at the first sign-off of release 1.1, which
+carries the fixes of all four. The
 table below keeps each failing case, its severity, the fix that the
 specification now carries and the bench run or flow step that covers it.
 Bench runs are named as in the Verification Plan.
@@ -193,18 +194,18 @@ Bench runs are named as in the Verification Plan.
        the clock tree and in the densest windows: 10.0 nF against the
        5.70 nF that the Specification, section 5.7, derives with the SRAMs.
      - The routing stage's decap report and the final stage's report
-       against the need (runs r09 to r11)
+       against the need (runs r09 to r13)
    * - G2
      - The block had no spare cells, so a new reset value of
        ``PKT_TIMEOUT`` or a new ``ID`` version after tape-out needed new
        base layers.
      - Medium
-     - 882 spares in 49 clusters with tie cells, one cluster among the
+     - 888 spares in 49 clusters with tie cells, one cluster among the
        register file's ``cfg_clk`` registers, the flops on the clock tree
        (Specification, section 5.6).
      - The layout check on the placed and routed layouts (every spare
        with its master, ties and clock), equivalence and the whole
-       sign-off (run r11)
+       sign-off (runs r11 and r13)
    * - G3
      - The tree builder's tree reached 3.390 ns of ``clk`` insertion at
        ss, 0.11 ns under the limit. The same structure with the spare flops
@@ -215,6 +216,21 @@ Bench runs are named as in the Verification Plan.
        clusters and levels built by the clock stage behind them, gates
        copied to 8 nearby registers, and every branch delayed to the latest
        one on global routes (Specification, section 4.1).
-     - The clock check on builds at 4, 8 and 12 threads (run r10) and on
-       the release run (run r11)
+     - The clock check on builds at 4, 8 and 12 threads (runs r10 and
+       r14) and on the release runs (runs r11 and r13)
+   * - G4
+     - Run r11's tree drove 419 register clock pins at 150 to 303 ps of
+       slew at tt_025C_1v80, against the sign-off's 150 ps. Its leaf
+       buffers (buf_16, 0.16 ns into 0.14 pF) drove clusters of 32
+       registers loading 0.11 to 0.28 pF, and its gate copies 0.041 to
+       0.043 pF.
+     - High
+     - Each leaf is driven by a clkinv_4 and a clkinv_16. Leaf clusters
+       over an estimated 0.15 pF and gate groups over 0.040 pF are split,
+       a leaf's parts with drivers beside its own. Each tap root drives at
+       most four cells, with further roots beside it (Specification,
+       section 4.1).
+     - ``signoff``'s clocks item on the routed trials of run r12, on the
+       release run r13 and on three other placements, and the clock check
+       on builds at 4, 8 and 12 threads (run r14)
 

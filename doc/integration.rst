@@ -10,13 +10,12 @@ in the Detection List Framer Interface, and how it is built in the
 Detection List Framer Specification. This document gives what the SoC team
 needs to place the block, connect it and time it.
 
-Figures marked run r11 come from the run of release 1.1, in which the
+Figures marked run r13 come from the run of release 1.1, in which the
 frozen RTL was built from synthesis to the routed layout and taken through
-sign-off. In run r11 the sign-off command passed every check but one,
-the clock-pin slew at tt_025C_1v80 (303 ps against 150 ps), and every
-project check passed, so release 1.1 is not signed off. Release 1.0 (run
-r08, the same ports, pins and outline) is signed off. Figures marked run
-r08 are those of release 1.0. The tables said to be generated are written by
+sign-off. In run r13 the sign-off command passed every check (SIGNOFF
+PASS) and every project check passed, so release 1.1 is signed off.
+Release 1.0 (run r08, the same ports, pins and outline) is signed off
+too, and figures marked run r08 are those of release 1.0. The tables said to be generated are written by
 flow/integration_tables.tcl from the routed DEF and the scan stitching
 report (``make integration-tables``), and every position is in microns from
 the block's origin.
@@ -104,7 +103,7 @@ else of the block lies on met5.
 The specification limits the static IR drop to 3% of the supply on each
 rail, with every SRAM macro drawing 3 mW. The block is a single level, so
 the whole 3% is its share. Its own drop was 0.047% (0.75 mV) on ``VDD``
-and 0.041% (0.66 mV) on ``VSS`` in run r11, an estimate (section 11),
+and 0.041% (0.66 mV) on ``VSS`` in run r13, an estimate (section 11),
 computed by the sign-off command with every met5 strap held at the supply
 over its full length. The drop along the straps from the points where the
 SoC feeds them adds to it and must stay within the same 3%.
@@ -181,12 +180,12 @@ street's centre to eight taps, and the trees behind the taps are built by
 the layout's own clock stage and balanced to their latest branch
 (Detection List Framer Specification, section 4.1). ``cfg_clk`` has one
 tap beside the register file. A new placement of the same netlist
-therefore keeps the trunk, whose delay to its taps stayed within 0.07 ns
-on four placements (run r10), and moves the latest register by up to
-0.15 ns.
+therefore keeps the trunk, whose delay to its taps stayed within 0.06 ns
+on four placements (run r14), and moved the latest register by up to
+0.13 ns there (3.325 to 3.455 ns at ss_100C_1v60).
 
 The SoC balances its own clock tree against the block's insertion delays,
-given below for each edge (run r11). They were measured by the project's
+given below for each edge (run r13). They were measured by the project's
 clock check on the routed layout with extracted parasitics. The insertion
 delay is the latest arrival of the edge at a register or macro clock pin,
 counted from the clock port, with the 5% late derate. The skew is the
@@ -199,24 +198,23 @@ same figures.
 Clock        Corner        Insertion,   Skew,        Insertion,   Skew,        Mean
                            rise (ns)    rise (ns)    fall (ns)    fall (ns)    arrival (ns)
 ===========  ============  ===========  ===========  ===========  ===========  ============
-``clk``      ss_100C_1v60  3.425        0.342        3.329        0.493        3.120
-``clk``      tt_025C_1v80  1.929        0.199        1.882        0.268        1.781
-``clk``      ff_n40C_1v95  1.304        0.149        1.278        0.174        1.197
-``cfg_clk``  ss_100C_1v60  3.231        0.239        3.353        0.266        2.985
-``cfg_clk``  tt_025C_1v80  1.742        0.102        1.809        0.135        1.627
-``cfg_clk``  ff_n40C_1v95  1.160        0.068        1.193        0.083        1.077
-``tb_clk``   ss_100C_1v60  1.043        0.009        0.996        0.006        1.012
-``tb_clk``   tt_025C_1v80  0.600        0.005        0.575        0.005        0.590
-``tb_clk``   ff_n40C_1v95  0.411        0.004        0.402        0.004        0.403
+``clk``      ss_100C_1v60  3.325        0.400        3.146        0.508        2.983
+``clk``      tt_025C_1v80  1.863        0.206        1.764        0.249        1.703
+``clk``      ff_n40C_1v95  1.255        0.141        1.209        0.157        1.151
+``cfg_clk``  ss_100C_1v60  3.062        0.214        3.159        0.197        2.822
+``cfg_clk``  tt_025C_1v80  1.662        0.100        1.704        0.101        1.539
+``cfg_clk``  ff_n40C_1v95  1.107        0.073        1.134        0.068        1.020
+``tb_clk``   ss_100C_1v60  1.044        0.009        0.996        0.006        0.999
+``tb_clk``   tt_025C_1v80  0.601        0.006        0.576        0.005        0.581
+``tb_clk``   ff_n40C_1v95  0.412        0.004        0.402        0.004        0.397
 ===========  ============  ===========  ===========  ===========  ===========  ============
 
 Every clock meets the specification's 3.5 ns and 0.6 ns on both edges at
 every corner. The largest insertion delay is that of the rising edge of
-``clk`` at ss_100C_1v60, which reaches its latest register 3.425 ns after
-the port, and the largest skew that of its falling edge, 0.493 ns. The
-clock pins of the registers behind some leaf buffers see up to 303 ps of
-slew at tt_025C_1v80, over the sign-off's 150 ps, so release 1.1 is not
-signed off.
+``clk`` at ss_100C_1v60, which reaches its latest register 3.325 ns after
+the port, and the largest skew that of its falling edge, 0.508 ns. The
+registers' clock pins see at most 132.5 ps of slew at tt_025C_1v80,
+against the sign-off's 150 ps, and the SRAMs' clock pins 168 ps.
 
 5.3 Skew between cfg_clk and clk
 --------------------------------
@@ -226,18 +224,18 @@ margin of paths from ``clk`` to ``cfg_clk`` and the setup margin of paths
 back, and an early edge does the reverse. The smallest of those slacks
 bounds the skew at the pins that the block tolerates beyond its clock
 uncertainty (0.375 ns for setup, 0.05 ns for hold). The bounds below were
-measured on the hand-off views of run r11 (``make handoff-check``).
+measured on the hand-off views of run r13 (``make handoff-check``).
 
 =============  ==============================  ===============================
 Corner         ``cfg_clk`` later by at most    ``cfg_clk`` earlier by at most
 =============  ==============================  ===============================
-ss_100C_1v60   1.242 ns                        1.335 ns
-tt_025C_1v80   0.638 ns                        0.568 ns
-ff_n40C_1v95   0.392 ns                        0.309 ns
+ss_100C_1v60   1.203 ns                        1.190 ns
+tt_025C_1v80   0.626 ns                        0.517 ns
+ff_n40C_1v95   0.386 ns                        0.294 ns
 =============  ==============================  ===============================
 
 The fast corner binds, so the SoC must deliver ``cfg_clk`` to the pin no
-more than 0.39 ns after and 0.30 ns before the matching ``clk`` edge.
+more than 0.38 ns after and 0.29 ns before the matching ``clk`` edge.
 
 6 Resets
 ========
@@ -314,7 +312,7 @@ driver or a heavier load must be checked with the block's timing views.
 
 On the testbench's sustained workload (run ``workload``, one detection
 per ``clk`` cycle) the block draws the power below, in the functional mode
-at ss_100C_1v60 (run r11, sign-off power check). The SRAMs are taken at
+at ss_100C_1v60 (run r13, sign-off power check). The SRAMs are taken at
 their Liberty figures plus 3 mW each, so the figures are estimates
 (section 11).
 
@@ -322,18 +320,18 @@ their Liberty figures plus 3 mW each, so the figures are estimates
 Part                  Power (mW)
 ====================  ==========
 Eight SRAM macros     59.6
-Clock network         28.0
+Clock network         27.9
 Sequential cells      24.8
 Combinational logic   12.2
 Total                 124.5
 ====================  ==========
 
-Leakage takes 0.7 mW of the total. The clock network draws 8.3 mW more
+Leakage takes 0.7 mW of the total. The clock network draws 8.2 mW more
 than in release 1.0 (run r08), for the clock gates' copies, the delay
 cells and the levels of the trees of release 1.1.
 
 The block carries its own decoupling for the burst of current after each
-``clk`` edge: 9.98 nF in 270,996 decap cells of the kit (run r11), against
+``clk`` edge: 9.99 nF in 271,524 decap cells of the kit (run r13), against
 the 5.70 nF that the Detection List Framer Specification, section 5.7,
 derives for a supply droop of 3% (48 mV) at 116.3 mW, or 6.1 nF at the
 124.5 mW of release 1.1. They fill every row gap of three sites or more,
@@ -373,14 +371,14 @@ a named register of the routed block, so they need no script beside them.
 The timing views were written one corner at a time from the routed block
 with its extracted parasitics and without the ports' driving cells.
 
-In run r11 every view was read back without a fault. The layout tool's
+In run r13 every view was read back without a fault. The layout tool's
 database was not read, since no open tool reads it, and its DEF was read
 in its place. The rule report is read by people. The read-back found
 that the setup and hold values of the timing views agree with the routed
-timing under the 5% derate to within 0.125 ns at ss_100C_1v60 and
-0.041 ns at ff_n40C_1v95. Their clock-to-output values are those of the
-routed timing without the derate, 0.20 to 0.32 ns inside the derated
-figures at ss_100C_1v60 and 0.07 to 0.12 ns at ff_n40C_1v95. The SoC's own
+timing under the 5% derate to within 0.121 ns at ss_100C_1v60 and
+0.037 ns at ff_n40C_1v95. Their clock-to-output values are those of the
+routed timing without the derate, 0.19 to 0.36 ns inside the derated
+figures at ss_100C_1v60 and 0.07 to 0.13 ns at ff_n40C_1v95. The SoC's own
 cell derate applied to the block's arcs restores them, and it leaves the
 setup and hold checks as they are.
 
@@ -407,14 +405,14 @@ given for their cluster and are on no scan chain. Five clusters in parts
 of the street without registers hold no flops (clock ``none``).
 
 The clusters are listed below with the mean position of their cells and
-the number of cells of each function (generated, run r11).
+the number of cells of each function (generated, run r13).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_clusters
    :end-before: .. end spare_clusters
 
 The master of each function and the total count are given below
-(generated, run r11).
+(generated, run r13).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_mix

@@ -291,14 +291,27 @@ buf_16 220 um inside the east edge at the height of its pin, beside the
 register file.
 
 Behind each tap the sinks are grouped by place into leaf clusters of up
-to 32 registers or macro clock pins, each driven by a buf_16 at its
-centre. The leaf buffers and the clock gates are grouped in turn, level
-by level, into groups of up to 12 behind a buf_16, until the tap drives
-at most 12 cells. Each clock gate is copied until no copy drives more
-than 8 registers within 150 um, and every copy, with the gate's own
-clock, enable and scan enable, stands among its registers and drives them
-itself. The tree builder grows the ``tb_clk`` tree, whose 132 registers
-lie within 400 um of its input buffer.
+to 32 registers or macro clock pins, each driven from its centre by a
+pair of clock inverters, a sky130_fd_sc_hd__clkinv_4 and a clkinv_16. At
+tt_025C_1v80 the clkinv_16 rises in 0.10 ns into 0.14 pF, where a buf_16
+takes 0.16 ns, and the clock-pin slew limit there is 150 ps. The leaf
+drivers and the clock gates are grouped in turn, level by level, into
+groups of up to 12 behind a buf_16, until at most 12 cells remain at the
+top. The tap's root drives four of them, and further roots beside it, on
+the same trunk net, drive four each. Each clock gate is copied until no
+copy drives more than 8 registers within 150 um, and every copy, with the
+gate's own clock, enable and scan enable, stands among its registers and
+drives them itself. The tree builder grows the ``tb_clk`` tree, whose 132
+registers lie within 400 um of its input buffer.
+
+Loads are bounded by an estimate: the Liberty capacitance of the sinks
+and the wire of a minimum spanning tree over the driver and the sinks,
+at 0.120 fF/um on leaf nets and 0.177 fF/um on a gate's short nets (both
+as extracted at tt). A leaf cluster whose estimate passes 0.15 pF keeps
+part of its registers, and its other parts get pairs of their own beside
+its driver, on the same level net. A gate's group whose estimate passes
+0.040 pF, into which the gate rises in about 0.13 ns at tt, is split
+into further copies.
 
 The trees are balanced on the arrivals of global routes at the slow
 corner. The latest register behind each cell of the lowest level, then
@@ -314,13 +327,13 @@ and met4.
 Insertion delay is the latest arrival at a register or macro clock pin at
 the slow corner with the 5% late derate, and must stay within 3.5 ns, and
 skew, the spread of the arrivals without the derates, within 0.6 ns. At
-the slow corner the trunk takes some 1.0 ns from the input buffer to the
-taps and the trees behind the taps about 2.0 ns, of which 0.47 ns is a
-clock gate driving its registers. The leaf clusters are bounded by their
-count alone, and at the edges of the taps' regions some spread over
-several hundred um, so the clock pins behind them see up to 303 ps of
-slew at tt_025C_1v80, over the sign-off's 150 ps (run r11). That limit is
-open in release 1.1.
+the slow corner the trunk takes some 1.1 ns from the input buffer to the
+taps and the trees behind the taps about 1.8 ns, of which some 0.5 ns is
+a clock gate driving its registers. In release 1.1 (run r13) ``clk``
+reaches its latest register 3.325 ns after the port, with 0.400 ns of
+skew on the rising edge and 0.508 ns on the falling one, and the clock
+pins see at most 132.5 ps of slew at tt_025C_1v80. On three other
+placements the latest register came at 3.330 to 3.455 ns (run r14).
 
 4.2 Resets
 ----------
@@ -529,12 +542,12 @@ The spares are sized at about 1% of the block's logic. The routed netlist
 of run r08 holds 89,011 logic cells, that is its 89,088 standard cells
 without taps and fill, less 77 antenna diodes (it has no decap cells).
 The mix below gives the cells of a cluster whose area holds the mean
-number of standard cells, and the count of each in run r11, the release
+number of standard cells, and the count of each in run r13, the release
 run of release 1.1. Its 888 spares are 1.0% of those logic cells, and
 they come with 238 tie cells.
 
 ==========  =========================  ============  ============
-Function    Master                     Mean cluster  Run r11
+Function    Master                     Mean cluster  Run r13
 ==========  =========================  ============  ============
 Inverter    sky130_fd_sc_hd__inv_2     2             111
 NAND2       sky130_fd_sc_hd__nand2_2   2             111
@@ -560,7 +573,7 @@ halos of the two macro rows (y 508.5 to 1464.0 um), one at the centre of
 each 242.7 x 238.9 um cell. No point lies in a macro, a halo or a
 channel, and no cell of the street is further than about 170 um from a
 cluster. A 49th cluster stands at the mean position of the register
-file's ``cfg_clk`` registers (x 2871, y 1017 um in run r11). After global
+file's ``cfg_clk`` registers (x 2871, y 1017 um in run r13). After global
 placement every standard cell counts for its nearest cluster point, and
 each cluster takes the mix scaled by its count over the mean count, the
 factor limited to 0.5 to 2, with at least one cell of each function. The
@@ -580,7 +593,7 @@ nets and clears its dont_touch.
 The spare flops take their clock from the tree of the clock whose
 registers are nearest. Each register counts for its nearest cluster
 point, and the cluster takes the clock of most of them, which is ``clk``
-in every grid cluster with flops in run r11. The register file's cluster
+in every grid cluster with flops in run r13. The register file's cluster
 takes ``cfg_clk``, the clock of the configuration and read registers that
 such changes touch, since the file's counters on ``clk`` outnumber them
 there.
@@ -624,25 +637,25 @@ its level, each flop on its cluster's clock and every output open. The
 clusters and their contents are listed in the Detection List Framer
 Integration Notes.
 
-The routed block of run r11 is compared with that of run r08 below. The
+The routed block of run r13 is compared with that of run r08 below. The
 slacks are the flow's own, over the slow and fast corners on its
 extraction with the maximum RC, and the clock figures are those of the
 project's clock check at ss_100C_1v60.
 
 =================================  ===========  ===========
-Figure                             Run r08      Run r11
+Figure                             Run r08      Run r13
 =================================  ===========  ===========
-Instances, fill and taps included  604,136      469,934
-Standard-cell area (um2)           885,627      886,717
-Utilization, routed                48.7%        48.8%
-Worst setup slack (func)           +0.611 ns    +1.733 ns
-Worst hold slack (func)            +0.151 ns    +0.140 ns
-``clk`` insertion delay, rise      3.390 ns     3.425 ns
-``clk`` skew, rise                 0.556 ns     0.342 ns
-``cfg_clk`` insertion delay, fall  3.289 ns     3.353 ns
+Instances, fill and taps included  604,136      470,680
+Standard-cell area (um2)           885,627      883,037
+Utilization, routed                48.7%        48.7%
+Worst setup slack (func)           +0.611 ns    +1.416 ns
+Worst hold slack (func)            +0.151 ns    +0.141 ns
+``clk`` insertion delay, rise      3.390 ns     3.325 ns
+``clk`` skew, rise                 0.556 ns     0.400 ns
+``cfg_clk`` insertion delay, fall  3.289 ns     3.159 ns
 =================================  ===========  ===========
 
-Run r11 has fewer instances than run r08, as its decap cells (section
+Run r13 has fewer instances than run r08, as its decap cells (section
 5.7) fill the row gaps with larger cells than the fill cells did. Its
 cell area counts no fill, tap or decap cell.
 
@@ -743,19 +756,19 @@ ECO stage therefore takes every decap out before each repair and fills
 the gaps again once the cells are legal, before its detailed routing. The
 routing stage does the same around its own antenna repair.
 
-The decap placed in run r11, the run of release 1.1, is given below.
+The decap placed in run r13, the run of release 1.1, is given below.
 
 =====================================  ==========================================
 Quantity                               Result
 =====================================  ==========================================
-Decap cells                            270,996 (145,604 decap_12, 54,964
-                                       decap_8, 18,797 decap_6, 12,336 decap_4,
-                                       39,295 decap_3), 3.09 mm2
-Capacitance                            9.98 nF against the need of 5.70 nF
+Decap cells                            271,524 (145,666 decap_12, 55,110
+                                       decap_8, 18,866 decap_6, 12,490 decap_4,
+                                       39,392 decap_3), 3.09 mm2
+Capacitance                            9.99 nF against the need of 5.70 nF
                                        (6.1 nF at release 1.1's 124.5 mW)
-Within 10 um of the clock tree         1.37 nF
-Street windows of density 0.50 or      66 windows, the least 9.8 pF against
-more                                   its share of 19.3 pF (51%), and 68% of
+Within 10 um of the clock tree         1.45 nF
+Street windows of density 0.50 or      60 windows, the least 10.3 pF against
+more                                   its share of 18.8 pF (55%), and 69% of
                                        the share with its eight neighbours
 Leakage of the decap cells             0.96 uW at ss_100C_1v60
 Power on the workload, ss_100C_1v60    124.5 mW (the decap's share is its
@@ -770,7 +783,7 @@ A trial build of commit 86c9267 with run r08's clock tree placed 9.97 nF
 and gave 116.25 mW against run r08's 116.27 mW, which shows the decap's
 own share of the power.
 
-The densest windows hold 51% or more of their share in run r11 (57 to 87%
+The densest windows hold 55% or more of their share in run r13 (57 to 87%
 in the trial build), as their gaps are few and narrow. Neighbouring windows are joined by three
 to four straps of each supply on met5 (east and west) or met4 (north and
 south), 0.5 to 0.9 ohm a supply by the kit's sheet resistance, so 10 pF
@@ -822,7 +835,7 @@ is counted with the unit that takes most of its loads, and the logic in
 front of an SRAM pin with the port that drives the pin. The rest is the
 reset synchronizers and the glue at the top. The last row counts the
 spare cells of section 5.6 with their tie cells, which the layout adds,
-in the routed netlist of run r11 (build/flow/layout/11_final.v), and its
+in the routed netlist of run r13 (build/flow/layout/11_final.v), and its
 share is of the synthesized standard-cell area.
 
 .. include:: unit_sizes.rst

@@ -27,7 +27,13 @@ r09   trials, routed         +1.289     0      +0.111  0         0    n/a      c
 r10   routed builds, 3       +0.910 to  0      +0.086  0 or 1    0    n/a      clock limits met on
       threads, 4 seeds       +1.733                                            three seeds of four
 r11   whole sign-off,        +1.944     0      +0.129  0         0    886,717  FAIL, clocks (tt slew);
-      release 1.1                                                              all project checks pass
+      release 1.1 candidate                                                    all project checks pass
+r12   trials, two routed,    +1.617,    0      +0.129, 0         0    n/a      clock-pin slew closed on
+      partial sign-off       +1.624            +0.132                          trial 7
+r13   whole sign-off,        +1.617     0      +0.132  0         0    883,037  PASS; all project checks
+      release 1.1                                                              pass
+r14   routed builds, 3       +0.751 to  0      +0.093  0         0    n/a      clock limits met on all
+      threads, 4 seeds       +2.014                                            four seeds
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -41,7 +47,10 @@ whose whole sign-off was stopped in ``drc`` once ``electrical`` had failed
 on four clock gate pins. Run r03 has no overflow figure because its logs were overwritten
 by the next build.
 
-The slacks of r09 and r10 are the flow's own, on its extraction at the
-kit's maximum RC, for the last build of r09 and the four seeds of r10.
+The slacks of r09, r10 and r14 are the flow's own, on its extraction at
+the kit's maximum RC, for the last build of r09 and the four seeds of r10
+and r14. The slacks of r12 are ``signoff``'s, from its slack check alone
+on the two routed trials.
+
 Two seeds of r10 started detailed routing with one congested gcell edge
 each, by a trial setting, to give their clock figures.

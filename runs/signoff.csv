@@ -2,16 +2,16 @@ name,figure,value
 dlf_top,bench_merge_rate_pct,100
 dlf_top,bench_small_tile_rate_pct,100
 dlf_top,bench_tile_latency_cycles,14
-dlf_top,cell_area_um2,886717
+dlf_top,cell_area_um2,883037
 dlf_top,core_area_um2,6.52768e+06
 dlf_top,die_area_um2,6.5855e+06
-dlf_top,excepted_endpoints,4170
+dlf_top,excepted_endpoints,4172
 dlf_top,exceptions,12
-dlf_top,hold_slack_ns,0.129154
+dlf_top,hold_slack_ns,0.131561
 dlf_top,max_delays_ns,52.5
 dlf_top,period_ns,12.5
-dlf_top,power_mw,124.52
-dlf_top,setup_slack_ns,1.94377
+dlf_top,power_mw,124.481
+dlf_top,setup_slack_ns,1.61727
 dlf_top,synth_cells,64785
-dlf_top,timed_endpoints,61494
-dlf_top,wire_length_um,5.26841e+06
+dlf_top,timed_endpoints,61587
+dlf_top,wire_length_um,5.25598e+06
