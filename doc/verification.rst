@@ -315,14 +315,16 @@ limits          37,315   300 detections in one lane's tile and the next tile, wi
                          runs in the second slot; tile numbers that wrap; full
                          duplicate windows, copies of entries pushed out of them, and
                          detections below the band that fill them
-stream          30,506   48 tiles of 16 detections back to back with no overlap band,
+stream          37,906   48 tiles of 16 detections back to back with no overlap band,
                          each with a copy of the tile before's detection where the
                          band would be (``small_tile_rate_pct``); 30 tiles with repeats
                          under random DMA back-pressure and a stall; a frame sync while
                          two tiles wait behind a stalled DMA; a second frame sync merged
                          with a pending one; frame syncs that wait behind a marker; a
                          flush while the next tile is being collected, and flushes with
-                         nothing open
+                         nothing open; packets of five detections under a stalled DMA,
+                         closed by a flush and by a frame sync whose marker waits in
+                         the packetizer's input skid
 registers       20,252   reset values, every field, byte strobes, ignored address bits,
                          read-only and unmapped addresses; sequences 1 to 4 and 8 to
                          10; the interrupt from packets; ``DETECTIONS_OUT`` while a
@@ -416,32 +418,51 @@ and ``python3 model/test_dlf_model.py`` checks the model.
 ======================
 
 The sign-off command draws mutants from the RTL and runs every run of the
-bench on each. The figures below are from the run of
-``signoff run signoff/dlf_top.toml --only mutants`` on commit 4953998.
+bench on each. The figures below are from the run of ``signoff run
+signoff/dlf_top.toml --only lock,design,bench,coverage,mutants`` on commit
+COMMIT.
 
 ========================  ========  =====
 Draw                      Caught    Bar
 ========================  ========  =====
 30 over all modules       29 (97%)  85%
-20 in control logic       18 (90%)  70%
+20 in control logic       19 (95%)  70%
 ========================  ========  =====
 
-Three mutants survive. Each was run against added timing sweeps and cases
-without a difference at the ports, and none is removed from the draw. The
-reasons below are inferred from the mutant's place and the port
-waveforms, and are not proved.
+Mutant 108 (``dlf_packetizer``, the condition that loads ``skid_reason``)
+survived every run up to release 1.1. No case held a close marker in the
+packetizer's input skid while a packet was open, because under a stalled
+DMA the output register and its skid take a packet's first two beats. The
+stream run now closes packets of five detections under a stall, so the
+marker finds the odd slot's data beat pending and waits in the input skid.
+The mutant then closes them with a stale reason, and the stream run fails.
+
+Two mutants survive. Each was run against added timing sweeps and cases
+without a difference at the ports, and neither is removed from the draw.
 
 =========  ==================================  ===============================================
 Mutant     Place                               Why no run catches it
 =========  ==================================  ===============================================
-9          ``dlf_axil_regs``, reset value of   The inverted bit clears the tile-drop interrupt
-           the interrupt clear level, bit 2    while the register file reset already clears it.
-108        ``dlf_packetizer``, condition that  A close marker held in the skid entry never
-           loads ``skid_reason``               meets an open packet in any case tried.
-109        ``dlf_merge_ctrl``, run end word    The run's end is known again at the tile's
-           at a run start                      close, before the merge reads it.
+9          ``dlf_axil_regs``, reset value of   The inverted bit pulses the tile-drop clear
+           the interrupt clear level, bit 2    once, at the first ``clk`` edge after the
+                                               level rises. That edge falls inside the
+                                               register file reset, which holds
+                                               ``IRQ_STATUS`` at zero, or just after it,
+                                               when the bit is still zero and an event wins
+                                               over a clear.
+109        ``dlf_merge_ctrl``, closing of      Run 15 of slot 1 stays open when lane 1
+           run 15 of slot 1 by lane 1's next   begins its next run. Every later run of the
+           run                                 slot is dropped and writes nothing, so the
+                                               lane's last written address, the limit of an
+                                               open run, stays at run 15's end, and the run
+                                               closes at the lane's tile close. Only the
+                                               cycle at which leaf 15 ends its fetch of the
+                                               slot moves, and a tile is presented only
+                                               once it is complete.
 =========  ==================================  ===============================================
 
-Coverage over all runs is 99.90% of the RTL's lines (969 of 970) and
-99.44% of its branches (357 of 359), against bars of 90%. No line or
-branch is excluded.
+Both reasons are inferred from the RTL and are not proved.
+
+Coverage over all runs, in the same run, is 99.90% of the RTL's lines
+(971 of 972) and 99.45% of its branches (362 of 364), against bars of 90%.
+No line or branch is excluded.

@@ -917,6 +917,25 @@ def stream():
     case.write(at, m.CONTROL, 1)
     case.write(at + 200, m.CONTROL, 1)
     case.checkpoint(at + 800)
+    at += 1000
+
+    # Close markers held in the packetizer's input skid
+    # Under a stalled DMA, five detections fill the output register, its skid
+    # and the data beat, so the close marker that follows finds the odd slot's
+    # beat still pending and waits in the input skid. The packet must close
+    # with the marker's own reason, a flush in one packet and a frame sync in
+    # the other.
+    for tile, marker in ((80, "flush"), (81, "frame"), (82, "flush"), (83, "frame")):
+        stall = at + 200
+        case.stall(stall, stall + 1200)
+        case.send(tile, spread(interior(tile, tile * 32 + 8, tile * 32 + 31, 5, generator), generator),
+                  stall + 20)
+        if marker == "flush":
+            case.write(stall + 600, m.CONTROL, 1)
+        else:
+            case.frame(stall + 600)
+        at = max(case.quiet_after(600), stall + 1400)
+    case.checkpoint(at)
     return case
 
 
