@@ -320,7 +320,8 @@ check-final-layout: $(FINAL_DEF) $(SPARE_LIST) flow/check_layout.tcl
 # Sign-off
 # =============================================================================
 
-PROJECT_CHECKS := check-layout check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout
+PROJECT_CHECKS := check-layout check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout \
+                  mutant-proofs
 
 # Every check runs, and the target fails if any did. SIGNOFF_FLAGS=--record
 # records a release run.
@@ -343,12 +344,13 @@ clean:
 
 CI_DIR := build/signoff
 
-# Model tests, then sign-off on the sources with coverage and mutants, the
-# flow through placement with equivalence and the floorplan check, and the
-# early sign-off of the placed layout
+# Model tests, then sign-off on the sources with coverage and mutants and the
+# proof of the surviving mutant, the flow through placement with equivalence
+# and the floorplan check, and the early sign-off of the placed layout
 ci: tools-present
 	python3 -m unittest discover -s model -p 'test_*.py'
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/ci
+	$(MAKE) --no-print-directory mutant-proofs
 	$(MAKE) --no-print-directory place equiv check
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early
 
@@ -533,6 +535,41 @@ handoff-check-fault: $(ABSTRACT) $(HANDOFF_DIR)/$(TOP).def flow/handoff_check.tc
 	    grep -q "^FAIL $$item " $(HANDOFF_CHECK)/abstract_damaged.log || { echo "the damaged abstract passed $$item"; exit 1; }; \
 	done
 	@echo "damaged abstract failed as expected"
+
+# =============================================================================
+# Mutant proofs
+# =============================================================================
+
+.PHONY: mutant-proofs
+
+FORMAL_DIR     ?= $(BUILD)/formal
+FORMAL_JOBS    := 3
+FORMAL_SOURCES := formal/make_mutants.py formal/dlf_axil_regs_mutant.sby formal/dlf_axil_regs_miter.sv \
+                  formal/dlf_formal_step.v rtl/dlf_axil_regs.sv rtl/dlf_clock_gate.sv \
+                  tb/models/sky130_fd_sc_hd__sdlclkp.sv
+
+# The sign-off's mutant 9 survives every testbench run, so it is proved
+# equal to the register file at the ports. Its cover must be reached, and a
+# copy whose outputs differ must fail with a counterexample. sby exits
+# non-zero on that failure, so each task's status file decides, and the
+# results of an earlier run are removed first.
+mutant-proofs: $(FORMAL_SOURCES)
+	rm -rf $(FORMAL_DIR)/mutant_proof $(FORMAL_DIR)/mutant_cover $(FORMAL_DIR)/mutant_fault
+	python3 formal/make_mutants.py rtl/dlf_axil_regs.sv $(FORMAL_DIR)
+	FORMAL_DIR=$(FORMAL_DIR) sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_DIR)/mutant formal/dlf_axil_regs_mutant.sby \
+	    > $(FORMAL_DIR)/mutant.log 2>&1 || true
+	@grep -h "summary: .*\(returned\|failed assertion\|reached cover\)" $(FORMAL_DIR)/mutant_*/logfile.txt \
+	    || tail -20 $(FORMAL_DIR)/mutant.log
+	@status=0; \
+	for expected in proof:PASS cover:PASS fault:FAIL; do \
+	    task=$${expected%%:*}; verdict=$${expected##*:}; \
+	    found=$$(cut -d' ' -f1 $(FORMAL_DIR)/mutant_$$task/status 2>/dev/null); \
+	    echo "$$task: $${found:-no status}, expected $$verdict"; \
+	    test "$$found" = "$$verdict" || status=1; \
+	done; \
+	test -s $(FORMAL_DIR)/mutant_fault/engine_0/trace.vcd || { echo "fault: no counterexample trace"; status=1; }; \
+	if test $$status -ne 0; then echo "MUTANT PROOFS FAIL"; exit 1; fi
+	@echo "MUTANT PROOFS PASS"
 
 # =============================================================================
 # Generated tables of the documents

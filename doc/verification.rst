@@ -418,9 +418,8 @@ and ``python3 model/test_dlf_model.py`` checks the model.
 ======================
 
 The sign-off command draws mutants from the RTL and runs every run of the
-bench on each. The figures below are from the run of ``signoff run
-signoff/dlf_top.toml --only lock,design,bench,coverage,mutants`` on commit
-COMMIT.
+bench on each. The figures below are from run r15, the whole sign-off run
+of release 1.1 with the stream run's skid sequence.
 
 ========================  ========  =====
 Draw                      Caught    Bar
@@ -437,8 +436,8 @@ stream run now closes packets of five detections under a stall, so the
 marker finds the odd slot's data beat pending and waits in the input skid.
 The mutant then closes them with a stale reason, and the stream run fails.
 
-Two mutants survive. Each was run against added timing sweeps and cases
-without a difference at the ports, and neither is removed from the draw.
+Two mutants survive, and neither is removed from the draw. Each was run
+against added timing sweeps and cases without a difference at the ports.
 
 =========  ==================================  ===============================================
 Mutant     Place                               Why no run catches it
@@ -449,7 +448,7 @@ Mutant     Place                               Why no run catches it
                                                register file reset, which holds
                                                ``IRQ_STATUS`` at zero, or just after it,
                                                when the bit is still zero and an event wins
-                                               over a clear.
+                                               over a clear. Proved, see below.
 109        ``dlf_merge_ctrl``, closing of      Run 15 of slot 1 stays open when lane 1
            run 15 of slot 1 by lane 1's next   begins its next run. Every later run of the
            run                                 slot is dropped and writes nothing, so the
@@ -458,10 +457,32 @@ Mutant     Place                               Why no run catches it
                                                closes at the lane's tile close. Only the
                                                cycle at which leaf 15 ends its fetch of the
                                                slot moves, and a tile is presented only
-                                               once it is complete.
+                                               once it is complete. Inferred from the RTL,
+                                               not proved.
 =========  ==================================  ===============================================
 
-Both reasons are inferred from the RTL and are not proved.
+``make mutant-proofs`` proves mutant 9 equal to ``dlf_axil_regs`` at every
+output of the module. A miter holds the module and the mutated copy
+(formal/), which both start from one arbitrary state and see the same
+inputs. The clocks are free inputs of the solver's step, under these
+assumptions:
+
+* ``clk`` rises after each ``cfg_clk`` rising edge, at the latest with the
+  next one, since ``cfg_clk`` is ``clk`` divided by 2 and the pair is timed
+  as synchronous (Specification, section 4.1).
+* ``cfg_rst_n`` and the AXI4-Lite inputs change only at a ``cfg_clk``
+  rising edge, and ``rst_n``, the core's events and status only at a
+  ``clk`` rising edge. ``timestamp_valid`` is left free.
+* ``scan_en`` is low, so the proof covers the functional mode only.
+
+ABC's property-directed reachability proves all outputs equal in about
+20 s. The same target also runs a cover, which reaches the mutant's clear
+pending after the reset has ended, and a fault run on a copy with bit 2 of
+the written clear inverted, which must fail with a counterexample. Without
+the first assumption, or with ``cfg_rst_n`` free, scratch runs found a
+difference, so the result rests on them. A stopped ``clk`` under a running
+``cfg_clk`` lies outside the proof. The proof is on the module alone,
+without timing, and the clock gate cell takes the testbench's model.
 
 Coverage over all runs, in the same run, is 99.90% of the RTL's lines
 (971 of 972) and 99.45% of its branches (362 of 364), against bars of 90%.
