@@ -34,6 +34,8 @@ r13   whole sign-off,        +1.617     0      +0.132  0         0    883,037  P
       release 1.1                                                              pass
 r14   routed builds, 3       +0.751 to  0      +0.093  0         0    n/a      clock limits met on all
       threads, 4 seeds       +2.014                                            four seeds
+r15   whole sign-off,        +1.617     0      +0.132  0         0    883,037  PASS; all project checks
+      release 1.1 rerun                                                        pass; mutant 108 caught
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
