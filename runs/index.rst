@@ -28,7 +28,7 @@ r10   routed builds, 3       +0.910 to  0      +0.086  0 or 1    0    n/a      c
       threads, 4 seeds       +1.733                                            three seeds of four
 r11   whole sign-off,        +1.944     0      +0.129  0         0    886,717  FAIL, clocks (tt slew);
       release 1.1 candidate                                                    all project checks pass
-r12   trials, two routed,    +1.617,    0      +0.129, 0         0    n/a      clock-pin slew closed on
+r12   trials, two routed,    +1.617     0      +0.129  0         0    n/a      clock-pin slew closed on
       partial sign-off       +1.624            +0.132                          trial 7
 r13   whole sign-off,        +1.617     0      +0.132  0         0    883,037  PASS; all project checks
       release 1.1                                                              pass
