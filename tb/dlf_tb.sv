@@ -224,6 +224,22 @@ module dlf_tb;
   string  rate_figure     = "merge_rate_pct";
   int     seed            = 1;
 
+  // Cases are read from the tests folder beside this file's own tb folder,
+  // so that a bench compiled from a patched copy of the tree reads the
+  // copy's cases and not those of the working directory.
+  function automatic string case_folder();
+    string bench_file = `__FILE__;
+    int    slashes    = 0;
+    for (int i = bench_file.len() - 1; i >= 0; i--) begin
+      if (bench_file[i] == "/") begin
+        slashes++;
+        if (slashes == 2)
+          return {bench_file.substr(0, i), "tests/cases/"};
+      end
+    end
+    return "tests/cases/";
+  endfunction
+
   task automatic load_case(input string path);
     int          fd;
     int          code;
@@ -1409,9 +1425,10 @@ module dlf_tb;
     string path;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    path = {"tests/cases/", test_name, ".txt"};
+    path = {case_folder(), test_name, ".txt"};
     load_case(path);
-    $display("INFO run %s: %0d expected packets, %0d register operations", test_name, exp_count.size(), ops.size());
+    $display("INFO run %s from %s: %0d expected packets, %0d register operations", test_name, path,
+             exp_count.size(), ops.size());
     dma_random = 32'h1234_5678 ^ seed;
 
     fork
