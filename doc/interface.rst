@@ -200,6 +200,10 @@ A packet closes when:
 3. a frame sync has passed the filter (close reason 2, frame);
 4. a flush has passed the filter (close reason 3, flush).
 
+``PKT_TIMEOUT`` resets to 512 cycles (6.4 us). In release 1.1 it reset to
+1024 cycles, and software that left it at its reset value will see idle
+packets close in half that time.
+
 The unused slots of a closed packet are zero. A close request while no
 packet is open does nothing. Beat 0 can leave as soon as the packet
 opens, and a detection beat leaves as soon as both its slots are filled
@@ -374,10 +378,13 @@ cycle that starts at the handshake edge, the bit stays set. When a counter incre
 6.2 Register map
 ----------------
 
+The registers of release 1.2 are listed below.
+
 ======  ==============  ======  ==========  =================================================
 Offset  Name            Access  Reset       Fields
 ======  ==============  ======  ==========  =================================================
-0x000   ID              RO      0x444C4601  Block identifier and version
+0x000   ID              RO      0x444C4602  bits 31:8 block identifier (ASCII ``DLF``),
+                                            bits 7:0 version
 0x004   CONTROL         WO      0           bit 0 FLUSH, bit 1 CLEAR (write 1; read as 0)
 0x008   STATUS          RO      n/a         bit 0 core out of reset, bit 1 timestamp valid,
                                             bit 2 packet open
@@ -386,7 +393,7 @@ Offset  Name            Access  Reset       Fields
 0x018   AZ_TOL          RW      2           bits 9:0 azimuth tolerance
 0x01C   EL_TOL          RW      2           bits 7:0 elevation tolerance
 0x020   HOLD_TIMEOUT    RW      256         bits 15:0 filter hold timeout in ``clk`` cycles
-0x024   PKT_TIMEOUT     RW      1024        bits 15:0 packet idle timeout in ``clk`` cycles
+0x024   PKT_TIMEOUT     RW      512         bits 15:0 packet idle timeout in ``clk`` cycles
 0x030   IRQ_STATUS      RW1C    0           bit 0 run drop, bit 1 half drop, bit 2 tile drop,
                                             bit 3 window drop, bit 4 packet sent
 0x034   IRQ_ENABLE      RW      0           bits 4:0, as ``IRQ_STATUS``
@@ -399,6 +406,10 @@ Offset  Name            Access  Reset       Fields
 0x058   TILE_DROPS      RO      0           lane tiles discarded by alignment
 0x05C   WINDOW_DROPS    RO      0           held detections pushed out of the window
 ======  ==============  ======  ==========  =================================================
+
+Release 1.1 differs in two reset values: ``ID`` reads 0x444C4601
+(version 1) and ``PKT_TIMEOUT`` resets to 1024. Every other register and
+field is unchanged.
 
 The counters are 32 bits wide, count in the core clock domain and wrap.
 They are cleared by a core reset and by ``CONTROL.CLEAR``. An

@@ -228,6 +228,15 @@ synchronous pair. A command (``FLUSH``, ``CLEAR``, a write of 1 to
 ``IRQ_STATUS``) is held for one ``cfg_clk`` cycle, and the core acts on
 its rising edge, so it acts once, and a register file reset issues none.
 
+Two constants of the register file changed in release 1.2. ``ID`` reads
+0x444C4602 (0x444C4601 in release 1.1). It is a constant of the read
+multiplexer alone, and no packet header, trailer or status word carries
+the identifier or its version. ``PKT_TIMEOUT`` resets to 512 (1024 in
+release 1.1). The value is held in the register's own flops, which drive
+the packetizer's idle timeout compare. The packetizer has no timeout
+constant of its own, so every packet closed by timeout after a register
+file reset uses the register's reset value until software writes it.
+
 2.11 Time base
 --------------
 
