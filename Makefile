@@ -537,6 +537,48 @@ handoff-check-fault: $(ABSTRACT) $(HANDOFF_DIR)/$(TOP).def flow/handoff_check.tc
 	@echo "damaged abstract failed as expected"
 
 # =============================================================================
+# Mask change list
+# =============================================================================
+
+.PHONY: mask-changes mask-changes-fault
+
+MASK_BASE_GDS    ?= $(FINAL_GDS)
+MASK_PATCHED_GDS ?= build/eco/layout/$(TOP).gds
+MASK_DIR         := build/eco/check
+MASK_MOVED_GDS   := $(MASK_DIR)/$(TOP)_moved.gds
+MASK_LINES       := grep -E "( CHANGED$$|^FAIL |^MASK CHANGES)"
+LAYER_PROPERTIES := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+MASK_RUN         := LAYER_TECH=$(LAYER_TECH) LAYER_PROPERTIES=$(LAYER_PROPERTIES) klayout -zz -r flow/mask_changes.py
+
+# The release 1.2 GDS against release 1.1, layer by layer
+mask-changes: $(MASK_BASE_GDS) $(MASK_PATCHED_GDS) flow/mask_changes.py
+	@mkdir -p $(MASK_DIR)
+	BASE_GDS=$(MASK_BASE_GDS) PATCHED_GDS=$(MASK_PATCHED_GDS) MASK_REPORT=$(MASK_DIR)/mask_changes.rst \
+	    $(MASK_RUN) > $(MASK_DIR)/mask_changes.log 2>&1; \
+	    status=$$?; cat $(MASK_DIR)/mask_changes.log; test $$status -eq 0 && grep -q "^MASK CHANGES PASS" $(MASK_DIR)/mask_changes.log
+
+# The base against itself must pass with no layer changed, and a copy with
+# one standard cell moved must fail on the base layers that the cell holds
+mask-changes-fault: $(MASK_BASE_GDS) flow/mask_changes.py tests/cases/gds_move_cell.py
+	@mkdir -p $(MASK_DIR)
+	BASE_GDS=$(MASK_BASE_GDS) PATCHED_GDS=$(MASK_BASE_GDS) MASK_REPORT=$(MASK_DIR)/mask_self.rst \
+	    $(MASK_RUN) > $(MASK_DIR)/mask_self.log 2>&1; \
+	    status=$$?; $(MASK_LINES) $(MASK_DIR)/mask_self.log; test $$status -eq 0
+	@grep -q "^MASK CHANGES PASS" $(MASK_DIR)/mask_self.log && grep -q " unchanged$$" $(MASK_DIR)/mask_self.log \
+	    && ! grep -q " CHANGED$$" $(MASK_DIR)/mask_self.log || { echo "the base GDS against itself did not pass unchanged"; exit 1; }
+	BASE_GDS=$(MASK_BASE_GDS) MOVED_GDS=$(MASK_MOVED_GDS) klayout -zz -r tests/cases/gds_move_cell.py \
+	    > $(MASK_DIR)/move_cell.log 2>&1 || (tail -20 $(MASK_DIR)/move_cell.log; exit 1)
+	@cat $(MASK_DIR)/move_cell.log
+	BASE_GDS=$(MASK_BASE_GDS) PATCHED_GDS=$(MASK_MOVED_GDS) MASK_REPORT=$(MASK_DIR)/mask_moved.rst \
+	    $(MASK_RUN) > $(MASK_DIR)/mask_moved.log 2>&1; \
+	    status=$$?; $(MASK_LINES) $(MASK_DIR)/mask_moved.log; test $$status -eq 1
+	@grep -q "^MASK CHANGES FAIL" $(MASK_DIR)/mask_moved.log || { echo "no verdict on the moved cell"; exit 1; }
+	@for layer in nwell diff poly licon1 li1; do \
+	    grep -q "^FAIL  *$$layer " $(MASK_DIR)/mask_moved.log || { echo "the moved cell left $$layer unchanged"; exit 1; }; \
+	done
+	@echo "moved cell failed as expected"
+
+# =============================================================================
 # Mutant proofs
 # =============================================================================
 
