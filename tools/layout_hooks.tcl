@@ -106,3 +106,29 @@ proc router_markers {} {
     }
     return $count
 }
+
+# =============================================================================
+# Metal patch
+# =============================================================================
+
+# Every shape of a net's wiring, patches included, as {via VIA X Y} or
+# {rect LAYER X0 Y0 X1 Y1}. The path iterator that OpenROAD's Tcl offers
+# leaves out the router's small patch rectangles.
+proc wire_shape_list {wire} {
+    set shapes {}
+    set shape  [odb::new_dbShape]
+    set pieces [odb::new_dbWireShapeItr]
+    $pieces begin $wire
+    while {[$pieces next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lappend shapes [list via $via {*}[$shape getViaXY]]
+        } else {
+            lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
