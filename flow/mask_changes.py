@@ -307,10 +307,13 @@ try:
     base_shapes    = flat_shapes(base, base_layers)
     patched_shapes = flat_shapes(patched, patched_layers)
 
+    # A layer has changed where a library cell differs or the flattened layer
+    # differs by area. Via cells of new wires whose pads land inside the
+    # shapes already drawn there leave that layer's mask as it was.
     state_of = {}
     for key in keys:
         change  = changes[key]
-        changed = bool(change["windows"] or change["cells"])
+        changed = bool(change["cells"]) or change["area"] > 0
         state_of[key] = "CHANGED" if changed else "unchanged"
         rows.append((names.get(key, "(unnamed)"), f"{key[0]}/{key[1]}",
                      str(base_shapes.get(key, 0)), str(patched_shapes.get(key, 0)),
