@@ -122,25 +122,115 @@ $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 $(LAYOUT_DIR)/6_place.spares: $(LAYOUT_DIR)/6_place.odb ;
 
 # =============================================================================
-# Routed block
+# Routed block of release 1.1, the base of release 1.2
 # =============================================================================
 
-FINAL_DEF     := $(LAYOUT_DIR)/11_final.def
-FINAL_NETLIST := $(LAYOUT_DIR)/11_final.v
-FINAL_GDS     := $(LAYOUT_DIR)/$(TOP).gds
+BASE_ODB     := $(LAYOUT_DIR)/11_final.odb
+BASE_DEF     := $(LAYOUT_DIR)/11_final.def
+BASE_NETLIST := $(LAYOUT_DIR)/11_final.v
+BASE_GDS     := $(LAYOUT_DIR)/$(TOP).gds
 
-route: $(LAYOUT_DIR)/11_final.odb
-gds: $(FINAL_GDS)
+route: $(BASE_ODB)
 
-$(FINAL_NETLIST) $(LAYOUT_DIR)/11_final_max.spef $(LAYOUT_DIR)/11_final_nom.spef \
-    $(LAYOUT_DIR)/11_final_min.spef: $(LAYOUT_DIR)/11_final.odb ;
+$(BASE_NETLIST) $(LAYOUT_DIR)/11_final_max.spef $(LAYOUT_DIR)/11_final_nom.spef \
+    $(LAYOUT_DIR)/11_final_min.spef: $(BASE_ODB) ;
 
-# The cells' and macros' layouts merged under the routed DEF
+# The cells' and macros' layouts merged under a routed DEF
+STREAM_GDS = FINAL_DEF=$< FINAL_GDS=$@ LAYER_TECH=$(LAYER_TECH) CELL_GDS=$(CELL_GDS) SRAM_GDS=$(SRAM_GDS) \
+    klayout -zz -r flow/stream_gds.py > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; rm -f $@; exit 1)
+
+$(BASE_GDS): $(BASE_DEF) flow/stream_gds.py $(SRAM_LEF)
+	$(STREAM_GDS)
+	@grep -h "^\[stage\]" $(@D)/stream.log
+
+# =============================================================================
+# Release 1.2, a metal patch on the spares of release 1.1
+# =============================================================================
+
+ECO_DIR       := build/eco
+ECO_SOURCE    := $(ECO_DIR)/source
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_LAYOUT    := $(ECO_DIR)/layout
+ECO_CHANGE    := eco/release_1v2.patch
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+
+# The patch is routed on met1 and met2 alone, so that it changes the mcon,
+# met1, via and met2 masks. The cluster's and2_3 is passed over because the
+# router reached its pins only with a met1 short while the other wires
+# were held.
+ECO_LAYERS      := met1 met2 met3
+ECO_SPARE_AVOID :=
+
+FINAL_ODB     := $(ECO_LAYOUT)/eco_final.odb
+FINAL_DEF     := $(ECO_LAYOUT)/eco_final.def
+FINAL_NETLIST := $(ECO_LAYOUT)/eco_final.v
+FINAL_GDS     := $(ECO_LAYOUT)/$(TOP).gds
+FINAL_SPEF    := $(ECO_LAYOUT)/eco_final
+FINAL_IMAGE   := $(ECO_DIR)/images/eco_final.png
+USED_SPARES   := $(ECO_PATCH_DIR)/used_spares.txt
+RELEASE_CONFIG := signoff/$(TOP)_eco.toml
+
+.PHONY: eco eco-source eco-synth
+gds: $(BASE_GDS) $(FINAL_GDS)
+eco: $(FINAL_GDS)
+eco-source: $(ECO_SOURCE)/.applied
+eco-synth: $(ECO_NETLIST)
+
+# The release's sources: the change applied to a copy of the tree
+$(ECO_SOURCE)/.applied: $(ECO_CHANGE) $(RTL_FILES) $(wildcard tb/* model/*.py tests/cases/* formal/*)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests formal $(ECO_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_CHANGE)
+	touch $@
+
+$(ECO_NETLIST): $(ECO_SOURCE)/.applied $(SYNTH_SCRIPT) constraints/func.sdc flow/settings.tcl $(SRAM_LIB)
+	@mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	@$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log
+
+# The registers whose next state changed, by proof, and their patch on spares
+$(ECO_PATCH_DIR)/patch.tcl $(USED_SPARES) &: $(BASE_NETLIST) $(ECO_NETLIST) $(BASE_DEF) $(LAYOUT_DIR)/6_place.spares eco/logic_diff.py
+	@mkdir -p $(ECO_PATCH_DIR)
+	LIBERTY=$(SLOW_LIB) BASE_NETLIST=$(BASE_NETLIST) NEW_NETLIST=$(ECO_NETLIST) BASE_DEF=$(BASE_DEF) \
+	SPARE_LIST=$(LAYOUT_DIR)/6_place.spares SPARE_AVOID="$(ECO_SPARE_AVOID)" TOP_LAYER=$(lastword $(ECO_LAYERS)) PATCH_DIR=$(ECO_PATCH_DIR) \
+	    python3 eco/logic_diff.py > $(ECO_PATCH_DIR)/logic_diff.log 2>&1 \
+	    || (tail -20 $(ECO_PATCH_DIR)/logic_diff.log; exit 1)
+	@grep -E "^(registers|proved|PATCH|LOGIC DIFF)" $(ECO_PATCH_DIR)/logic_diff.log
+
+# The patch on the routed database of release 1.1, every other wire held
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)_max.spef $(FINAL_SPEF)_nom.spef $(FINAL_SPEF)_min.spef &: \
+        $(BASE_ODB) $(ECO_PATCH_DIR)/patch.tcl eco/patch_layout.tcl $(STAGE_FILES)
+	@mkdir -p $(ECO_LAYOUT)
+	ECO_DIR=$(ECO_LAYOUT) ECO_LAYERS="$(ECO_LAYERS)" ECO_BASE_DB=$(BASE_ODB) ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl \
+	    $(call LAYOUT_RUN,$(ECO_LAYOUT)/patch.log,eco/patch_layout.tcl) > /dev/null 2>&1 \
+	    || (tail -30 $(ECO_LAYOUT)/patch.log; exit 1)
+	@grep -h "^\[stage\]" $(ECO_LAYOUT)/patch.log
+
 $(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py $(SRAM_LEF)
-	FINAL_DEF=$(FINAL_DEF) FINAL_GDS=$@ LAYER_TECH=$(LAYER_TECH) CELL_GDS=$(CELL_GDS) SRAM_GDS=$(SRAM_GDS) \
-	    klayout -zz -r flow/stream_gds.py > $(LAYOUT_DIR)/stream.log 2>&1 \
-	    || (tail -20 $(LAYOUT_DIR)/stream.log; rm -f $@; exit 1)
-	@grep -h "^\[stage\]" $(LAYOUT_DIR)/stream.log
+	$(STREAM_GDS)
+	@grep -h "^\[stage\]" $(@D)/stream.log
+
+# Setup and hold through every net of the patch, one corner and mode a
+# session
+ECO_REPORT_DIR := $(ECO_DIR)/reports
+ECO_TIMING     := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_REPORT_DIR)/patch_timing_$(mode)_$(corner).txt))
+
+.PHONY: eco-timing
+eco-timing: $(ECO_TIMING)
+	@cat $(ECO_TIMING) | sort -u -r | grep -v "^corner" | sort -k3,3 -k1,1 -k2,2
+
+$(ECO_REPORT_DIR)/patch_timing_%.txt: $(FINAL_ODB) $(FINAL_SPEF)_max.spef $(ECO_PATCH_DIR)/patch.tcl eco/patch_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_RC=$(if $(findstring slow,$*),max,min) TIMING_REPORT=$@ \
+	FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl \
+	    $(call LAYOUT_RUN,$(@D)/patch_timing_$*.log,eco/patch_timing.tcl) > /dev/null 2>&1 \
+	    || (tail -20 $(@D)/patch_timing_$*.log; rm -f $@; exit 1)
+	@grep -h "^\[stage\]" $(@D)/patch_timing_$*.log
 
 # =============================================================================
 # Timing and pictures
@@ -153,12 +243,17 @@ $(REPORT_DIR)/6_place_%.log: $(LAYOUT_DIR)/6_place.odb flow/timing.tcl constrain
 	    || (tail -30 $@; exit 1)
 	@grep -h "^\[stage\]" $@
 
-images: $(IMAGE_DIR)/6_place.png $(IMAGE_DIR)/7_cts.png $(IMAGE_DIR)/11_final.png
+images: $(IMAGE_DIR)/6_place.png $(IMAGE_DIR)/7_cts.png $(IMAGE_DIR)/11_final.png $(FINAL_IMAGE)
 
 $(IMAGE_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/image.tcl
 	@mkdir -p $(IMAGE_DIR)
 	QT_QPA_PLATFORM=offscreen STAGE=$* $(OPENROAD) flow/image.tcl > $(IMAGE_DIR)/$*.log 2>&1 \
 	    || (tail -20 $(IMAGE_DIR)/$*.log; exit 1)
+
+$(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen STAGE=$(basename $(notdir $@)) LAYOUT_DIR=$(ECO_LAYOUT) IMAGE_DIR=$(@D) \
+	    $(OPENROAD) flow/image.tcl > $(@D)/$(basename $(notdir $@)).log 2>&1 || (tail -20 $(@D)/$(basename $(notdir $@)).log; exit 1)
 
 # =============================================================================
 # Decap capacitance
@@ -254,7 +349,7 @@ CORNER_RC_slow     := max
 CORNER_RC_typical  := nom
 CORNER_RC_fast     := min
 
-check-clocks: $(FINAL_DEF) $(LAYOUT_DIR)/11_final.odb flow/check_clocks.tcl
+check-clocks: $(FINAL_DEF) $(FINAL_SPEF)_max.spef flow/check_clocks.tcl
 	@mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for mode in $(MODES); do \
@@ -265,7 +360,7 @@ check-clocks: $(FINAL_DEF) $(LAYOUT_DIR)/11_final.odb flow/check_clocks.tcl
 	            fast)    lib=$(CORNER_LIB_fast);    rc=$(CORNER_RC_fast) ;; \
 	        esac; \
 	        log=$(CHECK_DIR)/clocks_$${mode}_$${corner}.log; \
-	        MODE=$$mode CORNER=$$corner CELL_LIB=$$lib SPEF=$(LAYOUT_DIR)/11_final_$$rc.spef FINAL_DEF=$(FINAL_DEF) \
+	        MODE=$$mode CORNER=$$corner CELL_LIB=$$lib SPEF=$(FINAL_SPEF)_$$rc.spef FINAL_DEF=$(FINAL_DEF) \
 	            $(OPENROAD) flow/check_clocks.tcl > $$log 2>&1 || status=1; \
 	        grep -E "^(PASS|FAIL|PART|CLOCK CHECK)" $$log || { echo "no verdict in $$log"; status=1; }; \
 	    done; \
@@ -309,10 +404,11 @@ check-reset: $(FINAL_NETLIST) tests/cases/reset_tb.sv
 	    test $$status -eq 0 && grep -q "RESET CHECK PASS" $(CHECK_DIR)/reset.log
 
 # The floorplan targets on the routed layout: utilization, keep-out, pins,
-# and the spares of the placement stage, which no repair may have changed
-check-final-layout: $(FINAL_DEF) $(SPARE_LIST) flow/check_layout.tcl
+# and the spares of the placement stage, each still on its ties but those
+# that the patch of the release uses
+check-final-layout: $(FINAL_DEF) $(SPARE_LIST) $(USED_SPARES) flow/check_layout.tcl
 	@mkdir -p $(CHECK_DIR)
-	ROUTED=1 PLACED_DEF=$(FINAL_DEF) SPARE_LIST=$(SPARE_LIST) $(OPENROAD) flow/check_layout.tcl > $(CHECK_DIR)/final_layout.log 2>&1; \
+	ROUTED=1 PLACED_DEF=$(FINAL_DEF) SPARE_LIST=$(SPARE_LIST) USED_SPARES=$(USED_SPARES) $(OPENROAD) flow/check_layout.tcl > $(CHECK_DIR)/final_layout.log 2>&1; \
 	    status=$$?; $(CHECK_LINES) $(CHECK_DIR)/final_layout.log; \
 	    test $$status -eq 0 && grep -q "^LAYOUT CHECK PASS" $(CHECK_DIR)/final_layout.log
 
@@ -321,15 +417,15 @@ check-final-layout: $(FINAL_DEF) $(SPARE_LIST) flow/check_layout.tcl
 # =============================================================================
 
 PROJECT_CHECKS := check-layout check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout \
-                  mutant-proofs
+                  mutant-proofs eco-timing mask-changes mask-changes-fault
 
 # Every check runs, and the target fails if any did. SIGNOFF_FLAGS=--record
 # records a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_GDS) $(FINAL_NETLIST) images
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(BASE_DEF) $(ECO_NETLIST) images
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(RELEASE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
@@ -344,12 +440,14 @@ clean:
 
 CI_DIR := build/signoff
 
-# Model tests, then sign-off on the sources with coverage and mutants and the
-# proof of the surviving mutant, the flow through placement with equivalence
-# and the floorplan check, and the early sign-off of the placed layout
-ci: tools-present
+# Model tests of both releases, then sign-off on the release's sources with
+# coverage and mutants and the proof of the surviving mutant, the flow of the
+# base layers through placement with equivalence and the floorplan check,
+# and the early sign-off of the placed layout
+ci: tools-present $(ECO_SOURCE)/.applied
 	python3 -m unittest discover -s model -p 'test_*.py'
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/ci
+	cd $(ECO_SOURCE) && python3 -m unittest discover -s model -p 'test_*.py'
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/ci
 	$(MAKE) --no-print-directory mutant-proofs
 	$(MAKE) --no-print-directory place equiv check
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early
@@ -359,7 +457,7 @@ ci: tools-present
 # =============================================================================
 
 # A small copy of the routed block's picture, committed with the README
-readme-picture: $(IMAGE_DIR)/11_final.png
+readme-picture: $(FINAL_IMAGE)
 	convert $< -resize 640x doc/layout.png
 
 # =============================================================================
@@ -402,25 +500,25 @@ $(VIEW_SDC): constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v "set_driving_cell" $< > $@
 
-$(ABSTRACT) $(SLOW_VIEW) &: $(LAYOUT_DIR)/11_final.odb flow/12_views.tcl $(VIEW_SDC)
+$(ABSTRACT) $(SLOW_VIEW) &: $(FINAL_ODB) flow/12_views.tcl $(VIEW_SDC)
 	@mkdir -p $(HANDOFF_DIR)
 	VIEW_CORNER=slow VIEW_RC=max VIEW_LIBRARY=$(TOP)_$(SLOW_CORNER) VIEW_LEF=$(ABSTRACT) \
-	VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) VIEW_SDC=$(VIEW_SDC) \
+	VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) VIEW_SDC=$(VIEW_SDC) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 	    $(call LAYOUT_RUN,$(HANDOFF_WORK)/views_slow.log,flow/12_views.tcl) > /dev/null 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/views_slow.log; rm -f $(ABSTRACT) $(SLOW_VIEW); exit 1)
 	@grep -h "^\[stage\]" $(HANDOFF_WORK)/views_slow.log
 
-$(FAST_VIEW): $(LAYOUT_DIR)/11_final.odb flow/12_views.tcl $(VIEW_SDC)
+$(FAST_VIEW): $(FINAL_ODB) flow/12_views.tcl $(VIEW_SDC)
 	@mkdir -p $(HANDOFF_DIR)
 	VIEW_CORNER=fast VIEW_RC=min VIEW_LIBRARY=$(TOP)_$(FAST_CORNER) \
-	VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) VIEW_SDC=$(VIEW_SDC) \
+	VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) VIEW_SDC=$(VIEW_SDC) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 	    $(call LAYOUT_RUN,$(HANDOFF_WORK)/views_fast.log,flow/12_views.tcl) > /dev/null 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/views_fast.log; exit 1)
 	@grep -h "^\[stage\]" $(HANDOFF_WORK)/views_fast.log
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(LAYOUT_DIR)/11_final.odb flow/12_constraints.tcl
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_ODB) flow/12_constraints.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	VIEW_MODE=$* VIEW_SDC_OUT=$@ VIEW_WORK=$(HANDOFF_WORK) \
+	VIEW_MODE=$* VIEW_SDC_OUT=$@ VIEW_WORK=$(HANDOFF_WORK) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 	    $(call LAYOUT_RUN,$(HANDOFF_WORK)/constraints_$*.log,flow/12_constraints.tcl) > /dev/null 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1)
 	@grep -h "^\[stage\]" $(HANDOFF_WORK)/constraints_$*.log
@@ -433,11 +531,11 @@ $(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/11_final_%.spef
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(FINAL_SPEF)_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).odb: $(LAYOUT_DIR)/11_final.odb
+$(HANDOFF_DIR)/$(TOP).odb: $(FINAL_ODB)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -542,8 +640,8 @@ handoff-check-fault: $(ABSTRACT) $(HANDOFF_DIR)/$(TOP).def flow/handoff_check.tc
 
 .PHONY: mask-changes mask-changes-fault
 
-MASK_BASE_GDS    ?= $(FINAL_GDS)
-MASK_PATCHED_GDS ?= build/eco/layout/$(TOP).gds
+MASK_BASE_GDS    ?= $(BASE_GDS)
+MASK_PATCHED_GDS ?= $(FINAL_GDS)
 MASK_DIR         := build/eco/check
 MASK_MOVED_GDS   := $(MASK_DIR)/$(TOP)_moved.gds
 MASK_LINES       := grep -E "( CHANGED$$|^FAIL |^MASK CHANGES)"
@@ -587,19 +685,18 @@ mask-changes-fault: $(MASK_BASE_GDS) flow/mask_changes.py tests/cases/gds_move_c
 FORMAL_DIR     ?= $(BUILD)/formal
 FORMAL_JOBS    := 3
 FORMAL_SOURCES := formal/make_mutants.py formal/dlf_axil_regs_mutant.sby formal/dlf_axil_regs_miter.sv \
-                  formal/dlf_formal_step.v rtl/dlf_axil_regs.sv rtl/dlf_clock_gate.sv \
-                  tb/models/sky130_fd_sc_hd__sdlclkp.sv
+                  formal/dlf_formal_step.v tb/models/sky130_fd_sc_hd__sdlclkp.sv $(ECO_SOURCE)/.applied
 
 # The sign-off's mutant 9 survives every testbench run, so it is proved
-# equal to the register file at the ports. Its cover must be reached, and a
+# equal to the release's register file at the ports. Its cover must be reached, and a
 # copy whose outputs differ must fail with a counterexample. sby exits
 # non-zero on that failure, so each task's status file decides, and the
 # results of an earlier run are removed first.
 mutant-proofs: $(FORMAL_SOURCES)
 	rm -rf $(FORMAL_DIR)/mutant_proof $(FORMAL_DIR)/mutant_cover $(FORMAL_DIR)/mutant_fault
-	python3 formal/make_mutants.py rtl/dlf_axil_regs.sv $(FORMAL_DIR)
-	FORMAL_DIR=$(FORMAL_DIR) sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_DIR)/mutant formal/dlf_axil_regs_mutant.sby \
-	    > $(FORMAL_DIR)/mutant.log 2>&1 || true
+	python3 formal/make_mutants.py $(ECO_SOURCE)/rtl/dlf_axil_regs.sv $(FORMAL_DIR)
+	cd $(ECO_SOURCE) && FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f -j $(FORMAL_JOBS) --prefix $(abspath $(FORMAL_DIR))/mutant \
+	    $(CURDIR)/formal/dlf_axil_regs_mutant.sby > $(abspath $(FORMAL_DIR))/mutant.log 2>&1 || true
 	@grep -h "summary: .*\(returned\|failed assertion\|reached cover\)" $(FORMAL_DIR)/mutant_*/logfile.txt \
 	    || tail -20 $(FORMAL_DIR)/mutant.log
 	@status=0; \

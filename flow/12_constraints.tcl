@@ -12,9 +12,9 @@ set mode   $::env(VIEW_MODE)
 set source constraints/$mode.sdc
 
 read_views {slow fast}
-read_db $::env(LAYOUT_DIR)/11_final.odb
-read_spef -corner slow $::env(LAYOUT_DIR)/11_final_max.spef
-read_spef -corner fast $::env(LAYOUT_DIR)/11_final_min.spef
+read_db $::env(FINAL_ODB)
+read_spef -corner slow $::env(FINAL_SPEF)_max.spef
+read_spef -corner fast $::env(FINAL_SPEF)_min.spef
 set ::clock_tree_built 1
 read_constraints $source
 

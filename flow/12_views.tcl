@@ -16,10 +16,10 @@ set library $::env(VIEW_LIBRARY)
 set out     $::env(VIEW_DIR)
 
 read_views $corner
-read_db $::env(LAYOUT_DIR)/11_final.odb
+read_db $::env(FINAL_ODB)
 set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
-read_spef $::env(LAYOUT_DIR)/11_final_$::env(VIEW_RC).spef
+read_spef $::env(FINAL_SPEF)_$::env(VIEW_RC).spef
 
 write_timing_model -library_name $library $out/$library.lib
 report_stage "timing view $library written to $out"

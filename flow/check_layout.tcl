@@ -451,6 +451,17 @@ set spare_faults {}
 set spare_cells  0
 set listed       {}
 set clusters     {}
+
+# Spares that a metal patch put to use: their inputs leave the ties and
+# their outputs drive the patch
+set used_spares {}
+if {[info exists ::env(USED_SPARES)]} {
+    set channel [open $::env(USED_SPARES)]
+    foreach name [split [read -nonewline $channel] "\n"] {
+        dict set used_spares $name 0
+    }
+    close $channel
+}
 if {![info exists ::env(SPARE_LIST)] || ![file readable $::env(SPARE_LIST)]} {
     lappend spare_faults "no spare list"
 } else {
@@ -470,6 +481,31 @@ if {![info exists ::env(SPARE_LIST)] || ![file readable $::env(SPARE_LIST)]} {
             }
             if {[[$inst getMaster] getName] ne $master} {
                 lappend spare_faults "$name is [[$inst getMaster] getName], not $master"
+            }
+            if {[dict exists $used_spares $name]} {
+                dict set used_spares $name 1
+                set connections {}
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    if {$net eq "NULL"} {
+                        lappend spare_faults "used spare $name/[[$iterm getMTerm] getName] is open"
+                        continue
+                    }
+                    if {[$iterm isInputSignal] && [tied_level $iterm $cluster] ne ""} {
+                        lappend spare_faults "used spare $name/[[$iterm getMTerm] getName] still tied"
+                    }
+                    if {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2} {
+                        lappend spare_faults "used spare $name/[[$iterm getMTerm] getName] drives nothing"
+                    }
+                    lappend connections "[[$iterm getMTerm] getName]=[$net getName]"
+                }
+                set box [$inst getBBox]
+                puts [format "NOTE spares/used %s %s at %.2f %.2f %s" $name $master \
+                    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [join $connections " "]]
+                continue
             }
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
@@ -501,9 +537,14 @@ if {![info exists ::env(SPARE_LIST)] || ![file readable $::env(SPARE_LIST)]} {
     if {!$spare_cells} {
         lappend spare_faults "an empty list"
     }
+    dict for {name found} $used_spares {
+        if {!$found} {
+            lappend spare_faults "used spare $name not in the list"
+        }
+    }
 }
 judge spares [expr {[llength $spare_faults] == 0}] \
-    "[dict size $clusters] clusters, $spare_cells cells, $spare_flops flops, [llength $spare_faults] faults [lrange $spare_faults 0 3]"
+    "[dict size $clusters] clusters, $spare_cells cells ([dict size $used_spares] used, the rest on their ties), $spare_flops flops, [llength $spare_faults] faults [lrange $spare_faults 0 3]"
 
 # =============================================================================
 # Routing layers
