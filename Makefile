@@ -156,12 +156,12 @@ ECO_LAYOUT    := $(ECO_DIR)/layout
 ECO_CHANGE    := eco/release_1v2.patch
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 
-# The patch is routed on met1 and met2 alone, so that it changes the mcon,
-# met1, via and met2 masks. The cluster's and2_3 is passed over because the
-# router reached its pins only with a met1 short while the other wires
-# were held.
-ECO_LAYERS      := met1 met2 met3
-ECO_SPARE_AVOID :=
+# The patch is routed on met1 to met3 and changes the mcon, met1, via, met2,
+# via2 and met3 masks. Kept to met1 and met2, the search found no patch of
+# the read data registers whose nets were all routed there (the address
+# decode and reset nets run on met3), and met4 with its clock trunks and
+# reserved tracks stays as it was.
+ECO_LAYERS := met1 met2 met3
 
 FINAL_ODB     := $(ECO_LAYOUT)/eco_final.odb
 FINAL_DEF     := $(ECO_LAYOUT)/eco_final.def
@@ -196,7 +196,7 @@ $(ECO_NETLIST): $(ECO_SOURCE)/.applied $(SYNTH_SCRIPT) constraints/func.sdc flow
 $(ECO_PATCH_DIR)/patch.tcl $(USED_SPARES) &: $(BASE_NETLIST) $(ECO_NETLIST) $(BASE_DEF) $(LAYOUT_DIR)/6_place.spares eco/logic_diff.py
 	@mkdir -p $(ECO_PATCH_DIR)
 	LIBERTY=$(SLOW_LIB) BASE_NETLIST=$(BASE_NETLIST) NEW_NETLIST=$(ECO_NETLIST) BASE_DEF=$(BASE_DEF) \
-	SPARE_LIST=$(LAYOUT_DIR)/6_place.spares SPARE_AVOID="$(ECO_SPARE_AVOID)" TOP_LAYER=$(lastword $(ECO_LAYERS)) PATCH_DIR=$(ECO_PATCH_DIR) \
+	SPARE_LIST=$(LAYOUT_DIR)/6_place.spares TOP_LAYER=$(lastword $(ECO_LAYERS)) PATCH_DIR=$(ECO_PATCH_DIR) \
 	    python3 eco/logic_diff.py > $(ECO_PATCH_DIR)/logic_diff.log 2>&1 \
 	    || (tail -20 $(ECO_PATCH_DIR)/logic_diff.log; exit 1)
 	@grep -E "^(registers|proved|PATCH|LOGIC DIFF)" $(ECO_PATCH_DIR)/logic_diff.log

@@ -27,10 +27,10 @@ PROOF_BATCH = 60
 # Load of a tapped net against its driver's transition at the slow corner,
 # within the 0.75 ns limit. The wire figure is that of the patch nets of
 # run r16's trials, whose extracted loads it matched.
-WIRE_FF_PER_UM = 0.15
+WIRE_FF_PER_UM = 0.3
 PIN_FF         = 2.0
-INPUT_SLEW     = 0.1
-SLEW_TARGET    = 0.75
+INPUT_SLEW     = 0.3
+SLEW_TARGET    = 0.7
 
 
 def fail(message):
@@ -733,8 +733,6 @@ def main():
 
     compiled = {}
     cluster_spares = [spare for spare in spares if spare["cluster"] == cluster]
-    avoided = os.environ.get("SPARE_AVOID", "").split()
-    cluster_spares = [spare for spare in cluster_spares if spare["inst"] not in avoided]
     if not cluster_spares:
         fail(f"no spare cells in the cluster {cluster}")
     anchor = (sum(locations[spare["inst"]][0] for spare in cluster_spares) / len(cluster_spares),
@@ -774,10 +772,11 @@ def main():
         symbol = base_cones.net(term[0])
         return symbol if term[1] else f"(not {symbol})"
 
-    # Rectification points: nets in the cone of a changed register whose
-    # fan-out reaches changed registers alone. A point n becomes n | T or
-    # n & ~T, with T a conjunction of literals of the base.
-    points = []
+    # Rectification points: input pins of gates in the cone of a changed
+    # register whose gate reaches changed registers alone. The net n at such
+    # a pin is replaced there by n | T or n & ~T, with T a conjunction of
+    # literals of the base, so the net's other loads keep it.
+    points = [(base_registers[name][1], name, "D") for name in changed]
     seen = set()
     for name in changed:
         frontier = [(base_registers[name][1], 0)]
@@ -788,19 +787,40 @@ def main():
             seen.add(net)
             driver, pin = base_drivers[net]
             cell, pins = base[driver]
-            if library[cell]["sequential"] or driver.startswith("spare_"):
+            model = library[cell]
+            if model["sequential"] or driver.startswith("spare_") or len(model["outputs"]) != 1:
                 continue
-            points.append(net)
-            frontier.extend((pins[input_pin], depth + 1) for input_pin in library[cell]["inputs"] if input_pin in pins)
+            for input_pin in model["inputs"]:
+                if input_pin in pins and pins[input_pin] in base_drivers:
+                    points.append((pins[input_pin], driver, input_pin))
+                    frontier.append((pins[input_pin], depth + 1))
     print(f"rectification points in the cones of the changed registers: {len(points)}")
 
+    def gate_override(gate, pin, value, base_value=None):
+        """The gate's output word with one input given"""
+        cell, pins = base[gate]
+        model = library[cell]
+        output = next(iter(model["outputs"]))
+        key = (cell, output)
+        if key not in compiled:
+            compiled[key] = compile_function(model["outputs"][output])
+        inputs = {input_pin: base_values.get(pins.get(input_pin), 0) for input_pin in model["inputs"]}
+        inputs[pin] = value
+        return pins[output], compiled[key](inputs) & ALL
+
     options = []
-    for point in points:
-        region, reached = fanout(point)
-        if not reached or not reached <= set(changed):
-            continue
-        low_value = evaluate_with({point: 0}, region)
-        high_value = evaluate_with({point: ALL}, region)
+    for net, gate, gate_pin in points:
+        if gate in base_registers:
+            region, reached = set(), {gate}
+            low_value = evaluate_with({net: 0}, region)
+            high_value = evaluate_with({net: ALL}, region)
+        else:
+            output_net = gate_override(gate, gate_pin, 0)[0]
+            region, reached = fanout(output_net)
+            if not reached or not reached <= set(changed):
+                continue
+            low_value = evaluate_with(dict([gate_override(gate, gate_pin, 0)]), region)
+            high_value = evaluate_with(dict([gate_override(gate, gate_pin, ALL)]), region)
         keep_low, keep_high = ALL, ALL
         for register in reached:
             target = new_registers[register][0]
@@ -808,7 +828,7 @@ def main():
             keep_high &= ALL ^ (next_with(register, high_value) ^ target)
         if keep_low | keep_high != ALL:
             continue
-        point_value = base_values[point]
+        point_value = base_values[net]
         must_high = keep_high & ~keep_low & ALL
         must_low = keep_low & ~keep_high & ALL
         for form in ("or", "and"):
@@ -822,11 +842,11 @@ def main():
                 difference, forbidden = must_low & point_value, must_high & point_value
             if not difference:
                 continue
-            driver_at = locations.get(base_drivers[point][0], anchor)
-            if not drives(point, distance(driver_at, anchor)) or not held_layers(point):
+            if not drives(net, reach(net)) or not held_layers(net):
                 continue
-            covering = [(net, polarity) for net in candidates if net not in region for polarity in (1, 0)
-                        if difference & ~word((net, polarity)) == 0 and drives(net, reach(net)) and held_layers(net)]
+            covering = [(literal, polarity) for literal in candidates if literal not in region for polarity in (1, 0)
+                        if difference & ~word((literal, polarity)) == 0 and drives(literal, reach(literal))
+                        and held_layers(literal)]
             covering.sort(key=lambda term: (popcount(word(term) & forbidden), reach(term[0])))
             for first in covering[:BRANCHES]:
                 chosen_terms = [first]
@@ -839,13 +859,12 @@ def main():
                     remaining &= word(best)
                 if remaining:
                     continue
-                sinks = [locations[name] for name, pin in loads.get(point, []) if name in locations]
-                wire = distance(driver_at, anchor) + sum(distance(anchor, sink) for sink in sinks) \
+                wire = reach(net) + distance(anchor, locations.get(gate, anchor)) \
                     + sum(reach(term[0]) for term in chosen_terms)
                 cost = wire + 10.0 * len(chosen_terms)
-                key = (point, form, tuple(sorted(chosen_terms)))
+                key = ((net, gate, gate_pin), form, tuple(sorted(chosen_terms)))
                 if all(option[1:4] != key for option in options):
-                    options.append((cost, point, form, tuple(sorted(chosen_terms)), sorted(reached)))
+                    options.append((cost, (net, gate, gate_pin), form, tuple(sorted(chosen_terms)), sorted(reached)))
     options.sort(key=lambda option: option[0])
 
     # Each option proved on every register that it reaches, cheapest first
@@ -866,11 +885,21 @@ def main():
             fail(f"no rectification covers {' '.join(open_registers)}")
         queries = []
         variant_lines = []
-        for index, (cost, point, form, terms_used, reached) in enumerate(batch):
-            symbol = base_cones.net(point)
+        for index, (cost, (net, gate, gate_pin), form, terms_used, reached) in enumerate(batch):
+            symbol = base_cones.net(net)
             literal = literal_term(terms_used)
             replaced = f"(or {symbol} {literal})" if form == "or" else f"(and {symbol} (not {literal}))"
-            variant = base_cones.variant(f"c{round_index}_{index}", {point: replaced})
+            cell, pins = base[gate]
+            model = library[cell]
+            if gate in base_registers:
+                variant = base_cones.variant(f"c{round_index}_{index}", {net: replaced})
+            else:
+                output = next(iter(model["outputs"]))
+                fields = {input_pin: base_cones.net(pins[input_pin]) if input_pin in pins else "false"
+                          for input_pin in model["inputs"]}
+                fields[gate_pin] = replaced
+                variant = base_cones.variant(f"c{round_index}_{index}",
+                                             {pins[output]: smt_function(model["outputs"][output]).format(**fields)})
             parts = [f"(distinct {variant.next_state(register)} {new_cones.next_state(register)})" for register in reached]
             variant_lines += variant.lines
             queries.append((str(index), parts[0] if len(parts) == 1 else f"(or {' '.join(parts)})", []))
@@ -901,9 +930,9 @@ def main():
         if id(option) in done:
             continue
         done.add(id(option))
-        cost, point, form, terms_used, reached = option
+        cost, (point, gate, gate_pin), form, terms_used, reached = option
         target = locations.get(base_drivers[point][0], anchor)
-        gate = "or2" if form == "or" else "and2"
+        gate_function = "or2" if form == "or" else "and2"
 
         def take(function):
             free_spares = [spare for spare in cluster_spares if spare["function"] == function and spare["inst"] not in used
@@ -949,12 +978,12 @@ def main():
             term_net = gate_output("or2", "X", [signals[0][0], signals[1][0]])
         else:
             term_net = gate_output("nand2", "Y", [positive(signals[0]), positive(signals[1])])
-        moved = list(loads[point])
-        patched = gate_output(gate, "X", [point, term_net])
+        moved = [(gate, gate_pin)]
+        patched = gate_output(gate_function, "X", [point, term_net])
         for name, pin in moved:
             edits.append(["load", name, pin, point, patched])
         report.append({
-            "registers": reached, "point": point, "driver": "/".join(base_drivers[point]), "form": form,
+            "registers": reached, "point": point, "pin": f"{gate}/{gate_pin}", "driver": "/".join(base_drivers[point]), "form": form,
             "patched_net": patched, "loads": [f"{name}/{pin}" for name, pin in moved],
             "terms": [{"net": net, "polarity": polarity, "driver": "/".join(base_drivers[net])} for net, polarity in terms_used],
             "cost_um": round(cost, 1),
@@ -1004,7 +1033,7 @@ def main():
     for item in report:
         literal = " & ".join(("" if term["polarity"] else "~") + term["net"] for term in item["terms"])
         operator = "|" if item["form"] == "or" else "& ~"
-        print(f"PATCH {' '.join(item['registers'])}: {item['point']} ({item['driver']}) becomes "
+        print(f"PATCH {' '.join(item['registers'])}: {item['point']} ({item['driver']}) at {item['pin']} becomes "
               f"{item['point']} {operator}({literal}), about {item['cost_um']} um of wire")
     for edit in edits:
         print("EDIT", edit)
