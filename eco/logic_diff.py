@@ -24,9 +24,10 @@ MAX_TERMS   = 4
 ROUNDS      = 20
 PROOF_BATCH = 60
 
-# Load of a tapped net against its driver's transition at the slow corner,
-# within the 0.75 ns limit. The wire figure is that of the patch nets of
-# run r16's trials, whose extracted loads it matched.
+# Load of a tapped net against its driver's transition at the slow corner.
+# The wire figure allows for detours over the half perimeter: at 0.15 and
+# 0.2 fF/um the trials of run r16 left o21ai_0 and nor3_1 drivers at 0.79
+# to 0.88 ns against the 0.75 ns limit.
 WIRE_FF_PER_UM = 0.3
 PIN_FF         = 2.0
 INPUT_SLEW     = 0.3
