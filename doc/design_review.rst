@@ -9,7 +9,8 @@ more (R10) was found at the first routed layout, and one (R11) at the
 closure of routing, and both were reviewed in the same way. Three more
 (G1 to G3) were found when release 1.0 was read as a block that a chip
 team takes in, and one (G4) at the first sign-off of release 1.1, which
-carries the fixes of all four. The
+carries the fixes of all four. Five (E1 to E5) concern the metal patch of
+release 1.2. The
 table below keeps each failing case, its severity, the fix that the
 specification now carries and the bench run or flow step that covers it.
 Bench runs are named as in the Verification Plan.
@@ -234,3 +235,61 @@ Bench runs are named as in the Verification Plan.
        release run r13 and on three other placements, and the clock check
        on builds at 4, 8 and 12 threads (run r14)
 
+   * - E1
+     - Release 1.2's patch is found on random patterns and matches the new
+       synthesis only from states that reset reaches: for example a net
+       that equals the register file's reset term only while the
+       configuration registers hold values that software can write. After
+       a scan load or a partial reset the patched block would differ.
+     - High
+     - The search proves each candidate with the SMT solver over every
+       register state and input, not over reachable states, and the
+       patched netlist is proved equal at all 384 registers of the
+       register file (Specification, section 8.2).
+     - eco/logic_diff.py's proofs, and ``signoff``'s equiv, which compares
+       the patched netlist with the new synthesis register by register
+       from matching start states (run r17)
+   * - E2
+     - The router moves the neighbours of the nets that it routes, clock
+       trunks and wires on the reserved met4 tracks among them, so a
+       metal patch reroutes far more than its own nets and changes
+       masks that it needs not touch.
+     - High
+     - Every other routed net is held as a special net while the patch
+       nets are routed and gets its own wiring back afterwards, and the
+       patch nets keep to met1 to met3 (Specification, section 8.4).
+     - The mask change list (met4, via3 and above unchanged), the rule
+       check's trunk and reserved-track counts on the patched layout, and
+       ``signoff``'s frozen check with the clock tree kept (run r17)
+   * - E3
+     - An unused spare loses its tie: a tie net feeds up to four spares,
+       and the patch takes some of them off it and routes it again.
+     - Medium
+     - The tie nets of the used spares are routed again with the pins
+       that remain, and the layout check takes every spare not named as
+       used to be on its cluster's tie at its inactive level.
+     - The final layout check, which lists the 8 used spares and passes
+       the other 880 on their ties (run r17), and the damaged-layout test
+       of the layout check, which fails its spares item
+   * - E4
+     - A patch net from a weak driver to the spare cluster breaks the
+       slew limit. On the first trial of run r16 an o21ai_0 drove 254 um
+       to the cluster at 2.98 ns against 0.75 ns, and later trials left a
+       nor3_1 at 0.91 ns and an o21ai_0 at 0.88 ns.
+     - High
+     - The search takes the patch at any pin of the register's cone, so
+       that a net keeps its other loads, and admits a net only where its
+       driver's Liberty transition stays within the limit on an estimate
+       of the wire to the cluster.
+     - ``signoff``'s electrical check on the patched layout (run r17)
+   * - E5
+     - The new synthesis maps the whole netlist afresh, so a difference
+       of the two netlists' structure is thousands of gates and says
+       nothing about which registers changed.
+     - Medium
+     - The difference is taken register by register from the next-state
+       functions, proved, and 380 of the register file's registers are
+       proved unchanged; the other 14,009 agree over 4,096 random
+       patterns and are proved by ``signoff``'s equiv.
+     - eco/logic_diff.py's report and ``signoff``'s equiv and rtl checks
+       (run r17)

@@ -10,12 +10,17 @@ in the Detection List Framer Interface, and how it is built in the
 Detection List Framer Specification. This document gives what the SoC team
 needs to place the block, connect it and time it.
 
-Figures marked run r13 come from the run of release 1.1, in which the
-frozen RTL was built from synthesis to the routed layout and taken through
-sign-off. In run r13 the sign-off command passed every check (SIGNOFF
-PASS) and every project check passed, so release 1.1 is signed off.
-Release 1.0 (run r08, the same ports, pins and outline) is signed off
-too, and figures marked run r08 are those of release 1.0. The tables said to be generated are written by
+The block's current release is release 1.2, a metal patch of release 1.1
+on the same base layers (section 13). Figures marked run r17 come from
+its release run, in which release 1.1's routed database was rebuilt from
+its sources, patched and taken through sign-off. In run r17 the sign-off
+command passed every check (SIGNOFF PASS) and every project check
+passed, so release 1.2 is signed off. Figures marked run r13 come from
+the run of release 1.1, which is signed off too, and hold for release 1.2
+wherever section 13 does not say otherwise, since the patch changes 21
+nets beside the register file and no cell. Release 1.0 (run r08, the
+same ports, pins and outline) is signed off too, and figures marked run
+r08 are those of release 1.0. The tables said to be generated are written by
 flow/integration_tables.tcl from the routed DEF and the scan stitching
 report (``make integration-tables``), and every position is in microns from
 the block's origin.
@@ -185,7 +190,8 @@ on four placements (run r14), and moved the latest register by up to
 0.13 ns there (3.325 to 3.455 ns at ss_100C_1v60).
 
 The SoC balances its own clock tree against the block's insertion delays,
-given below for each edge (run r13). They were measured by the project's
+given below for each edge (run r17, release 1.2; run r13 gave the same
+figures for ``clk`` and ``tb_clk``). They were measured by the project's
 clock check on the routed layout with extracted parasitics. The insertion
 delay is the latest arrival of the edge at a register or macro clock pin,
 counted from the clock port, with the 5% late derate. The skew is the
@@ -201,9 +207,9 @@ Clock        Corner        Insertion,   Skew,        Insertion,   Skew,        M
 ``clk``      ss_100C_1v60  3.325        0.400        3.146        0.508        2.983
 ``clk``      tt_025C_1v80  1.863        0.206        1.764        0.249        1.703
 ``clk``      ff_n40C_1v95  1.255        0.141        1.209        0.157        1.151
-``cfg_clk``  ss_100C_1v60  3.062        0.214        3.159        0.197        2.822
-``cfg_clk``  tt_025C_1v80  1.662        0.100        1.704        0.101        1.539
-``cfg_clk``  ff_n40C_1v95  1.107        0.073        1.134        0.068        1.020
+``cfg_clk``  ss_100C_1v60  3.075        0.217        3.168        0.199        2.830
+``cfg_clk``  tt_025C_1v80  1.668        0.100        1.710        0.101        1.544
+``cfg_clk``  ff_n40C_1v95  1.111        0.076        1.136        0.068        1.023
 ``tb_clk``   ss_100C_1v60  1.044        0.009        0.996        0.006        0.999
 ``tb_clk``   tt_025C_1v80  0.601        0.006        0.576        0.005        0.581
 ``tb_clk``   ff_n40C_1v95  0.412        0.004        0.402        0.004        0.397
@@ -405,14 +411,14 @@ given for their cluster and are on no scan chain. Five clusters in parts
 of the street without registers hold no flops (clock ``none``).
 
 The clusters are listed below with the mean position of their cells and
-the number of cells of each function (generated, run r13).
+the number of cells of each function (generated, run r17).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_clusters
    :end-before: .. end spare_clusters
 
 The master of each function and the total count are given below
-(generated, run r13).
+(generated, run r17).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_mix
@@ -421,3 +427,62 @@ The master of each function and the total count are given below
 The spares add no port and move no pin. Their flops add 156 sinks to
 the clock trees and draw about 0.5 mW of clock power at ss_100C_1v60
 (measured on the first spare build of run r09).
+
+Release 1.2 uses eight spares of the register file's cluster
+(section 13). Every other spare, 880 in all, stays on its ties.
+
+13 Release 1.2 engineering change
+=================================
+
+Release 1.2 is release 1.1 with two constants of the register file
+changed in the metal and via layers alone (Detection List Framer
+Specification, section 8). Its base layers, outline, pins, pin order and
+clock tree are release 1.1's, so a floorplan, power connection and pin
+plan made for release 1.1 hold unchanged, and the LEF abstract is the
+same.
+
+==============================  ============  ============
+Item                            Release 1.1   Release 1.2
+==============================  ============  ============
+``ID`` read value               0x444C4601    0x444C4602
+``PKT_TIMEOUT`` reset value     1024          512
+==============================  ============  ============
+
+Software sees two differences. The ``ID`` register's version field (bits
+7:0) reads 0x02, so a driver that checks the version must accept it.
+After a register file reset, an open packet closes after 512 idle
+``clk`` cycles instead of 1024 unless software writes ``PKT_TIMEOUT``. A
+driver that writes the register after reset sees no change.
+
+The masks that change are mcon, met1, via, met2, via2 and met3. Every
+layer below mcon, via3, met4, via4 and met5 are those of release 1.1
+(run r17, ``make mask-changes``). The timing views, netlist and
+parasitics are new, since the nets of the patch changed. The block's
+port timing and clock figures are those of release 1.1 (sections 5 and
+8), with two exceptions. ``cfg_clk``'s insertion delay at ss_100C_1v60 is
+3.168 ns in place of 3.159 ns (section 5.2), since the patch's wires
+couple to its tree beside the register file. In the timing views, the
+setup of ``s_axil_araddr`` to ``cfg_clk`` is 3.827 ns at ss_100C_1v60 and
+0.943 ns at ff_n40C_1v95, in place of 3.288 and 0.805 ns, since the read
+address now passes the patch's gates on its way to the read data. It
+stays far inside the 11 ns budget of the AXI4-Lite inputs. Every other
+arc of the views read back within 0.02 ns of release 1.1's (run r17,
+``make handoff-check``).
+
+The spares used and those left in the register file's cluster are given
+below. The other 48 clusters are untouched, with all their cells left.
+
+==========  ============  ======  ======
+Function    In cluster    Used    Left
+==========  ============  ======  ======
+Inverter    4             3       1
+NAND2       4             1       3
+NOR2        4             0       4
+AND2        4             3       1
+OR2         4             1       3
+XOR2        2             0       2
+MUX2        2             0       2
+Buffer      2             0       2
+Scan flop   4             0       4
+Reset flop  2             0       2
+==========  ============  ======  ======

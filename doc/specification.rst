@@ -540,12 +540,12 @@ slews at the pin and these checks are estimates.
 
 From release 1.1 the block carries spare cells, so that a later change of
 its logic can be made in the metal layers alone, with the placement and
-every base layer kept. A typical change is a new reset value of
-``PKT_TIMEOUT`` (512 in place of 1024, so bits 9 and 10 of its
-synchronous reset value change) or a new version in the ``ID`` register
-(0x444C4602), which moves a constant of the register file's read
-multiplexer from bit 0 to bit 1. Each takes a few inverters and two-input
-gates beside the register file, and a new register takes a spare flop.
+every base layer kept. Release 1.2 (section 8) is such a change: a new
+reset value of ``PKT_TIMEOUT`` (512 in place of 1024, so bits 9 and 10 of
+its synchronous reset value change) and a new version in the ``ID``
+register (0x444C4602), which moves a constant of the register file's read
+multiplexer from bit 0 to bit 1. It took eight gates of the register
+file's cluster. A new register would take a spare flop.
 
 The spares are sized at about 1% of the block's logic. The routed netlist
 of run r08 holds 89,011 logic cells, that is its 89,088 standard cells
@@ -588,7 +588,7 @@ each cluster takes the mix scaled by its count over the mean count, the
 factor limited to 0.5 to 2, with at least one cell of each function. The
 register file's cluster takes the factor 2 (four of each gate, two
 multiplexers, two buffers, four scan flops and two reset flops), which
-leaves several of each gate for the two changes above.
+left several of each gate for the two changes above.
 
 Every input of a spare is tied through a tie cell of its own cluster, one
 for every four spares and placed among them, at its inactive level: a
@@ -864,3 +864,167 @@ The block signs off at ss_100C_1v60 (setup and hold) and ff_n40C_1v95
 manufacturability rules in force. The limits are those of the
 specification's sign-off limits file, and the block is single-level, so
 flat timing across a hierarchy does not apply.
+
+8 Release 1.2 engineering change
+================================
+
+Release 1.2 changes two constants of the register file in the metal and
+via layers alone, on release 1.1's base layers and with its spare cells.
+The figures of this section are those of run r17, the release run.
+
+8.1 Change
+----------
+
+The change is requested after the base layers of release 1.1 were taped
+out. Nothing else in the function changes.
+
+==============================  ============  ============
+Item                            Release 1.1   Release 1.2
+==============================  ============  ============
+``ID`` read value               0x444C4601    0x444C4602
+``PKT_TIMEOUT`` reset value     1024          512
+==============================  ============  ============
+
+The ID is a constant of the register file's read multiplexer alone, and
+``PKT_TIMEOUT`` feeds the packetizer's idle compare, so neither reaches a
+packet header, trailer or status word (section 2.10). The RTL, the model
+and the test cases of release 1.2 are release 1.1's with the change in
+eco/release_1v2.patch, which make applies to a copy of the tree. Release
+1.1's sources stay as they are, so that make rebuilds its routed database
+byte for byte, and that database is the start of the patch.
+
+8.2 Logic difference
+--------------------
+
+The release's RTL is synthesized with release 1.1's script and settings.
+Its timing-driven mapping moves with the new constants throughout the
+netlist, so the difference is not taken from the two netlists' structure
+but from the next state of each register. The script eco/logic_diff.py
+compares the 14,393 registers of release 1.1's routed netlist and the new
+netlist over 4,096 random patterns, and proves each of the 384 registers
+of the register file with an SMT solver, its next state as a function of
+every register and input. Four registers differ, and 380 are proved
+unchanged:
+
+==================================  =========================================
+Register                            Next state differs when
+==================================  =========================================
+``pkt_timeout[9]``                  the register file reset is asserted
+                                    (reset value 1 in place of 0)
+``pkt_timeout[10]``                 the register file reset is asserted
+                                    (reset value 0 in place of 1)
+``s_axil_rdata[0]``                 a read of ``ID`` is accepted (0 in place
+                                    of 1)
+``s_axil_rdata[1]``                 a read of ``ID`` is accepted (1 in place
+                                    of 0)
+==================================  =========================================
+
+The script then searches each changed register's cone, ten gate levels
+deep, for an input pin whose net n can be replaced at that pin by
+n | T or n & ~T, with T a conjunction of up to four existing nets. Each
+candidate must be proved, for every register state and not only those
+that reset reaches, to give the new next state of every register that it
+reaches. A net that the patch routes to the spares must keep its driver's
+transition within the 0.75 ns limit at ss_100C_1v60 by the Liberty
+tables and an estimate of its wire, and must already be routed within
+the patch's layers. The cheapest proved candidate by wire is taken for
+each register. At the end the patched netlist is proved equal to the new
+one at all 384 registers of the register file, and its 14,393 registers
+agree over the patterns.
+
+8.3 Patch
+---------
+
+Each patch is placed at a pin beside the spare cluster, where the
+register file's read multiplexer and configuration logic stand. The
+nets are those of release 1.1's routed netlist.
+
+=================  ==========================  ===============================================
+Register           Pin and net                 Replaced by
+=================  ==========================  ===============================================
+pkt_timeout[9]     its D pin, ``_022436_``     ``_022436_ | ~_004980_``, where ``_004980_`` is
+                   (a32o_1 ``_072745_``)       the register file's synchronized reset
+pkt_timeout[10]    ``_072746_/B1``,            ``net9576 & ~_016869_``
+                   ``net9576``
+s_axil_rdata[0]    ``_075848_/B1``,            ``net26450 & ~net26281``
+                   ``net26450``
+s_axil_rdata[1]    ``rebuffer26504/A``,        ``_025661_ & ~(_006829_ & _015849_)``
+                   ``_025661_``
+=================  ==========================  ===============================================
+
+The patch takes eight spares of the register file's own cluster
+(``spare_regs``). No other cluster is nearer the changed logic: the read
+data registers stand at x 3101 to 3117 um, 235 um from it, and the next
+clusters are 230 um or more from them.
+
+=====================  ========  ==================  ===================================
+Spare                  Master    Position (um)       Connections
+=====================  ========  ==================  ===================================
+spare_regs_inverter_0  inv_2     2855.22, 1017.28    A ``_016869_``, Y ``eco_patch_1``
+spare_regs_and2_0      and2_2    2864.88, 1020.00    A ``net9576``, B ``eco_patch_1``,
+                                                     X ``eco_patch_2``
+spare_regs_inverter_1  inv_2     2856.60, 1017.28    A ``_004980_``, Y ``eco_patch_3``
+spare_regs_or2_3       or2_2     2853.84, 1011.84    A ``_022436_``, B ``eco_patch_3``,
+                                                     X ``eco_patch_4``
+spare_regs_inverter_2  inv_2     2857.98, 1017.28    A ``net26281``, Y ``eco_patch_5``
+spare_regs_and2_1      and2_2    2867.64, 1020.00    A ``net26450``, B ``eco_patch_5``,
+                                                     X ``eco_patch_6``
+spare_regs_nand2_0     nand2_2   2867.64, 1017.28    A ``_006829_``, B ``_015849_``,
+                                                     Y ``eco_patch_7``
+spare_regs_and2_2      and2_2    2870.40, 1020.00    A ``_025661_``, B ``eco_patch_7``,
+                                                     X ``eco_patch_8``
+=====================  ========  ==================  ===================================
+
+The four patched pins move to ``eco_patch_2``, ``eco_patch_4``,
+``eco_patch_6`` and ``eco_patch_8``. The other 880 spares stay on their
+ties, with their dont_touch.
+
+8.4 Routing and masks
+---------------------
+
+The stage eco/patch_layout.tcl reads release 1.1's routed database and
+makes the connections above. Every other routed net is then held as a
+special net, its wiring copied shape by shape, because the router moves
+neighbours of the nets that it routes, clock trunks among them. The 21
+nets whose pins changed lose their wiring and are routed again on met1
+to met3, with antennas mended by bridges to another layer. The held
+nets then get their own wiring back. No cell is added, removed, moved or
+resized, and fill and decap stay as they are.
+
+The 21 nets are the eight ``eco_patch`` nets, the nine tapped or patched
+nets (``_004980_``, ``_006829_``, ``_015849_``, ``_016869_``,
+``_022436_``, ``_025661_``, ``net26281``, ``net26450``, ``net9576``) and
+the four tie nets that lost a spare's input (``spare_regs_tie_0_lo``,
+``_1_lo``, ``_3_lo`` and ``_4_lo``). Together they hold about 930 um of
+wire.
+
+The patch changes six masks: mcon, met1, via, met2, via2 and met3. Every
+layer below mcon, via3, met4, via4 and met5 are unchanged, which the mask
+change list shows on the two GDS files (``make mask-changes``). Kept to
+met1 and met2, the search found no patch of the read data registers
+whose nets were all routed there, since the address decode and the reset
+nets run on met3. met4, which holds the clock trunks and the reserved
+tracks, is not touched.
+
+8.5 Timing of the changed paths
+-------------------------------
+
+The table gives the worst slack through the patch nets of each register,
+on the extracted wires of each corner, one corner a session
+(``make eco-timing``).
+
+================  ===============  ==============  ===============  ==============
+Register          Setup, ss (ns)   Hold, ss (ns)   Setup, ff (ns)   Hold, ff (ns)
+================  ===============  ==============  ===============  ==============
+pkt_timeout[9]    7.863            1.345           11.957           0.416
+pkt_timeout[10]   8.628            1.881           12.077           0.555
+s_axil_rdata[0]   6.745            1.982           11.577           0.537
+s_axil_rdata[1]   5.924            2.066           10.482           0.614
+================  ===============  ==============  ===============  ==============
+
+These are the functional mode's figures. In scan shift every patch path
+has 21.7 ns or more of setup and the same hold. The block's worst setup
+and hold slack are those of release 1.1, since no path of the patch is
+the worst. ``cfg_clk``'s insertion delay at ss rises from 3.159 to
+3.168 ns, because the patch's wires beside the register file couple to
+its tree.

@@ -487,3 +487,50 @@ without timing, and the clock gate cell takes the testbench's model.
 Coverage over all runs, in the same run, is 99.90% of the RTL's lines
 (971 of 972) and 99.45% of its branches (362 of 364), against bars of 90%.
 No line or branch is excluded.
+
+7 Release 1.2
+=============
+
+Release 1.2 changes the ``ID`` read value to 0x444C4602 and the reset
+value of ``PKT_TIMEOUT`` to 512 (Specification, section 8). Its RTL, model
+and case files are the tree's with eco/release_1v2.patch applied to a
+copy, and the testbench is the same file. It reads its cases from the
+tests/cases folder beside its own tb folder, found from its ``__FILE__``,
+so a bench built from the copy reads the copy's cases. Its first line
+names the file that it read.
+
+The patch changes the model's reset values, so every read after a reset
+expects the new ones, and two runs change:
+
+* ``registers`` ends with a packet of three detections left open after
+  the last register file reset, with ``PKT_TIMEOUT`` not written since.
+  It must close by timeout after 512 idle cycles: ``STATUS`` shows no
+  open packet 712 cycles later, ``PACKETS`` counts it, and a tile about
+  850 cycles later forms a packet of its own, closed by timeout too.
+* ``resets_clocks`` checks that a register file reset brings the timeout
+  back to its reset value. Its second tile came 600 cycles later, which
+  the generator rejects against 512, and now comes 356 cycles later,
+  midway between the 200 written before the reset and the reset value.
+
+Only those two case files change. The 1.2 bench was run on copies whose
+RTL kept release 1.1's values, and only ``registers`` failed, as it
+should:
+
+=============================  ========================================================
+RTL                            First failures of ``registers``
+=============================  ========================================================
+Both values of release 1.1     ``register 000 reads 444c4601, expected 444c4602``, then
+                               ``PKT_TIMEOUT`` 0x400 against 0x200, ``PACKETS`` 1
+                               against 2, 13 errors in all
+Old ``ID`` only                the four ``ID`` reads, 4 errors
+Old ``PKT_TIMEOUT`` only       three reads of 0x400 against 0x200, ``STATUS`` 7
+                               against 3, ``packet 19 holds 6 slots, expected 3``,
+                               9 errors
+=============================  ========================================================
+
+On the patched sources ``signoff`` gives the same figures as on release
+1.1's: 29 of 30 mutants and 19 of 20 in control logic with the same two
+survivors, and 971 of 972 lines and 362 of 364 branches covered. No
+mutant fell on the two changed constants. ``make mutant-proofs`` runs on
+the patched register file, which differs from release 1.1's in the two
+constants alone. The figures of the release are those of run r17.
