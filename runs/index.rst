@@ -36,6 +36,10 @@ r14   routed builds, 3       +0.751 to  0      +0.093  0         0    n/a      c
       threads, 4 seeds       +2.014                                            four seeds
 r15   whole sign-off,        +1.617     0      +0.132  0         0    883,037  PASS; all project checks
       release 1.1 rerun                                                        pass; mutant 108 caught
+r16   trials, metal patch,   +1.617     0      +0.132  0         0    883,037  patch search, layers and
+      partial sign-off                                                         mask rule chosen
+r17   whole sign-off,        +1.617     0      +0.132  0         0    883,037  PASS; all project checks
+      release 1.2                                                              pass; frozen passes
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -48,6 +52,11 @@ extraction at the slow and fast corners, for the last of its main builds,
 whose whole sign-off was stopped in ``drc`` once ``electrical`` had failed
 on four clock gate pins. Run r03 has no overflow figure because its logs were overwritten
 by the next build.
+
+The slacks of r16 are ``signoff``'s from trial 4, the last of its
+trials whose slack check ran; its router counts are those of trial 7. The
+area of r16 and r17 is release 1.1's cell area, since the patch adds no
+cell.
 
 The slacks of r09, r10 and r14 are the flow's own, on its extraction at
 the kit's maximum RC, for the last build of r09 and the four seeds of r10

@@ -10,8 +10,8 @@ dlf_top,exceptions,12
 dlf_top,hold_slack_ns,0.131561
 dlf_top,max_delays_ns,52.5
 dlf_top,period_ns,12.5
-dlf_top,power_mw,124.481
+dlf_top,power_mw,124.482
 dlf_top,setup_slack_ns,1.61727
-dlf_top,synth_cells,64785
+dlf_top,synth_cells,65196
 dlf_top,timed_endpoints,61587
-dlf_top,wire_length_um,5.25598e+06
+dlf_top,wire_length_um,5.25654e+06
