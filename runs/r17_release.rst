@@ -151,7 +151,25 @@ Rule report                             differs    the DEF's name and eight more
 ``make handoff-check`` read every view back and passed, and
 ``handoff-check-fault`` failed on its damaged abstract as it should.
 
-6 Not run
+6 Checks seen to fail
+=====================
+
+The project's new checks were run by hand on bad inputs, on the working
+build whose patched DEF is byte-identical to this run's:
+
+* The final layout check with the used spares listed, on release 1.1's
+  routed DEF, where those spares are still tied, fails its spares item:
+  ``FAIL spares ... 21 faults {used spare spare_regs_inverter_0/A still
+  tied} {used spare spare_regs_inverter_0/Y is open} ...``.
+* The patch timing with ``cfg_clk`` cut to 3 ns fails: ``17 slacks of the
+  patch paths are negative``, worst setup -16.076 ns.
+* The logic difference of release 1.1's routed netlist against its own
+  synthesis fails: ``proved: 384 of 384 registers of u_axil_regs.*
+  unchanged`` and ``LOGIC DIFF FAIL no register differs``.
+* ``make mask-changes-fault``, part of this run, fails on the copy with
+  one cell moved (section 3).
+
+7 Not run
 =========
 
 The patch paths' figures are the flow's, on its own extraction, one
