@@ -454,8 +454,8 @@ After a register file reset, an open packet closes after 512 idle
 ``clk`` cycles instead of 1024 unless software writes ``PKT_TIMEOUT``. A
 driver that writes the register after reset sees no change.
 
-The masks that change are mcon, met1, via, met2, via2 and met3. Every
-layer below mcon, via3, met4, via4 and met5 are those of release 1.1
+The masks that change are mcon, met1, via, met2, via2 and met3. The
+layers below mcon, and via3, met4, via4 and met5, are those of release 1.1
 (run r17, ``make mask-changes``). The timing views, netlist and
 parasitics are new, since the nets of the patch changed. The block's
 port timing and clock figures are those of release 1.1 (sections 5 and

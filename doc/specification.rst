@@ -998,8 +998,8 @@ the four tie nets that lost a spare's input (``spare_regs_tie_0_lo``,
 ``_1_lo``, ``_3_lo`` and ``_4_lo``). Together they hold about 930 um of
 wire.
 
-The patch changes six masks: mcon, met1, via, met2, via2 and met3. Every
-layer below mcon, via3, met4, via4 and met5 are unchanged, which the mask
+The patch changes six masks: mcon, met1, via, met2, via2 and met3. The
+layers below mcon, and via3, met4, via4 and met5, are unchanged, as the mask
 change list shows on the two GDS files (``make mask-changes``). Kept to
 met1 and met2, the search found no patch of the read data registers
 whose nets were all routed there, since the address decode and the reset

@@ -80,7 +80,7 @@ and finds the other 880 on their ties.
 3 Mask change list
 ==================
 
-Six layers change, and every layer below mcon, via3, met4, via4 and met5
+Six layers change. The layers below mcon, and via3, met4, via4 and met5,
 are unchanged:
 
 ::
