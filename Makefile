@@ -122,18 +122,19 @@ $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 $(LAYOUT_DIR)/6_place.spares: $(LAYOUT_DIR)/6_place.odb ;
 
 # =============================================================================
-# Routed block of release 1.1, the base of release 1.2
+# Routed block
 # =============================================================================
 
 BASE_ODB     := $(LAYOUT_DIR)/11_final.odb
 BASE_DEF     := $(LAYOUT_DIR)/11_final.def
 BASE_NETLIST := $(LAYOUT_DIR)/11_final.v
 BASE_GDS     := $(LAYOUT_DIR)/$(TOP).gds
+BASE_SPEF    := $(LAYOUT_DIR)/11_final
+BASE_IMAGE   := $(IMAGE_DIR)/11_final.png
 
 route: $(BASE_ODB)
 
-$(BASE_NETLIST) $(LAYOUT_DIR)/11_final_max.spef $(LAYOUT_DIR)/11_final_nom.spef \
-    $(LAYOUT_DIR)/11_final_min.spef: $(BASE_ODB) ;
+$(BASE_NETLIST) $(BASE_SPEF)_max.spef $(BASE_SPEF)_nom.spef $(BASE_SPEF)_min.spef: $(BASE_ODB) ;
 
 # The cells' and macros' layouts merged under a routed DEF
 STREAM_GDS = FINAL_DEF=$< FINAL_GDS=$@ LAYER_TECH=$(LAYER_TECH) CELL_GDS=$(CELL_GDS) SRAM_GDS=$(SRAM_GDS) \
@@ -144,41 +145,34 @@ $(BASE_GDS): $(BASE_DEF) flow/stream_gds.py $(SRAM_LEF)
 	@grep -h "^\[stage\]" $(@D)/stream.log
 
 # =============================================================================
-# Release 1.2, a metal patch on the spares of release 1.1
+# Metal change on the routed block's spares
 # =============================================================================
 
+ECO_CHANGE    := eco/change.patch
+CHANGED       := $(wildcard $(ECO_CHANGE))
 ECO_DIR       := build/eco
 ECO_SOURCE    := $(ECO_DIR)/source
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_LAYOUT    := $(ECO_DIR)/layout
-ECO_CHANGE    := eco/release_1v2.patch
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+PATCH_SPARES  := $(ECO_PATCH_DIR)/used_spares.txt
 
-# The patch is routed on met1 to met3 and changes the mcon, met1, via, met2,
-# via2 and met3 masks. Kept to met1 and met2, the search found no patch of
-# the read data registers whose nets were all routed there (the address
-# decode and reset nets run on met3), and met4 with its clock trunks and
-# reserved tracks stays as it was.
+# Patches route on met1 to met3, which changes the masks from mcon to met3.
+# On met1 and met2 alone release 1.2's search found no patch of the read
+# data registers (run r16), and met4 holds the clock trunks and reserved
+# tracks.
 ECO_LAYERS := met1 met2 met3
 
-FINAL_ODB     := $(ECO_LAYOUT)/eco_final.odb
-FINAL_DEF     := $(ECO_LAYOUT)/eco_final.def
-FINAL_NETLIST := $(ECO_LAYOUT)/eco_final.v
-FINAL_GDS     := $(ECO_LAYOUT)/$(TOP).gds
-FINAL_SPEF    := $(ECO_LAYOUT)/eco_final
-FINAL_IMAGE   := $(ECO_DIR)/images/eco_final.png
-USED_SPARES   := $(ECO_PATCH_DIR)/used_spares.txt
-RELEASE_CONFIG := signoff/$(TOP)_eco.toml
+PATCHED_ODB     := $(ECO_LAYOUT)/eco_final.odb
+PATCHED_DEF     := $(ECO_LAYOUT)/eco_final.def
+PATCHED_NETLIST := $(ECO_LAYOUT)/eco_final.v
+PATCHED_GDS     := $(ECO_LAYOUT)/$(TOP).gds
+PATCHED_SPEF    := $(ECO_LAYOUT)/eco_final
+PATCHED_IMAGE   := $(ECO_DIR)/images/eco_final.png
 
-.PHONY: eco eco-source eco-synth
-gds: $(BASE_GDS) $(FINAL_GDS)
-eco: $(FINAL_GDS)
-eco-source: $(ECO_SOURCE)/.applied
-eco-synth: $(ECO_NETLIST)
-
-# The release's sources: the change applied to a copy of the tree
+# The sources with the change applied to a copy of the tree
 $(ECO_SOURCE)/.applied: $(ECO_CHANGE) $(RTL_FILES) $(wildcard tb/* model/*.py tests/cases/* formal/*)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
@@ -193,7 +187,7 @@ $(ECO_NETLIST): $(ECO_SOURCE)/.applied $(SYNTH_SCRIPT) constraints/func.sdc flow
 	@$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log
 
 # The registers whose next state changed, by proof, and their patch on spares
-$(ECO_PATCH_DIR)/patch.tcl $(USED_SPARES) &: $(BASE_NETLIST) $(ECO_NETLIST) $(BASE_DEF) $(LAYOUT_DIR)/6_place.spares eco/logic_diff.py
+$(ECO_PATCH_DIR)/patch.tcl $(PATCH_SPARES) &: $(BASE_NETLIST) $(ECO_NETLIST) $(BASE_DEF) $(LAYOUT_DIR)/6_place.spares eco/logic_diff.py
 	@mkdir -p $(ECO_PATCH_DIR)
 	LIBERTY=$(SLOW_LIB) BASE_NETLIST=$(BASE_NETLIST) NEW_NETLIST=$(ECO_NETLIST) BASE_DEF=$(BASE_DEF) \
 	SPARE_LIST=$(LAYOUT_DIR)/6_place.spares TOP_LAYER=$(lastword $(ECO_LAYERS)) PATCH_DIR=$(ECO_PATCH_DIR) \
@@ -201,8 +195,8 @@ $(ECO_PATCH_DIR)/patch.tcl $(USED_SPARES) &: $(BASE_NETLIST) $(ECO_NETLIST) $(BA
 	    || (tail -20 $(ECO_PATCH_DIR)/logic_diff.log; exit 1)
 	@grep -E "^(registers|proved|PATCH|LOGIC DIFF)" $(ECO_PATCH_DIR)/logic_diff.log
 
-# The patch on the routed database of release 1.1, every other wire held
-$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)_max.spef $(FINAL_SPEF)_nom.spef $(FINAL_SPEF)_min.spef &: \
+# The patch on the routed database, every other wire held
+$(PATCHED_ODB) $(PATCHED_DEF) $(PATCHED_NETLIST) $(PATCHED_SPEF)_max.spef $(PATCHED_SPEF)_nom.spef $(PATCHED_SPEF)_min.spef &: \
         $(BASE_ODB) $(ECO_PATCH_DIR)/patch.tcl eco/patch_layout.tcl $(STAGE_FILES)
 	@mkdir -p $(ECO_LAYOUT)
 	ECO_DIR=$(ECO_LAYOUT) ECO_LAYERS="$(ECO_LAYERS)" ECO_BASE_DB=$(BASE_ODB) ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl \
@@ -210,27 +204,107 @@ $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)_max.spef $(FINAL_SPEF)_
 	    || (tail -30 $(ECO_LAYOUT)/patch.log; exit 1)
 	@grep -h "^\[stage\]" $(ECO_LAYOUT)/patch.log
 
-$(FINAL_GDS): $(FINAL_DEF) flow/stream_gds.py $(SRAM_LEF)
+$(PATCHED_GDS): $(PATCHED_DEF) flow/stream_gds.py $(SRAM_LEF)
 	$(STREAM_GDS)
 	@grep -h "^\[stage\]" $(@D)/stream.log
+
+$(PATCHED_IMAGE): $(PATCHED_DEF) flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen STAGE=$(basename $(notdir $@)) LAYOUT_DIR=$(ECO_LAYOUT) IMAGE_DIR=$(@D) \
+	    $(OPENROAD) flow/image.tcl > $(@D)/$(basename $(notdir $@)).log 2>&1 || (tail -20 $(@D)/$(basename $(notdir $@)).log; exit 1)
 
 # Setup and hold through every net of the patch, one corner and mode a
 # session
 ECO_REPORT_DIR := $(ECO_DIR)/reports
 ECO_TIMING     := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_REPORT_DIR)/patch_timing_$(mode)_$(corner).txt))
 
-.PHONY: eco-timing
-eco-timing: $(ECO_TIMING)
-	@cat $(ECO_TIMING) | sort -u -r | grep -v "^corner" | sort -k3,3 -k1,1 -k2,2
-
-$(ECO_REPORT_DIR)/patch_timing_%.txt: $(FINAL_ODB) $(FINAL_SPEF)_max.spef $(ECO_PATCH_DIR)/patch.tcl eco/patch_timing.tcl constraints/func.sdc constraints/shift.sdc
+$(ECO_REPORT_DIR)/patch_timing_%.txt: $(PATCHED_ODB) $(PATCHED_SPEF)_max.spef $(ECO_PATCH_DIR)/patch.tcl eco/patch_timing.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_RC=$(if $(findstring slow,$*),max,min) TIMING_REPORT=$@ \
-	FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl \
+	FINAL_ODB=$(PATCHED_ODB) FINAL_SPEF=$(PATCHED_SPEF) ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl \
 	    $(call LAYOUT_RUN,$(@D)/patch_timing_$*.log,eco/patch_timing.tcl) > /dev/null 2>&1 \
 	    || (tail -20 $(@D)/patch_timing_$*.log; rm -f $@; exit 1)
 	@grep -h "^\[stage\]" $(@D)/patch_timing_$*.log
+
+# Mask change list of the patched GDS against the routed block's
+MASK_BASE_GDS    ?= $(BASE_GDS)
+MASK_PATCHED_GDS ?= $(PATCHED_GDS)
+MASK_DIR         := $(ECO_DIR)/check
+MASK_MOVED_GDS   := $(MASK_DIR)/$(TOP)_moved.gds
+MASK_LINES       := grep -E "( CHANGED$$|^FAIL |^MASK CHANGES)"
+LAYER_PROPERTIES := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+MASK_RUN         := LAYER_TECH=$(LAYER_TECH) LAYER_PROPERTIES=$(LAYER_PROPERTIES) klayout -zz -r flow/mask_changes.py
+
+ECO_TARGETS := eco eco-source eco-synth eco-timing mask-changes mask-changes-fault
+.PHONY: $(ECO_TARGETS)
+
+ifeq ($(CHANGED),)
+$(ECO_TARGETS):
+	@echo "$@: there is no change file $(ECO_CHANGE) for the routed block"; exit 1
+else
+eco: $(PATCHED_GDS)
+eco-source: $(ECO_SOURCE)/.applied
+eco-synth: $(ECO_NETLIST)
+
+eco-timing: $(ECO_TIMING)
+	@cat $(ECO_TIMING) | sort -u -r | grep -v "^corner" | sort -k3,3 -k1,1 -k2,2
+
+mask-changes: $(MASK_BASE_GDS) $(MASK_PATCHED_GDS) flow/mask_changes.py
+	@mkdir -p $(MASK_DIR)
+	BASE_GDS=$(MASK_BASE_GDS) PATCHED_GDS=$(MASK_PATCHED_GDS) MASK_REPORT=$(MASK_DIR)/mask_changes.rst \
+	    $(MASK_RUN) > $(MASK_DIR)/mask_changes.log 2>&1; \
+	    status=$$?; cat $(MASK_DIR)/mask_changes.log; test $$status -eq 0 && grep -q "^MASK CHANGES PASS" $(MASK_DIR)/mask_changes.log
+
+# The base against itself must pass with no layer changed, and a copy with
+# one standard cell moved must fail on the base layers that the cell holds
+mask-changes-fault: $(MASK_BASE_GDS) flow/mask_changes.py tests/cases/gds_move_cell.py
+	@mkdir -p $(MASK_DIR)
+	BASE_GDS=$(MASK_BASE_GDS) PATCHED_GDS=$(MASK_BASE_GDS) MASK_REPORT=$(MASK_DIR)/mask_self.rst \
+	    $(MASK_RUN) > $(MASK_DIR)/mask_self.log 2>&1; \
+	    status=$$?; $(MASK_LINES) $(MASK_DIR)/mask_self.log; test $$status -eq 0
+	@grep -q "^MASK CHANGES PASS" $(MASK_DIR)/mask_self.log && grep -q " unchanged$$" $(MASK_DIR)/mask_self.log \
+	    && ! grep -q " CHANGED$$" $(MASK_DIR)/mask_self.log || { echo "the base GDS against itself did not pass unchanged"; exit 1; }
+	BASE_GDS=$(MASK_BASE_GDS) MOVED_GDS=$(MASK_MOVED_GDS) klayout -zz -r tests/cases/gds_move_cell.py \
+	    > $(MASK_DIR)/move_cell.log 2>&1 || (tail -20 $(MASK_DIR)/move_cell.log; exit 1)
+	@cat $(MASK_DIR)/move_cell.log
+	BASE_GDS=$(MASK_BASE_GDS) PATCHED_GDS=$(MASK_MOVED_GDS) MASK_REPORT=$(MASK_DIR)/mask_moved.rst \
+	    $(MASK_RUN) > $(MASK_DIR)/mask_moved.log 2>&1; \
+	    status=$$?; $(MASK_LINES) $(MASK_DIR)/mask_moved.log; test $$status -eq 1
+	@grep -q "^MASK CHANGES FAIL" $(MASK_DIR)/mask_moved.log || { echo "no verdict on the moved cell"; exit 1; }
+	@for layer in nwell diff poly licon1 li1; do \
+	    grep -q "^FAIL  *$$layer " $(MASK_DIR)/mask_moved.log || { echo "the moved cell left $$layer unchanged"; exit 1; }; \
+	done
+	@echo "moved cell failed as expected"
+endif
+
+# =============================================================================
+# Release files
+# =============================================================================
+
+# The routed block is the release, or its patch where a change file exists.
+# A change brings its own sign-off configuration with a [frozen] table.
+ifeq ($(CHANGED),)
+FINAL_ODB      := $(BASE_ODB)
+FINAL_DEF      := $(BASE_DEF)
+FINAL_NETLIST  := $(BASE_NETLIST)
+FINAL_GDS      := $(BASE_GDS)
+FINAL_SPEF     := $(BASE_SPEF)
+FINAL_IMAGE    := $(BASE_IMAGE)
+RELEASE_CONFIG := signoff/$(TOP).toml
+else
+FINAL_ODB      := $(PATCHED_ODB)
+FINAL_DEF      := $(PATCHED_DEF)
+FINAL_NETLIST  := $(PATCHED_NETLIST)
+FINAL_GDS      := $(PATCHED_GDS)
+FINAL_SPEF     := $(PATCHED_SPEF)
+FINAL_IMAGE    := $(PATCHED_IMAGE)
+RELEASE_CONFIG := signoff/$(TOP)_change.toml
+USED_SPARES    := $(PATCH_SPARES)
+ECO_CHECKS     := eco-timing mask-changes mask-changes-fault
+endif
+
+gds: $(BASE_GDS) $(FINAL_GDS)
 
 # =============================================================================
 # Timing and pictures
@@ -243,17 +317,12 @@ $(REPORT_DIR)/6_place_%.log: $(LAYOUT_DIR)/6_place.odb flow/timing.tcl constrain
 	    || (tail -30 $@; exit 1)
 	@grep -h "^\[stage\]" $@
 
-images: $(IMAGE_DIR)/6_place.png $(IMAGE_DIR)/7_cts.png $(IMAGE_DIR)/11_final.png $(FINAL_IMAGE)
+images: $(IMAGE_DIR)/6_place.png $(IMAGE_DIR)/7_cts.png $(BASE_IMAGE) $(FINAL_IMAGE)
 
 $(IMAGE_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/image.tcl
 	@mkdir -p $(IMAGE_DIR)
 	QT_QPA_PLATFORM=offscreen STAGE=$* $(OPENROAD) flow/image.tcl > $(IMAGE_DIR)/$*.log 2>&1 \
 	    || (tail -20 $(IMAGE_DIR)/$*.log; exit 1)
-
-$(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen STAGE=$(basename $(notdir $@)) LAYOUT_DIR=$(ECO_LAYOUT) IMAGE_DIR=$(@D) \
-	    $(OPENROAD) flow/image.tcl > $(@D)/$(basename $(notdir $@)).log 2>&1 || (tail -20 $(@D)/$(basename $(notdir $@)).log; exit 1)
 
 # =============================================================================
 # Decap capacitance
@@ -405,10 +474,10 @@ check-reset: $(FINAL_NETLIST) tests/cases/reset_tb.sv
 
 # The floorplan targets on the routed layout: utilization, keep-out, pins,
 # and the spares of the placement stage, each still on its ties but those
-# that the patch of the release uses
+# that a metal patch uses
 check-final-layout: $(FINAL_DEF) $(SPARE_LIST) $(USED_SPARES) flow/check_layout.tcl
 	@mkdir -p $(CHECK_DIR)
-	ROUTED=1 PLACED_DEF=$(FINAL_DEF) SPARE_LIST=$(SPARE_LIST) USED_SPARES=$(USED_SPARES) $(OPENROAD) flow/check_layout.tcl > $(CHECK_DIR)/final_layout.log 2>&1; \
+	ROUTED=1 PLACED_DEF=$(FINAL_DEF) SPARE_LIST=$(SPARE_LIST) $(if $(USED_SPARES),USED_SPARES=$(USED_SPARES)) $(OPENROAD) flow/check_layout.tcl > $(CHECK_DIR)/final_layout.log 2>&1; \
 	    status=$$?; $(CHECK_LINES) $(CHECK_DIR)/final_layout.log; \
 	    test $$status -eq 0 && grep -q "^LAYOUT CHECK PASS" $(CHECK_DIR)/final_layout.log
 
@@ -417,13 +486,13 @@ check-final-layout: $(FINAL_DEF) $(SPARE_LIST) $(USED_SPARES) flow/check_layout.
 # =============================================================================
 
 PROJECT_CHECKS := check-layout check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout \
-                  mutant-proofs eco-timing mask-changes mask-changes-fault
+                  mutant-proofs $(ECO_CHECKS)
 
 # Every check runs, and the target fails if any did. SIGNOFF_FLAGS=--record
 # records a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_GDS) $(FINAL_NETLIST) $(BASE_DEF) $(ECO_NETLIST) images
+signoff: $(FINAL_GDS) $(FINAL_NETLIST) images
 	@status=0; \
 	signoff run $(RELEASE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(PROJECT_CHECKS); do \
@@ -440,13 +509,12 @@ clean:
 
 CI_DIR := build/signoff
 
-# Model tests of both releases, then sign-off on the release's sources with
-# coverage and mutants and the proof of the surviving mutant, the flow of the
-# base layers through placement with equivalence and the floorplan check,
-# and the early sign-off of the placed layout
-ci: tools-present $(ECO_SOURCE)/.applied
+# Model tests, then sign-off on the release's sources with coverage and
+# mutants and the proof of the surviving mutant, the flow of the base layers
+# through placement with equivalence and the floorplan check, and the early
+# sign-off of the placed layout
+ci: tools-present $(if $(CHANGED),$(ECO_SOURCE)/.applied)
 	python3 -m unittest discover -s model -p 'test_*.py'
-	cd $(ECO_SOURCE) && python3 -m unittest discover -s model -p 'test_*.py'
 	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/ci
 	$(MAKE) --no-print-directory mutant-proofs
 	$(MAKE) --no-print-directory place equiv check
@@ -635,48 +703,6 @@ handoff-check-fault: $(ABSTRACT) $(HANDOFF_DIR)/$(TOP).def flow/handoff_check.tc
 	@echo "damaged abstract failed as expected"
 
 # =============================================================================
-# Mask change list
-# =============================================================================
-
-.PHONY: mask-changes mask-changes-fault
-
-MASK_BASE_GDS    ?= $(BASE_GDS)
-MASK_PATCHED_GDS ?= $(FINAL_GDS)
-MASK_DIR         := build/eco/check
-MASK_MOVED_GDS   := $(MASK_DIR)/$(TOP)_moved.gds
-MASK_LINES       := grep -E "( CHANGED$$|^FAIL |^MASK CHANGES)"
-LAYER_PROPERTIES := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
-MASK_RUN         := LAYER_TECH=$(LAYER_TECH) LAYER_PROPERTIES=$(LAYER_PROPERTIES) klayout -zz -r flow/mask_changes.py
-
-# The release 1.2 GDS against release 1.1, layer by layer
-mask-changes: $(MASK_BASE_GDS) $(MASK_PATCHED_GDS) flow/mask_changes.py
-	@mkdir -p $(MASK_DIR)
-	BASE_GDS=$(MASK_BASE_GDS) PATCHED_GDS=$(MASK_PATCHED_GDS) MASK_REPORT=$(MASK_DIR)/mask_changes.rst \
-	    $(MASK_RUN) > $(MASK_DIR)/mask_changes.log 2>&1; \
-	    status=$$?; cat $(MASK_DIR)/mask_changes.log; test $$status -eq 0 && grep -q "^MASK CHANGES PASS" $(MASK_DIR)/mask_changes.log
-
-# The base against itself must pass with no layer changed, and a copy with
-# one standard cell moved must fail on the base layers that the cell holds
-mask-changes-fault: $(MASK_BASE_GDS) flow/mask_changes.py tests/cases/gds_move_cell.py
-	@mkdir -p $(MASK_DIR)
-	BASE_GDS=$(MASK_BASE_GDS) PATCHED_GDS=$(MASK_BASE_GDS) MASK_REPORT=$(MASK_DIR)/mask_self.rst \
-	    $(MASK_RUN) > $(MASK_DIR)/mask_self.log 2>&1; \
-	    status=$$?; $(MASK_LINES) $(MASK_DIR)/mask_self.log; test $$status -eq 0
-	@grep -q "^MASK CHANGES PASS" $(MASK_DIR)/mask_self.log && grep -q " unchanged$$" $(MASK_DIR)/mask_self.log \
-	    && ! grep -q " CHANGED$$" $(MASK_DIR)/mask_self.log || { echo "the base GDS against itself did not pass unchanged"; exit 1; }
-	BASE_GDS=$(MASK_BASE_GDS) MOVED_GDS=$(MASK_MOVED_GDS) klayout -zz -r tests/cases/gds_move_cell.py \
-	    > $(MASK_DIR)/move_cell.log 2>&1 || (tail -20 $(MASK_DIR)/move_cell.log; exit 1)
-	@cat $(MASK_DIR)/move_cell.log
-	BASE_GDS=$(MASK_BASE_GDS) PATCHED_GDS=$(MASK_MOVED_GDS) MASK_REPORT=$(MASK_DIR)/mask_moved.rst \
-	    $(MASK_RUN) > $(MASK_DIR)/mask_moved.log 2>&1; \
-	    status=$$?; $(MASK_LINES) $(MASK_DIR)/mask_moved.log; test $$status -eq 1
-	@grep -q "^MASK CHANGES FAIL" $(MASK_DIR)/mask_moved.log || { echo "no verdict on the moved cell"; exit 1; }
-	@for layer in nwell diff poly licon1 li1; do \
-	    grep -q "^FAIL  *$$layer " $(MASK_DIR)/mask_moved.log || { echo "the moved cell left $$layer unchanged"; exit 1; }; \
-	done
-	@echo "moved cell failed as expected"
-
-# =============================================================================
 # Mutant proofs
 # =============================================================================
 
@@ -685,18 +711,19 @@ mask-changes-fault: $(MASK_BASE_GDS) flow/mask_changes.py tests/cases/gds_move_c
 FORMAL_DIR     ?= $(BUILD)/formal
 FORMAL_JOBS    := 3
 FORMAL_SOURCES := formal/make_mutants.py formal/dlf_axil_regs_mutant.sby formal/dlf_axil_regs_miter.sv \
-                  formal/dlf_formal_step.v tb/models/sky130_fd_sc_hd__sdlclkp.sv $(ECO_SOURCE)/.applied
+                  formal/dlf_formal_step.v rtl/dlf_axil_regs.sv rtl/dlf_clock_gate.sv \
+                  tb/models/sky130_fd_sc_hd__sdlclkp.sv
 
 # The sign-off's mutant 9 survives every testbench run, so it is proved
-# equal to the release's register file at the ports. Its cover must be reached, and a
+# equal to the register file at the ports. Its cover must be reached, and a
 # copy whose outputs differ must fail with a counterexample. sby exits
 # non-zero on that failure, so each task's status file decides, and the
 # results of an earlier run are removed first.
 mutant-proofs: $(FORMAL_SOURCES)
 	rm -rf $(FORMAL_DIR)/mutant_proof $(FORMAL_DIR)/mutant_cover $(FORMAL_DIR)/mutant_fault
-	python3 formal/make_mutants.py $(ECO_SOURCE)/rtl/dlf_axil_regs.sv $(FORMAL_DIR)
-	cd $(ECO_SOURCE) && FORMAL_DIR=$(abspath $(FORMAL_DIR)) sby -f -j $(FORMAL_JOBS) --prefix $(abspath $(FORMAL_DIR))/mutant \
-	    $(CURDIR)/formal/dlf_axil_regs_mutant.sby > $(abspath $(FORMAL_DIR))/mutant.log 2>&1 || true
+	python3 formal/make_mutants.py rtl/dlf_axil_regs.sv $(FORMAL_DIR)
+	FORMAL_DIR=$(FORMAL_DIR) sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_DIR)/mutant formal/dlf_axil_regs_mutant.sby \
+	    > $(FORMAL_DIR)/mutant.log 2>&1 || true
 	@grep -h "summary: .*\(returned\|failed assertion\|reached cover\)" $(FORMAL_DIR)/mutant_*/logfile.txt \
 	    || tail -20 $(FORMAL_DIR)/mutant.log
 	@status=0; \

@@ -13,7 +13,7 @@ WINDOW_ENTRIES = 16
 PACKET_SLOTS = 60
 PACKET_BEATS = 32
 SYNC_WORD = 0xD1F0
-BLOCK_ID = 0x444C4601
+BLOCK_ID = 0x444C4602
 
 # Register offsets
 ID = 0x000
@@ -54,7 +54,7 @@ CONFIG_FIELDS = {
     AZ_TOL:       ("az_tol",       0x000003FF, 2),
     EL_TOL:       ("el_tol",       0x000000FF, 2),
     HOLD_TIMEOUT: ("hold_timeout", 0x0000FFFF, 256),
-    PKT_TIMEOUT:  ("pkt_timeout",  0x0000FFFF, 1024),
+    PKT_TIMEOUT:  ("pkt_timeout",  0x0000FFFF, 512),
     IRQ_ENABLE:   ("irq_enable",   0x0000001F, 0),
 }
 
@@ -202,7 +202,7 @@ class Config:
     az_tol: int = 2
     el_tol: int = 2
     hold_timeout: int = 256
-    pkt_timeout: int = 1024
+    pkt_timeout: int = 512
     irq_enable: int = 0
 
     def read(self, address):

@@ -941,7 +941,7 @@ def stream():
 
 RESET_VALUES = {
     m.ID: m.BLOCK_ID, m.CONTROL: 0, m.STRIP_SHIFT: 7, m.OVERLAP: 8, m.AZ_TOL: 2, m.EL_TOL: 2,
-    m.HOLD_TIMEOUT: 256, m.PKT_TIMEOUT: 1024, m.IRQ_STATUS: 0, m.IRQ_ENABLE: 0,
+    m.HOLD_TIMEOUT: 256, m.PKT_TIMEOUT: 512, m.IRQ_STATUS: 0, m.IRQ_ENABLE: 0,
 }
 UNMAPPED = [0x00C, 0x028, 0x02C, 0x038, 0x03C, 0x060, 0x064, 0x100, 0x800, 0xFFC]
 
@@ -997,7 +997,7 @@ def registers():
     # A read and a write of one register in the same cycle, and address and data apart
     case.special(step(), 8, m.AZ_TOL, 0x11, 2)
     config.write(m.AZ_TOL, 0x11)
-    case.special(step(), 8, m.PKT_TIMEOUT, 0x3333, 1024)
+    case.special(step(), 8, m.PKT_TIMEOUT, 0x3333, RESET_VALUES[m.PKT_TIMEOUT])
     config.write(m.PKT_TIMEOUT, 0x3333)
     case.special(step(), 9, m.EL_TOL, 0x21, 3)
     case.read(step(), m.EL_TOL, 0x21)
@@ -1059,7 +1059,7 @@ def registers():
     case.special(at, 10, m.ID, m.BLOCK_ID, 0)
     case.config_reset(at)
     at += 200
-    case.read(at, m.PKT_TIMEOUT, 1024)
+    case.read(at, m.PKT_TIMEOUT, RESET_VALUES[m.PKT_TIMEOUT])
     case.special(at + 50, 10, m.STRIP_SHIFT, 5, 1)
     case.config_reset(at + 50)
     case.config.write(m.STRIP_SHIFT, 5)
@@ -1069,6 +1069,19 @@ def registers():
     for address in (m.OVERLAP, m.AZ_TOL, m.EL_TOL, m.HOLD_TIMEOUT, m.PKT_TIMEOUT, m.IRQ_ENABLE):
         case.read(step(), address, RESET_VALUES[address])
     case.checkpoint(step(300))
+
+    # Packet timeout at its reset value
+    # PKT_TIMEOUT keeps its reset value here. The next tile follows the
+    # packet's last detection by about 850 cycles, so the packet closes by
+    # timeout at 512 but would take that tile at release 1.1's 1024.
+    tile += 1
+    case.send(tile, [line(tile, 40, 3), [], [], []], step(100))
+    opened = case.quiet_after(0)
+    case.checkpoint(opened + 300)
+    case.checkpoint(opened + RESET_VALUES[m.PKT_TIMEOUT] + 200)
+    case.send(tile + 1, [[], line(tile + 1, 50, 3), [], []], opened + 850)
+    at = case.quiet_after(RESET_VALUES[m.PKT_TIMEOUT] + 300)
+    case.checkpoint(at)
     return case
 
 
@@ -1223,7 +1236,9 @@ def resets_clocks():
     case.reset(at, CFG)
     at += 200
     case.send(tile, [line(tile, 10, 3), [], [], []], at)
-    case.send(tile + 1, [[], line(tile + 1, 20, 3), [], []], at + 600)
+    # The next tile comes midway between the written and the reset timeout,
+    # so it joins the open packet only if the reset restored the timeout.
+    case.send(tile + 1, [[], line(tile + 1, 20, 3), [], []], at + (200 + RESET_VALUES[m.PKT_TIMEOUT]) // 2)
     tile += 2
     at = case.quiet_after(2000)
     case.checkpoint(at)

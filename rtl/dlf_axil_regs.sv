@@ -77,7 +77,7 @@ module dlf_axil_regs (
   localparam logic [9:0]  ADDRESS_TILE_DROPS     = 10'h016;
   localparam logic [9:0]  ADDRESS_WINDOW_DROPS   = 10'h017;
 
-  localparam logic [31:0] BLOCK_ID               = 32'h444C4601;
+  localparam logic [31:0] BLOCK_ID               = 32'h444C4602;
 
   localparam int          EVENTS                 = 5;
   localparam int          COUNTERS               = 8;
@@ -161,7 +161,7 @@ module dlf_axil_regs (
       az_tol       <= 10'd2;
       el_tol       <= 8'd2;
       hold_timeout <= 16'd256;
-      pkt_timeout  <= 16'd1024;
+      pkt_timeout  <= 16'd512;
       irq_enable   <= '0;
     end else if (write_accept) begin
       case (write_address)

@@ -1,5 +1,5 @@
 # =============================================================================
-# dlf_top.setup.toml    Modes, ports and checks of both releases
+# dlf_top.setup.toml    Modes, ports and checks of the block
 # =============================================================================
 
 # cfg_clk is clk divided by two in the SoC, with aligned rising edges
