@@ -1,5 +1,5 @@
 # =============================================================================
-# mask_changes.py    GDS layers changed between two releases
+# mask_changes.py    GDS layers changed by a metal patch
 # =============================================================================
 
 import os
@@ -133,7 +133,7 @@ def flat_shapes(layout, layers):
 # Report
 # =============================================================================
 
-columns       = ("layer", "gds", "shapes 1.1", "shapes 1.2", "changed", "state")
+columns       = ("layer", "gds", "shapes base", "shapes patched", "changed", "state")
 rows          = []
 verdict_lines = []
 
@@ -146,8 +146,8 @@ def write_report():
     rule   = "  ".join("=" * width for width in widths)
     with open(path, "w") as handle:
         handle.write("Mask changes\n============\n\n")
-        handle.write(f"The release 1.2 GDS ({os.environ.get('PATCHED_GDS')}) is compared with "
-                     f"the release 1.1 GDS ({os.environ.get('BASE_GDS')}) under {top_name}. "
+        handle.write(f"The patched GDS ({os.environ.get('PATCHED_GDS')}) is compared with "
+                     f"the base GDS ({os.environ.get('BASE_GDS')}) under {top_name}. "
                      f"This file is written by flow/mask_changes.py.\n\n")
         if rows:
             handle.write(rule + "\n")
@@ -185,8 +185,8 @@ try:
     if not names:
         stop("the kit's layer properties name no layers")
 
-    base    = read_layout(os.environ.get("BASE_GDS"), "1.1")
-    patched = read_layout(os.environ.get("PATCHED_GDS"), "1.2")
+    base    = read_layout(os.environ.get("BASE_GDS"), "base")
+    patched = read_layout(os.environ.get("PATCHED_GDS"), "patched")
     if abs(base.dbu - patched.dbu) > 1e-12:
         stop(f"database units differ ({base.dbu} and {patched.dbu})")
     dbu = base.dbu
