@@ -1009,9 +1009,10 @@ tracks, is not touched.
 8.5 Timing of the changed paths
 -------------------------------
 
-The table gives the worst slack through the patch nets of each register,
-on the extracted wires of each corner, one corner a session
-(``make eco-timing``).
+The table gives the worst slack of the paths through the patch nets of
+each register, in one session for each corner (``make eco-timing``).
+Setup and hold at ss_100C_1v60 are taken on the maximum-RC extraction, and
+at ff_n40C_1v95 on the minimum-RC one.
 
 ================  ===============  ==============  ===============  ==============
 Register          Setup, ss (ns)   Hold, ss (ns)   Setup, ff (ns)   Hold, ff (ns)
@@ -1025,6 +1026,10 @@ s_axil_rdata[1]   5.924            2.066           10.482           0.614
 These are the functional mode's figures. In scan shift every patch path
 has 21.7 ns or more of setup and the same hold. The block's worst setup
 and hold slack are those of release 1.1, since no path of the patch is
-the worst. ``cfg_clk``'s insertion delay at ss rises from 3.159 to
-3.168 ns, because the patch's wires beside the register file couple to
-its tree.
+the worst. The line that each session prints counts the 17 patch nets and
+their negative slacks, but its worst setup and hold cover the whole
+block, from the flow's own timer. In the functional mode these are
+1.416 ns of setup and 0.539 ns of hold at ss_100C_1v60, and 0.138 ns of
+hold at ff_n40C_1v95, on paths that the patch does not touch.
+``cfg_clk``'s insertion delay at ss rises from 3.159 to 3.168 ns, because
+the patch's wires beside the register file couple to its tree.

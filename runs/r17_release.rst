@@ -120,6 +120,22 @@ Mutants, all and control     29/30, 19/20     29/30, 19/20     85%, 70%
 Lines and branches covered   99.90%, 99.45%   99.90%, 99.45%   90%
 ===========================  ===============  ===============  ========
 
+The two sets of patch figures cover different paths. The table's setup
+of +5.924 ns and hold of +0.416 ns are the worst slacks of the paths
+through the 17 patch nets alone, from the per-net reports of
+``make eco-timing`` (build/eco/reports/patch_timing_*.txt). The setup
+figure is taken at ss_100C_1v60 on the maximum-RC extraction, through
+``_025661_`` and ``eco_patch_8`` to ``s_axil_rdata[1]``. The hold figure
+is taken at ff_n40C_1v95 on the minimum-RC extraction, through
+``net9576`` to ``pkt_timeout[9]``. Both are in the functional mode. The
+``patch paths`` lines at the top of this record count the patch nets and
+their negative slacks, but their worst setup and hold are the whole
+block's in that session, from the flow's own timer on the same
+extraction. They are 1.416 ns of setup and 0.539 ns of hold at ss, and
+0.138 ns of hold at ff. Release 1.1's routed block gave the same
++1.416 ns in run r13, and ``signoff`` measured the block at +1.617 and
++0.132 ns.
+
 ``cfg_clk``'s insertion rose by 9 ps because the patch's wires beside the
 register file now couple to its tree, whose own wires are held. The
 synthesized cells are those of the new synthesis, which is
