@@ -486,3 +486,12 @@ Buffer      2             0       2
 Scan flop   4             0       4
 Reset flop  2             0       2
 ==========  ============  ======  ======
+
+14 Release 1.3
+==============
+
+Release 1.3 is a new set of base layers with release 1.2's function. It
+changes no register, reset value or output, so software reads the same
+``ID`` (0x444C4602) on release 1.2 and release 1.3, and a driver written
+for release 1.2 needs no change. The ``ID`` register identifies the
+function seen at the ports and registers, and release 1.3 keeps it.
