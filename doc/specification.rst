@@ -887,11 +887,13 @@ Item                            Release 1.1   Release 1.2
 
 The ID is a constant of the register file's read multiplexer alone, and
 ``PKT_TIMEOUT`` feeds the packetizer's idle compare, so neither reaches a
-packet header, trailer or status word (section 2.10). The RTL, the model
-and the test cases of release 1.2 are release 1.1's with the change in
-eco/release_1v2.patch, which make applies to a copy of the tree. Release
-1.1's sources stay as they are, so that make rebuilds its routed database
-byte for byte, and that database is the start of the patch.
+packet header, trailer or status word (section 2.10). At the release's
+commit (4ad20d3) the RTL, the model and the test cases of release 1.2
+are release 1.1's with the change in eco/release_1v2.patch, which make
+applies to a copy of the tree. Release 1.1's sources stay as they are
+there, so that make rebuilds its routed database byte for byte, and that
+database is the start of the patch. Later commits carry the change in
+the tree's own sources and no longer hold the patch.
 
 8.2 Logic difference
 --------------------

@@ -492,12 +492,15 @@ No line or branch is excluded.
 =============
 
 Release 1.2 changes the ``ID`` read value to 0x444C4602 and the reset
-value of ``PKT_TIMEOUT`` to 512 (Specification, section 8). Its RTL, model
-and case files are the tree's with eco/release_1v2.patch applied to a
-copy, and the testbench is the same file. It reads its cases from the
-tests/cases folder beside its own tb folder, found from its ``__FILE__``,
-so a bench built from the copy reads the copy's cases. Its first line
-names the file that it read.
+value of ``PKT_TIMEOUT`` to 512 (Specification, section 8). At its commit
+(4ad20d3) its RTL, model and case files are the tree's with
+eco/release_1v2.patch applied to a copy, and the testbench is the same
+file. The testbench reads its cases from the tests/cases folder beside
+its own tb folder, found from its ``__FILE__``, so a bench built from the
+copy reads the copy's cases. Its first line names the file that it read.
+Later commits carry the change in the tree itself, where
+``python3 model/make_cases.py`` rebuilds the locked case files byte for
+byte.
 
 The patch changes the model's reset values, so every read after a reset
 expects the new ones, and two runs change:
