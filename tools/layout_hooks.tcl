@@ -132,3 +132,22 @@ proc wire_shape_list {wire} {
     }
     return $shapes
 }
+
+# =============================================================================
+# Power
+# =============================================================================
+
+# The sign-off's activity file sets each pin and port through two timer
+# commands that the layout tool lacks. Its own set_power_activity stands in,
+# and takes transitions per time unit where the file gives them per second.
+# The file keeps its figures in a namespace that must exist before it is read.
+proc read_activity {file} {
+    proc ::sta::set_power_pin_activity {pin density duty} {
+        set_power_activity -pins $pin -density [expr {$density * [sta::time_ui_sta 1.0]}] -duty $duty
+    }
+    proc ::sta::set_power_input_port_activity {port density duty} {
+        set_power_activity -input_ports $port -density [expr {$density * [sta::time_ui_sta 1.0]}] -duty $duty
+    }
+    namespace eval ::so {}
+    uplevel #0 [list source $file]
+}
