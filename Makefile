@@ -482,6 +482,43 @@ check-final-layout: $(FINAL_DEF) $(SPARE_LIST) $(USED_SPARES) flow/check_layout.
 	    test $$status -eq 0 && grep -q "^LAYOUT CHECK PASS" $(CHECK_DIR)/final_layout.log
 
 # =============================================================================
+# Clock power
+# =============================================================================
+
+# The clock network's power by part on the routed block, with the activity,
+# parasitics and clock group of a sign-off power check run with --only power
+# --out $(SIGNOFF_POWER). The parts must add up to the check's clock power
+# within 1%. CLOCK_ENABLES=flow/clock_enables.tcl writes the stages' table of
+# the gates' enables, and POWER_SOURCE names its run there.
+SIGNOFF_POWER  ?= build/signoff/power
+POWER_DIR      := $(BUILD)/power
+POWER_SPEF     := $(SIGNOFF_POWER)/parasitics/ss_100C_1v60.spef
+POWER_INPUTS   := $(SIGNOFF_POWER)/report.json $(SIGNOFF_POWER)/power/clocks.log \
+                  $(SIGNOFF_POWER)/activity/activity.tcl $(POWER_SPEF)
+CLOCK_ENABLES  ?= $(POWER_DIR)/clock_enables.tcl
+POWER_SOURCE   ?= the sign-off power check in $(SIGNOFF_POWER)
+
+.PHONY: clock-power
+clock-power: $(FINAL_ODB) $(SRAM_LIB) $(SRAM_LEF) flow/clock_power.tcl
+	@mkdir -p $(POWER_DIR)
+	@for file in $(POWER_INPUTS); do \
+	    test -s $$file || { echo "missing $$file"; exit 1; }; \
+	done
+	POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(SIGNOFF_POWER)/activity/activity.tcl \
+	POWER_GROUPS=$(SIGNOFF_POWER)/power/clocks.log POWER_REPORT=$(POWER_DIR)/clock_power.rst \
+	POWER_ENABLES=$(CLOCK_ENABLES) POWER_SOURCE="$(POWER_SOURCE)" \
+	    $(call LAYOUT_RUN,$(POWER_DIR)/clock_power.log,flow/clock_power.tcl) > /dev/null 2>&1 \
+	    || (tail -20 $(POWER_DIR)/clock_power.log; exit 1)
+	@grep -h "^[A-Z]* POWER" $(POWER_DIR)/clock_power.log
+	@signed=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["clock_power_mw"])' \
+	    $(SIGNOFF_POWER)/report.json) || { echo "no clock power in $(SIGNOFF_POWER)/report.json"; exit 1; }; \
+	sum=$$(awk '/^CLOCK POWER [0-9.]+ mW/ {print $$3}' $(POWER_DIR)/clock_power.log); \
+	test -n "$$sum" || { echo "no clock power line in $(POWER_DIR)/clock_power.log"; exit 1; }; \
+	awk -v sum=$$sum -v signed=$$signed 'BEGIN { gap = (sum - signed) / signed; \
+	    printf "%s: parts %.4f mW, sign-off %.4f mW, %+.3f%%\n", (gap <= 0.01 && gap >= -0.01) ? "PASS" : "FAIL", sum, signed, 100 * gap; \
+	    exit !(gap <= 0.01 && gap >= -0.01) }'
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 
