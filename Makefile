@@ -498,7 +498,7 @@ POWER_INPUTS   := $(SIGNOFF_POWER)/report.json $(SIGNOFF_POWER)/power/clocks.log
 CLOCK_ENABLES  ?= $(POWER_DIR)/clock_enables.tcl
 POWER_SOURCE   ?= the sign-off power check in $(SIGNOFF_POWER)
 
-.PHONY: clock-power
+.PHONY: clock-power clock-estimate
 clock-power: $(FINAL_ODB) $(SRAM_LIB) $(SRAM_LEF) flow/clock_power.tcl
 	@mkdir -p $(POWER_DIR)
 	@for file in $(POWER_INPUTS); do \
@@ -517,6 +517,18 @@ clock-power: $(FINAL_ODB) $(SRAM_LIB) $(SRAM_LEF) flow/clock_power.tcl
 	awk -v sum=$$sum -v signed=$$signed 'BEGIN { gap = (sum - signed) / signed; \
 	    printf "%s: parts %.4f mW, sign-off %.4f mW, %+.3f%%\n", (gap <= 0.01 && gap >= -0.01) ? "PASS" : "FAIL", sum, signed, 100 * gap; \
 	    exit !(gap <= 0.01 && gap >= -0.01) }'
+
+# The stages' estimate on the same block: on placed wires and global routes,
+# then on the sign-off's extracted wires
+clock-estimate: $(FINAL_ODB) $(SRAM_LIB) $(SRAM_LEF) flow/clock_estimate.tcl flow/clock_estimate_routed.tcl flow/clock_enables.tcl
+	@mkdir -p $(POWER_DIR)
+	@test -s $(POWER_SPEF) || { echo "missing $(POWER_SPEF)"; exit 1; }
+	@for wires in routes extracted; do \
+	    ESTIMATE_ON=$$wires ESTIMATE_ODB=$(FINAL_ODB) ESTIMATE_SPEF=$(POWER_SPEF) \
+	        $(call LAYOUT_RUN,$(POWER_DIR)/estimate_$$wires.log,flow/clock_estimate_routed.tcl) > /dev/null 2>&1 \
+	        || { tail -20 $(POWER_DIR)/estimate_$$wires.log; exit 1; }; \
+	    grep -h "^\[stage\]" $(POWER_DIR)/estimate_$$wires.log; \
+	done
 
 # =============================================================================
 # Sign-off
