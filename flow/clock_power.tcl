@@ -209,6 +209,7 @@ dict for {name entry} $group {
     }
     regsub {_copy_[0-9]+$} $name {} rtl_gate
     dict lappend gates $rtl_gate $name
+    add gate_cells [unit_of $rtl_gate] [lindex [sta::instance_power [$pin instance] $scene] 3]
     foreach sink [sinks_below $pin $group] {
         dict set gate_of $sink $rtl_gate
     }
@@ -395,18 +396,20 @@ foreach unit [lsort [dict keys $gate_units]] {
     set least [tcl::mathfunc::min {*}[dict get $duties $unit]]
     set most  [tcl::mathfunc::max {*}[dict get $duties $unit]]
     foreach {item value} [list gates [dict get $gate_units $unit gates] copies [dict get $gate_units $unit copies] \
-                              registers $count duty [dict get $gate_units $unit duty] clock $clock] {
+                              registers $count duty [dict get $gate_units $unit duty] clock $clock \
+                              cells [dict get $gate_cells $unit]] {
         add all $item $value
     }
     lappend rows [list $unit [dict get $gate_units $unit gates] [dict get $gate_units $unit copies] $count \
         [format %.4f [expr {[dict get $gate_units $unit duty] / max($count, 1)}]] \
-        [format %.4f $least] [format %.4f $most] [mw $clock]]
+        [format %.4f $least] [format %.4f $most] [mw [dict get $gate_cells $unit]] [mw $clock]]
 }
 set every [concat {*}[dict values $duties]]
 lappend rows [list Total [dict get $all gates] [dict get $all copies] [dict get $all registers] \
     [format %.4f [expr {[dict get $all duty] / max([dict get $all registers], 1)}]] \
-    [format %.4f [tcl::mathfunc::min {*}$every]] [format %.4f [tcl::mathfunc::max {*}$every]] [mw [dict get $all clock]]]
-set gate_unit_table [table {Unit Gates Copies Registers {Mean duty} {Least duty} {Most duty} {Clock power (mW)}} $rows]
+    [format %.4f [tcl::mathfunc::min {*}$every]] [format %.4f [tcl::mathfunc::max {*}$every]] \
+    [mw [dict get $all cells]] [mw [dict get $all clock]]]
+set gate_unit_table [table {Unit Gates Copies Registers {Mean duty} {Least duty} {Most duty} {Gate cells (mW)} {Registers' clock (mW)}} $rows]
 
 set rows {}
 foreach rtl_gate [lsort -dictionary [dict keys $gates]] {
@@ -457,16 +460,19 @@ the part that the clock alone causes. The flops' total power is
 $sink_table
 The clock gates of the RTL are summed by unit below. The duty is the share
 of time that a gate's enable is high, weighted by the registers behind it
-in the mean. The clock power counts the registers' pin switching and their
-internal power from the clock alone.
+in the mean. The gate cells' power is that of the gates and their copies,
+and the registers' clock power counts their clock pins' switching and
+their internal power from the clock alone.
 
 $gate_unit_table
 Each gate of the RTL is listed below with its copies.
 
 $gate_table
-The registers on ungated leaves are listed below by unit. A register is
-counted as idle where its output changes in fewer than one cycle of
-[format %.0f [expr {1.0 / $idle_limit}]] of its clock.
+The registers on ungated leaves are listed below by unit, with their
+output toggles a cycle of their own clock. A register is counted as idle
+where its output changes in fewer than one cycle of
+[format %.0f [expr {1.0 / $idle_limit}]]. The clock power counts the
+clock pins' switching and the internal power from the clock alone.
 
 $ungated_table"
 close $file
