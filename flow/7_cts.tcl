@@ -111,18 +111,91 @@ proc split_by_load {group limit wire_cap driver} {
     return $result
 }
 
-# The filter window's gate alone drives over a thousand registers. Each gate
-# is copied until no copy drives more than a few registers close together,
-# every copy with the gate's own clock, enable and scan enable, and each
-# gate and copy stands among its own registers and drives them itself.
-set gate_master [[ord::get_db] findMaster $clock_gate_cell]
-set gates       {}
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+# A leaf is driven by a pair of clock inverters at the cluster's centre.
+# The output inverter's edges are even: at the typical corner and 0.14 pF,
+# sky130_fd_sc_hd__clkinv_16 rises in 0.10 ns, where the plain and clock
+# buffers of size 16 take 0.16 ns (Liberty tables), and a leaf of 32
+# registers with some 700 um of wire loads about that much. The first
+# inverter is the smallest, so that the level above sees little load, and
+# it makes the pair about as slow as a gated leaf's gate and buffer. Each
+# leaf's first inverter is returned, as it takes the leaf's balancing delay.
+proc drive_leaves {block masters net groups prefix first_index} {
+    lassign $masters first last
+    set leaves {}
+    foreach group $groups {
+        lassign [centre_of $group] x y
+        set name   ${prefix}_leaf_[expr {$first_index + [llength $leaves]}]
+        set inst   [odb::dbInst_create $block $first $name]
+        set drive  [odb::dbInst_create $block $last ${name}_drive]
+        set inner  [odb::dbNet_create $block ${name}_inner]
+        set output [odb::dbNet_create $block ${name}_out]
+        $inner setSigType CLOCK
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [output_iterm $inst] connect $inner
+        [$drive findITerm A] connect $inner
+        [output_iterm $drive] connect $output
+        foreach item $group {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $inst setLocation [expr {$x - [$first getWidth]}] [expr {$y - [$first getHeight] / 2}]
+        $drive setLocation $x [expr {$y - [$last getHeight] / 2}]
+        foreach cell [list $inst $drive] {
+            $cell setPlacementStatus PLACED
+        }
+        lappend leaves $inst
+    }
+    return $leaves
+}
+
+# A gate whose registers fit two copies, each with up to 8 registers close
+# together, drives them through those copies, as does the filter window's
+# gate, whose enable is on in 82% of the workload's cycles. The others get
+# gated leaves: a copy of the gate and a clock buffer beside it at the
+# centre of each cluster of its registers. A gate is clocked in every
+# cycle and a gated buffer only while its enable is on, so in release 1.2
+# the leaf buffers' 1,131 gate copies, on 1.3% of the cycles, drew
+# 2.1 mW (run r18).
+proc gate_copy {block gate master index} {
+    set copy [odb::dbInst_create $block $master "[$gate getName]_copy_$index"]
+    foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_copy_$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    return $copy
+}
+
+proc move_sinks {group net} {
+    foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+set gate_master  [[ord::get_db] findMaster $clock_gate_cell]
+set gated_master [[ord::get_db] findMaster $clock_gated_buffer]
+set gates        {}
 foreach inst [$block getInsts] {
     if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
         lappend gates $inst
     }
 }
-set copies 0
+set copies       0
+set gated_leaves 0
 foreach gate $gates {
     $gate swapMaster $gate_master
     set output [[$gate findITerm GCLK] getNet]
@@ -137,33 +210,58 @@ foreach gate $gates {
     foreach group [split_by_place $points $clock_gate_sinks [expr {round($clock_gate_reach * [$block getDbUnitsPerMicron])}]] {
         lappend groups {*}[split_by_load $group $clock_gate_load $clock_gate_wire_cap [centre_of $group]]
     }
-    set first  [lindex $groups 0]
-    $gate setLocation [expr {round([tcl::mathop::+ {*}[lmap point $first {lindex $point 1}]] / double([llength $first]))}] \
-                      [expr {round([tcl::mathop::+ {*}[lmap point $first {lindex $point 2}]] / double([llength $first]))}]
-    $gate setPlacementStatus PLACED
+
+    set gated 0
+    foreach pattern $clock_gated_leaf_gates {
+        if {[string match $pattern [string map {\\ {}} [$gate getName]]]} {
+            set gated 1
+        }
+    }
+    if {!$gated || [llength $groups] <= $clock_gate_direct_copies} {
+        set index 0
+        foreach group $groups {
+            if {$index == 0} {
+                set cell $gate
+            } else {
+                set cell [gate_copy $block $gate $gate_master $index]
+                move_sinks $group [[$cell findITerm GCLK] getNet]
+                incr copies
+            }
+            lassign [centre_of $group] x y
+            $cell setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
+            $cell setPlacementStatus PLACED
+            incr index
+        }
+        continue
+    }
+
+    set clusters {}
+    foreach group [split_by_place $points $clock_gated_sinks] {
+        lappend clusters {*}[split_by_load $group $clock_gated_load $clock_leaf_wire_cap [centre_of $group]]
+    }
     set index 0
-    foreach group [lrange $groups 1 end] {
-        incr index
-        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy_$index"]
-        foreach pin {CLK GATE SCE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    foreach cluster $clusters {
+        if {$index == 0} {
+            set cell $gate
+        } else {
+            set cell [gate_copy $block $gate $gate_master $index]
+            incr copies
         }
-        set net [odb::dbNet_create $block "[$output getName]_copy_$index"]
+        set input  [[$cell findITerm GCLK] getNet]
+        set name   [regsub -all {[^A-Za-z0-9_]+} "[$input getName]_gated" _]
+        set buffer [odb::dbInst_create $block $gated_master $name]
+        set net    [odb::dbNet_create $block ${name}_out]
         $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        set xs {}
-        set ys {}
-        foreach point $group {
-            lassign $point iterm x y
-            $iterm disconnect
-            $iterm connect $net
-            lappend xs $x
-            lappend ys $y
-        }
-        $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        $copy setPlacementStatus PLACED
-        incr copies
+        [$buffer findITerm A] connect $input
+        [output_iterm $buffer] connect $net
+        move_sinks $cluster $net
+        lassign [centre_of $cluster] x y
+        $cell setLocation [expr {$x - [$gate_master getWidth]}] [expr {$y - [$gate_master getHeight] / 2}]
+        $buffer setLocation $x [expr {$y - [$gated_master getHeight] / 2}]
+        $cell setPlacementStatus PLACED
+        $buffer setPlacementStatus PLACED
+        incr gated_leaves
+        incr index
     }
 }
 
@@ -236,14 +334,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "[$inst getName] has no output"
-}
 
 # A net never takes its driver's name: the timer reading the parasitics
 # back then left the net's wire out.
@@ -258,14 +348,39 @@ proc place_clock_cell {block master name input x y} {
     return $inst
 }
 
+# A box is cut across its wider side where the sinks' weight inside it
+# halves, a gate counting as much as a leaf of registers, so that a dense
+# part of the street gets taps of its own
 proc halves {box} {
+    global trunk_points
     lassign $box x0 y0 x1 y1
-    if {$x1 - $x0 >= $y1 - $y0} {
-        set x [expr {($x0 + $x1) / 2}]
-        return [list [list $x0 $y0 $x $y1] [list $x $y0 $x1 $y1]]
+    set axis  [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set lower [expr {$axis ? $y0 : $x0}]
+    set upper [expr {$axis ? $y1 : $x1}]
+    set cut   [expr {($lower + $upper) / 2}]
+    set inside {}
+    set total  0.0
+    foreach point $trunk_points {
+        lassign $point x y weight
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            lappend inside [list [expr {$axis ? $y : $x}] $weight]
+            set total [expr {$total + $weight}]
+        }
     }
-    set y [expr {($y0 + $y1) / 2}]
-    return [list [list $x0 $y0 $x1 $y] [list $x0 $y $x1 $y1]]
+    set sum 0.0
+    foreach point [lsort -integer -index 0 $inside] {
+        set sum [expr {$sum + [lindex $point 1]}]
+        if {$sum >= $total / 2} {
+            set cut [lindex $point 0]
+            break
+        }
+    }
+    set span [expr {$upper - $lower}]
+    set cut  [expr {min(max($cut, $lower + $span / 4), $upper - $span / 4)}]
+    if {$axis} {
+        return [list [list $x0 $y0 $x1 $cut] [list $x0 $cut $x1 $y1]]
+    }
+    return [list [list $x0 $y0 $cut $y1] [list $cut $y0 $x1 $y1]]
 }
 
 proc box_centre {box} {
@@ -345,12 +460,22 @@ proc connect_taps {block port taps master} {
 # the clock's own edge.
 set trunk_master [[ord::get_db] findMaster $clock_trunk_cell]
 set tap_master   [[ord::get_db] findMaster $clock_root_buffer]
-set root_master  [expr {[regexp {inv} $clock_trunk_cell] && $clock_trunk_splits % 2 ? $trunk_master : $tap_master}]
+set root_master  [expr {[regexp {inv} $clock_trunk_cell] && $clock_trunk_splits % 2 ? [[ord::get_db] findMaster $clock_root_inverter] : $tap_master}]
 set street_box   [list [$core xMin] $street_y0 [$core xMax] $street_y1]
 set pin_box      [[$block findBTerm cfg_clk] getBBox]
 set reach        [expr {round($register_clock_reach * $dbu)}]
 set register_box [list [expr {[$core xMax] - 2 * $reach}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $reach}] \
                        [$core xMax] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 + $reach}]]
+set trunk_points {}
+if {$clock_trunk_weighted} {
+    foreach iterm [[input_buffer_output $block clk] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            lappend trunk_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                [expr {[clock_cell_input $iterm] ? 1.0 : 1.0 / $clock_gated_sinks}]]
+        }
+    }
+}
 set roots [concat \
     [connect_taps $block clk [build_trunk $block clk $street_box $clock_trunk_splits $trunk_master] $root_master] \
     [connect_taps $block cfg_clk [build_trunk $block cfg_clk $register_box 0 $tap_master] $tap_master]]
@@ -395,44 +520,6 @@ proc drive_groups {block master net groups prefix} {
     return $cells
 }
 
-# A leaf is driven by a pair of clock inverters at the cluster's centre.
-# The output inverter's edges are even: at the typical corner and 0.14 pF,
-# sky130_fd_sc_hd__clkinv_16 rises in 0.10 ns, where the plain and clock
-# buffers of size 16 take 0.16 ns (Liberty tables), and a leaf of 32
-# registers with some 700 um of wire loads about that much. The first
-# inverter is small, so that the level above sees less load than a buffer's
-# input. The registers see the clock's own edge. Each leaf's first inverter
-# is returned, as it takes the leaf's balancing delay.
-proc drive_leaves {block masters net groups prefix first_index} {
-    lassign $masters first last
-    set leaves {}
-    foreach group $groups {
-        lassign [centre_of $group] x y
-        set name   ${prefix}_leaf_[expr {$first_index + [llength $leaves]}]
-        set inst   [odb::dbInst_create $block $first $name]
-        set drive  [odb::dbInst_create $block $last ${name}_drive]
-        set inner  [odb::dbNet_create $block ${name}_inner]
-        set output [odb::dbNet_create $block ${name}_out]
-        $inner setSigType CLOCK
-        $output setSigType CLOCK
-        [$inst findITerm A] connect $net
-        [output_iterm $inst] connect $inner
-        [$drive findITerm A] connect $inner
-        [output_iterm $drive] connect $output
-        foreach item $group {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $output
-        }
-        $inst setLocation [expr {$x - [$first getWidth]}] [expr {$y - [$first getHeight] / 2}]
-        $drive setLocation $x [expr {$y - [$last getHeight] / 2}]
-        foreach cell [list $inst $drive] {
-            $cell setPlacementStatus PLACED
-        }
-        lappend leaves $inst
-    }
-    return $leaves
-}
 
 # The levels are grouped over the clusters of 32 registers. A cluster whose
 # load would pass the limit then keeps the first of its parts, and its
@@ -442,7 +529,7 @@ proc drive_leaves {block masters net groups prefix first_index} {
 # parts' own centres lengthened the level nets: the latest register came
 # 0.10 to 0.13 ns later at placement than without the split (run r12
 # trials).
-proc build_local_tree {block root master leaf_masters cluster load fanout root_fanout} {
+proc build_local_tree {block root master leaf_masters cluster load fanout top_items root_fanout} {
     global clock_leaf_wire_cap
     set net   [[output_iterm $root] getNet]
     set sinks {}
@@ -466,7 +553,7 @@ proc build_local_tree {block root master leaf_masters cluster load fanout root_f
         lassign [$leaf getLocation] x y
         lappend items [list [$leaf findITerm A] $x $y]
     }
-    for {set level 0} {[llength $items] > $fanout} {incr level} {
+    for {set level 0} {[llength $items] > $top_items} {incr level} {
         set cells [drive_groups $block $master $net [split_by_place $items $fanout] ${prefix}_level_$level]
         set items [lmap cell $cells {
             lassign [$cell getLocation] x y
@@ -476,9 +563,9 @@ proc build_local_tree {block root master leaf_masters cluster load fanout root_f
     # The root drives at most a few cells, and more roots beside it, on
     # the same trunk net, drive the rest. A root driving the eight cells of
     # its top level across the tap's region gave them 0.46 ns of slew at
-    # the slow corner. Four cells to a root put the latest register 0.14 ns
-    # earlier at placement, and two cells 0.08 ns, as the trunk's last
-    # inverters then drive up to eight roots (run r12 trials).
+    # the slow corner (run r12 trials). Up to 24 cells on roots of 6 let
+    # most taps drop a level, and small roots keep the load on the trunk's
+    # last inverters down (run r19 trials).
     set index 0
     foreach group [lrange [split_by_place $items $root_fanout] 1 end] {
         incr index
@@ -522,7 +609,7 @@ set leaves {}
 set ::extra_roots {}
 foreach root $roots {
     lappend leaves {*}[build_local_tree $block $root $tap_master $leaf_masters $clock_cluster_size $clock_leaf_load \
-        $clock_fanout $clock_root_fanout]
+        $clock_fanout $clock_top_items $clock_root_fanout]
 }
 lappend roots {*}$::extra_roots
 global_connect
@@ -659,7 +746,13 @@ foreach inst [$block getInsts] {
     }
 }
 set units  [clock_units [concat $leaves $gate_cells]]
-set target [tcl::mathfunc::max {*}[lmap unit $units {latest_arrival [lindex $unit 2]}]]
+set arrivals [lsort -real -decreasing -index 1 [lmap unit $units {list [[lindex $unit 0] getName] [latest_arrival [lindex $unit 2]]}]]
+set target   [lindex $arrivals 0 1]
+puts "latest units before balancing: [lrange $arrivals 0 5]"
+puts "earliest units before balancing: [lrange $arrivals end-3 end]"
+foreach margin {0.05 0.10 0.20 0.30} {
+    puts "units within $margin ns of the latest: [llength [lsearch -all -real -index 1 -inline -not [lmap item $arrivals {list [lindex $item 0] [expr {[lindex $item 1] >= $target - $margin ? 1.0 : 0.0}]}] 0.0]]"
+}
 set delays [balance_units [clock_units $lowest] $target]
 incr delays [balance_units $units $target]
 
@@ -684,6 +777,15 @@ read_constraints constraints/func.sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Shift paths run from flop to flop along the chains, which the functional
+# mode leaves untimed, and the skew between leaves and gated leaves shows
+# there first at the fast corner
+read_constraints constraints/shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
 detailed_placement
 
 check_placement -verbose
@@ -744,7 +846,10 @@ foreach port $clock_ports {
         [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
         [tcl::mathfunc::min {*}$sink_arrivals] [tcl::mathfunc::max {*}$sink_arrivals]]
 }
-report_stage [format "%d gates with %d copies, %d trunk and tap cells, %d leaf clusters, %d delay cells, %d trunk nets on %s" \
-    [llength $gates] $copies $trunk_cells [llength $leaves] $delays [llength $trunks] $clock_trunk_layers]
+report_stage [format "%d gates with %d copies and %d gated leaves, %d trunk and tap cells, %d leaf clusters, %d delay cells, %d trunk nets on %s" \
+    [llength $gates] $copies $gated_leaves $trunk_cells [llength $leaves] $delays [llength $trunks] $clock_trunk_layers]
 report_stage [format "worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns (func, ss and ff, placed wires at maximum RC)" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+source flow/clock_estimate.tcl
+report_clock_power "placed wires at maximum RC"

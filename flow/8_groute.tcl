@@ -48,6 +48,11 @@ read_constraints constraints/func.sdc
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+read_constraints constraints/shift.sdc
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+read_constraints constraints/func.sdc
+estimate_parasitics -global_routing
 detailed_placement
 global_route -end_incremental
 
@@ -92,3 +97,6 @@ report_stage [format "%d congested gcell edges; before repair worst setup slack 
     $first_overflow $placed_setup $placed_hold]
 report_stage [format "%d congested gcell edges after repair; worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns, %d antenna nets left (func, ss and ff, global routes at maximum RC)" \
     $overflow [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $antennas]
+
+source flow/clock_estimate.tcl
+report_clock_power "global routes at maximum RC"

@@ -141,24 +141,30 @@ set spare_channel_clearance 60.0
 
 set clock_ports            {clk cfg_clk tb_clk}
 
-# The core clock's trunk halves the street three times and ends in eight
-# taps, with inverters on its long wires. The register clock's single tap
-# stands this far inside the east edge, at the height of its pin.
+# The core clock's trunk cuts the street three times and ends in eight
+# taps, with inverters on its long wires. Each cut falls where the sinks'
+# weight halves, so that the dense half of the street gets taps of its
+# own. The register clock's single tap stands this far inside the east
+# edge, at the height of its pin.
 set clock_input_buffer     sky130_fd_sc_hd__buf_16
 set clock_trunk_cell       sky130_fd_sc_hd__clkinv_16
 set clock_trunk_splits     3
+set clock_trunk_weighted   1
 set register_clock_reach   220.0
 set clock_trunk_layers     met3-met4
 
 # Behind each tap, leaf clusters of registers and levels of at most a
-# dozen cells, all plain buffers of one size, which take some 50 ps less a
-# stage than clock buffers at the slow corner (trial runs c13 and c10).
-# Fanouts of 6 and 4 put the latest register 0.07 and 0.3 ns later at
-# placement than 12 (run r09 trials).
-set clock_root_buffer      sky130_fd_sc_hd__buf_16
+# dozen cells, until the tap's roots drive 24 cells or fewer, 6 to a root.
+# The levels are clock buffers, which draw a fifth less power a stage than
+# plain ones for some 40 ps more at the slow corner (Liberty tables), and
+# the roots are clock inverters of size 8, as the odd trunk needs (run r19
+# trials).
+set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
+set clock_root_inverter    sky130_fd_sc_hd__clkinv_8
 set clock_cluster_size     32
 set clock_fanout           12
-set clock_root_fanout      4
+set clock_top_items        24
+set clock_root_fanout      6
 
 # Each leaf is driven by a small clock inverter and a large one. A leaf of
 # 0.15 pF then rises in about 0.11 ns at the typical corner, against the
@@ -166,25 +172,34 @@ set clock_root_fanout      4
 # are split. Wire capacitance per um of the leaf nets, in pF, as extracted
 # at the typical corner in run r11 (0.098 pF on 722 um to 0.22 pF on
 # 1,874 um).
-set clock_leaf_cells       {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
+set clock_leaf_cells       {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_16}
 set clock_leaf_load        0.15
 set clock_leaf_wire_cap    0.000120
 
-# Each gate is copied until no copy drives more than 8 registers within
-# 150 um, and drives them itself. With 16 registers within 250 um and a
-# buffer behind each copy, the latest register at ss came 0.11 ns later and
-# the clock nets on met3 and met4 were 2.2 times as many (run r09 trials).
+# A gate drives its registers itself where two copies hold them, each with
+# up to 8 registers within 150 um. The gate's output rises in 0.12 ns into
+# 0.035 pF and 0.16 ns into 0.05 pF at the typical corner (Liberty
+# tables): groups whose estimated load passes the limit are split further.
+# In run r11, copies with 8 registers on some 160 um of wire loaded 0.041
+# to 0.043 pF, of which 0.027 pF wire, and drove their clock pins at 0.13
+# to 0.15 ns.
 set clock_gate_cell        sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_sinks       8
 set clock_gate_reach       150.0
-
-# The gate's output rises in 0.12 ns into 0.035 pF and 0.16 ns into
-# 0.05 pF at the typical corner (Liberty tables): groups whose estimated
-# load passes this are split further. In run r11, copies with 8 registers
-# on some 160 um of wire loaded 0.041 to 0.043 pF, of which 0.027 pF wire
-# (per um as below), and drove their clock pins at 0.13 to 0.15 ns.
 set clock_gate_load        0.040
 set clock_gate_wire_cap    0.000177
+set clock_gate_direct_copies 2
+
+# The gates that get gated leaves: those of the leaf buffers (on 1.3% of
+# the workload's cycles), the register file (0.05%) and the merge control
+# (0.1%), but not the filter window's (82%), as run r18 measured. A gated
+# leaf holds up to 16 registers, split further where the load passes
+# 0.10 pF, into which the clock buffer rises in about 0.12 ns at the
+# typical corner (Liberty tables).
+set clock_gated_leaf_gates {*u_leaf.gen_buffer* *u_config_gate* *u_merge_ctrl*}
+set clock_gated_buffer     sky130_fd_sc_hd__clkbuf_16
+set clock_gated_sinks      16
+set clock_gated_load       0.10
 
 # The test clock's tree is the tree builder's. Slew at the slow corner: at
 # 0.25 ns the typical corner read up to 167 ps at the clock pins, over its
@@ -197,9 +212,10 @@ set clock_max_skew         0.25
 # Leaves and gates whose latest register is more than the tolerance ahead
 # of the clock's latest take delay cells of some 0.5 ns at the slow corner
 # while the gap is wider than the coarse gap, and clock buffers of some
-# 0.2 ns after that. The tolerance is about one clock buffer, so that no
-# leaf is delayed past the latest.
-set clock_balance_tolerance 0.30
+# 0.2 ns after that. A tolerance of 0.40 ns left a skew of 0.45 ns on the
+# routed block, against the specification's 0.6 ns, with a third fewer
+# delay cells than 0.30 ns (run r19 trials).
+set clock_balance_tolerance 0.40
 set clock_coarse_gap       0.70
 set clock_delay_cell       sky130_fd_sc_hd__clkdlybuf4s25_2
 set clock_trim_cell        sky130_fd_sc_hd__clkbuf_4
