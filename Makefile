@@ -376,6 +376,8 @@ check-layout-fault: $(PLACED_DEF) $(SPARE_LIST) flow/check_layout.tcl tests/case
 	done
 	@grep -q "^FAIL scan/chain_.*ends on a synchronizer" $(CHECK_DIR)/damaged.log \
 	    || (echo "the damaged layout passed the synchronizer rule"; exit 1)
+	@grep -q "^FAIL spares .*behind clock gate" $(CHECK_DIR)/damaged.log \
+	    || (echo "the damaged layout passed the rule on spare flops' clocks"; exit 1)
 	@echo "damaged layout failed as expected"
 
 # =============================================================================

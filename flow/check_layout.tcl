@@ -249,6 +249,31 @@ judge macros/top_edges [expr {[llength $off_grid] == 0 && [llength $macros] == 8
 # Scan chains
 # =============================================================================
 
+# Clock gates between a flop's clock pin and its port
+proc gates_before {flop} {
+    set gates {}
+    set net   [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+                if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+                    lappend gates [$inst getName]
+                }
+                foreach input {CLK A} {
+                    if {[$inst findITerm $input] ne "NULL"} {
+                        set next [[$inst findITerm $input] getNet]
+                        break
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    return $gates
+}
+
 proc clock_of {flop} {
     set pin [$flop findITerm CLK]
     if {$pin eq "NULL"} {
@@ -516,6 +541,9 @@ if {![info exists ::env(SPARE_LIST)] || ![file readable $::env(SPARE_LIST)]} {
                     if {[clock_of $inst] ne [dict get $clusters $cluster]} {
                         lappend spare_faults "$name clocked by '[clock_of $inst]'"
                     }
+                    if {[llength [gates_before $inst]]} {
+                        lappend spare_faults "$name behind clock gate [lindex [gates_before $inst] 0]"
+                    }
                 } elseif {[$iterm isInputSignal]} {
                     set wanted [expr {[string match *_B $pin] ? "HI" : "LO"}]
                     if {[tied_level $iterm $cluster] ne $wanted} {
@@ -544,7 +572,7 @@ if {![info exists ::env(SPARE_LIST)] || ![file readable $::env(SPARE_LIST)]} {
     }
 }
 judge spares [expr {[llength $spare_faults] == 0}] \
-    "[dict size $clusters] clusters, $spare_cells cells ([dict size $used_spares] used, the rest on their ties), $spare_flops flops, [llength $spare_faults] faults [lrange $spare_faults 0 3]"
+    "[dict size $clusters] clusters, $spare_cells cells ([dict size $used_spares] used, the rest on their ties), $spare_flops flops, [llength $spare_faults] faults [lrange $spare_faults 0 7]"
 
 # =============================================================================
 # Routing layers

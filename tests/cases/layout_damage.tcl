@@ -82,6 +82,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Another spare flop clocked behind a clock gate
+set gate ""
+foreach inst [$block getInsts] {
+    if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+        set gate $inst
+        break
+    }
+}
+set skipped 0
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdfxtp_1" && [incr skipped] == 2} {
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect [[$gate findITerm GCLK] getNet]
+        break
+    }
+}
+
 # A piece of strap on the first reserved met4 track, in the south margin
 set layer [[ord::get_db_tech] findLayer met4]
 set grid  [$block findTrackGrid $layer]
