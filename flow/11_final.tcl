@@ -181,6 +181,9 @@ if {!$dense} {
     error "no street window reaches the decap density of $decap_dense_density"
 }
 
+if {$decap_total < $decap_need} {
+    error [format "decap of %.1f pF is below the block's need of %.1f pF" $decap_total $decap_need]
+}
 report_stage [format "decap %.1f pF in %d cells against a need of %.1f pF, leakage %.3f uW (slow corner, Liberty); net load %.1f pF signal, %.1f pF clock (slow, maximum RC)" \
     $decap_total [::tcl::mathop::+ {*}[dict values $decap_count]] $decap_need [expr {$leakage * 1e6}] \
     [expr {$signal_load * 1e12}] [expr {$clock_load * 1e12}]]

@@ -187,7 +187,7 @@ proc move_sinks {group net} {
 }
 
 set gate_master  [[ord::get_db] findMaster $clock_gate_cell]
-set gated_master [[ord::get_db] findMaster $clock_gated_buffer]
+set gated_masters [lmap name $clock_gated_cells {[ord::get_db] findMaster $name}]
 set gates        {}
 foreach inst [$block getInsts] {
     if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
@@ -248,18 +248,11 @@ foreach gate $gates {
             incr copies
         }
         set input  [[$cell findITerm GCLK] getNet]
-        set name   [regsub -all {[^A-Za-z0-9_]+} "[$input getName]_gated" _]
-        set buffer [odb::dbInst_create $block $gated_master $name]
-        set net    [odb::dbNet_create $block ${name}_out]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $input
-        [output_iterm $buffer] connect $net
-        move_sinks $cluster $net
-        lassign [centre_of $cluster] x y
-        $cell setLocation [expr {$x - [$gate_master getWidth]}] [expr {$y - [$gate_master getHeight] / 2}]
-        $buffer setLocation $x [expr {$y - [$gated_master getHeight] / 2}]
+        set prefix [regsub -all {[^A-Za-z0-9_]+} "[$input getName]_gated" _]
+        set first  [lindex [drive_leaves $block $gated_masters $input [list $cluster] $prefix 0] 0]
+        lassign [$first getLocation] x y
+        $cell setLocation [expr {$x - [$gate_master getWidth]}] $y
         $cell setPlacementStatus PLACED
-        $buffer setPlacementStatus PLACED
         incr gated_leaves
         incr index
     }
@@ -420,12 +413,15 @@ proc build_trunk {block port box splits master} {
     set taps {}
     foreach node $nodes {
         lassign $node net box
-        lappend taps [list ${port}_tap_[llength $taps] {*}[box_centre $box] $net]
+        lappend taps [list ${port}_tap_[llength $taps] {*}[box_centre $box] $net $box]
     }
     return $taps
 }
 
-# Every sink of the input buffer goes to a root at its nearest tap
+# Every sink of the input buffer goes to a root at the tap of the box that
+# holds it, or of the nearest box, as the boxes' cuts balanced their sinks.
+# Sinks sent to the nearest tap's centre instead left one tap of run r20's
+# third placement with twice the cells of the others and a level more.
 proc connect_taps {block port taps master} {
     set output [input_buffer_output $block $port]
     set roots  {}
@@ -438,7 +434,8 @@ proc connect_taps {block port taps master} {
         set y    [expr {([$box yMin] + [$box yMax]) / 2}]
         set best ""
         foreach tap $taps {
-            set distance [expr {abs($x - [lindex $tap 1]) + abs($y - [lindex $tap 2])}]
+            lassign [lindex $tap 4] x0 y0 x1 y1
+            set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
             if {$best eq "" || $distance < $nearest} {
                 set best    $tap
                 set nearest $distance

@@ -91,6 +91,8 @@ proc part_of {name master clocks} {
         return delay
     } elseif {[regexp {__s?dlclkp_} $master]} {
         return gate
+    } elseif {[regexp {_gated_leaf_[0-9]+(_drive)?$} $name]} {
+        return gated
     } elseif {[regexp {_leaf_[0-9]+(_drive)?$} $name]} {
         return leaf
     } elseif {[regexp {_tap_[0-9]+_root} $name]} {
@@ -333,6 +335,7 @@ set labels {
     tap       "Trees behind the taps"
     leaf      "Leaf inverter pairs"
     gate      "Clock gates and copies"
+    gated     "Gated leaf inverter pairs"
     delay     "Balancing delay cells and buffers"
     test      "Test clock tree"
     other     "Other clock cells"
@@ -346,7 +349,7 @@ set labels {
 
 set rows {}
 set group_sum {}
-foreach part {port tap leaf gate delay test other} {
+foreach part {port tap leaf gate gated delay test other} {
     foreach item {cells internal switching leakage capacitance} {
         add group_sum $item [figure $sums $part $item]
     }

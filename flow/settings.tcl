@@ -193,11 +193,14 @@ set clock_gate_direct_copies 2
 # The gates that get gated leaves: those of the leaf buffers (on 1.3% of
 # the workload's cycles), the register file (0.05%) and the merge control
 # (0.1%), but not the filter window's (82%), as run r18 measured. A gated
-# leaf holds up to 16 registers, split further where the load passes
-# 0.10 pF, into which the clock buffer rises in about 0.12 ns at the
-# typical corner (Liberty tables).
+# leaf holds up to 16 registers, split further where the estimated load
+# passes 0.10 pF, and is driven by a pair of clock inverters behind its
+# gate, so that a leaf loaded well over its estimate keeps its clock pins'
+# slew. A clock buffer in place of the pair, on the same estimate, drove a
+# leaf of four registers 470 um apart, 0.15 pF once routed, at 172 ps at
+# the typical corner (run r20).
 set clock_gated_leaf_gates {*u_leaf.gen_buffer* *u_config_gate* *u_merge_ctrl*}
-set clock_gated_buffer     sky130_fd_sc_hd__clkbuf_16
+set clock_gated_cells      {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_gated_sinks      16
 set clock_gated_load       0.10
 
