@@ -117,9 +117,12 @@ proc congested_edges {block} {
 # legalized again, and the block is routed again, for a few rounds. The
 # repair's hold buffers land in the densest windows of the street, and in
 # a run r12 trial one edge there came out one track over on a placement
-# that was clean before repair.
+# that was clean before repair. Where no movable cell lies that near, as
+# beside the fixed trunk cells at a channel's mouth on run r20's third
+# placement, the next round looks a gcell further out.
 proc relieve_congestion {block report rounds} {
     set padded {}
+    set reach  1
     for {set round 1} {$round <= $rounds} {incr round} {
         set edges [congested_edges $block]
         if {$edges == 0} {
@@ -132,7 +135,7 @@ proc relieve_congestion {block report rounds} {
             }
             foreach marker [$category getAllMarkers] {
                 set box    [$marker getBBox]
-                set margin [expr {max([$box dx], [$box dy])}]
+                set margin [expr {$reach * max([$box dx], [$box dy])}]
                 lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
                                     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
             }
@@ -151,6 +154,10 @@ proc relieve_congestion {block report rounds} {
             }
         }
         puts [format "congestion round %d: %d edges over, %d cells padded" $round $edges [dict size $padded]]
+        if {![dict size $padded]} {
+            incr reach
+            continue
+        }
         set_placement_padding -instances [dict keys $padded] -left 1 -right 1
         detailed_placement
         clear_congestion $block
