@@ -10,7 +10,7 @@ closure of routing, and both were reviewed in the same way. Three more
 (G1 to G3) were found when release 1.0 was read as a block that a chip
 team takes in, and one (G4) at the first sign-off of release 1.1, which
 carries the fixes of all four. Five (E1 to E5) concern the metal patch of
-release 1.2. The
+release 1.2, and six (F1 to F6) the clock network of release 1.3. The
 table below keeps each failing case, its severity, the fix that the
 specification now carries and the bench run or flow step that covers it.
 Bench runs are named as in the Verification Plan.
@@ -293,3 +293,67 @@ Bench runs are named as in the Verification Plan.
        patterns and are proved by ``signoff``'s equiv.
      - eco/logic_diff.py's report and ``signoff``'s equiv and rtl checks
        (run r17)
+   * - F1
+     - A gate moved up the tree gates a register with another enable: a
+       shared copy that drives the clusters of two gates whose registers
+       lie together clocks each gate's registers on the other's enable.
+     - High
+     - No gate leaves its registers. A gated leaf is a copy of one RTL
+       gate, with that gate's own clock, enable and scan enable, and a
+       pair of inverters that drives only that gate's registers; copies
+       are never shared between gates (Specification, section 4.1).
+     - ``signoff``'s equiv, which compares the routed netlist with the
+       RTL register by register, and its gatesim and bench runs on the
+       netlist (run r21)
+   * - F2
+     - A branch shortened until hold fails in scan shift at ff: the looser
+       balance (0.40 ns) and the gated leaves leave more skew between
+       neighbouring flops of a chain, and shift paths are flop to flop
+       with no logic, which the functional mode leaves untimed.
+     - High
+     - The tree and routing stages repair hold under the shift mode's
+       constraints as well as the functional mode's.
+     - ``signoff``'s slack check in shift at ff_n40C_1v95 with minimum RC
+       on four placements (run r20) and on the release (run r21)
+   * - F3
+     - A placement whose latest branch passes the margin: a tap over the
+       dense half of the street needs a level more, and on one placement
+       release 1.2's tree reached 3.455 ns (run r14).
+     - High
+     - The trunk cuts the street where the sinks' weight halves, the
+       sinks join the tap of their box, and the taps drive up to 24 cells
+       on six-cell roots, so that no tap needs a level more than the
+       others.
+     - Four placements drawn with the placer's seed, each routed, with
+       the project's clock check and ``signoff``'s clocks and slack
+       (run r20)
+   * - F4
+     - A spare flop put behind a clock gate: its clock then stops with the
+       gate's enable, and a change that uses it works only while that
+       enable is on.
+     - Medium
+     - The spare flops join the clock port's net before the tree is
+       built and land on ungated leaves, and the layout check fails where
+       a clock gate stands between the port and a spare flop's clock pin.
+     - ``make check-layout`` and ``check-final-layout``, and the damaged
+       layout of ``check-layout-fault``, which puts a spare flop behind a
+       gate and must fail the spares item (run r21)
+   * - F5
+     - Decap re-derived below the need: with the clock network's power
+       cut, a need taken from an old power figure, or a fill that leaves
+       gaps, could go unnoticed.
+     - Medium
+     - The need is derived again from release 1.3's own power by part
+       (Specification, section 5.7), and the final stage fails where the
+       decap placed is below it.
+     - The final stage's decap line, and a final stage run with a need
+       above the decap placed, which stopped (run r20)
+   * - F6
+     - A power figure taken on another workload or a shorter window: a
+       lighter test, or a window that leaves out busy cycles, would show
+       less power than the block draws.
+     - Medium
+     - The power goals stand in the release's sign-off configuration,
+       which takes the locked testbench's workload, and a goal holds the
+       workload's window at or above release 1.2's 188,106 ns.
+     - ``signoff``'s power check and goals on the release (run r21)

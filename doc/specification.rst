@@ -286,52 +286,71 @@ change arrive within one sampling period.
 
 Each clock port drives one sky130_fd_sc_hd__buf_16 beside its pin, so
 that the port's own wire is a few microns long. The upper levels of
-``clk`` and ``cfg_clk`` are laid out from the floorplan alone, so that a
-new placement leaves them as they are. The ``clk`` buffer stands at the
-south edge in the channel between banks 0 and 1 and drives a wire up the
-channel, on met3 and met4, to the centre of the street. From there an
-H-tree of sky130_fd_sc_hd__clkinv_16 inverters halves the street along its
-longer side three times and ends in eight taps, each at the centre of a
-street region of about 780 by 480 um. The centre has an inverter for each
-half, as a single cell would drive half the street's length of wire. With
+``clk`` and ``cfg_clk`` are laid out from the floorplan and the sinks'
+positions. The ``clk`` buffer stands at the south edge in the channel
+between banks 0 and 1 and drives a wire up the channel, on met3 and met4,
+to the centre of the street. From there a tree of
+sky130_fd_sc_hd__clkinv_16 inverters cuts the street across its longer
+side three times and ends in eight taps, each at the centre of its part.
+A cut falls where the weight of the sinks inside the part halves, a clock
+gate counting 1 and a register 1/16, and stays within the middle half of
+the part, so that the dense half of the street gets taps of its own. The
+centre has an inverter for each half, as a single cell would drive half
+the street's length of wire. Every sink joins the tap of the part that
+holds it, or of the nearest part for the few outside the street. With
 the root inverter at each tap the path has four inverters, so the
 registers see the clock's own edge. ``cfg_clk`` has a single tap, a
-buf_16 220 um inside the east edge at the height of its pin, beside the
-register file.
+clkbuf_16 220 um inside the east edge at the height of its pin, beside
+the register file.
 
 Behind each tap the sinks are grouped by place into leaf clusters of up
 to 32 registers or macro clock pins, each driven from its centre by a
-pair of clock inverters, a sky130_fd_sc_hd__clkinv_4 and a clkinv_16. At
+pair of clock inverters, a sky130_fd_sc_hd__clkinv_2 and a clkinv_16. At
 tt_025C_1v80 the clkinv_16 rises in 0.10 ns into 0.14 pF, where a buf_16
 takes 0.16 ns, and the clock-pin slew limit there is 150 ps. The leaf
 drivers and the clock gates are grouped in turn, level by level, into
-groups of up to 12 behind a buf_16, until at most 12 cells remain at the
-top. The tap's root drives four of them, and further roots beside it, on
-the same trunk net, drive four each. Each clock gate is copied until no
-copy drives more than 8 registers within 150 um, and every copy, with the
-gate's own clock, enable and scan enable, stands among its registers and
-drives them itself. The tree builder grows the ``tb_clk`` tree, whose 132
-registers lie within 400 um of its input buffer.
+groups of up to 12 behind a sky130_fd_sc_hd__clkbuf_16, until at most 24
+cells remain at the top. Roots of sky130_fd_sc_hd__clkinv_8 beside the
+tap, on the same trunk net, drive six of them each. The tree builder
+grows the ``tb_clk`` tree, whose 132 registers lie within 400 um of its
+input buffer.
+
+A clock gate is clocked in every cycle, and its registers only while its
+enable is on. A gate whose registers two copies can hold, each with up to
+8 registers within 150 um, drives them through those copies, and so does
+the duplicate filter's window gate, which is on in 82% of the workload's
+cycles. Every other gate, those of the leaf buffers (on 1.3% of the
+cycles), the register file (0.05%) and the merge control (0.1%), gets
+gated leaves: at the centre of each cluster of up to 16 of its registers
+a copy of the gate drives a pair of a clkinv_8 and a clkinv_16, which
+drives the cluster. Each copy has the gate's own clock, enable and scan
+enable, and drives only that gate's registers. A gated leaf comes later
+than a leaf pair by its gate, about 0.35 ns at the slow corner, which the
+balance below mostly absorbs. In release 1.2 the leaf
+buffers' 64 gates had 1,131 copies of three or four registers each, and
+release 1.3 has 571 copies of 130 gates in all (run r21).
 
 Loads are bounded by an estimate: the Liberty capacitance of the sinks
 and the wire of a minimum spanning tree over the driver and the sinks,
 at 0.120 fF/um on leaf nets and 0.177 fF/um on a gate's short nets (both
 as extracted at tt). A leaf cluster whose estimate passes 0.15 pF keeps
 part of its registers, and its other parts get pairs of their own beside
-its driver, on the same level net. A gate's group whose estimate passes
-0.040 pF, into which the gate rises in about 0.13 ns at tt, is split
-into further copies.
+its driver, on the same level net. A gated cluster is split where its
+estimate passes 0.10 pF, and a gate's group where its estimate passes
+0.040 pF, into which the gate rises in about 0.13 ns at tt.
 
 The trees are balanced on the arrivals of global routes at the slow
 corner. The latest register behind each cell of the lowest level, then
-behind each leaf buffer and gate, is brought within 0.3 ns of the latest
+behind each leaf driver and gate, is brought within 0.40 ns of the latest
 register of both clocks by delay cells (sky130_fd_sc_hd__clkdlybuf4s25_2,
 some 0.5 ns) and clock buffers (sky130_fd_sc_hd__clkbuf_4, some 0.2 ns)
 in front of it. No cell is delayed past the latest register, so the
 insertion delay is that of the latest branch as built. ``cfg_clk`` takes
 the same target, as the two are timed as one synchronous pair. Every net
 from a clock port to the last cell before the registers is routed on met3
-and met4.
+and met4. Hold is repaired in the scan shift mode as well as in the
+functional mode, since the shift paths run from flop to flop with no
+logic between them.
 
 Insertion delay is the latest arrival at a register or macro clock pin at
 the slow corner with the 5% late derate, and must stay within 3.5 ns, and

@@ -266,9 +266,10 @@ set decap_clock_reach      10.0
 set decap_dense_density    0.50
 
 # Decap needed by the whole block in pF, and by the logic in fF per um2 of
-# standard-cell area, which each street window needs for its own cells
-set decap_need             5700.0
-set decap_need_density     3.15
+# standard-cell area, which each street window needs for its own cells,
+# as derived from release 1.3's power by part (run r20)
+set decap_need             5790.0
+set decap_need_density     3.27
 
 # =============================================================================
 # Scan
