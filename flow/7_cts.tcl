@@ -526,6 +526,32 @@ proc drive_groups {block master net groups prefix} {
 # parts' own centres lengthened the level nets: the latest register came
 # 0.10 to 0.13 ns later at placement than without the split (run r12
 # trials).
+# Sinks in a macro row or a margin, more than the reach from their
+# cluster's centre, are parts of their own. A leaf with two write-port
+# registers beside a macro's pins, 440 um from the rest at the street's
+# edge, loaded its pair with 0.20 pF against an estimate under 0.15 pF and
+# drove them at 166 ps at the typical corner. Leaves of their own at the
+# far sinks' centre put the latest register 0.35 ns later (run r20).
+proc split_far {group cluster} {
+    global clock_leaf_reach street_y0 street_y1
+    set reach [expr {round($clock_leaf_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    lassign [centre_of $group] x0 y0
+    set near {}
+    set far  {}
+    foreach sink $group {
+        lassign $sink iterm x y
+        if {($y < $street_y0 || $y > $street_y1) && abs($x - $x0) + abs($y - $y0) > $reach} {
+            lappend far $sink
+        } else {
+            lappend near $sink
+        }
+    }
+    if {![llength $far] || ![llength $near]} {
+        return [list $group]
+    }
+    return [concat [list $near] [split_by_place $far $cluster]]
+}
+
 proc build_local_tree {block root master leaf_masters cluster load fanout top_items root_fanout} {
     global clock_leaf_wire_cap
     set net   [[output_iterm $root] getNet]
@@ -584,7 +610,10 @@ proc build_local_tree {block root master leaf_masters cluster load fanout top_it
 
     set parts {}
     foreach leaf $leaves group $groups {
-        set split [split_by_load $group $load $clock_leaf_wire_cap [centre_of $group]]
+        set split {}
+        foreach part [split_far $group $cluster] {
+            lappend split {*}[split_by_load $part $load $clock_leaf_wire_cap [centre_of $group]]
+        }
         if {[llength $split] == 1} {
             continue
         }

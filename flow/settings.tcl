@@ -174,6 +174,7 @@ set clock_root_fanout      6
 # 1,874 um).
 set clock_leaf_cells       {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_16}
 set clock_leaf_load        0.15
+set clock_leaf_reach       200.0
 set clock_leaf_wire_cap    0.000120
 
 # A gate drives its registers itself where two copies hold them, each with
