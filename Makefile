@@ -102,7 +102,7 @@ place: $(LAYOUT_DIR)/6_place.odb timing $(IMAGE_DIR)/6_place.png
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) flow/scan.tcl
 $(LAYOUT_DIR)/2_macros.odb:    $(LAYOUT_DIR)/1_floorplan.odb
-$(LAYOUT_DIR)/3_pins.odb:      $(LAYOUT_DIR)/2_macros.odb
+$(LAYOUT_DIR)/3_pins.odb:      $(LAYOUT_DIR)/2_macros.odb flow/pins.tcl
 $(LAYOUT_DIR)/4_grid.odb:      $(LAYOUT_DIR)/3_pins.odb
 $(LAYOUT_DIR)/5_scan.odb:      $(LAYOUT_DIR)/4_grid.odb flow/scan.tcl
 $(LAYOUT_DIR)/6_place.odb:     $(LAYOUT_DIR)/5_scan.odb flow/spares.tcl flow/scan.tcl

@@ -57,55 +57,51 @@ set origin  [expr {[lindex [$grid getGridPatternX 0] 0] / double($dbu)}]
 set pitch   [expr {[lindex [$grid getGridPatternX 0] 2] / double($dbu)}]
 set step    [expr {$reserved_track_step * $pitch}]
 set clock_x [expr {$origin + (round(($bank_channel - $origin) / $step) + 0.5) * $step}]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x 0] -force_to_die_boundary
 
 # tb_clk enters on met4 too, so that its whole trunk keeps to met3 and met4,
 # east of the south row below the time base
 set east_gap    [expr {([lindex $south end 1] + $core_x1) / 2}]
 set time_base_x [expr {$origin + (round(($east_gap - $origin) / $step) + 0.5) * $step}]
-place_pin -pin_name tb_clk -layer $clock_pin_layer -location [list $time_base_x 0] -force_to_die_boundary
 
 # =============================================================================
-# Scan chains
+# Released places
 # =============================================================================
 
-# The pairs spread evenly along the south edge, in chain order from west to
-# east, as the chains are stitched by location in that order
-set chain_count 0
-foreach {clock count} $scan_chains {
-    incr chain_count $count
-}
-set slot [expr {($core_x1 - $core_x0) / $chain_count}]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set x [expr {$core_x0 + ($chain + 0.5) * $slot}]
-    place_pin -pin_name "scan_in\[$chain\]"  -layer $south_pin_layer -location [list [expr {$x - 2.0}] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $south_pin_layer -location [list [expr {$x + 2.0}] 0] -force_to_die_boundary
-}
-
-# =============================================================================
-# Edges
-# =============================================================================
-
-# Engines 0 to 3 take quarters of the street's west edge from south to north,
-# next to the lanes that write banks 0 and 1 south and 2 and 3 north
-set quarter [expr {($street_y1 - $street_y0) / 4}]
-foreach engine {0 1 2 3} {
-    set y0 [expr {$street_y0 + $engine * $quarter}]
-    set y1 [expr {$y0 + $quarter}]
-    set_io_pin_constraint -pin_names [get_ports s_eng${engine}_*] -region left:$y0-$y1
+# The IO placer follows the netlist, and on release 1.2's sources it moved
+# 411 of the 551 pins from where release 1.2's base layers have them (run
+# r21). Every pin now stands where release 1.2 put it, from its abstract,
+# so that the SoC's floorplan holds from release to release; the plan
+# above stays the rule for the pins' sides and the clock pins.
+source flow/pins.tcl
+set tech [ord::get_db_tech]
+foreach {name layer x0 y0 x1 y1} $released_pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "released pin $name is no port of the netlist"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
 }
 
-set east_pins [get_ports {m_pkt_* s_axil_* irq cfg_clk cfg_rst_n}]
-set_io_pin_constraint -pin_names $east_pins -region right:$street_y0-$street_y1
-
-set south_pins [get_ports {rst_n tb_rst_n frame_sync scan_en test_mode}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-
-# Nothing stands beside the keep-out
-exclude_io_pin_region -region right:[expr {$core_y1 - $keepout_size}]-$die_y1
-exclude_io_pin_region -region top:[expr {$core_x1 - $keepout_size}]-$die_x1
-
-place_pins -hor_layers $side_pin_layer -ver_layers $south_pin_layer
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![llength [$bterm getBPins]] || [[$bterm getBBox] dx] == 0} {
+        error "pin [$bterm getName] has no released place"
+    }
+}
+foreach {port x} [list clk $clock_x tb_clk $time_base_x] {
+    set box [[$block findBTerm $port] getBBox]
+    if {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) > 0.01} {
+        error "$port is not on its reserved track at $x um"
+    }
+}
 
 save_stage 3_pins
 report_stage [format "street %.1f to %.1f um, clk at x %.2f um" $street_y0 $street_y1 $clock_x]
