@@ -49,6 +49,18 @@ set cell_inputs {
 proc drives_tree_cell {iterm} {
     global cell_inputs
     set master [[[$iterm getInst] getMaster] getName]
+    # A buffer that drives nothing, as the router's antenna repair leaves on
+    # a long leaf net (antload1 beside two SRAM clock pins in run r22), is
+    # a load of that leaf and no cell of the tree
+    set drives 0
+    foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set drives 1
+        }
+    }
+    if {!$drives} {
+        return 0
+    }
     foreach {pattern pin} $cell_inputs {
         if {[regexp $pattern $master] && [[$iterm getMTerm] getName] eq $pin} {
             return 1

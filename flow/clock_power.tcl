@@ -136,12 +136,20 @@ proc add {dictionary args} {
 set sums       {}
 set clock_pins {}
 set sinks      {}
+set open_outputs {}
 dict for {name entry} $group {
     lassign $entry pin clocks
     set inst [$pin instance]
     set part [part_of $name [get_property $inst ref_name] $clocks]
     lassign [sta::instance_power $inst $scene] internal switching leakage
     set net   [$pin net]
+    if {$net eq "NULL"} {
+        add sums $part cells 1
+        add sums $part internal $internal
+        add sums $part leakage $leakage
+        lappend open_outputs $name
+        continue
+    }
     set total [$net capacitance $scene max]
     add sums $part cells 1
     add sums $part internal $internal
@@ -497,6 +505,7 @@ foreach rtl_gate [lsort -dictionary [dict keys $enables]] {
 puts $file "\}"
 close $file
 
+puts "CELLS WITH AN OPEN OUTPUT [llength $open_outputs] [lrange $open_outputs 0 4]"
 puts [format "CLOCK POWER %.4f mW (internal %s, switching %s, leakage %s) over %d cells, %d gates of the RTL" \
     [expr {$group_power * 1e3}] [mw [dict get $group_sum internal]] [mw [dict get $group_sum switching]] \
     [mw [dict get $group_sum leakage]] [dict get $group_sum cells] [dict size $gates]]
