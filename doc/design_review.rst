@@ -10,7 +10,8 @@ closure of routing, and both were reviewed in the same way. Three more
 (G1 to G3) were found when release 1.0 was read as a block that a chip
 team takes in, and one (G4) at the first sign-off of release 1.1, which
 carries the fixes of all four. Five (E1 to E5) concern the metal patch of
-release 1.2, and six (F1 to F6) the clock network of release 1.3. The
+release 1.2, and seven (F1 to F7) the clock network of release 1.3 and
+its checks. The
 table below keeps each failing case, its severity, the fix that the
 specification now carries and the bench run or flow step that covers it.
 Bench runs are named as in the Verification Plan.
@@ -304,7 +305,7 @@ Bench runs are named as in the Verification Plan.
        are never shared between gates (Specification, section 4.1).
      - ``signoff``'s equiv, which compares the routed netlist with the
        RTL register by register, and its gatesim and bench runs on the
-       netlist (run r21)
+       netlist (runs r22 and r23)
    * - F2
      - A branch shortened until hold fails in scan shift at ff: the looser
        balance (0.40 ns) and the gated leaves leave more skew between
@@ -314,7 +315,7 @@ Bench runs are named as in the Verification Plan.
      - The tree and routing stages repair hold under the shift mode's
        constraints as well as the functional mode's.
      - ``signoff``'s slack check in shift at ff_n40C_1v95 with minimum RC
-       on four placements (run r20) and on the release (run r21)
+       on four placements (run r20) and on the release (runs r22 and r23)
    * - F3
      - A placement whose latest branch passes the margin: a tap over the
        dense half of the street needs a level more, and on one placement
@@ -337,7 +338,9 @@ Bench runs are named as in the Verification Plan.
        a clock gate stands between the port and a spare flop's clock pin.
      - ``make check-layout`` and ``check-final-layout``, and the damaged
        layout of ``check-layout-fault``, which puts a spare flop behind a
-       gate and must fail the spares item (run r21)
+       gate and must fail the spares item (``check-layout`` and
+       ``check-final-layout`` in runs r22 and r23, the fault target in
+       ``make ci`` and on run r23's placed layout)
    * - F5
      - Decap re-derived below the need: with the clock network's power
        cut, a need taken from an old power figure, or a fill that leaves
@@ -356,4 +359,15 @@ Bench runs are named as in the Verification Plan.
      - The power goals stand in the release's sign-off configuration,
        which takes the locked testbench's workload, and a goal holds the
        workload's window at or above release 1.2's 188,106 ns.
-     - ``signoff``'s power check and goals on the release (run r21)
+     - ``signoff``'s power check and goals on the release (runs r22 and r23)
+   * - F7
+     - A cell that drives nothing, left by the router's antenna repair as a
+       load on a clock leaf net, is taken for a cell of the tree: the
+       leaf net then counts as a trunk, the rule check fails its met1
+       wires, and the clock power breakdown stops on the open output.
+     - Low
+     - The rule check counts a cell with no driven output as a load, and
+       the breakdown counts such a cell as an other clock cell and names
+       it (commit 15f59b3).
+     - ``make check-rules`` and ``check-rules-fault`` and ``make
+       clock-power`` on the release's routed database (runs r22 and r23)

@@ -10,17 +10,16 @@ in the Detection List Framer Interface, and how it is built in the
 Detection List Framer Specification. This document gives what the SoC team
 needs to place the block, connect it and time it.
 
-The block's current release is release 1.2, a metal patch of release 1.1
-on the same base layers (section 13). Figures marked run r17 come from
-its release run, in which release 1.1's routed database was rebuilt from
-its sources, patched and taken through sign-off. In run r17 the sign-off
-command passed every check (SIGNOFF PASS) and every project check
-passed, so release 1.2 is signed off. Figures marked run r13 come from
-the run of release 1.1, which is signed off too, and hold for release 1.2
-wherever section 13 does not say otherwise, since the patch changes 21
-nets beside the register file and no cell. Release 1.0 (run r08, the
-same ports, pins and outline) is signed off too, and figures marked run
-r08 are those of release 1.0. The tables said to be generated are written by
+The block's current release is release 1.3, new base layers with
+release 1.2's function, ports, pins and outline and a new clock network
+(section 14). Figures marked run r22 come from its first build. Run r23,
+its release run, rebuilt the same routed DEF with the same figures at
+commit 15f59b3: the sign-off command passed every check (SIGNOFF PASS)
+and every project check passed. Release 1.2 (run r17), a metal patch of
+release 1.1 (run r13) on the same base layers (section 13), and release
+1.0 (run r08) are signed off too. Figures marked with an earlier run hold for release 1.3
+where they do not depend on the clock network or the placement, which
+the text says. The tables said to be generated are written by
 flow/integration_tables.tcl from the routed DEF and the scan stitching
 report (``make integration-tables``), and every position is in microns from
 the block's origin.
@@ -108,7 +107,7 @@ else of the block lies on met5.
 The specification limits the static IR drop to 3% of the supply on each
 rail, with every SRAM macro drawing 3 mW. The block is a single level, so
 the whole 3% is its share. Its own drop was 0.047% (0.75 mV) on ``VDD``
-and 0.041% (0.66 mV) on ``VSS`` in run r13, an estimate (section 11),
+and 0.041% (0.66 mV) on ``VSS`` in run r22, as in run r13, an estimate (section 11),
 computed by the sign-off command with every met5 strap held at the supply
 over its full length. The drop along the straps from the points where the
 SoC feeds them adds to it and must stay within the same 3%.
@@ -179,19 +178,19 @@ driven by a sky130_fd_sc_hd__clkbuf_8.
 5.2 Insertion delay
 -------------------
 
-From release 1.1 the upper levels of ``clk`` are fixed by the floorplan:
-the input buffer at the south pin drives an inverter H-tree from the
+From release 1.1 the upper levels of ``clk`` are laid out by the flow:
+the input buffer at the south pin drives an inverter tree from the
 street's centre to eight taps, and the trees behind the taps are built by
 the layout's own clock stage and balanced to their latest branch
-(Detection List Framer Specification, section 4.1). ``cfg_clk`` has one
-tap beside the register file. A new placement of the same netlist
-therefore keeps the trunk, whose delay to its taps stayed within 0.06 ns
-on four placements (run r14), and moved the latest register by up to
-0.13 ns there (3.325 to 3.455 ns at ss_100C_1v60).
+(Detection List Framer Specification, section 4.1). From release 1.3 the
+trunk's cuts follow the sinks' weight, so the taps move with the
+placement. ``cfg_clk`` has one tap beside the register file. On four
+placements of release 1.3's netlist with its pins the latest ``clk``
+register came at 3.194 to 3.253 ns at ss_100C_1v60 (runs r20 and r22),
+against 3.325 to 3.455 ns for release 1.1 (run r14).
 
 The SoC balances its own clock tree against the block's insertion delays,
-given below for each edge (run r17, release 1.2; run r13 gave the same
-figures for ``clk`` and ``tb_clk``). They were measured by the project's
+given below for each edge (run r22, release 1.3). They were measured by the project's
 clock check on the routed layout with extracted parasitics. The insertion
 delay is the latest arrival of the edge at a register or macro clock pin,
 counted from the clock port, with the 5% late derate. The skew is the
@@ -204,23 +203,24 @@ same figures.
 Clock        Corner        Insertion,   Skew,        Insertion,   Skew,        Mean
                            rise (ns)    rise (ns)    fall (ns)    fall (ns)    arrival (ns)
 ===========  ============  ===========  ===========  ===========  ===========  ============
-``clk``      ss_100C_1v60  3.325        0.400        3.146        0.508        2.983
-``clk``      tt_025C_1v80  1.863        0.206        1.764        0.249        1.703
-``clk``      ff_n40C_1v95  1.255        0.141        1.209        0.157        1.151
-``cfg_clk``  ss_100C_1v60  3.075        0.217        3.168        0.199        2.830
-``cfg_clk``  tt_025C_1v80  1.668        0.100        1.710        0.101        1.544
-``cfg_clk``  ff_n40C_1v95  1.111        0.076        1.136        0.068        1.023
-``tb_clk``   ss_100C_1v60  1.044        0.009        0.996        0.006        0.999
-``tb_clk``   tt_025C_1v80  0.601        0.006        0.576        0.005        0.581
-``tb_clk``   ff_n40C_1v95  0.412        0.004        0.402        0.004        0.397
+``clk``      ss_100C_1v60  3.246        0.365        3.029        0.375        2.932
+``clk``      tt_025C_1v80  1.801        0.206        1.709        0.200        1.667
+``clk``      ff_n40C_1v95  1.211        0.147        1.160        0.136        1.125
+``cfg_clk``  ss_100C_1v60  3.010        0.154        3.070        0.154        2.793
+``cfg_clk``  tt_025C_1v80  1.605        0.065        1.659        0.082        1.503
+``cfg_clk``  ff_n40C_1v95  1.056        0.037        1.098        0.052        0.993
+``tb_clk``   ss_100C_1v60  1.594        0.010        1.587        0.007        1.525
+``tb_clk``   tt_025C_1v80  0.906        0.008        0.906        0.005        0.870
+``tb_clk``   ff_n40C_1v95  0.615        0.007        0.624        0.004        0.590
 ===========  ============  ===========  ===========  ===========  ===========  ============
 
 Every clock meets the specification's 3.5 ns and 0.6 ns on both edges at
 every corner. The largest insertion delay is that of the rising edge of
-``clk`` at ss_100C_1v60, which reaches its latest register 3.325 ns after
-the port, and the largest skew that of its falling edge, 0.508 ns. The
-registers' clock pins see at most 132.5 ps of slew at tt_025C_1v80,
-against the sign-off's 150 ps, and the SRAMs' clock pins 168 ps.
+``clk`` at ss_100C_1v60, which reaches its latest register 3.246 ns after
+the port, and the largest skew that of its falling edge, 0.375 ns. The
+registers' clock pins see at most 117.9 ps of slew at tt_025C_1v80,
+against the sign-off's 150 ps. ``tb_clk`` arrives 0.5 ns later than in
+release 1.2 (1.594 ns at ss), as its tree follows the released pins.
 
 5.3 Skew between cfg_clk and clk
 --------------------------------
@@ -230,7 +230,8 @@ margin of paths from ``clk`` to ``cfg_clk`` and the setup margin of paths
 back, and an early edge does the reverse. The smallest of those slacks
 bounds the skew at the pins that the block tolerates beyond its clock
 uncertainty (0.375 ns for setup, 0.05 ns for hold). The bounds below were
-measured on the hand-off views of run r13 (``make handoff-check``).
+measured on the hand-off views of run r13 (``make handoff-check``), and
+were not measured again for release 1.3, whose clock tree differs.
 
 =============  ==============================  ===============================
 Corner         ``cfg_clk`` later by at most    ``cfg_clk`` earlier by at most
@@ -318,33 +319,35 @@ driver or a heavier load must be checked with the block's timing views.
 
 On the testbench's sustained workload (run ``workload``, one detection
 per ``clk`` cycle) the block draws the power below, in the functional mode
-at ss_100C_1v60 (run r13, sign-off power check). The SRAMs are taken at
-their Liberty figures plus 3 mW each, so the figures are estimates
-(section 11).
+at ss_100C_1v60 (run r22, sign-off power check, with release 1.2's run
+r17 beside it). The SRAMs are taken at their Liberty figures plus 3 mW
+each, so the figures are estimates (section 11).
 
-====================  ==========
-Part                  Power (mW)
-====================  ==========
-Eight SRAM macros     59.6
-Clock network         27.9
-Sequential cells      24.8
-Combinational logic   12.2
-Total                 124.5
-====================  ==========
+====================  ==============  ==============
+Part                  Release 1.3     Release 1.2
+                      (mW, r22)       (mW, r17)
+====================  ==============  ==============
+Eight SRAM macros     59.6            59.6
+Clock network         21.9            27.9
+Sequential cells      24.8            24.8
+Combinational logic   12.6            12.2
+Total                 118.9           124.5
+====================  ==============  ==============
 
-Leakage takes 0.7 mW of the total. The clock network draws 8.2 mW more
-than in release 1.0 (run r08), for the clock gates' copies, the delay
-cells and the levels of the trees of release 1.1.
+Leakage takes 0.7 mW of the total. The clock network draws 6.0 mW less
+than in release 1.2, mostly for fewer copies of the clock gates and fewer
+cells in the levels and balancing of the trees (Detection List Framer
+Specification, section 5.7).
 
 The block carries its own decoupling for the burst of current after each
-``clk`` edge: 9.99 nF in 271,524 decap cells of the kit (run r13), against
-the 5.70 nF that the Detection List Framer Specification, section 5.7,
-derives for a supply droop of 3% (48 mV) at 116.3 mW, or 6.1 nF at the
-124.5 mW of release 1.1. They fill every row gap of three sites or more,
-first beside the clock tree and in the densest windows of the street.
-Their leakage is 0.96 uW at ss_100C_1v60. The SoC's own supply network
-and package must still deliver the cycle's average current of 78 mA,
-since the decap holds the block only within a cycle.
+``clk`` edge: 9.96 nF in 270,438 decap cells of the kit (run r22), against
+the 5.92 nF that the Detection List Framer Specification, section 5.7,
+derives for a supply droop of 3% (48 mV) at release 1.3's 118.9 mW. They
+fill every row gap of three sites or more, first beside the clock tree
+and in the densest windows of the street. Their leakage is 0.95 uW at
+ss_100C_1v60. The SoC's own supply network and package must still deliver
+the cycle's average current of 74 mA, since the decap holds the block only
+within a cycle.
 
 10 Hand-off views
 =================
@@ -411,25 +414,28 @@ given for their cluster and are on no scan chain. Five clusters in parts
 of the street without registers hold no flops (clock ``none``).
 
 The clusters are listed below with the mean position of their cells and
-the number of cells of each function (generated, run r17).
+the number of cells of each function (generated, run r22).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_clusters
    :end-before: .. end spare_clusters
 
 The master of each function and the total count are given below
-(generated, run r17).
+(generated, run r22).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_mix
    :end-before: .. end spare_mix
 
-The spares add no port and move no pin. Their flops add 156 sinks to
-the clock trees and draw about 0.5 mW of clock power at ss_100C_1v60
-(measured on the first spare build of run r09).
+The spares add no port and move no pin. In release 1.3 their 150 flops
+add as many sinks to the clock trees and draw 0.39 mW of internal power
+and 0.06 mW on their clock pins at ss_100C_1v60 (run r22, ``make
+clock-power``).
 
-Release 1.2 uses eight spares of the register file's cluster
-(section 13). Every other spare, 880 in all, stays on its ties.
+Release 1.2 used eight spares of release 1.1's register file cluster
+(section 13), and the other 880 stayed on their ties. Release 1.3 has new
+base layers with release 1.2's function in the logic, and all its 862
+spares are on their ties.
 
 13 Release 1.2 engineering change
 =================================
@@ -495,3 +501,19 @@ changes no register, reset value or output, so software reads the same
 ``ID`` (0x444C4602) on release 1.2 and release 1.3, and a driver written
 for release 1.2 needs no change. The ``ID`` register identifies the
 function seen at the ports and registers, and release 1.3 keeps it.
+
+The outline, the pins, the macros' places, the keep-out, the supply
+straps and the reserved met4 tracks are release 1.2's, so the SoC's
+floorplan needs no change either. The SoC's clock tree is balanced
+against the insertion delays of section 5.2, which moved by up to
+0.55 ns (``tb_clk``), and its power budget can take the lower figures of section 9.
+The views that differ from release 1.2's and the reason for each are
+listed in run r22.
+
+=================================  =============  =============
+Figure, ss_100C_1v60               Release 1.2    Release 1.3
+=================================  =============  =============
+Block power on the workload        124.5 mW       118.9 mW
+Clock network                      27.9 mW        21.9 mW
+``clk`` insertion, rising edge     3.325 ns       3.246 ns
+=================================  =============  =============

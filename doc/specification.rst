@@ -328,7 +328,7 @@ enable, and drives only that gate's registers. A gated leaf comes later
 than a leaf pair by its gate, about 0.35 ns at the slow corner, which the
 balance below mostly absorbs. In release 1.2 the leaf
 buffers' 64 gates had 1,131 copies of three or four registers each, and
-release 1.3 has 571 copies of 130 gates in all (run r21).
+release 1.3 has 591 copies of 130 gates in all (run r22).
 
 Loads are bounded by an estimate: the Liberty capacitance of the sinks
 and the wire of a minimum spanning tree over the driver and the sinks,
@@ -354,14 +354,18 @@ logic between them.
 
 Insertion delay is the latest arrival at a register or macro clock pin at
 the slow corner with the 5% late derate, and must stay within 3.5 ns, and
-skew, the spread of the arrivals without the derates, within 0.6 ns. At
-the slow corner the trunk takes some 1.1 ns from the input buffer to the
-taps and the trees behind the taps about 1.8 ns, of which some 0.5 ns is
-a clock gate driving its registers. In release 1.1 (run r13) ``clk``
-reaches its latest register 3.325 ns after the port, with 0.400 ns of
-skew on the rising edge and 0.508 ns on the falling one, and the clock
-pins see at most 132.5 ps of slew at tt_025C_1v80. On three other
-placements the latest register came at 3.330 to 3.455 ns (run r14).
+skew, the spread of the arrivals without the derates, within 0.6 ns.
+Release 1.3 holds both 5% inside those limits, and the clock-pin slew 5%
+inside the sign-off's 150 ps, on its own placement and on three others
+drawn with the placer's seed (section 7). At the slow corner the trunk
+takes some 1.1 ns from the input buffer to the taps and the trees behind
+the taps about 1.7 ns. In release 1.3 (run r22) ``clk`` reaches its latest
+register 3.246 ns after the port, with 0.365 ns of skew on the rising
+edge and 0.375 ns on the falling one, and the clock pins see at most
+117.9 ps of slew at tt_025C_1v80; release 1.2 (run r17) had 3.325 ns,
+0.400 ns, 0.508 ns and 132.5 ps. On the three other placements the
+latest register came at 3.194 to 3.253 ns, with at most 0.445 ns of skew
+and 133.7 ps of slew (run r20).
 
 4.2 Resets
 ----------
@@ -572,7 +576,8 @@ without taps and fill, less 77 antenna diodes (it has no decap cells).
 The mix below gives the cells of a cluster whose area holds the mean
 number of standard cells, and the count of each in run r13, the release
 run of release 1.1. Its 888 spares are 1.0% of those logic cells, and
-they come with 238 tie cells.
+they come with 238 tie cells. Release 1.3's placement holds 862 spares,
+150 of them flops, with 226 tie cells in the same 49 clusters (run r22).
 
 ==========  =========================  ============  ============
 Function    Master                     Mean cluster  Run r13
@@ -627,7 +632,11 @@ such changes touch, since the file's counters on ``clk`` outnumber them
 there.
 The flops are joined to the clock port's net before the tree is built,
 so the clock tree stage takes them into its leaf clusters and balances
-them with the rest.
+them with the rest. Those leaves are ungated: a spare flop's clock runs
+from the port through the trunk, the tap's levels and a leaf pair, and
+never through a clock gate, whose enable would stop it. The layout check
+traces each spare flop's clock pin back to the port and fails where a
+clock gate stands on the way (Design Review, finding F4).
 A change that uses a spare flop then needs no new clock wire, and leaves
 the tree's cells, sinks and balance as they are. A tied clock would
 instead need a wire from a leaf of the balanced tree and would add a
@@ -690,64 +699,140 @@ cell area counts no fill, tap or decap cell.
 5.7 Power and decoupling
 ------------------------
 
-On the testbench's sustained workload the block draws 116.3 mW in the
-functional mode at ss_100C_1v60 (run r08, sign-off power check), with the
-SRAMs taken at their Liberty figures plus 3 mW each. At 1.60 V and 80 MHz
-that is 908 pC a cycle. The supply behind the block's pins is taken to
-deliver the cycle's average current and not its peak, so the charge drawn
-above the average in the burst after each rising edge of ``clk`` must come
-from capacitance on the die. Decap cells in the row gaps hold most of it,
-and the load of the cells at rest adds some.
+On the testbench's sustained workload the block draws 118.9 mW in the
+functional mode at ss_100C_1v60 (release 1.3, run r22, sign-off power
+check), against 124.5 mW in release 1.2 (run r17) and 116.3 mW in release
+1.0 (run r08). The SRAMs are taken at their Liberty figures plus 3 mW
+each. The clock network, every cell whose output carries a clock, drew
+27.87 mW in release 1.2 and draws 21.90 mW in release 1.3.
+
+Release 1.2's clock power was broken down by part before any change
+(run r18), and release 1.3's the same way (``make clock-power``, which
+fails where the parts miss the check's clock power by 1%). The parts are
+given below by the names that the clock tree stage gives its cells.
+
+=================================  ==================  ==================
+Part                               Release 1.2 (r18)   Release 1.3 (r22)
+                                   cells, mW           cells, mW
+=================================  ==================  ==================
+Port buffers and core clock trunk  11, 0.478           11, 0.557
+Trees behind the taps              282, 9.082          162, 4.805
+Leaf inverter pairs                786, 12.509         794, 12.131
+Clock gates and copies             1,408, 3.679        721, 2.417
+Gated leaf inverter pairs          none                922, 0.218
+Balancing delay cells and buffers  451, 2.053          420, 1.671
+Test clock tree                    8, 0.072            11, 0.099
+Other clock cells                  none                1, 0.001
+Clock network                      2,946, 27.874       3,042, 21.899
+=================================  ==================  ==================
+
+Of release 1.3's 21.899 mW, 6.830 mW is the cells' internal power, 15.029
+mW the switching of their nets and 0.041 mW leakage (27.874 mW was
+10.870, 16.960 and 0.044 in release 1.2). The gated leaves' pairs hold
+51.5 pF of switched capacitance and draw 0.22 mW, since their gates are on
+in 0.05 to 1.3% of the cycles. The one other cell is a buffer with no
+output, which the router's antenna repair left as a load on a leaf net.
+
+The switching of each net is shared between its wire and its load pins
+in proportion to their capacitance:
+
+=====================  ===================  ===================
+Load                   Release 1.2 (r18)    Release 1.3 (r22)
+                       mW, pF               mW, pF
+=====================  ===================  ===================
+Clock wires            7.062, 51.37         6.563, 59.47
+Clock cell inputs      6.509, 31.98         5.079, 53.38
+Register clock pins    3.305, 24.70         3.305, 24.70
+Spare flop clock pins  0.061, 0.30          0.059, 0.29
+Macro clock pins       0.023, 0.11          0.023, 0.11
+=====================  ===================  ===================
+
+The registers' own internal power that the clock alone causes is counted
+as sequential power: 23.37 mW of release 1.3's 24.82 mW (23.40 of 24.82
+mW in release 1.2), 20.72 mW of it in the 8,594 registers on ungated
+leaves. The 150 spare flops draw 0.39 mW of it and 0.06 mW on their pins.
+
+The baseline located the changes of release 1.3 (section 4.1). The 1,278
+copies of the clock gates, each clocked in every cycle, and the levels
+that fed them cost 3.7 and 9.1 mW, though the leaf buffers' gates, which
+had 1,131 of the copies, are on in 1.3% of the cycles. Gated leaves
+behind fewer copies took their place. Balancing cells cost 2.1 mW; a
+looser balance took a share of them. The leaf pairs (12.5 mW) drive the
+8,594 ungated registers, of which 5,004 change in fewer than one cycle of
+100, 2,422 of them in the merge nodes' entry buffers (6.8 mW). Clock
+gates on those entries in the RTL were tried and withdrawn, since every
+tree tried with them put the latest register past 3.5 ns (run r19).
+
+The layout stages estimate the clock network's power with the clocks'
+activity from the constraints and each gate's enable duty from
+flow/clock_enables.tcl, a table generated from the workload's activity
+by gate name in the RTL, so that it holds for a new tree. On release
+1.2's routed block the estimate read 27.53 mW on placed wires and
+30.09 mW on global routes at maximum RC, against the sign-off's
+27.87 mW (run r18). On release 1.3 the stages read 22.31 mW on placed wires
+at the tree stage and 23.75 mW on global routes at maximum RC, against the
+sign-off's 21.90 mW (run r22).
+
+The block's burst of current after each rising edge of ``clk`` must come
+from capacitance on the die, as the supply behind the block's pins is
+taken to deliver the cycle's average current and not its peak. At
+1.60 V and 80 MHz the 118.9 mW of release 1.3 is 929 pC a cycle. Decap
+cells in the row gaps hold most of the burst, and the load of the cells
+at rest adds some.
 
 The burst is taken as the first 2.5 ns after the edge reaches the
 registers, a fifth of the cycle, in which the registers switch and the
 SRAMs start their access. It holds three quarters of the clock network's
-charge, since the tree's nets rise through non-inverting buffers and draw
-their charge on the rising edge, and half of every other part's. The
-supply delivers a fifth of the cycle's charge in that time. The charge
-above the average is given below by part, from the power of run r08.
+charge, since the tree's last nets rise with the clock and draw their
+charge on the rising edge, and half of every other part's. The supply
+delivers a fifth of the cycle's charge in that time. The charge above
+the average is given below by part, from the power of run r22.
 
 =====================  ==========  ===============  ==========  ==============
 Part                   Power (mW)  Charge a cycle   Share in    Charge above
                                    (pC)             the burst   average (pC)
 =====================  ==========  ===============  ==========  ==============
-Clock network          19.70       153.9            0.75        84.6
-Sequential cells       24.42       190.8            0.50        57.2
-Combinational logic    12.59       98.4             0.50        29.5
+Clock network          21.90       171.1            0.75        94.1
+Sequential cells       24.82       193.9            0.50        58.2
+Combinational logic    12.58       98.3             0.50        29.5
 SRAM macros            59.56       465.3            0.50        139.6
-Total                  116.27      908.3                        311.0
+Total                  118.86      928.6                        321.3
 =====================  ==========  ===============  ==========  ==============
 
 The supply may droop by 3% (48 mV) during the burst. In the kit's
 Liberty at 100 C, the middle of the delay tables of inv_2, nand2_1, buf_4
 and dfxtp_1 is 31 to 68% slower at 1.40 V than at 1.60 V, 48% on average,
 which is 3.8% of delay for each 1% of supply. A droop of 3% over the
-whole burst therefore costs a path at most 11% of 2.5 ns, 0.29 ns, about
-a third of the worst setup slack of run r08 (+0.823 ns).
+whole burst therefore costs a path at most 11% of 2.5 ns, 0.29 ns, an
+eighth of the worst setup slack of run r22 (+2.476 ns).
 
 The signal nets outside the clock network load their drivers with
-1,660 pF (build of commit 86c9267, maximum RC, as reported by the final
-stage). The switching power of 21.2 mW charges only 103 pF of it in a
-cycle, clock nets included. A net at rest holds the part of its load
-that faces the opposite rail between the supplies, through its driver.
-Half of the load at rest is counted, 0.78 nF. The SRAM view states no
-supply capacitance, so the macros are given none. The need that follows
-is listed below.
+1,675 pF (run r22, maximum RC, as reported by the final stage). The
+switching power of 25.3 mW charges only 124 pF of it in a cycle, clock
+nets included. A net at rest holds the part of its load that faces the
+opposite rail between the supplies, through its driver. Half of the load
+at rest is counted, 0.78 nF. The SRAM view states no supply capacitance,
+so the macros are given none. The need that follows is listed below.
 
 ======================================  ======================================
 Quantity                                Value
 ======================================  ======================================
-Logic, 171.4 pC over 48 mV              3.57 nF
+Logic, 181.8 pC over 48 mV              3.79 nF
 Logic, load of the cells at rest        0.78 nF
-Logic, decap                            2.79 nF, 3.15 fF per um2 of cell area
+Logic, decap                            3.01 nF, 3.38 fF per um2 of cell area
 SRAM macros, 139.6 pC over 48 mV        2.91 nF
-Decap need of the block                 5.70 nF
+Decap need of the block                 5.92 nF
 ======================================  ======================================
 
-The logic's need is shared out by standard-cell area, so each 100 um
-window of the street needs 3.15 fF for each um2 of its cells, 17.3 pF at
-the placement's density limit of 0.55. The SRAMs' need counts towards the
-block's total only.
+Release 1.0's 116.3 mW gave 5.70 nF. The final stage fails where the
+decap placed is below the need. Run r22 ran it with 5.79 nF, derived the
+same way from an earlier build's 117.0 mW (run r20). The flow now
+carries the 5.92 nF above, and run r23 built the same layout with it
+(9.96 nF placed). The
+logic's need is shared out by standard-cell area, so each 100 um window
+of the street needs 3.38 fF for each um2 of its cells, 18.6 pF at the
+placement's density limit of 0.55. The SRAMs' need counts
+towards the block's total only.
 
 The decap cells of the kit were measured with ngspice on the kit's own
 netlist and device models (tt corner, 25 C, 1.60 V across the cell, supply
@@ -784,35 +869,40 @@ ECO stage therefore takes every decap out before each repair and fills
 the gaps again once the cells are legal, before its detailed routing. The
 routing stage does the same around its own antenna repair.
 
-The decap placed in run r13, the run of release 1.1, is given below.
+The decap placed in run r22, release 1.3's first build, whose layout run
+r23 rebuilt byte for byte, is given below,
+with that of run r13 (release 1.1) beside it.
 
-=====================================  ==========================================
-Quantity                               Result
-=====================================  ==========================================
-Decap cells                            271,524 (145,666 decap_12, 55,110
-                                       decap_8, 18,866 decap_6, 12,490 decap_4,
-                                       39,392 decap_3), 3.09 mm2
-Capacitance                            9.99 nF against the need of 5.70 nF
-                                       (6.1 nF at release 1.1's 124.5 mW)
-Within 10 um of the clock tree         1.45 nF
-Street windows of density 0.50 or      60 windows, the least 10.3 pF against
-more                                   its share of 18.8 pF (55%), and 69% of
-                                       the share with its eight neighbours
-Leakage of the decap cells             0.96 uW at ss_100C_1v60
-Power on the workload, ss_100C_1v60    124.5 mW (the decap's share is its
-                                       leakage; the rise from run r08's
-                                       116.3 mW is the clock network's)
-Router markers, wiring faults          0 and 0 in every stage
-Trunks, padding, reserved tracks       0, 0 and 0 violations (rule check)
-Placement, grid, routing, DRC, LVS     passed (``signoff``)
-=====================================  ==========================================
+=====================================  ================================  ================================
+Quantity                               Run r22                           Run r13
+=====================================  ================================  ================================
+Decap cells                            270,438 (145,436 decap_12,        271,524 (145,666 decap_12,
+                                       54,992 decap_8, 18,433 decap_6,   55,110 decap_8, 18,866 decap_6,
+                                       12,420 decap_4, 39,157 decap_3),  12,490 decap_4, 39,392 decap_3),
+                                       3.08 mm2                          3.09 mm2
+Capacitance                            9.96 nF against the need of       9.99 nF against the need of
+                                       5.92 nF                           5.70 nF
+Within 10 um of the clock tree         1.26 nF                           1.45 nF
+Street windows of density 0.50 or      56 windows, the least 9.7 pF      60 windows, the least 10.3 pF
+more                                   against its share of 19.1 pF      against its share of 18.8 pF
+                                       (51%), 71% with its eight         (55%), 69% with its eight
+                                       neighbours                        neighbours
+Leakage of the decap cells             0.95 uW at ss_100C_1v60           0.96 uW at ss_100C_1v60
+Power on the workload, ss_100C_1v60    118.9 mW                          124.5 mW
+Router markers, wiring faults          0 and 0 in every stage            0 and 0 in every stage
+Trunks, padding, reserved tracks       0, 0 and 0 (rule check)           0, 0 and 0 violations
+Placement, grid, routing, DRC, LVS     passed (``signoff``)              passed (``signoff``)
+=====================================  ================================  ================================
+
+The clock tree of release 1.3 has fewer cells, so fewer gaps lie within
+10 um of it.
 
 A trial build of commit 86c9267 with run r08's clock tree placed 9.97 nF
 and gave 116.25 mW against run r08's 116.27 mW, which shows the decap's
 own share of the power.
 
-The densest windows hold 55% or more of their share in run r13 (57 to 87%
-in the trial build), as their gaps are few and narrow. Neighbouring windows are joined by three
+The densest windows hold 51% or more of their share in run r22 (55% in
+run r13, 57 to 87% in the trial build), as their gaps are few and narrow. Neighbouring windows are joined by three
 to four straps of each supply on met5 (east and west) or met4 (north and
 south), 0.5 to 0.9 ohm a supply by the kit's sheet resistance, so 10 pF
 moves between them with a time constant of 10 to 20 ps, far inside the
@@ -848,12 +938,13 @@ planned 36,000 instances is therefore low by a factor of about 2.3. The
 specification's cell limit of 72,000 holds for the synthesized netlist,
 and the outline at 46% absorbs the difference.
 
-The synthesized netlist of the frozen RTL in run r08, the release run, is
+The synthesized netlist of release 1.3 in run r22 (the same in run r23) is
 divided by unit in the table below. The table was generated by
 flow/unit_sizes.tcl from that netlist (build/flow/synth/dlf_top.v of the
 release build), with the area of each cell from the kit's Liberty at
-ss_100C_1v60. The netlist is identical to that of run r05 (the same
-SHA-256 in both sign-off reports). The 0.2 ns input slew limit of the
+ss_100C_1v60. It has release 1.2's function and 411 cells more than
+release 1.1's netlist (runs r13 and r17), which is 64,785 cells. The
+0.2 ns input slew limit of the
 flow's SRAM view (section 5.5) is met by repair in the layout, and the
 clock gates are copied when the clock tree is built, so neither changes
 synthesis. Registers and macros carry
@@ -863,12 +954,12 @@ is counted with the unit that takes most of its loads, and the logic in
 front of an SRAM pin with the port that drives the pin. The rest is the
 reset synchronizers and the glue at the top. The last row counts the
 spare cells of section 5.6 with their tie cells, which the layout adds,
-in the routed netlist of run r13 (build/flow/layout/11_final.v), and its
+in the routed netlist of run r22 (build/flow/layout/11_final.v), and its
 share is of the synthesized standard-cell area.
 
 .. include:: unit_sizes.rst
 
-The sixteen leaves and fifteen merge nodes hold 36,414 of the 64,785
+The sixteen leaves and fifteen merge nodes hold 36,817 of the 65,196
 cells, 8,950 of the 14,393 registers and 58% of the cell area. A leaf
 stores four 64-bit entries and a node two for each input, which gives 295
 registers to a leaf and 282 to a node. The tree alone therefore comes
@@ -883,6 +974,26 @@ The block signs off at ss_100C_1v60 (setup and hold) and ff_n40C_1v95
 manufacturability rules in force. The limits are those of the
 specification's sign-off limits file, and the block is single-level, so
 flat timing across a hierarchy does not apply.
+
+Release 1.3 adds goals of its own to its sign-off configuration, on the
+testbench's workload at ss_100C_1v60 in the functional mode, and targets
+for the clock network that the project's clock check measures on the
+release's placement and on three others drawn with the placer's seed.
+Each is 5% inside the limit that it guards, so that a new placement
+keeps the limit.
+
+=================================  ==========================  =============================
+Target                             Value                       Judged by
+=================================  ==========================  =============================
+Clock network power                at most 22.0 mW             ``signoff`` goals
+Block power                        at most 119.0 mW            ``signoff`` goals
+Workload window                    at least 188,106.25 ns      ``signoff`` goals
+``clk``, ``cfg_clk`` insertion     at most 3.325 ns at ss,     project clock check, four
+                                   late derate                 placements
+``tb_clk`` insertion               at most 3.5 ns              project clock check
+Skew, each edge of each clock      at most 0.57 ns             project clock check
+Clock-pin slew at tt_025C_1v80     at most 142.5 ps            ``signoff`` clocks
+=================================  ==========================  =============================
 
 8 Release 1.2 engineering change
 ================================

@@ -40,6 +40,20 @@ r16   trials, metal patch,   +1.617     0      +0.132  0         0    883,037  p
       partial sign-off                                                         mask rule chosen
 r17   whole sign-off,        +1.617     0      +0.132  0         0    883,037  PASS; all project checks
       release 1.2                                                              pass; frozen passes
+r18   partial sign-off,      n/a        n/a    n/a     n/a       n/a  883,037  clock power 27.874 mW
+      power, release 1.2                                                       broken down by part
+r19   trials, tree stage     n/a        n/a    n/a     0         n/a  n/a      gated leaves, weighted
+                                                                               trunk cuts chosen
+r20   routed builds, 4       +1.736 to  0      +0.104  0         0    n/a      clock targets met on
+      seeds, 3 threads       +2.862                                            3 of 4 (round 3), 4 of 4
+                                                                               with release pins
+r21   whole sign-off,        +2.029     0      +0.107  0         0    884,018  PASS; pins moved by the
+      release 1.3 candidate                                                    IO placer, not released
+r22   whole sign-off,        +2.476     0      +0.132  0         0    891,869  PASS; rule and scan checks
+      first build of 1.3                                                       failed in the run, passed
+                                                                               after (check fault, clash)
+r23   whole sign-off,        +2.476     0      +0.132  0         0    891,869  PASS; all project checks
+      release 1.3                                                              pass; r22's routed DEF
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -65,3 +79,8 @@ on the two routed trials.
 
 Two seeds of r10 started detailed routing with one congested gcell edge
 each, by a trial setting, to give their clock figures.
+
+The slacks of r20 are ``signoff``'s, from its slack check alone on seeds
+2 to 4 of its last two rounds (seed 1 is run r21 in the third and run
+r22 in the fourth). Runs r18 and r19 ran no
+slack check: r18 the power check alone, r19 the tree stage.
