@@ -21,13 +21,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 12.5,
-      "target_ns": 12.5
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "cfg_clk",
-      "period_ns": 25.0,
-      "target_ns": 25.0
+      "period_ns": 20.0,
+      "target_ns": 20.0
     },
     {
       "port": "tb_clk",

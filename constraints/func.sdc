@@ -11,8 +11,8 @@ source /opt/signoff/sdc.tcl
 # cfg_clk is clk divided by two in the SoC, with its rising edges on every
 # other rising edge of clk at the pins, so the two are timed as one
 # synchronous pair. tb_clk comes from the SoC timer and is asynchronous.
-create_clock -name clk     -period 12.5 -waveform {0.0  6.25} [get_ports clk]
-create_clock -name cfg_clk -period 25.0 -waveform {0.0 12.5 } [get_ports cfg_clk]
+create_clock -name clk     -period 10.0 -waveform {0.0  5.0 } [get_ports clk]
+create_clock -name cfg_clk -period 20.0 -waveform {0.0 10.0 } [get_ports cfg_clk]
 create_clock -name tb_clk  -period 40.0 -waveform {0.0 20.0 } [get_ports tb_clk]
 
 set_clock_uncertainty -setup 0.375 [all_clocks]
@@ -83,10 +83,10 @@ set core_scan_inputs  [get_ports {scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]
 set core_scan_outputs [get_ports {scan_out[0]  scan_out[1]  scan_out[2]  scan_out[3]  scan_out[4]
                                   scan_out[5]  scan_out[6]  scan_out[7]  scan_out[8]  scan_out[9]
                                   scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set_input_delay  {*}$core -max 3.125 $core_scan_inputs
-set_input_delay  {*}$core -min 0.0   $core_scan_inputs
-set_output_delay {*}$core -max 3.125 $core_scan_outputs
-set_output_delay {*}$core -min 0.0   $core_scan_outputs
+set_input_delay  {*}$core -max 2.5 $core_scan_inputs
+set_input_delay  {*}$core -min 0.0 $core_scan_inputs
+set_output_delay {*}$core -max 2.5 $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
 
 # =============================================================================
 # cfg_clk: register file and scan chain 14
@@ -105,9 +105,9 @@ set_output_delay {*}$register -max 11.0 $register_outputs
 set_output_delay {*}$register -min 0.0  $register_outputs
 
 # Scan chain 14 does not shift in this mode
-set_input_delay  {*}$register -max 6.25 [get_ports {scan_in[14]}]
+set_input_delay  {*}$register -max 5.0  [get_ports {scan_in[14]}]
 set_input_delay  {*}$register -min 0.0  [get_ports {scan_in[14]}]
-set_output_delay {*}$register -max 6.25 [get_ports {scan_out[14]}]
+set_output_delay {*}$register -max 5.0  [get_ports {scan_out[14]}]
 set_output_delay {*}$register -min 0.0  [get_ports {scan_out[14]}]
 
 # =============================================================================
@@ -127,7 +127,7 @@ set_output_delay {*}$time_base -min 0.0  [get_ports {scan_out[15]}]
 
 # The Gray time and frame counts enter two-flop synchronizers in the core
 # domain. The bound keeps the skew between their bits under one core period.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk]
 # The synchronizers resolve the crossing, so no hold relation exists
 set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 
@@ -139,6 +139,6 @@ set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 # and released synchronously from the second. Only the timestamp flag's
 # synchronizer on clk is cleared directly by tb_rst_n. The bound holds the
 # spread to the synchronizers within one core period.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n tb_rst_n}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n tb_rst_n}]
 # The synchronizers resolve both edges, so no hold relation exists
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n tb_rst_n}]

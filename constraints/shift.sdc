@@ -128,7 +128,7 @@ set_output_delay {*}$time_base -min 0.0  [get_ports {scan_out[15]}]
 
 # The Gray time and frame counts enter two-flop synchronizers in the core
 # domain. The bound keeps the skew between their bits under one core period.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk]
 # The synchronizers resolve the crossing, so no hold relation exists
 set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 

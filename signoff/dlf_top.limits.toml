@@ -13,25 +13,27 @@ ir_drop_pct = 3
 top_layer        = "met4"
 top_supply_layer = "met5"
 
-# Static IR drop at the slow corner, each SRAM taken at 3 mW
+# Static IR drop at the slow corner, each SRAM taken at 3 mW at 80 MHz,
+# scaled to 3.75 mW for full rate at 100 MHz
 [power]
 corner = "ss_100C_1v60"
-macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 3.0
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 3.75
 
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
+# 100 MHz grade from release 1.4 (80 MHz, 12.5 ns, up to release 1.3)
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 12.5
+period_ns      = 10.0
 uncertainty_ns = [0.05, 0.375]
 
 [[timing.clock]]
 name           = "cfg_clk"
 modes          = ["func"]
-period_ns      = 25.0
+period_ns      = 20.0
 uncertainty_ns = [0.05, 0.375]
 
 [[timing.clock]]
@@ -50,6 +52,9 @@ uncertainty_ns = [0.05, 0.375]
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
+
+# The SoC's delays stay as at 80 MHz, so the block takes the whole of the
+# shorter cycle
 
 # Engine streams
 [[timing.port]]

@@ -1,5 +1,5 @@
 # =============================================================================
-# dlf_top.toml    Sign-off of release 1.3
+# dlf_top.toml    Sign-off of release 1.4
 # =============================================================================
 
 include = ["signoff/dlf_top.limits.toml", "signoff/dlf_top.setup.toml"]
@@ -14,17 +14,17 @@ gds   = "build/flow/layout/dlf_top.gds"
 # Power on the workload at ss_100C_1v60
 # -----------------------------------------------------------------------------
 
-# Release 1.2: 27.874 mW (run r17)
+# Release 1.3's 22.0 mW goal at 80 MHz, the same energy a cycle
 [[goal]]
 figure = "clock_power_mw"
-max    = 22.0
+max    = 27.5
 
-# Release 1.2: 124.482 mW (run r17)
+# Release 1.3's 119.0 mW goal at 80 MHz, the same energy a cycle
 [[goal]]
 figure = "power_mw"
-max    = 119.0
+max    = 148.75
 
-# Release 1.2: 188106.25 ns (run r17), so the window is not shortened
+# Release 1.3's 15,048.5 cycles at 10 ns, so the window is not shortened
 [[goal]]
 figure = "workload_ns"
-min    = 188106.25
+min    = 150485.0

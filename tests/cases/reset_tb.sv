@@ -6,7 +6,7 @@
 
 module reset_tb;
 
-  localparam real CORE_PERIOD      = 12.5;
+  localparam real CORE_PERIOD      = 10.0;
   localparam real TIME_BASE_PERIOD = 40.0;
   localparam int  RESET_CYCLES     = 16;
   localparam int  CHECK_CYCLES     = 64;
