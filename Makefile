@@ -381,6 +381,20 @@ check-layout-fault: $(PLACED_DEF) $(SPARE_LIST) flow/check_layout.tcl tests/case
 	@echo "damaged layout failed as expected"
 
 # =============================================================================
+# Testbench at other periods
+# =============================================================================
+
+# Every locked run at 12.5 ns, where the resets are at their minimum lengths,
+# and at 9.7 ns, where the tb_clk edges step over every phase of clk
+BENCH_PERIODS := 12.5 9.7
+BENCH_DIR     := build/bench/periods
+
+.PHONY: check-bench-periods
+
+check-bench-periods: tests/bench_periods.sh
+	tests/bench_periods.sh rtl $(BENCH_DIR)/rtl $(BENCH_PERIODS)
+
+# =============================================================================
 # Checks of the routed block
 # =============================================================================
 
@@ -568,6 +582,7 @@ ci: tools-present $(if $(CHANGED),$(ECO_SOURCE)/.applied)
 	python3 -m unittest discover -s model -p 'test_*.py'
 	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/ci
 	$(MAKE) --no-print-directory mutant-proofs
+	$(MAKE) --no-print-directory check-bench-periods
 	$(MAKE) --no-print-directory place equiv check
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early
 
