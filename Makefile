@@ -386,13 +386,29 @@ check-layout-fault: $(PLACED_DEF) $(SPARE_LIST) flow/check_layout.tcl tests/case
 
 # Every locked run at 12.5 ns, where the resets are at their minimum lengths,
 # and at 9.7 ns, where the tb_clk edges step over every phase of clk
-BENCH_PERIODS := 12.5 9.7
-BENCH_DIR     := build/bench/periods
+BENCH_PERIODS   := 12.5 9.7
+BENCH_DIR       := build/bench/periods
+BENCH_FAULT     := tests/cases/sequence_reset_filter.patch
+BENCH_FAULT_DIR := $(BENCH_DIR)/fault
 
-.PHONY: check-bench-periods
+.PHONY: check-bench-periods check-bench-periods-fault
 
 check-bench-periods: tests/bench_periods.sh
 	tests/bench_periods.sh rtl $(BENCH_DIR)/rtl $(BENCH_PERIODS)
+
+# A copy whose packet sequence number is cleared only in the ninth cycle of a
+# core reset must fail at 12.5 ns, where the reset lasts eight
+check-bench-periods-fault: tests/bench_periods.sh $(BENCH_FAULT)
+	rm -rf $(BENCH_FAULT_DIR)
+	mkdir -p $(BENCH_FAULT_DIR)
+	cp -r rtl $(BENCH_FAULT_DIR)/
+	patch -p1 --no-backup-if-mismatch -d $(BENCH_FAULT_DIR) < $(BENCH_FAULT)
+	tests/bench_periods.sh $(BENCH_FAULT_DIR)/rtl $(BENCH_FAULT_DIR)/runs $(BENCH_PERIODS) > $(BENCH_FAULT_DIR)/check.log 2>&1; \
+	    status=$$?; cat $(BENCH_FAULT_DIR)/check.log; test $$status -eq 1
+	@! grep -qE "^[0-9.]+ +[a-z0-9_]+ +ERROR" $(BENCH_FAULT_DIR)/check.log || { echo "a run of the faulty copy gave no verdict"; exit 1; }
+	@grep -qE "^12\.5 +[a-z0-9_]+ +FAIL" $(BENCH_FAULT_DIR)/check.log || { echo "no run at 12.5 ns failed"; exit 1; }
+	@grep -q "BENCH FAIL .*packet_sequence" $(BENCH_FAULT_DIR)/check.log || { echo "no run failed on the sequence number"; exit 1; }
+	@echo "faulty copy failed as expected"
 
 # =============================================================================
 # Checks of the routed block
@@ -582,7 +598,7 @@ ci: tools-present $(if $(CHANGED),$(ECO_SOURCE)/.applied)
 	python3 -m unittest discover -s model -p 'test_*.py'
 	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/ci
 	$(MAKE) --no-print-directory mutant-proofs
-	$(MAKE) --no-print-directory check-bench-periods
+	$(MAKE) --no-print-directory check-bench-periods check-bench-periods-fault
 	$(MAKE) --no-print-directory place equiv check
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early
 
