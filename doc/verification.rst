@@ -414,6 +414,91 @@ rtl/, the behavioral models of kit cells in tb/models/ and the SRAM model
 of the PDK. ``python3 model/make_cases.py`` writes the case files again,
 and ``python3 model/test_dlf_model.py`` checks the model.
 
+5.1 Clock periods
+-----------------
+
+The sign-off runs every run of the bench at 10 ns, the period of ``clk``
+in design.json. The testbench sets its reset lengths in nanoseconds
+(``rst_n`` and ``cfg_rst_n`` 100 ns, ``tb_rst_n`` 160 ns) and keeps
+``tb_clk`` at 40 ns from 7.3 ns on, so the reset lengths in cycles and
+the phase of ``tb_clk`` against ``clk`` follow the period. At 10 ns the
+core resets last longer than their minimum lengths (Interface, section 7)
+and every ``tb_clk`` edge falls at one phase of ``clk``. ``make
+check-bench-periods`` therefore runs every run of design.json again at
+12.5 ns and 9.7 ns in the project's simulator (tests/bench_periods.sh),
+four runs side by side, and fails on any run that does not pass or gives
+no verdict. tb/run_bench.sh runs at 12.5 ns.
+
+The reset lengths and ``tb_clk`` phases of each period are listed below.
+Each reset is counted in cycles of its own clock, and a phase is the time
+from a ``clk`` rising edge to the next ``tb_clk`` rising edge.
+
+=======  ============  ==========  =============  ============  ===================================
+Period   Runs          ``rst_n``   ``cfg_rst_n``  ``tb_rst_n``  ``tb_clk`` phases
+=======  ============  ==========  =============  ============  ===================================
+10 ns    sign-off      10          5              4, minimum    one, 2.3 ns
+12.5 ns  period check  8, minimum  4, minimum     4, minimum    5, from 1.05 ns in steps of 2.5 ns
+9.7 ns   period check  10.3        5.15           4, minimum    97, from 0.05 ns in steps of 0.1 ns
+=======  ============  ==========  =============  ============  ===================================
+
+With a ``clk`` period *T*, ``clk`` rises at *T*/2 + *nT* and ``tb_clk`` at
+7.3 + 40\ *k* ns. From one ``tb_clk`` edge to the next the phase moves by
+*s* = 40 - ⌊40/*T*⌋·\ *T*, and the phases reached are 7.3 - *T*/2 plus
+the multiples of *g*, modulo *T*, where *g* is the largest value that
+divides both *T* and 40 ns.
+There are *T*/*g* of them, *g* apart, and the edges return to the first
+after *T*/*g* ``tb_clk`` cycles. At 10 ns *s* is 0, so every ``tb_clk``
+cycle holds exactly four ``clk`` cycles and its edge falls in the same
+half of ``cfg_clk``. The second period must be at most 10 ns with a ratio
+to 40 ns that is not whole. At 9.7 ns, *s* = 40 - 4 × 9.7 = 1.2 ns, and
+*g* = 0.1 ns because 400 and 97 have no common factor. The edges take 97
+phases 0.1 ns apart, from 0.05 ns to 9.65 ns, and repeat every 97
+``tb_clk`` cycles (3,880 ns or 400 ``clk`` cycles), about 31 times in the
+shortest run (latency). The 1.2 ns step crosses the ``clk`` period in 8 or
+9 ``tb_clk`` cycles, so even a reset window or a packet opening sees
+edges spread over the period, where 9.9 ns, with the same 0.1 ns grid,
+needs 25. In 12 of every 97 ``tb_clk`` cycles five ``clk`` edges fall
+instead of four, and the edges fall in both halves of ``cfg_clk``. No
+``tb_clk`` edge meets a ``clk`` rising edge, the nearest lie 0.05 ns on
+either side, so the simulator orders no edges of the two clocks in one
+time step.
+
+Every run passes at both periods. The two targets add about 15 s to CI
+(8.5 s for the check and 7.0 s for its fault run, measured from an empty
+build folder).
+
+``make check-bench-periods-fault`` applies
+tests/cases/sequence_reset_filter.patch to a copy of rtl/ and passes only
+when the check fails there at 12.5 ns with a bench verdict on the packet
+sequence number. The patch clears the sequence number only in the ninth
+cycle of a core reset, one more than the minimum, as a reset filter
+would. It is caught only by the runs at the minimum length, so it passes
+every run at 10 ns and at 9.7 ns, where the core reset lasts 10 cycles or
+more. The results of the patched copy are listed below.
+
+=========================  ==========  =====================================================
+Simulator                  Period      Runs that fail
+=========================  ==========  =====================================================
+project's, four-state      10 ns       none
+project's, four-state      9.7 ns      none
+project's, four-state      12.5 ns     all ten (``packet 0 packet_sequence x, expected 0``,
+                                       since the first reset leaves the number unknown)
+Verilator, two-state       12.5 ns     resets_core (``packet 5 packet_sequence 6, expected
+                                       0`` after a core reset at its minimum length)
+=========================  ==========  =====================================================
+
+The RTL runs show a phase only as the order of edges, that is which
+``clk`` edge first samples each change from the ``tb_clk`` domain, and
+have no metastability. Three copies with faults in the crossing pass
+every run at 10, 12.5 and 9.7 ns: one flop in place of two in the
+time-base synchronizers, the time-base and frame counts crossing in
+binary, and the timestamp flag cleared by a synchronous reset in place of
+its asynchronous one. The flag then falls two ``clk`` edges after
+``tb_rst_n``, long before a torn count reaches the core. The check cannot
+see the period that a run used, since the testbench prints none. The SRAM model's write times show it instead (the
+first write of the latency run at 3,046 ns at 10 ns, 2,955 ns at 9.7 ns
+and 3,807 ns at 12.5 ns).
+
 6 Mutants and coverage
 ======================
 
