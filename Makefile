@@ -50,7 +50,7 @@ NETLIST       := $(SYNTH_DIR)/$(TOP).v
 export TOP FAN_IN THREADS RTL_FILES NETLIST SYNTH_DIR LAYOUT_DIR REPORT_DIR IMAGE_DIR
 export PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB
 
-.PHONY: all ci tools-present readme-picture handoff synth floorplan place route gds timing images equiv check check-layout check-layout-fault \
+.PHONY: all ci path-groups tools-present readme-picture handoff synth floorplan place route gds timing images equiv check check-layout check-layout-fault \
         check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout signoff clean decap-cap
 .DELETE_ON_ERROR:
 
@@ -316,6 +316,32 @@ $(REPORT_DIR)/6_place_%.log: $(LAYOUT_DIR)/6_place.odb flow/timing.tcl constrain
 	STAGE=6_place MODE=$* $(call LAYOUT_RUN,$@,flow/timing.tcl) > /dev/null 2>&1 \
 	    || (tail -30 $@; exit 1)
 	@grep -h "^\[stage\]" $@
+
+# Setup and hold by path group on the routed block, setup at the slow
+# corner and hold at the fast one. PARASITICS names a folder of the
+# sign-off's extracted SPEF by corner in place of the flow's own.
+PARASITICS ?=
+PATH_DIR   := $(REPORT_DIR)/path_groups
+
+path-groups: $(FINAL_ODB) $(FINAL_SPEF)_max.spef flow/path_groups.tcl
+	@mkdir -p $(PATH_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        case $$corner in \
+	            slow) lib=$(SLOW_LIB); rc=max; extracted=ss_100C_1v60 ;; \
+	            fast) lib=$(FAST_LIB); rc=min; extracted=ff_n40C_1v95 ;; \
+	        esac; \
+	        spef=$(FINAL_SPEF)_$$rc.spef; \
+	        if [ -n "$(PARASITICS)" ]; then spef=$(PARASITICS)/$$extracted.spef; fi; \
+	        MODE=$$mode CELL_LIB=$$lib LAYOUT_DB=$(FINAL_ODB) SPEF=$$spef \
+	        PATH_REPORT=$(PATH_DIR)/$${mode}_$$corner.txt \
+	            $(call LAYOUT_RUN,$(PATH_DIR)/$${mode}_$$corner.log,flow/path_groups.tcl) > /dev/null 2>&1 \
+	            || { tail -5 $(PATH_DIR)/$${mode}_$$corner.log; status=1; }; \
+	        grep -h "^PATH GROUPS" $(PATH_DIR)/$${mode}_$$corner.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
 
 images: $(IMAGE_DIR)/6_place.png $(IMAGE_DIR)/7_cts.png $(BASE_IMAGE) $(FINAL_IMAGE)
 
