@@ -119,15 +119,23 @@ proc congested_edges {block} {
 # a run r12 trial one edge there came out one track over on a placement
 # that was clean before repair. Where no movable cell lies that near, as
 # beside the fixed trunk cells at a channel's mouth on run r20's third
-# placement, the next round looks a gcell further out.
+# placement, the next round looks a gcell further out. So does a round
+# after one whose padding left as many edges over, as at the soft-blocked
+# mouth of the clock trunk's channel on the third placement of run r26,
+# where the few cells within two gcells did not free the edge.
 proc relieve_congestion {block report rounds} {
     set padded {}
     set reach  1
+    set last   ""
     for {set round 1} {$round <= $rounds} {incr round} {
         set edges [congested_edges $block]
         if {$edges == 0} {
             return
         }
+        if {$last ne "" && $edges >= $last} {
+            incr reach
+        }
+        set last $edges
         set boxes {}
         foreach category [$block getMarkerCategories] {
             if {[$category getName] ne "Global route"} {
@@ -156,6 +164,7 @@ proc relieve_congestion {block report rounds} {
         puts [format "congestion round %d: %d edges over, %d cells padded" $round $edges [dict size $padded]]
         if {![dict size $padded]} {
             incr reach
+            set last ""
             continue
         }
         set_placement_padding -instances [dict keys $padded] -left 1 -right 1

@@ -70,7 +70,7 @@ set route_adjustments      {met1 0.2 met2 0.05 met3 0.0 met4 0.0}
 set route_overflow_limit   0
 
 # Rounds of padding around edges that stay over capacity after repair
-set congestion_rounds      3
+set congestion_rounds      5
 
 # Of the met4 tracks clear of the macros, every fourth, counted from the
 # die's first, is kept free for the SoC
