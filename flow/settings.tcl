@@ -268,9 +268,9 @@ set decap_dense_density    0.50
 
 # Decap needed by the whole block in pF, and by the logic in fF per um2 of
 # standard-cell area, which each street window needs for its own cells,
-# as derived from release 1.3's power by part (run r22)
-set decap_need             5920.0
-set decap_need_density     3.38
+# as derived at 100 MHz from release 1.4's power by part (run r25)
+set decap_need             4810.0
+set decap_need_density     2.66
 
 # =============================================================================
 # Scan
