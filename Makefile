@@ -593,7 +593,12 @@ clock-estimate: $(FINAL_ODB) $(SRAM_LIB) $(SRAM_LEF) flow/clock_estimate.tcl flo
 # =============================================================================
 
 PROJECT_CHECKS := check-layout check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout \
-                  mutant-proofs $(ECO_CHECKS)
+                  mutant-proofs check-bench-periods check-bench-periods-fault $(ECO_CHECKS)
+
+# Timing by path group and clock power by part, on the sign-off's own
+# parasitics and activity
+RELEASE_REPORTS := path-groups clock-power
+SIGNOFF_OUT     := build/signoff/$(basename $(notdir $(RELEASE_CONFIG)))
 
 # Every check runs, and the target fails if any did. SIGNOFF_FLAGS=--record
 # records a release run.
@@ -604,6 +609,10 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST) images
 	signoff run $(RELEASE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	for target in $(RELEASE_REPORTS); do \
+	    $(MAKE) --no-print-directory $$target PARASITICS=$(SIGNOFF_OUT)/parasitics SIGNOFF_POWER=$(SIGNOFF_OUT) \
+	        || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
