@@ -552,6 +552,51 @@ proc split_far {group cluster} {
     return [concat [list $near] [split_by_place $far $cluster]]
 }
 
+# A cluster with sinks in the street and in a macro row, or in both rows,
+# is split at the street's edges, and each side gets a leaf of its own at
+# its own centre. On one placement of run r20 a leaf straddled the north
+# row's edge with its pair in the row, 430 um from the street registers
+# that the load split left on it, and gave them 213.8 ps of clock-pin slew.
+# The first builds at 100 MHz had four or five such leaves on each of
+# four placements, driving write-port registers in the channels and SRAM
+# clock pins from the street or street registers from a channel, and on
+# the third one such a leaf gave 175.9 ps (run r26).
+proc side_of {y} {
+    global street_y0 street_y1
+    return [expr {$y < $street_y0 ? "south" : ($y > $street_y1 ? "north" : "street")}]
+}
+
+proc split_by_side {groups} {
+    set result {}
+    foreach group $groups {
+        set sides {}
+        foreach sink $group {
+            dict lappend sides [side_of [lindex $sink 2]] $sink
+        }
+        lappend result {*}[dict values $sides]
+    }
+    return $result
+}
+
+# Another root beside a tap's root, on the same trunk net, driving a group
+# of its items
+proc add_root {block root group name} {
+    set extra  [odb::dbInst_create $block [$root getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$extra findITerm A] connect [[$root findITerm A] getNet]
+    [output_iterm $extra] connect $output
+    foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lassign [$root getLocation] x y
+    $extra setLocation $x $y
+    $extra setPlacementStatus PLACED
+    lappend ::extra_roots $extra
+}
+
 proc build_local_tree {block root master leaf_masters cluster load fanout top_items root_fanout} {
     global clock_leaf_wire_cap
     set net   [[output_iterm $root] getNet]
@@ -570,11 +615,17 @@ proc build_local_tree {block root master leaf_masters cluster load fanout top_it
         }
     }
     set prefix [$root getName]
-    set groups [split_by_place $sinks $cluster]
+    set groups [split_by_side [split_by_place $sinks $cluster]]
     set leaves [drive_leaves $block $leaf_masters $net $groups $prefix 0]
-    foreach leaf $leaves {
+    set row_leaves {}
+    foreach leaf $leaves group $groups {
         lassign [$leaf getLocation] x y
-        lappend items [list [$leaf findITerm A] $x $y]
+        set side [side_of [lindex $group 0 2]]
+        if {$side eq "street"} {
+            lappend items [list [$leaf findITerm A] $x $y]
+        } else {
+            dict lappend row_leaves $side [list [$leaf findITerm A] $x $y]
+        }
     }
     for {set level 0} {[llength $items] > $top_items} {incr level} {
         set cells [drive_groups $block $master $net [split_by_place $items $fanout] ${prefix}_level_$level]
@@ -592,20 +643,15 @@ proc build_local_tree {block root master leaf_masters cluster load fanout top_it
     set index 0
     foreach group [lrange [split_by_place $items $root_fanout] 1 end] {
         incr index
-        set extra  [odb::dbInst_create $block [$root getMaster] ${prefix}_$index]
-        set output [odb::dbNet_create $block ${prefix}_${index}_out]
-        $output setSigType CLOCK
-        [$extra findITerm A] connect [[$root findITerm A] getNet]
-        [output_iterm $extra] connect $output
-        foreach item $group {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $output
-        }
-        lassign [$root getLocation] x y
-        $extra setLocation $x $y
-        $extra setPlacementStatus PLACED
-        lappend ::extra_roots $extra
+        add_root $block $root $group ${prefix}_$index
+    }
+    # The leaves in a macro row hang on a root of their own for each row,
+    # not on the street's levels. A leaf at a far SRAM clock pin on a level
+    # of eight street leaves put them 0.3 ns later, and the balance took
+    # the whole tree to 3.49 ns (run r26 trials).
+    dict for {side group} $row_leaves {
+        incr index
+        add_root $block $root $group ${prefix}_$index
     }
 
     set parts {}
