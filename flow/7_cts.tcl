@@ -561,9 +561,13 @@ proc split_far {group cluster} {
 # four placements, driving write-port registers in the channels and SRAM
 # clock pins from the street or street registers from a channel, and on
 # the third one such a leaf gave 175.9 ps (run r26).
+# An SRAM's clock pin on its edge facing the street lies 1.5 um outside it,
+# and its leaf's pair can only stand in the street, so a pin within the
+# edge margin counts as the street's
 proc side_of {y} {
-    global street_y0 street_y1
-    return [expr {$y < $street_y0 ? "south" : ($y > $street_y1 ? "north" : "street")}]
+    global street_y0 street_y1 clock_edge_margin
+    set margin [expr {round($clock_edge_margin * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [expr {$y < $street_y0 - $margin ? "south" : ($y > $street_y1 + $margin ? "north" : "street")}]
 }
 
 proc split_by_side {groups} {

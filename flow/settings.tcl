@@ -177,6 +177,9 @@ set clock_leaf_load        0.15
 set clock_leaf_reach       200.0
 set clock_leaf_wire_cap    0.000120
 
+# Clock pins this near a macro row's edge, in um, count as the street's
+set clock_edge_margin      5.0
+
 # A gate drives its registers itself where two copies hold them, each with
 # up to 8 registers within 150 um. The gate's output rises in 0.12 ns into
 # 0.035 pF and 0.16 ns into 0.05 pF at the typical corner (Liberty
