@@ -50,7 +50,7 @@ NETLIST       := $(SYNTH_DIR)/$(TOP).v
 export TOP FAN_IN THREADS RTL_FILES NETLIST SYNTH_DIR LAYOUT_DIR REPORT_DIR IMAGE_DIR
 export PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB
 
-.PHONY: all ci path-groups tools-present readme-picture handoff synth floorplan place route gds timing images equiv check check-layout check-layout-fault \
+.PHONY: all ci path-groups check-leaves check-leaves-fault tools-present readme-picture handoff synth floorplan place route gds timing images equiv check check-layout check-layout-fault \
         check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout signoff clean decap-cap
 .DELETE_ON_ERROR:
 
@@ -465,6 +465,25 @@ check-rules-fault: $(FINAL_DEF) flow/check_rules.tcl tests/cases/rules_damage.tc
 	done
 	@echo "damaged layout failed as expected"
 
+# Every clock leaf on one side of the macro rows' edges, and a leaf moved
+# across one that must fail
+LEAF_DAMAGED := $(CHECK_DIR)/leaves_damaged.def
+
+check-leaves: $(FINAL_DEF) flow/check_leaves.tcl
+	@mkdir -p $(CHECK_DIR)
+	FINAL_DEF=$(FINAL_DEF) $(OPENROAD) flow/check_leaves.tcl > $(CHECK_DIR)/leaves.log 2>&1; \
+	    status=$$?; sed -n '/^street from/,$$p' $(CHECK_DIR)/leaves.log; \
+	    grep -q "^LEAF CHECK PASS" $(CHECK_DIR)/leaves.log && test $$status -eq 0
+
+check-leaves-fault: $(FINAL_DEF) flow/check_leaves.tcl tests/cases/leaves_damage.tcl
+	@mkdir -p $(CHECK_DIR)
+	FINAL_DEF=$(FINAL_DEF) DAMAGED_DEF=$(LEAF_DAMAGED) $(OPENROAD) tests/cases/leaves_damage.tcl \
+	    > $(CHECK_DIR)/leaves_damage.log 2>&1 || (tail -20 $(CHECK_DIR)/leaves_damage.log; exit 1)
+	FINAL_DEF=$(LEAF_DAMAGED) $(OPENROAD) flow/check_leaves.tcl > $(CHECK_DIR)/leaves_damaged.log 2>&1; \
+	    status=$$?; grep -A3 "leaves in one side" $(CHECK_DIR)/leaves_damaged.log; test $$status -eq 1
+	@grep -q "^LEAF CHECK FAIL (1)" $(CHECK_DIR)/leaves_damaged.log || { echo "the damaged layout gave no one offender"; exit 1; }
+	@echo "damaged layout failed as expected"
+
 # Insertion delay and skew at each mode and corner, on extracted wires
 MODES   := func shift
 CORNERS := slow typical fast
@@ -592,7 +611,7 @@ clock-estimate: $(FINAL_ODB) $(SRAM_LIB) $(SRAM_LEF) flow/clock_estimate.tcl flo
 # Sign-off
 # =============================================================================
 
-PROJECT_CHECKS := check-layout check-rules check-rules-fault check-clocks check-scan check-reset check-final-layout \
+PROJECT_CHECKS := check-layout check-rules check-rules-fault check-leaves check-leaves-fault check-clocks check-scan check-reset check-final-layout \
                   mutant-proofs check-bench-periods check-bench-periods-fault $(ECO_CHECKS)
 
 # Timing by path group and clock power by part, on the sign-off's own

@@ -1,0 +1,44 @@
+# =============================================================================
+# leaves_damage.tcl    Routed layout with a leaf across a macro row's edge
+# =============================================================================
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(SRAM_LEF)
+read_def $::env(FINAL_DEF)
+
+set block [ord::get_db_block]
+
+# The clock pin of a register in a macro row moved onto a leaf in the street
+proc leaf_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+}
+
+set row    ""
+set street ""
+foreach inst [$block getInsts] {
+    if {![regexp {_leaf_[0-9]+_drive$} [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    foreach iterm [[leaf_net $inst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            if {$y < 508500 && $row eq ""} {
+                set row $iterm
+            } elseif {$y > 600000 && $y < 1400000 && $street eq ""} {
+                set street $inst
+            }
+        }
+    }
+}
+if {$row eq "" || $street eq ""} {
+    error "no row register or street leaf to damage"
+}
+$row disconnect
+$row connect [leaf_net $street]
+
+write_def $::env(DAMAGED_DEF)
