@@ -649,13 +649,19 @@ proc build_local_tree {block root master leaf_masters cluster load fanout top_it
         incr index
         add_root $block $root $group ${prefix}_$index
     }
-    # The leaves in a macro row hang on a root of their own for each row,
-    # not on the street's levels. A leaf at a far SRAM clock pin on a level
-    # of eight street leaves put them 0.3 ns later, and the balance took
-    # the whole tree to 3.49 ns (run r26 trials).
+    # Each leaf in a macro row hangs on a buffer of its own beside the root,
+    # on the root's net, and not on the street's levels. A leaf at a far
+    # SRAM clock pin on a level of eight street leaves put them 0.3 ns
+    # later, and the balance took the whole tree to 3.49 ns. Roots of their
+    # own on the trunk's tap nets made the taps 0.07 ns later, and a buffer
+    # for all of a row's leaves of one root drove 0.5 ns of slew into two
+    # leaves 900 um apart (run r26 trials).
+    lassign [$root getLocation] root_x root_y
     dict for {side group} $row_leaves {
-        incr index
-        add_root $block $root $group ${prefix}_$index
+        set cells [drive_groups $block $master $net [lmap item $group {list $item}] ${prefix}_${side}]
+        foreach cell $cells {
+            $cell setLocation $root_x $root_y
+        }
     }
 
     set parts {}
