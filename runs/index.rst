@@ -54,6 +54,17 @@ r22   whole sign-off,        +2.476     0      +0.132  0         0    891,869  P
                                                                                after (check fault, clash)
 r23   whole sign-off,        +2.476     0      +0.132  0         0    891,869  PASS; all project checks
       release 1.3                                                              pass; r22's routed DEF
+r24   partial sign-off,      -0.024     -0.05  +0.132  n/a       n/a  891,869  release 1.3 at 10 ns: 2
+      slack and sdc at 100                                                     SRAM inputs short
+      MHz, release 1.3
+r25   partial sign-off,      +0.743     0      +0.125  0         0    897,152  100 MHz met; clock targets
+      first build at 100                                                       and power goals met
+      MHz
+r26   routed builds, 4       +0.407 to  0      +0.111  0         0    n/a      round 1: slew fail, leaves
+      seeds, 4 threads,      +0.805                                            across the rows' edges;
+      tree trials                                                              round 2: all met
+r27   whole sign-off,        +0.582     0      +0.119  0         0    889,319  PASS; all project checks
+      release 1.4                                                              pass
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -79,6 +90,10 @@ on the two routed trials.
 
 Two seeds of r10 started detailed routing with one congested gcell edge
 each, by a trial setting, to give their clock figures.
+
+The slacks of r24 to r27 are ``signoff``'s at 100 MHz; r24's TNS is the
+sign-off's 0.0469 ns over two endpoints. The range of r26 spans both of
+its rounds.
 
 The slacks of r20 are ``signoff``'s, from its slack check alone on seeds
 2 to 4 of its last two rounds (seed 1 is run r21 in the third and run
