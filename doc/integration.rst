@@ -10,16 +10,15 @@ in the Detection List Framer Interface, and how it is built in the
 Detection List Framer Specification. This document gives what the SoC team
 needs to place the block, connect it and time it.
 
-The block's current release is release 1.3, new base layers with
-release 1.2's function, ports, pins and outline and a new clock network
-(section 14). Figures marked run r22 come from its first build. Run r23,
-its release run, rebuilt the same routed DEF with the same figures at
-commit 15f59b3: the sign-off command passed every check (SIGNOFF PASS)
-and every project check passed. Release 1.2 (run r17), a metal patch of
-release 1.1 (run r13) on the same base layers (section 13), and release
-1.0 (run r08) are signed off too. Figures marked with an earlier run hold for release 1.3
-where they do not depend on the clock network or the placement, which
-the text says. The tables said to be generated are written by
+The block's current release is release 1.4, the 100 MHz grade of release
+1.3's function, ports, pins and outline on new base layers (section 15).
+Figures marked run r27 come from its release run at commit 497968e: the
+sign-off command passed every check (SIGNOFF PASS) and every project
+check passed. Releases 1.3 (run r23), 1.2 (run r17, a metal patch of
+release 1.1's run r13, section 13) and 1.0 (run r08) are signed off too,
+at 80 MHz. Figures marked with an earlier run hold for release 1.4 where
+they depend neither on the clock network, the placement nor the clock
+period, which the text says. The tables said to be generated are written by
 flow/integration_tables.tcl from the routed DEF and the scan stitching
 report (``make integration-tables``), and every position is in microns from
 the block's origin.
@@ -164,8 +163,8 @@ section 2.
 ===========  ========================  ====================  ==========================================
 Clock        Functional mode           Scan shift            Source
 ===========  ========================  ====================  ==========================================
-``clk``      80 MHz (12.5 ns)          25 MHz (40 ns)        SoC PLL
-``cfg_clk``  40 MHz (25 ns)            25 MHz (40 ns)        ``clk`` divided by two in the SoC
+``clk``      100 MHz (10 ns)           25 MHz (40 ns)        SoC PLL
+``cfg_clk``  50 MHz (20 ns)            25 MHz (40 ns)        ``clk`` divided by two in the SoC
 ``tb_clk``   25 MHz (40 ns)            25 MHz (40 ns)        SoC timer, asynchronous to the other two
 ===========  ========================  ====================  ==========================================
 
@@ -185,12 +184,12 @@ the layout's own clock stage and balanced to their latest branch
 (Detection List Framer Specification, section 4.1). From release 1.3 the
 trunk's cuts follow the sinks' weight, so the taps move with the
 placement. ``cfg_clk`` has one tap beside the register file. On four
-placements of release 1.3's netlist with its pins the latest ``clk``
-register came at 3.194 to 3.253 ns at ss_100C_1v60 (runs r20 and r22),
-against 3.325 to 3.455 ns for release 1.1 (run r14).
+placements of release 1.4's netlist the latest ``clk`` register came at
+3.179 to 3.243 ns at ss_100C_1v60 (runs r26 and r27), against 3.194 to
+3.253 ns for release 1.3 (runs r20 and r22).
 
 The SoC balances its own clock tree against the block's insertion delays,
-given below for each edge (run r22, release 1.3). They were measured by the project's
+given below for each edge (run r27, release 1.4). They were measured by the project's
 clock check on the routed layout with extracted parasitics. The insertion
 delay is the latest arrival of the edge at a register or macro clock pin,
 counted from the clock port, with the 5% late derate. The skew is the
@@ -199,28 +198,29 @@ registers, from the sign-off report, is the point from which the port
 budgets of section 8 count. The functional and scan shift modes give the
 same figures.
 
-===========  ============  ===========  ===========  ===========  ===========  ============
-Clock        Corner        Insertion,   Skew,        Insertion,   Skew,        Mean
-                           rise (ns)    rise (ns)    fall (ns)    fall (ns)    arrival (ns)
-===========  ============  ===========  ===========  ===========  ===========  ============
-``clk``      ss_100C_1v60  3.246        0.365        3.029        0.375        2.932
-``clk``      tt_025C_1v80  1.801        0.206        1.709        0.200        1.667
-``clk``      ff_n40C_1v95  1.211        0.147        1.160        0.136        1.125
-``cfg_clk``  ss_100C_1v60  3.010        0.154        3.070        0.154        2.793
-``cfg_clk``  tt_025C_1v80  1.605        0.065        1.659        0.082        1.503
-``cfg_clk``  ff_n40C_1v95  1.056        0.037        1.098        0.052        0.993
-``tb_clk``   ss_100C_1v60  1.594        0.010        1.587        0.007        1.525
-``tb_clk``   tt_025C_1v80  0.906        0.008        0.906        0.005        0.870
-``tb_clk``   ff_n40C_1v95  0.615        0.007        0.624        0.004        0.590
-===========  ============  ===========  ===========  ===========  ===========  ============
+===========  ============  ==========  =========  ==========  =========  ============
+Clock        Corner        Insertion,  Skew,      Insertion,  Skew,      Mean
+                           rise (ns)   rise (ns)  fall (ns)   fall (ns)  arrival (ns)
+===========  ============  ==========  =========  ==========  =========  ============
+``clk``      ss_100C_1v60  3.243       0.473      3.070       0.485      2.868
+``clk``      tt_025C_1v80  1.800       0.254      1.724       0.259      1.632
+``clk``      ff_n40C_1v95  1.204       0.161      1.165       0.167      1.103
+``cfg_clk``  ss_100C_1v60  2.953       0.205      3.029       0.215      2.726
+``cfg_clk``  tt_025C_1v80  1.573       0.109      1.635       0.118      1.464
+``cfg_clk``  ff_n40C_1v95  1.037       0.072      1.082       0.078      0.969
+``tb_clk``   ss_100C_1v60  1.070       0.013      1.050       0.007      1.006
+``tb_clk``   tt_025C_1v80  0.614       0.008      0.602       0.005      0.580
+``tb_clk``   ff_n40C_1v95  0.420       0.006      0.418       0.004      0.397
+===========  ============  ==========  =========  ==========  =========  ============
 
 Every clock meets the specification's 3.5 ns and 0.6 ns on both edges at
 every corner. The largest insertion delay is that of the rising edge of
-``clk`` at ss_100C_1v60, which reaches its latest register 3.246 ns after
-the port, and the largest skew that of its falling edge, 0.375 ns. The
-registers' clock pins see at most 117.9 ps of slew at tt_025C_1v80,
-against the sign-off's 150 ps. ``tb_clk`` arrives 0.5 ns later than in
-release 1.2 (1.594 ns at ss), as its tree follows the released pins.
+``clk`` at ss_100C_1v60, which reaches its latest register 3.243 ns after
+the port, and the largest skew that of its falling edge, 0.485 ns. The
+registers' clock pins see at most 122.3 ps of slew at tt_025C_1v80,
+against the sign-off's 150 ps, and the SRAMs' clock pins at most
+114.7 ps. ``tb_clk`` arrives 0.52 ns earlier than in release 1.3 (1.070 ns
+at ss), as its tree follows the new placement.
 
 5.3 Skew between cfg_clk and clk
 --------------------------------
@@ -230,19 +230,22 @@ margin of paths from ``clk`` to ``cfg_clk`` and the setup margin of paths
 back, and an early edge does the reverse. The smallest of those slacks
 bounds the skew at the pins that the block tolerates beyond its clock
 uncertainty (0.375 ns for setup, 0.05 ns for hold). The bounds below were
-measured on the hand-off views of run r13 (``make handoff-check``), and
-were not measured again for release 1.3, whose clock tree differs.
+measured on the hand-off views of release 1.4 (run r27, ``make
+handoff-check``), with release 1.1's (run r13) beside them.
 
-=============  ==============================  ===============================
-Corner         ``cfg_clk`` later by at most    ``cfg_clk`` earlier by at most
-=============  ==============================  ===============================
-ss_100C_1v60   1.203 ns                        1.190 ns
-tt_025C_1v80   0.626 ns                        0.517 ns
-ff_n40C_1v95   0.386 ns                        0.294 ns
-=============  ==============================  ===============================
+=============  =========================  =========================  =======================
+Corner         ``cfg_clk`` later by at    ``cfg_clk`` earlier by at  Release 1.1, later and
+               most                       most                       earlier
+=============  =========================  =========================  =======================
+ss_100C_1v60   0.786 ns                   1.295 ns                   1.203 and 1.190 ns
+tt_025C_1v80   0.550 ns                   0.558 ns                   0.626 and 0.517 ns
+ff_n40C_1v95   0.342 ns                   0.282 ns                   0.386 and 0.294 ns
+=============  =========================  =========================  =======================
 
 The fast corner binds, so the SoC must deliver ``cfg_clk`` to the pin no
-more than 0.38 ns after and 0.29 ns before the matching ``clk`` edge.
+more than 0.34 ns after and 0.28 ns before the matching ``clk`` edge. At
+ss_100C_1v60 the later bound fell from 1.203 to 0.786 ns, as the paths
+from ``cfg_clk`` back to ``clk`` have 10 ns in place of 12.5 ns.
 
 6 Resets
 ========
@@ -287,7 +290,9 @@ The tester shifts at 25 MHz on all three clock ports with ``scan_en`` and
 =====================
 
 The budgets of each mode are given below, in ns, as the SoC's share of
-the clock period on its side of the pin. An input budget is the latest
+the clock period on its side of the pin. They are release 1.3's in ns at
+release 1.4's faster clocks, so the block takes the whole of the shorter
+cycle, and only the scan ports' quarter of a period shrank. An input budget is the latest
 time after the clock edge at which the SoC presents the input at the pin,
 and an output budget is the time that the SoC's path from the pin to its
 own register needs. Each budget counts from the mean arrival of the clock
@@ -302,13 +307,13 @@ Packet stream        ``m_pkt_*``, in and out    ``clk``      6.25             6.
 AXI4-Lite            ``s_axil_*``, in and out   ``cfg_clk``  11.0             11.0
 Interrupt            ``irq``, out               ``cfg_clk``  11.0             11.0
 Frame sync           ``frame_sync``, in         ``tb_clk``   18.0             18.0
-Scan chains 0 to 13  ``scan_in``, ``scan_out``  ``clk``      3.125            10.0
-Scan chain 14        ``scan_in``, ``scan_out``  ``cfg_clk``  6.25             10.0
+Scan chains 0 to 13  ``scan_in``, ``scan_out``  ``clk``      2.5              10.0
+Scan chain 14        ``scan_in``, ``scan_out``  ``cfg_clk``  5.0              10.0
 Scan chain 15        ``scan_in``, ``scan_out``  ``tb_clk``   10.0             10.0
 ===================  =========================  ===========  ===============  ===============
 
 The resets have no budget. Inside the block each is bounded to one
-``clk`` period (12.5 ns) from its pin to its synchronizers in the
+``clk`` period (10 ns) from its pin to its synchronizers in the
 functional mode and to 40 ns in the scan shift mode. The constraints
 take every input other than a clock as driven by a
 sky130_fd_sc_hd__buf_4 and every output as loaded with 20 fF. A weaker
@@ -319,35 +324,35 @@ driver or a heavier load must be checked with the block's timing views.
 
 On the testbench's sustained workload (run ``workload``, one detection
 per ``clk`` cycle) the block draws the power below, in the functional mode
-at ss_100C_1v60 (run r22, sign-off power check, with release 1.2's run
-r17 beside it). The SRAMs are taken at their Liberty figures plus 3 mW
-each, so the figures are estimates (section 11).
+at ss_100C_1v60 (run r27 at 100 MHz, sign-off power check, with release
+1.3's run r22 at 80 MHz beside it). The SRAMs are taken at their Liberty
+figures plus 3.75 mW each at 100 MHz (3 mW at 80 MHz), so the figures are
+estimates (section 11).
 
-====================  ==============  ==============
-Part                  Release 1.3     Release 1.2
-                      (mW, r22)       (mW, r17)
-====================  ==============  ==============
-Eight SRAM macros     59.6            59.6
-Clock network         21.9            27.9
-Sequential cells      24.8            24.8
-Combinational logic   12.6            12.2
-Total                 118.9           124.5
-====================  ==============  ==============
+===================  ===========  ===========
+Part                 Release 1.4  Release 1.3
+                     (mW, r27)    (mW, r22)
+===================  ===========  ===========
+Eight SRAM macros    74.4         59.6
+Clock network        27.1         21.9
+Sequential cells     31.0         24.8
+Combinational logic  15.6         12.6
+Total                148.1        118.9
+===================  ===========  ===========
 
-Leakage takes 0.7 mW of the total. The clock network draws 6.0 mW less
-than in release 1.2, mostly for fewer copies of the clock gates and fewer
-cells in the levels and balancing of the trees (Detection List Framer
-Specification, section 5.7).
+Leakage takes 0.7 mW of the total. The energy a cycle is release 1.3's
+within 0.4% (1.481 against 1.486 nJ), so the power follows the clock.
 
 The block carries its own decoupling for the burst of current after each
-``clk`` edge: 9.96 nF in 270,438 decap cells of the kit (run r22), against
-the 5.92 nF that the Detection List Framer Specification, section 5.7,
-derives for a supply droop of 3% (48 mV) at release 1.3's 118.9 mW. They
-fill every row gap of three sites or more, first beside the clock tree
-and in the densest windows of the street. Their leakage is 0.95 uW at
-ss_100C_1v60. The SoC's own supply network and package must still deliver
-the cycle's average current of 74 mA, since the decap holds the block only
-within a cycle.
+``clk`` edge: 9.97 nF in 270,766 decap cells of the kit (run r27), against
+the 4.81 nF that the Detection List Framer Specification, section 5.7,
+derives for a supply droop of 3% (48 mV) at 100 MHz. With the decap
+placed the droop over the burst is 25 mV (1.6%). The cells fill every row
+gap of three sites or more, first beside the clock tree and in the
+densest windows of the street. Their leakage is 0.95 uW at ss_100C_1v60.
+The SoC's own supply network and package must still deliver the cycle's
+average current of 93 mA, since the decap holds the block only within a
+cycle.
 
 10 Hand-off views
 =================
@@ -517,3 +522,63 @@ Block power on the workload        124.5 mW       118.9 mW
 Clock network                      27.9 mW        21.9 mW
 ``clk`` insertion, rising edge     3.325 ns       3.246 ns
 =================================  =============  =============
+
+15 Release 1.4
+==============
+
+Release 1.4 is the block's 100 MHz grade: release 1.3's function, ID,
+outline, pins and macros, signed off with ``clk`` at 10 ns and
+``cfg_clk`` at 20 ns on new base layers (run r27). The SoC's port delays
+are those of release 1.3 in ns (section 8), so the block takes the whole
+of the shorter cycle on its side.
+
+No register, reset value or output changes, so software reads the same
+``ID`` (0x444C4602) on releases 1.2, 1.3 and 1.4. The ``ID`` names the
+function seen at the ports and registers, and the faster grade does not
+change it. A driver that needs to know the grade reads it from the SoC's
+clock configuration.
+
+The LEF abstract keeps release 1.3's size, pins and obstructions (run
+r27), so the SoC's floorplan needs no change. The timing views, SPEF,
+netlist and GDS are new, and the SDC of the functional mode carries the
+new periods. The SoC's clock tree is balanced against the insertion
+delays of section 5.2, and its power budget takes the figures of section
+9, which are higher at 100 MHz.
+
+The hand-off views that differ from release 1.3's:
+
+* LEF abstract: the size, the pins (names, layers, shapes and places) and
+  the obstructions are release 1.3's, line for line. The 3,213 lines that
+  differ are all ANTENNA lines of the pins, which follow the new wiring.
+* Liberty at ss_100C_1v60 and ff_n40C_1v95: the same 1,723 arcs, written
+  with the 100 MHz constraints on the new placement and tree.
+  ``python3 flow/compare_liberty.py`` on the two releases' slow views
+  gives a mean change of +0.002 ns and 1,132 arcs moved by more than
+  0.1 ns. The register file's address inputs need up to 1.94 ns less
+  setup (``s_axil_araddr[7]``, 4.078 to 2.142 ns), the engine inputs up to
+  0.87 ns more hold (``s_eng1_tdata[24]``, 0.924 to 1.793 ns) and
+  ``scan_out[3]``'s clock-to-output grows by 0.95 ns. The sign-off's port
+  budgets (sdc and constrained checks) pass at 100 MHz.
+* SDC of each mode: the functional mode's clocks at 10, 20 and 40 ns, the
+  one-period bounds at 10 ns and the scan ports' budgets at a quarter of
+  the new periods, with the registers that each budget names as its
+  ``-reference_pin`` chosen by the new tree.
+* Netlist, SPEF, DEF, GDS and the layout database: new synthesis,
+  placement, tree, repair and routing.
+
+The skew that the block tolerates between ``cfg_clk`` and ``clk`` at the
+pins is 0.34 ns late and 0.28 ns early at ff_n40C_1v95 (section 5.3),
+against 0.39 and 0.29 ns for release 1.1. Releases 1.0 to 1.3 are the
+80 MHz grade, and their views and constraints stay as they were
+released.
+
+=================================  =============  =============
+Figure, ss_100C_1v60               Release 1.3    Release 1.4
+=================================  =============  =============
+Core clock                         80 MHz         100 MHz
+Block power on the workload        118.9 mW       148.1 mW
+Clock network                      21.9 mW        27.1 mW
+``clk`` insertion, rising edge     3.246 ns       3.243 ns
+Setup slack (``signoff``)          +2.476 ns      +0.582 ns
+=================================  =============  =============
+

@@ -26,8 +26,8 @@ The main figures are listed below.
 ==================================  ========================================
 Figure                              Value
 ==================================  ========================================
-Core clock ``clk``                  80 MHz (12.5 ns)
-Register clock ``cfg_clk``          40 MHz, ``clk`` divided by 2
+Core clock ``clk``                  100 MHz (10 ns), from release 1.4
+Register clock ``cfg_clk``          50 MHz, ``clk`` divided by 2
 Time-base clock ``tb_clk``          25 MHz, asynchronous
 Merge throughput                    1 detection per ``clk`` cycle, sustained
 Tile close to first detection beat  at most 16 ``clk`` cycles, block idle
@@ -217,6 +217,10 @@ Packetizer, header beat then first data beat    3
 Total, against 16 allowed                       12
 ==============================================  ======
 
+The bench's latency run measures 14 cycles at ``FAN_IN`` = 16, in every
+release. Release 1.4 closes 100 MHz with no new pipeline stage, so the
+table stands as it is (run r27 measured 14 cycles at 10 ns).
+
 2.10 Register file and counters
 -------------------------------
 
@@ -273,10 +277,14 @@ is listed as a macro pin limit.
 ===========  =======  =========================  ===================
 Clock        Period   Source                     Registers behind it
 ===========  =======  =========================  ===================
-``clk``      12.5 ns  SoC PLL                    data path, counters
-``cfg_clk``  25 ns    SoC, ``clk`` divided by 2  register file
+``clk``      10 ns    SoC PLL                    data path, counters
+``cfg_clk``  20 ns    SoC, ``clk`` divided by 2  register file
 ``tb_clk``   40 ns    SoC timer, asynchronous    time base
 ===========  =======  =========================  ===================
+
+Release 1.4 is the block's 100 MHz grade. Releases 1.0 to 1.3 signed off
+with ``clk`` at 12.5 ns and ``cfg_clk`` at 25 ns, with the same port
+delays in ns (section 7).
 
 ``clk`` and ``cfg_clk`` are timed as one synchronous pair. The only
 crossings between ``tb_clk`` and ``clk`` are the two Gray counts and the
@@ -311,7 +319,18 @@ takes 0.16 ns, and the clock-pin slew limit there is 150 ps. The leaf
 drivers and the clock gates are grouped in turn, level by level, into
 groups of up to 12 behind a sky130_fd_sc_hd__clkbuf_16, until at most 24
 cells remain at the top. Roots of sky130_fd_sc_hd__clkinv_8 beside the
-tap, on the same trunk net, drive six of them each. The tree builder
+tap, on the same trunk net, drive six of them each.
+
+No leaf straddles a macro row's edge. A cluster with clock pins in the
+street and in a macro row (write-port registers in the channels and
+margins, and the SRAM clock pins on a macro's far edge) is split at the
+street's edge, and each side's part gets its own pair at its own centre.
+A pin within 5 um of the edge, as an SRAM clock pin on the edge facing
+the street is, counts as the street's. Each leaf in a row hangs on a
+clkbuf_16 of its own beside its tap's root, on the root's net, since a
+row leaf on a level of street leaves delayed them all and the balance
+then delayed the whole tree (run r26). ``make check-leaves`` checks every
+leaf pair, gated ones included, against the edges. The tree builder
 grows the ``tb_clk`` tree, whose 132 registers lie within 400 um of its
 input buffer.
 
@@ -355,17 +374,17 @@ logic between them.
 Insertion delay is the latest arrival at a register or macro clock pin at
 the slow corner with the 5% late derate, and must stay within 3.5 ns, and
 skew, the spread of the arrivals without the derates, within 0.6 ns.
-Release 1.3 holds both 5% inside those limits, and the clock-pin slew 5%
-inside the sign-off's 150 ps, on its own placement and on three others
-drawn with the placer's seed (section 7). At the slow corner the trunk
-takes some 1.1 ns from the input buffer to the taps and the trees behind
-the taps about 1.7 ns. In release 1.3 (run r22) ``clk`` reaches its latest
-register 3.246 ns after the port, with 0.365 ns of skew on the rising
-edge and 0.375 ns on the falling one, and the clock pins see at most
-117.9 ps of slew at tt_025C_1v80; release 1.2 (run r17) had 3.325 ns,
-0.400 ns, 0.508 ns and 132.5 ps. On the three other placements the
-latest register came at 3.194 to 3.253 ns, with at most 0.445 ns of skew
-and 133.7 ps of slew (run r20).
+Releases 1.3 and 1.4 hold both 5% inside those limits, and the clock-pin
+slew 5% inside the sign-off's 150 ps, on the release's placement and on
+three others drawn with the placer's seed (section 7). At the slow corner
+the trunk takes some 1.1 ns from the input buffer to the taps and the
+trees behind the taps about 1.7 ns. In release 1.4 (run r27) ``clk``
+reaches its latest register 3.243 ns after the port, with 0.473 ns of
+skew on the rising edge and 0.485 ns on the falling one, and the clock
+pins see at most 122.3 ps of slew at tt_025C_1v80; release 1.3 (run r22)
+had 3.246 ns, 0.365 ns, 0.375 ns and 117.9 ps. On the three other
+placements the latest register came at 3.179 to 3.204 ns, with at most
+0.442 ns of skew and 133.4 ps of slew (run r26).
 
 4.2 Resets
 ----------
@@ -577,7 +596,8 @@ The mix below gives the cells of a cluster whose area holds the mean
 number of standard cells, and the count of each in run r13, the release
 run of release 1.1. Its 888 spares are 1.0% of those logic cells, and
 they come with 238 tie cells. Release 1.3's placement holds 862 spares,
-150 of them flops, with 226 tie cells in the same 49 clusters (run r22).
+150 of them flops, with 226 tie cells in the same 49 clusters (run r22),
+and release 1.4's 882, 155 of them flops, with 236 tie cells (run r27).
 
 ==========  =========================  ============  ============
 Function    Master                     Mean cluster  Run r13
@@ -699,32 +719,38 @@ cell area counts no fill, tap or decap cell.
 5.7 Power and decoupling
 ------------------------
 
-On the testbench's sustained workload the block draws 118.9 mW in the
-functional mode at ss_100C_1v60 (release 1.3, run r22, sign-off power
-check), against 124.5 mW in release 1.2 (run r17) and 116.3 mW in release
-1.0 (run r08). The SRAMs are taken at their Liberty figures plus 3 mW
-each. The clock network, every cell whose output carries a clock, drew
-27.87 mW in release 1.2 and draws 21.90 mW in release 1.3.
+On the testbench's sustained workload the block draws 148.1 mW in the
+functional mode at ss_100C_1v60 and 100 MHz (release 1.4, run r27,
+sign-off power check), with the SRAMs taken at their Liberty figures plus
+3.75 mW each. At 80 MHz, with 3 mW for each SRAM, release 1.3 drew
+118.9 mW (run r22), release 1.2 124.5 mW (run r17) and release 1.0
+116.3 mW (run r08). Release 1.4 draws release 1.3's energy a cycle
+within 0.4%. The clock network, every cell whose output carries a
+clock, drew 27.87 mW in release 1.2 and 21.90 mW in release 1.3, and
+draws 27.07 mW in release 1.4, 21.66 mW at 80 MHz's rate.
 
 Release 1.2's clock power was broken down by part before any change
-(run r18), and release 1.3's the same way (``make clock-power``, which
-fails where the parts miss the check's clock power by 1%). The parts are
-given below by the names that the clock tree stage gives its cells.
+(run r18), and releases 1.3 and 1.4 the same way (``make clock-power``,
+which fails where the parts miss the check's clock power by 1%). The
+parts are given below by the names that the clock tree stage gives their
+cells, release 1.4's at 100 MHz. Its trees behind the taps hold the
+buffers of the leaves in the macro rows (section 4.1), and its balance
+needed 247 delay cells where release 1.3's needed 420.
 
-=================================  ==================  ==================
-Part                               Release 1.2 (r18)   Release 1.3 (r22)
-                                   cells, mW           cells, mW
-=================================  ==================  ==================
-Port buffers and core clock trunk  11, 0.478           11, 0.557
-Trees behind the taps              282, 9.082          162, 4.805
-Leaf inverter pairs                786, 12.509         794, 12.131
-Clock gates and copies             1,408, 3.679        721, 2.417
-Gated leaf inverter pairs          none                922, 0.218
-Balancing delay cells and buffers  451, 2.053          420, 1.671
-Test clock tree                    8, 0.072            11, 0.099
-Other clock cells                  none                1, 0.001
-Clock network                      2,946, 27.874       3,042, 21.899
-=================================  ==================  ==================
+=================================  =================  =================  =================
+Part                               Release 1.2 (r18)  Release 1.3 (r22)  Release 1.4 (r27)
+                                   cells, mW          cells, mW          cells, mW
+=================================  =================  =================  =================
+Port buffers and core clock trunk  11, 0.478          11, 0.557          11, 0.694
+Trees behind the taps              282, 9.082         162, 4.805         174, 6.798
+Leaf inverter pairs                786, 12.509        794, 12.131        802, 15.086
+Clock gates and copies             1,408, 3.679       721, 2.417         696, 2.961
+Gated leaf inverter pairs          none               922, 0.218         878, 0.263
+Balancing delay cells and buffers  451, 2.053         420, 1.671         247, 1.201
+Test clock tree                    8, 0.072           11, 0.099          8, 0.071
+Other clock cells                  none               1, 0.001           none
+Clock network                      2,946, 27.874      3,042, 21.899      2,816, 27.073
+=================================  =================  =================  =================
 
 Of release 1.3's 21.899 mW, 6.830 mW is the cells' internal power, 15.029
 mW the switching of their nets and 0.041 mW leakage (27.874 mW was
@@ -771,68 +797,86 @@ by gate name in the RTL, so that it holds for a new tree. On release
 30.09 mW on global routes at maximum RC, against the sign-off's
 27.87 mW (run r18). On release 1.3 the stages read 22.31 mW on placed wires
 at the tree stage and 23.75 mW on global routes at maximum RC, against the
-sign-off's 21.90 mW (run r22).
+sign-off's 21.90 mW (run r22), and on release 1.4 27.50 and 29.36 mW
+against 27.07 mW (run r27).
 
 The block's burst of current after each rising edge of ``clk`` must come
 from capacitance on the die, as the supply behind the block's pins is
 taken to deliver the cycle's average current and not its peak. At
-1.60 V and 80 MHz the 118.9 mW of release 1.3 is 929 pC a cycle. Decap
+1.60 V and 100 MHz the 147.69 mW of release 1.4's first build (run r25)
+is 923 pC a cycle, about what release 1.3's 118.9 mW was at 80 MHz. Decap
 cells in the row gaps hold most of the burst, and the load of the cells
 at rest adds some.
 
 The burst is taken as the first 2.5 ns after the edge reaches the
-registers, a fifth of the cycle, in which the registers switch and the
-SRAMs start their access. It holds three quarters of the clock network's
-charge, since the tree's last nets rise with the clock and draw their
-charge on the rising edge, and half of every other part's. The supply
-delivers a fifth of the cycle's charge in that time. The charge above
-the average is given below by part, from the power of run r22.
+registers, in which the registers switch and the SRAMs start their
+access, a quarter of the cycle at 100 MHz (a fifth at 80 MHz). It holds
+three quarters of the clock network's charge, since the tree's last nets
+rise with the clock and draw their charge on the rising edge, and half of
+every other part's. The supply delivers a quarter of the cycle's charge
+in that time. The charge above the average is given below by part, from
+the power of run r25.
 
-=====================  ==========  ===============  ==========  ==============
-Part                   Power (mW)  Charge a cycle   Share in    Charge above
-                                   (pC)             the burst   average (pC)
-=====================  ==========  ===============  ==========  ==============
-Clock network          21.90       171.1            0.75        94.1
-Sequential cells       24.82       193.9            0.50        58.2
-Combinational logic    12.58       98.3             0.50        29.5
-SRAM macros            59.56       465.3            0.50        139.6
-Total                  118.86      928.6                        321.3
-=====================  ==========  ===============  ==========  ==============
-
-The supply may droop by 3% (48 mV) during the burst. In the kit's
-Liberty at 100 C, the middle of the delay tables of inv_2, nand2_1, buf_4
-and dfxtp_1 is 31 to 68% slower at 1.40 V than at 1.60 V, 48% on average,
-which is 3.8% of delay for each 1% of supply. A droop of 3% over the
-whole burst therefore costs a path at most 11% of 2.5 ns, 0.29 ns, an
-eighth of the worst setup slack of run r22 (+2.476 ns).
+===================  ==========  ==============  =========  ============
+Part                 Power (mW)  Charge a cycle  Share in   Charge above
+                                 (pC)            the burst  average (pC)
+===================  ==========  ==============  =========  ============
+Clock network        26.53       165.8           0.75       82.9
+Sequential cells     30.99       193.7           0.50       48.4
+Combinational logic  15.76       98.5            0.50       24.6
+SRAM macros          74.41       465.1           0.50       116.3
+Total                147.69      923.1                      272.2
+===================  ==========  ==============  =========  ============
 
 The signal nets outside the clock network load their drivers with
-1,675 pF (run r22, maximum RC, as reported by the final stage). The
-switching power of 25.3 mW charges only 124 pF of it in a cycle, clock
+1,726 pF (run r25, maximum RC, as reported by the final stage). The
+switching power of 31.7 mW charges only 124 pF of it in a cycle, clock
 nets included. A net at rest holds the part of its load that faces the
 opposite rail between the supplies, through its driver. Half of the load
-at rest is counted, 0.78 nF. The SRAM view states no supply capacitance,
-so the macros are given none. The need that follows is listed below.
+at rest is counted, 0.86 nF. The SRAM view states no supply capacitance,
+so the macros are given none. For a droop of 3% (48 mV) the need is
+listed below.
 
-======================================  ======================================
-Quantity                                Value
-======================================  ======================================
-Logic, 181.8 pC over 48 mV              3.79 nF
-Logic, load of the cells at rest        0.78 nF
-Logic, decap                            3.01 nF, 3.38 fF per um2 of cell area
-SRAM macros, 139.6 pC over 48 mV        2.91 nF
-Decap need of the block                 5.92 nF
-======================================  ======================================
+================================  =====================================
+Quantity                          Value
+================================  =====================================
+Logic, 156.0 pC over 48 mV        3.25 nF
+Logic, load of the cells at rest  0.86 nF
+Logic, decap                      2.39 nF, 2.66 fF per um2 of cell area
+SRAM macros, 116.3 pC over 48 mV  2.42 nF
+Decap need of the block           4.81 nF
+================================  =====================================
 
-Release 1.0's 116.3 mW gave 5.70 nF. The final stage fails where the
-decap placed is below the need. Run r22 ran it with 5.79 nF, derived the
-same way from an earlier build's 117.0 mW (run r20). The flow now
-carries the 5.92 nF above, and run r23 built the same layout with it
-(9.96 nF placed). The
-logic's need is shared out by standard-cell area, so each 100 um window
-of the street needs 3.38 fF for each um2 of its cells, 18.6 pF at the
-placement's density limit of 0.55. The SRAMs' need counts
+At 80 MHz release 1.3's 118.9 mW gave 5.92 nF, since the supply then
+delivered a fifth of the charge in the burst. The final stage fails where
+the decap placed is below the need, and the flow carries the 4.81 nF
+above. The logic's need is shared out by standard-cell area, so each
+100 um window of the street needs 2.66 fF for each um2 of its cells,
+14.6 pF at the placement's density limit of 0.55. The SRAMs' need counts
 towards the block's total only.
+
+In the kit's Liberty at 100 C, the middle of the delay tables of inv_2,
+nand2_1, buf_4 and dfxtp_1 is 31 to 68% slower at 1.40 V than at 1.60 V,
+48% on average, which is 3.8% of delay for each 1% of supply. A droop
+over the whole burst therefore costs a path at most 3.8 times the droop
+in percent of 2.5 ns. At 80 MHz the 3% that the need allows cost 0.29 ns,
+an eighth of release 1.3's setup slack of +2.476 ns. At 100 MHz the
+slack is far smaller, so the droop is derived for the decap actually
+placed, and the release's setup slack must cover its cost (section 7).
+The release's own figures are listed below. Its slack covers the
+droop's cost 3.9 times over, and a droop of the full 3% (0.29 ns) would
+be covered too.
+
+=======================================  =====================
+Quantity                                 Release 1.4 (run r27)
+=======================================  =====================
+Power on the workload, charge a cycle    148.11 mW, 925.7 pC
+Charge above the average in the burst    273.7 pC
+Decap placed, load of the cells at rest  9.97 nF, 0.86 nF
+Droop over the burst                     25.3 mV, 1.58%
+Cost to a path, 3.8 x 1.58% of 2.5 ns    0.150 ns
+Worst setup slack at ss (``signoff``)    +0.582 ns
+=======================================  =====================
 
 The decap cells of the kit were measured with ngspice on the kit's own
 netlist and device models (tt corner, 25 C, 1.60 V across the cell, supply
@@ -869,45 +913,47 @@ ECO stage therefore takes every decap out before each repair and fills
 the gaps again once the cells are legal, before its detailed routing. The
 routing stage does the same around its own antenna repair.
 
-The decap placed in run r22, release 1.3's first build, whose layout run
-r23 rebuilt byte for byte, is given below,
-with that of run r13 (release 1.1) beside it.
+The decap placed in run r27, release 1.4's release run, is given below,
+with that of run r22 (release 1.3, whose layout run r23 rebuilt byte for
+byte) beside it.
 
-=====================================  ================================  ================================
-Quantity                               Run r22                           Run r13
-=====================================  ================================  ================================
-Decap cells                            270,438 (145,436 decap_12,        271,524 (145,666 decap_12,
-                                       54,992 decap_8, 18,433 decap_6,   55,110 decap_8, 18,866 decap_6,
-                                       12,420 decap_4, 39,157 decap_3),  12,490 decap_4, 39,392 decap_3),
-                                       3.08 mm2                          3.09 mm2
-Capacitance                            9.96 nF against the need of       9.99 nF against the need of
-                                       5.92 nF                           5.70 nF
-Within 10 um of the clock tree         1.26 nF                           1.45 nF
-Street windows of density 0.50 or      56 windows, the least 9.7 pF      60 windows, the least 10.3 pF
-more                                   against its share of 19.1 pF      against its share of 18.8 pF
-                                       (51%), 71% with its eight         (55%), 69% with its eight
-                                       neighbours                        neighbours
-Leakage of the decap cells             0.95 uW at ss_100C_1v60           0.96 uW at ss_100C_1v60
-Power on the workload, ss_100C_1v60    118.9 mW                          124.5 mW
-Router markers, wiring faults          0 and 0 in every stage            0 and 0 in every stage
-Trunks, padding, reserved tracks       0, 0 and 0 (rule check)           0, 0 and 0 violations
-Placement, grid, routing, DRC, LVS     passed (``signoff``)              passed (``signoff``)
-=====================================  ================================  ================================
+===================================  ================================  ================================
+Quantity                             Run r27                           Run r22
+===================================  ================================  ================================
+Decap cells                          270,766 (145,372 decap_12,        270,438 (145,436 decap_12,
+                                     55,107 decap_8, 18,810 decap_6,   54,992 decap_8, 18,433 decap_6,
+                                     12,512 decap_4, 38,965 decap_3),  12,420 decap_4, 39,157 decap_3),
+                                     3.08 mm2                          3.08 mm2
+Capacitance                          9.97 nF against the need of       9.96 nF against the need of
+                                     4.81 nF at 100 MHz                5.92 nF at 80 MHz
+Within 10 um of the clock tree       1.34 nF                           1.26 nF
+Street windows of density 0.50 or    64 windows, the least 10.3 pF     56 windows, the least 9.7 pF
+more                                 against its share of 15.5 pF      against its share of 19.1 pF
+                                     (66%), 89% with its eight         (51%), 71% with its eight
+                                     neighbours                        neighbours
+Leakage of the decap cells           0.95 uW at ss_100C_1v60           0.95 uW at ss_100C_1v60
+Power on the workload, ss_100C_1v60  148.1 mW at 100 MHz               118.9 mW at 80 MHz
+Router markers, wiring faults        0 and 0 in every stage            0 and 0 in every stage
+Trunks, padding, reserved tracks     0, 0 and 0 (rule check)           0, 0 and 0 (rule check)
+Placement, grid, routing, DRC, LVS   passed (``signoff``)              passed (``signoff``)
+===================================  ================================  ================================
 
-The clock tree of release 1.3 has fewer cells, so fewer gaps lie within
-10 um of it.
+The clock tree of release 1.3 has fewer cells than release 1.1's, so
+fewer gaps lie within 10 um of it.
 
 A trial build of commit 86c9267 with run r08's clock tree placed 9.97 nF
 and gave 116.25 mW against run r08's 116.27 mW, which shows the decap's
 own share of the power.
 
-The densest windows hold 51% or more of their share in run r22 (55% in
-run r13, 57 to 87% in the trial build), as their gaps are few and narrow. Neighbouring windows are joined by three
+The densest windows hold 66% or more of their share in run r27, whose
+shares follow the lower need of 100 MHz (51% in run r22, 55% in run r13,
+57 to 87% in the trial build), as their gaps are few and narrow.
+Neighbouring windows are joined by three
 to four straps of each supply on met5 (east and west) or met4 (north and
 south), 0.5 to 0.9 ohm a supply by the kit's sheet resistance, so 10 pF
 moves between them with a time constant of 10 to 20 ps, far inside the
-2.5 ns burst. The block's total, at 175% of its need, covers the
-shortfall. More capacitance inside these windows needs a lower placement
+2.5 ns burst. The block's total, at 207% of its need in run r27 (168%
+in run r22), covers the shortfall. More capacitance inside these windows needs a lower placement
 density in the street. The derivation rests on the SRAMs' typical power
 view and on the assumed shares of the burst, since no power over time
 was computed, so the need is an estimate.
@@ -973,27 +1019,77 @@ The block signs off at ss_100C_1v60 (setup and hold) and ff_n40C_1v95
 (hold) with 5% OCV, in both modes, with the product line's
 manufacturability rules in force. The limits are those of the
 specification's sign-off limits file, and the block is single-level, so
-flat timing across a hierarchy does not apply.
+flat timing across a hierarchy does not apply. From release 1.4 the
+limits set ``clk`` at 10 ns and ``cfg_clk`` at 20 ns, with the SoC's port
+delays unchanged in ns and each SRAM taken at 3.75 mW for the power and
+IR-drop checks (3 mW at 80 MHz, scaled with the read rate).
 
-Release 1.3 adds goals of its own to its sign-off configuration, on the
-testbench's workload at ss_100C_1v60 in the functional mode, and targets
-for the clock network that the project's clock check measures on the
-release's placement and on three others drawn with the placer's seed.
-Each is 5% inside the limit that it guards, so that a new placement
-keeps the limit.
+The release's own sign-off configuration adds goals on the testbench's
+workload at ss_100C_1v60 in the functional mode. They are release 1.3's
+goals at the same energy a cycle, and the workload keeps release 1.3's
+15,048.5 cycles. The clock targets are measured by the project's clock
+check on the release's placement and on three others drawn with the
+placer's seed. Each is 5% inside the limit that it guards, so that a new
+placement keeps the limit.
 
 =================================  ==========================  =============================
 Target                             Value                       Judged by
 =================================  ==========================  =============================
-Clock network power                at most 22.0 mW             ``signoff`` goals
-Block power                        at most 119.0 mW            ``signoff`` goals
-Workload window                    at least 188,106.25 ns      ``signoff`` goals
+Clock network power                at most 27.5 mW             ``signoff`` goals
+Block power                        at most 148.75 mW           ``signoff`` goals
+Workload window                    at least 150,485.0 ns       ``signoff`` goals
 ``clk``, ``cfg_clk`` insertion     at most 3.325 ns at ss,     project clock check, four
                                    late derate                 placements
 ``tb_clk`` insertion               at most 3.5 ns              project clock check
 Skew, each edge of each clock      at most 0.57 ns             project clock check
 Clock-pin slew at tt_025C_1v80     at most 142.5 ps            ``signoff`` clocks
+Setup slack at ss                  at least the droop's cost   ``signoff`` slack, section 5.7
+                                   (0.150 ns)
+Leaf pairs                         each on its sinks' side     ``make check-leaves``
 =================================  ==========================  =============================
+
+7.1 Timing budgets
+------------------
+
+Each path inside the block has the period of its clocks less the SoC's
+delay at the port, where it has a port, and less the 375 ps setup
+uncertainty. A port delay counts from the mean clock arrival at the
+block's registers, so the tree's latency does not take from it. The
+budgets at 100 MHz and the path groups that use them are listed below,
+with each group's worst setup slack on the release's layout at
+ss_100C_1v60 (``make path-groups`` with the sign-off's parasitics, run
+r27).
+
+=================================  ==================================  ===========  ==============
+Path group                         Budget                              Budget (ns)  Slack (ns)
+=================================  ==================================  ===========  ==============
+Register to register, ``clk``      10 - 0.375                          9.625        +0.649
+Merge node compare-and-pop loop    10 - 0.375                          9.625        +0.636
+SRAM inputs                        10 - 0.375 - SRAM setup             9.625        +0.641
+SRAM read data to its register     5 (falling edge) - 0.375 - SRAM     4.625        +0.969
+                                   clock to output
+Clock gate enables                 10 - 0.375 - gate setup             9.625        +0.582
+Engine stream inputs, ready        10 - 5.0 - 0.375                    4.625        +0.689, +1.231
+Packet stream outputs, ready       10 - 6.25 - 0.375                   3.375        +1.299, +0.947
+``cfg_clk`` to ``clk``, and back   10 - 0.375 (nearest edges)          9.625        +1.027, +3.932
+Register file ports and ``irq``    20 - 11 - 0.375                     8.625        +3.789
+Inside ``cfg_clk``                 20 - 0.375                          19.625       +17.719
+Frame sync input (``tb_clk``)      40 - 18 - 0.375                     21.625       +19.980
+``tb_clk`` to ``clk``, resets      one ``clk`` period, clock latency   10.0         +8.523, +8.561
+                                   left out
+Scan ports in the functional mode  a quarter of the port's clock       7.125        +3.729
+                                   period each side (10 - 2.5 - 0.375
+                                   on ``clk``)
+=================================  ==================================  ===========  ==============
+
+The engine inputs and the packet ports lost 2.5 ns of budget from 80 MHz,
+as the SoC keeps its delays, and the register file 5 ns. The SRAM read
+data lost 1.25 ns, since it has half a cycle. At 12.5 ns the worst group
+was the SRAM inputs, and release 1.3's layout timed at 10 ns missed there
+by 24 ps (run r24). The release's worst group is the clock gate enables,
+the leaf buffers' gates fed from the merge control's forward address
+through 26 cells, with the merge nodes, the SRAM inputs and the register
+to register paths within 0.07 ns of it.
 
 8 Release 1.2 engineering change
 ================================

@@ -14,7 +14,9 @@ written in Python with the standard library only. The generator
 model/make_cases.py builds each run's stimulus, runs the model on it and
 writes the case file tests/cases/NAME.txt, which the testbench reads at
 time zero. A run is selected with ``+test=NAME``, and ``+period_ns`` sets
-the core clock (12.5 ns when absent).
+the core clock (12.5 ns when absent). The sign-off command runs every run
+at 10 ns, the core period of release 1.4, and section 5.1 lists the runs
+at other periods.
 
 1.1 Parts of the testbench
 --------------------------
@@ -27,7 +29,8 @@ Part                   Function
 Clocks                 ``clk`` from ``+period_ns``; ``cfg_clk`` toggles on every
                        rising edge of ``clk``, so its rising edges align with
                        every other one; ``tb_clk`` at 40 ns with its own phase
-Resets                 all three asserted at time zero for their minimum lengths;
+Resets                 all three asserted at time zero for 100, 100 and 160 ns,
+                       their minimum lengths at 12.5 ns (section 5.1);
                        later resets from the case file or from a sequence
 Engines                one driver per lane; a beat is offered from its cycle on
                        and held until it transfers
@@ -349,9 +352,12 @@ random_1        19,588   eight episodes of one to six tiles with random sizes, r
 random_2        20,802   the same with another seed
 ==============  =======  =================================================================
 
-Every run begins with all three resets together at their minimum lengths,
-and every run reads the counters and ``IRQ_STATUS`` at the quiet points of
-its case. The ten runs take 10 to 15 s together in Verilator.
+Every run begins with all three resets together and reads the counters
+and ``IRQ_STATUS`` at the quiet points of its case. The testbench sets
+reset lengths in ns, so the resets that section 2 and the table give at
+their minimum lengths are at them when the core period is 12.5 ns, and
+last 10 ``clk`` and 5 ``cfg_clk`` cycles at the sign-off's 10 ns (section
+5.1). The ten runs take 10 to 15 s together in Verilator.
 
 4 Figures
 =========
@@ -380,8 +386,8 @@ figure measures rate and not that one change of latency.
 The workload is built so that the filter adds no delay that persists: each
 band detection held at the end of a tile is resolved by its weaker or
 equal copy at the head of the next, and the last tile has no band. The run
-spans 15,029 core cycles, about 188 us at 80 MHz, and gives the activity
-for power.
+spans 15,029 core cycles, about 150 us at 100 MHz, and gives the
+activity for power.
 
 4.2 Small tiles
 ---------------
