@@ -1,24 +1,37 @@
 # =============================================================================
-# make_mutants.py    Mutated copies of the register file for the miter
+# make_mutants.py    Mutated copies of a module for its miter
 # =============================================================================
 
+import re
 import sys
 from pathlib import Path
 
-MODULE_LINE = "module dlf_axil_regs (\n"
+CLOSE_CONDITION = (
+    "          if (run_begin[lane] && current_valid[lane] && current_slot[lane] == 1'(slot)"
+    " && current_run[lane] == RUN_BITS'(run)) begin\n"
+)
 
-# Module name of each copy, with the one line that it changes. The mutant is
-# the sign-off's surviving mutant 9. The fault copy changes the outputs, so
-# its run must fail.
+# Copies of each module, by module name, with the one line that each
+# changes. A mutant is a surviving mutant of the sign-off. A fault copy
+# changes the outputs, so its run must fail.
 COPIES = {
-    "dlf_axil_regs_mutant": (
-        "      irq_clear_level <= '0;\n",
-        "      irq_clear_level <= 5'b00100;\n",
-    ),
-    "dlf_axil_regs_fault": (
-        "      irq_clear_level <= s_axil_wdata[EVENTS-1:0] & {EVENTS{write_irq_status}};\n",
-        "      irq_clear_level <= (s_axil_wdata[EVENTS-1:0] ^ 5'b00100) & {EVENTS{write_irq_status}};\n",
-    ),
+    "dlf_axil_regs": {
+        "dlf_axil_regs_mutant": (
+            "      irq_clear_level <= '0;\n",
+            "      irq_clear_level <= 5'b00100;\n",
+        ),
+        "dlf_axil_regs_fault": (
+            "      irq_clear_level <= s_axil_wdata[EVENTS-1:0] & {EVENTS{write_irq_status}};\n",
+            "      irq_clear_level <= (s_axil_wdata[EVENTS-1:0] ^ 5'b00100) & {EVENTS{write_irq_status}};\n",
+        ),
+    },
+    # Mutant 109 holds lane 1's close of run 15 in slot 1 at zero.
+    "dlf_merge_ctrl": {
+        "dlf_merge_ctrl_mutant": (
+            CLOSE_CONDITION,
+            CLOSE_CONDITION.replace(") begin\n", " && !(slot == 1 && run == 15 && lane == 1)) begin\n"),
+        ),
+    },
 }
 
 
@@ -36,9 +49,15 @@ def main():
     output_dir = Path(sys.argv[2])
     text = source.read_text()
 
+    found = re.search(r"^module (\w+) ", text, re.MULTILINE)
+    if not found or found.group(1) not in COPIES:
+        raise SystemExit(f"{source}: no copies listed for its module")
+    name = found.group(1)
+    module_line = found.group(0)
+
     copies = {}
-    for module, (old, new) in COPIES.items():
-        copy = substitute(source, text, MODULE_LINE, f"module {module} (\n")
+    for module, (old, new) in COPIES[name].items():
+        copy = substitute(source, text, module_line, f"module {module} ")
         copies[module] = substitute(source, copy, old, new)
 
     output_dir.mkdir(parents=True, exist_ok=True)
