@@ -873,6 +873,37 @@ mutant-proofs: $(FORMAL_SOURCES)
 	if test $$status -ne 0; then echo "MUTANT PROOFS FAIL"; exit 1; fi
 	@echo "MUTANT PROOFS PASS"
 
+.PHONY: mutant-109
+
+MUTANT_109_SOURCES := formal/make_mutants.py formal/dlf_merge_ctrl_mutant.sby formal/dlf_merge_ctrl_miter.sv \
+                      formal/dlf_formal_step.v rtl/dlf_ingest_lane.sv rtl/dlf_merge_ctrl.sv rtl/dlf_leaf.sv \
+                      rtl/dlf_clock_gate.sv tb/models/sky130_fd_sc_hd__sdlclkp.sv
+
+# Mutant 109 against the run table and leaf 15, outside ci since it takes
+# about an hour. The mutant's open run must be reached, the scripted case
+# must reach a difference in leaf 15's requests, and the same case with the
+# original in both copies must show no difference to the same depth.
+mutant-109: $(MUTANT_109_SOURCES)
+	rm -rf $(FORMAL_DIR)/mutant109_cover $(FORMAL_DIR)/mutant109_ahead $(FORMAL_DIR)/mutant109_same
+	python3 formal/make_mutants.py rtl/dlf_merge_ctrl.sv $(FORMAL_DIR)
+	FORMAL_DIR=$(FORMAL_DIR) sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_DIR)/mutant109 formal/dlf_merge_ctrl_mutant.sby \
+	    > $(FORMAL_DIR)/mutant109.log 2>&1 || true
+	@grep -h "summary: .*\(returned\|failed assertion\|reached cover\)" $(FORMAL_DIR)/mutant109_*/logfile.txt \
+	    || tail -20 $(FORMAL_DIR)/mutant109.log
+	@status=0; \
+	for expected in cover:PASS ahead:PASS same:PASS; do \
+	    task=$${expected%%:*}; verdict=$${expected##*:}; \
+	    found=$$(cut -d' ' -f1 $(FORMAL_DIR)/mutant109_$$task/status 2>/dev/null); \
+	    echo "$$task: $${found:-no status}, expected $$verdict"; \
+	    test "$$found" = "$$verdict" || status=1; \
+	done; \
+	grep -q "reached cover statement dlf_merge_ctrl_miter.read_ahead" $(FORMAL_DIR)/mutant109_ahead/logfile.txt \
+	    || { echo "ahead: no difference in leaf 15's requests"; status=1; }; \
+	grep -q "engine_0 (abc bmc3) returned PASS" $(FORMAL_DIR)/mutant109_same/logfile.txt \
+	    || { echo "same: not checked to its depth"; status=1; }; \
+	if test $$status -ne 0; then echo "MUTANT 109 CHECK FAIL"; exit 1; fi
+	@echo "MUTANT 109 CHECK PASS: the mutant differs at leaf 15's requests"
+
 # =============================================================================
 # Generated tables of the documents
 # =============================================================================
