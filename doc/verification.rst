@@ -540,16 +540,18 @@ Mutant     Place                               Why no run catches it
                                                ``IRQ_STATUS`` at zero, or just after it,
                                                when the bit is still zero and an event wins
                                                over a clear. Proved, see below.
-109        ``dlf_merge_ctrl``, closing of      Run 15 of slot 1 stays open when lane 1
-           run 15 of slot 1 by lane 1's next   begins its next run. Every later run of the
-           run                                 slot is dropped and writes nothing, so the
+109        ``dlf_merge_ctrl``, lane 1's close  Run 15 of slot 1 stays open when lane 1
+           of run 15 of slot 1, condition      begins its next run. Every later run of the
+           stuck at 0                          slot is dropped and writes nothing, so the
                                                lane's last written address, the limit of an
                                                open run, stays at run 15's end, and the run
-                                               closes at the lane's tile close. Only the
-                                               cycle at which leaf 15 ends its fetch of the
-                                               slot moves, and a tile is presented only
-                                               once it is complete. Inferred from the RTL,
-                                               not proved.
+                                               closes at the lane's tile close. Leaf 15
+                                               stays on the slot until then and fetches
+                                               the other slot's run later, which a miter
+                                               shows (see below). A tile is presented only
+                                               once it is complete, so the packets are
+                                               inferred to be the same. Not proved at the
+                                               ports.
 =========  ==================================  ===============================================
 
 ``make mutant-proofs`` proves mutant 9 equal to ``dlf_axil_regs`` at every
@@ -574,6 +576,67 @@ the first assumption, or with ``cfg_rst_n`` free, scratch runs found a
 difference, so the result rests on them. A stopped ``clk`` under a running
 ``cfg_clk`` lies outside the proof. The proof is on the module alone,
 without timing, and the clock gate cell takes the testbench's model.
+
+``make mutant-109`` runs mutant 109 on a miter of the run table and leaf 15
+(formal/), the only leaf that reads entry 15 of slot 1. The mutant holds
+the close condition at zero for lane 1, slot 1 and run 15 alone. The four ingest
+lanes are shared by both copies and driven from free engine streams, so
+the runs, the lanes' last written addresses and the tile closes are the
+design's own. The merge control and leaf 15 are instantiated twice, with
+and without the mutation. The boundary is every output of the merge
+control except entry 15 of slot 1, and the outputs of leaf 15: its read
+requests, its read address while it requests, and its link to the merge
+node while that is valid. Both copies leave the first core reset edge in
+one arbitrary state. The other inputs are free under these assumptions:
+
+* Every input changes only at a ``clk`` rising edge, the core reset acts at
+  the first edge, and ``scan_en`` is low.
+* The root of the tree offers a tile only from the slot after the last one
+  it ended, and only while that slot is complete, because a leaf presents
+  only a complete slot and the slots in order (``dlf_leaf``).
+* A bank grants leaf 15 only the read that it requests, and the data come
+  back two cycles after the grant, as in ``dlf_bank_read``. The read data
+  are free, and a lane's write may be forwarded or not, since the other
+  leaves' reads decide both.
+
+The runs of the target are listed below. The solver takes two steps for
+each ``clk`` cycle. In the scripted case, lane 0 sends tile 0 alone. Lane 1
+then sends tile 1 with 17 runs and holds its last beat back, while lanes 0,
+2 and 3 send tile 2 with 16 runs into the slot that tile 0 left. Every
+other input of the case is fixed, and the registers without a reset that
+load only on an event start at zero.
+
+=======  ====================  =====================================================  ========
+Run      Engine                Result                                                 Time
+=======  ====================  =====================================================  ========
+cover    smtbmc, Yices         free engines: run 15 of slot 1 is closed in the        3 min
+                               original and open in the mutant, reached at step 25,
+                               12 cycles after the reset
+ahead    smtbmc, Yices         scripted case: leaf 15's requests differ, reached at   11 min
+                               step 57, 28 cycles after the reset
+same     ABC bmc3              scripted case with the original in both copies: no     57 min
+                               difference in 64 steps
+=======  ====================  =====================================================  ========
+
+In the original, run 15 of slot 1 is closed by lane 1's next run, so leaf
+15 ends its fetch there and requests the first detection of run 15 of slot
+0 as soon as tile 2 binds it. The mutant's leaf 15 stays on slot 1 until
+lane 1 closes tile 1. The mutant therefore differs at the boundary, and
+the same case without the mutation does not, so the difference is not
+made by the miter, whose grants follow the original leaf. Its reads of the
+next tile move, and through the bank's round-robin priority and forward
+flag they can move other leaves' reads in turn.
+
+With free engines the miter decided nothing. ABC's pdr was stopped at frame
+14 after about 20 minutes, and bmc3 had reached step 18 after about 15
+minutes, short of the 57 steps of the scripted case. On z3, and before the
+root assumption was added, the cover had not reached step 25 after 30
+minutes. A proof at the ports would need a boundary at the merge stream,
+beyond which the filter and packetizer see the same inputs. That holds all
+16 leaves, the four bank read ports with the contents of the eight macros,
+and the 15 merge nodes, and was not attempted, since the smaller miter did
+not reach this depth with free inputs. Mutant 109 therefore remains a
+survivor, and its equality at the ports is inferred from the RTL only.
 
 Coverage over all runs, in the same run, is 99.90% of the RTL's lines
 (971 of 972) and 99.45% of its branches (362 of 364), against bars of 90%.
