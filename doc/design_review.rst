@@ -11,7 +11,8 @@ closure of routing, and both were reviewed in the same way. Three more
 team takes in, and one (G4) at the first sign-off of release 1.1, which
 carries the fixes of all four. Five (E1 to E5) concern the metal patch of
 release 1.2, and seven (F1 to F7) the clock network of release 1.3 and
-its checks. The
+its checks. Five (V1 to V5) come from the review of release 1.4, the
+100 MHz grade, and one more (V6) was found on its placements. The
 table below keeps each failing case, its severity, the fix that the
 specification now carries and the bench run or flow step that covers it.
 Bench runs are named as in the Verification Plan.
@@ -371,3 +372,67 @@ Bench runs are named as in the Verification Plan.
        it (commit 15f59b3).
      - ``make check-rules`` and ``check-rules-fault`` and ``make
        clock-power`` on the release's routed database (runs r22 and r23)
+   * - V1
+     - At 10 ns a closed block sits within tens of picoseconds of zero
+       setup slack, so the supply droop that section 5.7 allowed for out
+       of the slack at 80 MHz (0.29 ns against +2.476 ns) is no longer
+       covered.
+     - High
+     - The droop and its cost are derived again at 100 MHz for the decap
+       placed (Specification, section 5.7), and the release's setup slack
+       must cover the cost (section 7).
+     - ``signoff`` slack on the release against the derived cost (run r27)
+   * - V2
+     - The locked testbench sets its reset lengths in ns and ``tb_clk`` at
+       exactly four core periods, so at 10 ns the resets run longer than
+       their minimums and every ``tb_clk`` edge meets ``clk`` at one phase.
+     - Medium
+     - A project check runs every locked run at 12.5 ns, where the resets
+       are at their minimum lengths, and at 9.7 ns, where the ``tb_clk``
+       edges step over every phase of ``clk`` (Verification Plan, section
+       5.1).
+     - ``make check-bench-periods`` and ``check-bench-periods-fault``, in
+       CI and in the release run (run r27)
+   * - V3
+     - Insertion and skew on the four placements judged by ``signoff``'s
+       clocks item, which bounds neither, would pass a tree that misses
+       release 1.3's clock targets.
+     - Medium
+     - Each placement is judged by the project's clock check in both modes
+       at three corners, besides ``signoff``'s clocks and slack items.
+     - ``make check-clocks`` on the four placements (runs r26 and r27)
+   * - V4
+     - Power goals with an allowance taken before any run shows a cause
+       would hide a regression of the energy per cycle.
+     - Medium
+     - The goals are release 1.3's energy per cycle at 100 MHz (27.5 and
+       148.75 mW), and the clock network is broken down by part against
+       release 1.3's parts.
+     - ``signoff``'s goals and ``make clock-power`` on the release (runs
+       r25 and r27)
+   * - V5
+     - A module proof of mutant 109 at ``dlf_merge_ctrl``'s outputs differs
+       at ``table_closed`` by design of the mutant, so it proves nothing
+       about the ports.
+     - Medium
+     - The mutant is taken to a miter of the merge control and leaf 15 with
+       the ingest lanes shared, whose boundary (every merge control output
+       but the mutated entry, and leaf 15's requests and link) is stated
+       with its assumptions (Verification Plan, section 6). A proof at the
+       ports, at the merge stream with all leaves, bank read ports and
+       merge nodes, was not reached, so the mutant stays listed as
+       inferred, with what was tried.
+     - ``make mutant-109`` (outside CI): its cover, the scripted case in
+       which leaf 15's requests differ, and the same case without the
+       mutation
+   * - V6
+     - A leaf whose clock pins lie on both sides of a macro row's edge: on
+       the third placement of the first 100 MHz builds such a leaf drove a
+       write-port register in the north channel at 175.9 ps of clock-pin
+       slew at tt, over the 150 ps limit.
+     - High
+     - Clusters are split at the street's edges, each side's leaf has its
+       pair at its own centre, and row leaves hang on buffers of their own
+       beside the tap's root (Specification, section 4.1).
+     - ``make check-leaves`` and ``check-leaves-fault``, and ``signoff``
+       clocks on the four placements (runs r26 and r27)

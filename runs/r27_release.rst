@@ -158,5 +158,9 @@ The power check ran on this placement alone, not on the other three of
 run r26. The hand-off views were built and read back on a copy of this
 build's flow folder, not in the run itself. ``make check-layout-fault``
 and the early sign-off of the placed layout are CI's and did not run
-here. The proof of mutant 109 is not among the release's checks
-(Verification Plan, section 6).
+here. ``make mutant-109`` is not among the release's checks and ran
+apart, on the sources of commit 442b152, in about 57 minutes: its cover
+reached the mutant's open run at step 25, the scripted case reached a
+difference in leaf 15's requests at step 57, and the same case without
+the mutation showed none in 64 steps (bmc3). No proof reached the ports,
+so the mutant stays listed as inferred (Verification Plan, section 6).
