@@ -12,7 +12,9 @@ borders and sends the result to the SoC's DMA in fixed 32-beat packets
 on a 128-bit AXI4-Stream. It is one flat block, ``dlf_top``, in sky130
 (sky130_fd_sc_hd) with eight 512x32 SRAM macros. What is seen at its
 ports and registers is stated in the Detection List Framer Interface,
-which this document does not repeat.
+which this document does not repeat. From release 1.5 the same netlist is
+also laid out as a compact derivative, ``dlf_top_compact``, for a second
+SoC's smaller slot (section 9).
 
 Each engine writes its detections into its own bank through an ingest
 lane. When all four engines have closed a tile, a merge tree reads the
@@ -1261,3 +1263,281 @@ block, from the flow's own timer. In the functional mode these are
 hold at ff_n40C_1v95, on paths that the patch does not touch.
 ``cfg_clk``'s insertion delay at ss rises from 3.159 to 3.168 ns, because
 the patch's wires beside the register file couple to its tree.
+
+9 Compact derivative
+====================
+
+Release 1.5 lays out release 1.4's netlist a second time, as the hard
+macro ``dlf_top_compact`` for a second SoC whose slot is at most
+2,950 um wide and 1,870 um high (5.5165 mm\ :sup:`2`, 16% less than
+release 1.4's die). Its top module, RTL, function, ``ID`` (0x444C4602),
+synthesized netlist, clocks, port budgets, pin edges, keep-out and
+manufacturability rules are release 1.4's. What differs is set by the
+derivative's own settings (flow/settings_compact.tcl) and pin plan
+(flow/pin_plan.tcl), which the make variable ``BLOCK`` selects, and its
+limits are the specification's second limits file, release 1.4's with
+the slot as goals. Release 1.4's block stays the product for the first
+SoC, and its routed layout is unchanged by this section. The trials
+named below are those of run r28.
+
+9.1 Outline
+-----------
+
+The die takes the whole slot. Utilization is counted as in section 5.1,
+from the same synthesized netlist.
+
+=============================  ==============================  ==============================
+Quantity                       Release 1.4 (``dlf_top``)       Derivative (``dlf_top_compact``)
+=============================  ==============================  ==============================
+Die                            3140.26 x 2097.12 um,           2950.00 x 1870.00 um,
+                               6.5855 mm\ :sup:`2`             5.5165 mm\ :sup:`2`
+Core, 5.44 um margin,          3128.9 x 2086.2 um              2938.9 x 1857.8 um
+whole rows and sites
+Standard cells, scan flops in  0.717 mm\ :sup:`2`              0.717 mm\ :sup:`2`
+Eight macros                   2.276 mm\ :sup:`2`              2.276 mm\ :sup:`2`
+Core less the keep-out         6.487 mm\ :sup:`2`              5.420 mm\ :sup:`2`
+Utilization                    46.1%, target 46%               55.2%, target 55.2%
+Aspect, width over height      1.497, target 1.5               1.578, target 1.578
+=============================  ==============================  ==============================
+
+The floorplan check holds the derivative to its own utilization and
+aspect with release 1.4's tolerances (2 points and 0.05), and to the slot
+from the derivative's limits. Release 1.4's check keeps 46% and 1.5.
+
+9.2 Macro rows, channels and row ends
+-------------------------------------
+
+The macros keep release 1.4's rows, order and orientations (section 5.2):
+south row R0, MY, R0, MY and north row MX, R180, MX, R180, read edges
+facing the street, each bank's read controls facing one read channel and
+the write controls of banks 0 and 1 (2 and 3) facing the write channel.
+Four macros of 683.1 um and release 1.4's channels of 40, 100 and 40 um
+take 2,912.4 um, which leaves 26.5 um of the 2,938.9 um core, 13.3 um at
+each end. The rows cannot give up width otherwise: rotated macros
+(416.5 um wide, 683.1 um high) in two rows leave a street of some 200 um,
+and a north row beside the keep-out, rather than under it, needs 200 um
+of the width that the channels already lack. The north row therefore
+stays under the keep-out with release 1.4's 210 um margin, and the south
+margin stays at 80 um.
+
+The end macros have their write controls (``csb0``, ``clk0``, ``web0``,
+``addr0[2:8]``) on their outer edges, 40 to 185 um from the write edge.
+Without cell rows at the row's end those pins lie 155 to 200 um of wire
+from the nearest buffer in a margin or the street, where a buf_4 gives
+0.28 to 0.34 ns at the pin against the 0.2 ns limit (section 5.5), and
+``signoff`` would not flag ``addr0``, whose design limit is 0.75 ns. Every
+SRAM input must have cell rows within the reach at which a buf_4 meets
+the 0.16 ns repair target (60 um, section 5.5), so each row end keeps
+28.3 um of core: 24.3 um of cell rows beside the end macro's 4 um halo,
+over the rows' whole height, wider than the 14 um below which rows get
+no taps. A buffer there stands within 30 um of wire of each write
+control, where a buf_4 gives 0.11 to 0.15 ns (section 5.5's table). The
+width comes from the channels:
+
+=========================  ========  ============  ===========================================
+Gap of each row            1.4 (um)  Derivative    Nets across it at the row's middle, met2 and
+                                     (um)          met4 (south row, north row)
+=========================  ========  ============  ===========================================
+West end                   108.1     28.1          release 1.4: 22 + 16, 19 + 18;
+                                                   derivative: 33 + 10, 30 + 12
+Read channel, banks 0, 2   40.0      30.0          13 + 12 ... 18 + 12, 13 + 11;
+                                                   10 + 12, 6 + 10
+Write channel              100.0     90.0          54 + 40, 67 + 42; 51 + 35, 41 + 36
+Read channel, banks 1, 3   40.0      30.0          29 + 14, 6 + 3; 28 + 13, 21 + 12
+East end                   108.4     28.5          4 + 7, 2 + 6; 13 + 6, 5 + 7
+=========================  ========  ============  ===========================================
+
+The counts are ``make channel-cuts`` on release 1.4's routed block (the
+rebuild of run r27 at the head) and on trial t15. The write buses take
+these routes. The two inner macros of each row are written through the
+write channel, their buses and release 1.4's ``clk`` trunk up from the
+south edge, as in release 1.4. The end macros' buses come down the row
+ends to the margin and along it to their data pins, and those of banks 1
+and 3 partly down the read channel between each bank's macros; the west
+ends carry the most, since the lanes stand in the street's west. Global
+routing leaves 11 to 13 tracks a 6.9 um gcell across a channel (the
+router's congestion reports), and the trials bounded the channels from
+below: a write channel of 70 or 80 um overflowed at its north end
+(trials t2, t4, t5) and read channels of 25 um at the middle of the
+north row (trial t8). The read channels carry few nets, and 30 um leaves
+22 um of rows for the buffer that drives each pair of read inputs.
+
+The macros' top edges keep the 6.9 um grid with the 0.8 um offset. The
+rows stand at y 87.96 um (south) and 1233.36 um (north), and the north
+row's top edge 13.3 um below the keep-out's 200 um square.
+
+9.3 Street and placement density
+--------------------------------
+
+The street is 728.9 um high between the rows, against 963.5 um, and
+stretches over the whole core's width. It holds the same logic, so its
+mean density over 100 um windows rises from 0.28 to 0.39 and release
+1.4's empty windows in the street's west and around the register file
+fill. At the placement density of 0.55 the windows stay at 0.55 or less
+(0.54 on the release's placement, seven windows at 0.50 or more). The
+densest stand at the east end, where the filter, packetizer and register
+file meet the packet pins (0.47 to 0.54), and along the merge tree and
+the leaves in the centre (0.40 to 0.50). The lanes in the west stand at
+0.36 to 0.51.
+
+A street this full does not hold the placer to it. In the first trials
+global placement pushed 193 leaf-buffer, 122 merge-node and 84 time-base
+registers into the row ends and the margins, far from their units, where
+release 1.4 has only the 79 write-port registers beside the macros' data
+pins. They needed leaves of their own in the rows and long routes: the
+tree stage read 29.1 mW of clock power and needed 508 delay cells, and
+global routing ended with 2 to 42 congested edges after the relief rounds
+(trials t1 to t11). The derivative therefore keeps global placement in the
+street: the bands above and below it are soft blockages like the channels,
+so that the write ports' registers move into the street beside the
+channels' mouths and the repair's buffers still stand at the SRAM pins.
+With it the tree stage read 26.2 mW and 120 delay cells, and global
+routing left one congested edge after repair, which the first relief
+round cleared (trial t15). The same blockage is not set for release 1.4,
+whose layout it would change.
+
+The lanes' buses to the north write channel cross the upper street beside
+the taps' column, where global routing found 15 to 17 horizontal tracks a
+gcell. On one of the first four placements (seed 2) relief rounds did not
+converge there and three edges stayed congested. The derivative's global
+routing therefore takes 85% of met1's tracks, against release 1.4's 80%.
+Every trial routed with it ended detailed routing without a marker.
+
+9.4 Pins
+--------
+
+Release 1.4's pin table, release 1.2's abstract, does not fit the slot
+(its east pins stand at x = 3139.46 um). The derivative's pins follow a
+plan of their own, on release 1.4's edges and layers, placed by rule
+(flow/pin_plan.tcl):
+
+=============  ======  ===============================================================
+Edge           Layer   Pins, from south to north or west to east
+=============  ======  ===============================================================
+West           met3    ``s_eng0_*`` to ``s_eng3_*``, each engine centred in its quarter
+                       of the street (180 um), 68 pins at 2.04 um (136.7 um); within an
+                       engine ``tvalid``, ``tready``, ``tdata[0]`` to ``tdata[63]``,
+                       ``tlast``, ``tuser``
+East           met3    the packet stream centred in the street's south half (131 pins,
+                       265.2 um): ``m_pkt_tvalid``, ``m_pkt_tready``, ``m_pkt_tdata[0]``
+                       to ``[127]``, ``m_pkt_tlast``; the register interface centred in
+                       its north half (109 pins, 220.3 um): ``cfg_clk``, ``cfg_rst_n``,
+                       the write address, write data, write response, read address and
+                       read data channels in the RTL's order, ``irq``
+South          met4    ``clk`` halfway between two reserved tracks in the middle of the
+                       write channel (x 1477.98 um), ``tb_clk`` likewise in the gap east
+                       of the south row
+South          met2    ``scan_in[i]`` and ``scan_out[i]`` 3.68 um apart, the 16 pairs
+                       spread evenly over the core (183.7 um apart), ``scan_en``
+                       27.37 um east of ``clk``, and ``rst_n``, ``frame_sync``,
+                       ``test_mode`` and ``tb_rst_n`` at release 1.2's distances from the
+                       die's east edge
+=============  ======  ===============================================================
+
+Every met3 pin stands on a met3 track and every met2 pin on a met2 track,
+and the plan fails the pin stage where a group does not fit its share of
+the street or two south pins stand closer than two tracks. The pitch of
+2.04 um is three met3 tracks, against release 1.2's 1.36 um where the
+pins are densest. The integration notes list every pin's place.
+
+9.5 Reserved tracks
+-------------------
+
+The rule of section 5.4 holds unchanged: every fourth met4 track from the
+die's first whose wire and spacing clear every macro of both rows stays
+free for the SoC. Only the row ends and the channels clear the macros,
+206.5 um of the core's width against 396.5 um, so the derivative keeps
+58 reserved tracks against release 1.4's 111. The SoC gets 53 fewer
+north-south met4 tracks across the block, and those it keeps lie in the
+row ends and the channels. Wires that the SoC would lay across release
+1.4's block must be fewer, or go round the derivative.
+
+9.6 Clocks, grid, decap and spares
+----------------------------------
+
+The clock trees follow section 4.1 with release 1.4's settings: the
+``clk`` buffer at its pin in the write channel, the trunk up the channel
+to the street's centre, three cuts where the sinks' weight halves and
+eight taps, trees of up to 24 cells behind each tap, leaf pairs on
+clusters of 32 registers, gated leaves behind the leaf buffers', register
+file's and merge control's gates, and the ``cfg_clk`` tap 220 um inside
+the east edge at its pin's height. The street's lower height moves the
+taps closer together. One rule is added: the levels above the leaves are
+split at the street's edges as the leaves are, since in trial t5 a level
+cell over gate copies in the north margin and in the street stood in the
+margin, 430 um from a street copy, which came 0.58 ns after the next
+latest unit and set the balance's target for the whole tree.
+
+The power grid is section 5.3's: met1 rails, met4 straps every 32 tracks
+halfway between reserved tracks, met5 straps every 27.2 um that cross
+the macros' rings and are the block's supply pins. The decap fills the
+row gaps before detailed routing as in section 5.7. The street is fuller,
+so there is less room for it: 6.45 nF in trial t15 against 9.97 nF in
+release 1.4. The need is derived for the derivative in section 9.7.
+
+The spare cells keep release 1.4's rule: clusters on a 12 by 4 grid over
+the street and one among the register file's configuration registers,
+49 in all, scaled by the cells around each point. The release's
+placement holds 804 spares, 151 of them flops, with 210 tie cells.
+
+9.7 Power and decap need
+------------------------
+
+The need is derived as in section 5.7, from the derivative's own power by
+part on the workload at ss_100C_1v60 (``signoff``'s power check on trial
+t15, whose placement and tree the release's placement repeats) and from
+its own load of the signal nets at rest (1,770.9 pF, its final stage).
+
+===================  ==========  ==========  ==============  =========  ============
+Part                 1.4, r25    Derivative  Charge a cycle  Share in   Charge above
+                     (mW)        (mW)        (pC)            the burst  average (pC)
+===================  ==========  ==========  ==============  =========  ============
+Clock network        26.53       25.86       161.6           0.75       80.8
+Sequential cells     30.99       30.97       193.6           0.50       48.4
+Combinational logic  15.76       15.58       97.4            0.50       24.3
+SRAM macros          74.41       74.41       465.1           0.50       116.3
+Total                147.69      146.82      917.6                      269.8
+===================  ==========  ==========  ==============  =========  ============
+
+================================  =====================================
+Quantity                          Derivative
+================================  =====================================
+Logic, 153.5 pC over 48 mV        3.20 nF
+Logic, load of the cells at rest  0.89 nF
+Logic, decap                      2.31 nF, 2.56 fF per um2 of the
+                                  904,230 um2 of cell area
+SRAM macros, 116.3 pC over 48 mV  2.42 nF
+Decap need of the block           4.74 nF
+================================  =====================================
+
+The shorter die draws 1.3 mW less than release 1.4 (run r27), 1.2 mW of
+it in the clock network, whose wires are shorter. Its need is 4.74 nF
+against 4.81 nF, and each street window needs 2.56 fF for each um2 of its
+cells, 14.1 pF at the density limit. The fuller street leaves room for
+6.45 nF (trial t15), 136% of the need against release 1.4's 207%, so the
+droop is larger: 269.8 pC over 6.45 nF of decap and 0.89 nF at rest is
+36.8 mV, 2.30% of the supply, which costs a path 3.8 x 2.30% of 2.5 ns,
+0.218 ns. The derivative's setup slack at ss must cover that, and the
+release record gives the figures of its own layout.
+
+9.8 Targets
+-----------
+
+The derivative is judged by its own sign-off configuration,
+signoff/dlf_top_compact.toml, which takes the derivative's limits and
+release 1.4's modes, ports and checks. It must pass every check that
+release 1.4 passes, in ``func`` and ``shift`` at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, and the slot's goals, with release 1.4's
+targets of section 7: clock network power at most 27.5 mW, block power
+at most 148.75 mW and the workload window at least 150,485.0 ns;
+``clk`` and ``cfg_clk`` insertion at most 3.325 ns at ss and skew at most
+0.57 ns on each edge by the project's clock check on the release's
+placement and three others drawn with the placer's seed; clock-pin slew
+at most 142.5 ps at tt; no leaf across a macro row's edge; setup slack
+at ss of at least the droop's cost of section 9.7 for the layout's own
+decap. Every SRAM input's slew is read on the routed block at
+ss_100C_1v60 and must be at most 0.2 ns. The project's checks run with
+the derivative's settings: the layout check (the slot, 55.2% and 1.578,
+the keep-out, pin edges, macro orientations, 16 chains, routing layers),
+the rule check, the leaf check, the clock check, scan shift, reset and
+the final layout check.
