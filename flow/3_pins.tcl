@@ -71,8 +71,13 @@ set time_base_x [expr {$origin + (round(($east_gap - $origin) / $step) + 0.5) * 
 # 411 of the 551 pins from where release 1.2's base layers have them (run
 # r21). Every pin now stands where release 1.2 put it, from its abstract,
 # so that the SoC's floorplan holds from release to release; the plan
-# above stays the rule for the pins' sides and the clock pins.
-source flow/pins.tcl
+# above stays the rule for the pins' sides and the clock pins. A derivative
+# whose die the table does not fit places its pins by a plan of its own.
+if {[info exists pin_plan] && $pin_plan} {
+    source flow/pin_plan.tcl
+} else {
+    source flow/pins.tcl
+}
 set tech [ord::get_db_tech]
 foreach {name layer x0 y0 x1 y1} $released_pins {
     set bterm [$block findBTerm $name]

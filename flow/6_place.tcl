@@ -109,6 +109,18 @@ foreach channel $channels {
     }
 }
 
+# A street that holds the logic at its placement density leaves the placer
+# pushing cells into the row ends and the margins, far from the rest of
+# their units. Where the settings keep global placement in the street, the
+# bands above and below it are blocked to it like the channels, and the
+# repair's buffers at the SRAM pins stay free to stand there.
+if {$place_street_only} {
+    set core_x0 [expr {[$core xMin] / double($dbu)}]
+    set core_x1 [expr {[$core xMax] / double($dbu)}]
+    create_blockage -region [list $core_x0 [expr {[$core yMin] / double($dbu)}] $core_x1 $street_y0] -soft
+    create_blockage -region [list $core_x0 $street_y1 $core_x1 [expr {[$core yMax] / double($dbu)}]] -soft
+}
+
 # =============================================================================
 # Placement
 # =============================================================================

@@ -602,7 +602,7 @@ proc add_root {block root group name} {
 }
 
 proc build_local_tree {block root master leaf_masters cluster load fanout top_items root_fanout} {
-    global clock_leaf_wire_cap
+    global clock_leaf_wire_cap clock_levels_by_side
     set net   [[output_iterm $root] getNet]
     set sinks {}
     set items {}
@@ -632,7 +632,11 @@ proc build_local_tree {block root master leaf_masters cluster load fanout top_it
         }
     }
     for {set level 0} {[llength $items] > $top_items} {incr level} {
-        set cells [drive_groups $block $master $net [split_by_place $items $fanout] ${prefix}_level_$level]
+        set level_groups [split_by_place $items $fanout]
+        if {$clock_levels_by_side} {
+            set level_groups [split_by_side $level_groups]
+        }
+        set cells [drive_groups $block $master $net $level_groups ${prefix}_level_$level]
         set items [lmap cell $cells {
             lassign [$cell getLocation] x y
             list [$cell findITerm A] $x $y

@@ -23,8 +23,16 @@ set south_ports         {clk rst_n tb_clk tb_rst_n frame_sync scan_en test_mode 
 set south_row_orients   {R0 MY R0 MY}
 set north_row_orients   {MX R180 MX R180}
 
+# A derivative's settings name its own utilization, aspect, slot and limits
+set limits_file signoff/dlf_top.limits.toml
+if {[info exists check_utilization]} {
+    set target_utilization $check_utilization
+    set target_aspect      $check_aspect
+    set limits_file        $check_limits
+}
+
 # The routing layers come from the locked limits
-set channel [open signoff/dlf_top.limits.toml]
+set channel [open $limits_file]
 set limits  [read $channel]
 close $channel
 if {![regexp -line {^top_layer\s*=\s*"(\w+)"} $limits -> top_signal_layer]
@@ -106,6 +114,15 @@ if {[info exists ::env(ROUTED)]} {
     judge utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] $utilization_text
 }
 judge aspect [expr {abs($aspect - $target_aspect) <= $aspect_margin}] [format "%.3f (%.1f x %.1f um)" $aspect [um [$die dx]] [um [$die dy]]]
+
+# A slot in the limits bounds the die's width and height
+if {[regexp {figure\s*=\s*"die_width_um"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> slot_width]
+    + [regexp {figure\s*=\s*"die_height_um"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> slot_height] == 1} {
+    error "the limits bound only one side of the die"
+} elseif {[info exists slot_width]} {
+    judge die [expr {[um [$die dx]] <= $slot_width && [um [$die dy]] <= $slot_height}] \
+        [format "%.2f x %.2f um in a slot of %.1f x %.1f um" [um [$die dx]] [um [$die dy]] $slot_width $slot_height]
+}
 
 # =============================================================================
 # Keep-out

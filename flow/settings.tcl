@@ -97,6 +97,10 @@ set density_window         100.0
 set pad_sites              1
 set pad_pin_count          5
 
+# Whether global placement is kept in the street, out of the row ends and
+# the margins as well as the channels
+set place_street_only      0
+
 # =============================================================================
 # Spare cells
 # =============================================================================
@@ -179,6 +183,11 @@ set clock_leaf_wire_cap    0.000120
 
 # Clock pins this near a macro row's edge, in um, count as the street's
 set clock_edge_margin      5.0
+
+# Whether the levels above the leaves are split at the street's edges as
+# the leaves are, so that no level cell drives both a row's or margin's
+# gates and the street's
+set clock_levels_by_side   0
 
 # A gate drives its registers itself where two copies hold them, each with
 # up to 8 registers within 150 um. The gate's output rises in 0.12 ns into
@@ -290,8 +299,14 @@ set scan_chains {
 }
 
 # =============================================================================
-# Trial settings
+# Derivative and trial settings
 # =============================================================================
+
+# A derivative block reads what differs from a file of its own, which the
+# make variable BLOCK selects
+if {[info exists ::env(BLOCK_SETTINGS)] && $::env(BLOCK_SETTINGS) ne ""} {
+    source $::env(BLOCK_SETTINGS)
+}
 
 # A trial run reads its changes from a file of its own
 if {[info exists ::env(TRIAL_SETTINGS)]} {

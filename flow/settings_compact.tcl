@@ -1,0 +1,85 @@
+# =============================================================================
+# settings_compact.tcl    Settings of the compact derivative, dlf_top_compact
+# =============================================================================
+
+# Read after settings.tcl when the make variable BLOCK selects the
+# derivative. Only what differs from dlf_top's settings stands here. The
+# figures are derived in the specification's section on the derivative,
+# and the trials behind them are run r28's.
+
+set block_name             dlf_top_compact
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The second SoC's slot, 2950 x 1870 um, with the utilization and aspect
+# that the netlist gives it, counted as for dlf_top
+set utilization            0.552
+set aspect_ratio           1.578
+set die_width              2950.0
+set die_height             1870.0
+
+# Rows of four macros leave 206.5 um of the core's width. The read channels
+# give up 10 um each and the write channel 10 um, so that each row end
+# keeps 28.3 um beside the end macros' write controls. A read channel of
+# 25 um and a write channel of 70 or 80 um overflowed global routing
+# (trials t2, t4, t8).
+set read_channel           30.0
+set write_channel          90.0
+
+# The pins follow the derivative's own plan (flow/pin_plan.tcl) in place of
+# release 1.2's table, whose east pins lie outside the slot
+set pin_plan               1
+set pin_pitch              2.04
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+# The street holds the logic at a mean window density of 0.38, against
+# 0.28 in dlf_top, and global placement pushed leaf, merge-node and time
+# base registers into the row ends and margins. They took row leaves and
+# long routes: 29.1 mW of clock power at the tree stage and 508 delay
+# cells (trial t8), and 26.2 mW and 120 with the street alone (trial t15).
+set place_street_only      1
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# The lanes' buses to the north write channel cross the upper street beside
+# the taps' column, where global routing left 15 to 17 horizontal tracks a
+# gcell and relief rounds did not converge (seed 2 of the first four
+# placements, 3 edges after five rounds). Global routing takes a further
+# twentieth of met1, as trials t5, t8 and t12 to t15 did, whose detailed
+# routing ended without a marker.
+set route_adjustments      {met1 0.15 met2 0.05 met3 0.0 met4 0.0}
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# A level cell over gate copies in the north margin and in the street stood
+# in the margin, 430 um from a street copy, which then came 0.58 ns after
+# the next latest unit, and the balance delayed 127 of the 128 lowest-level
+# cells to it (trial t5). Levels are split at the street's edges too.
+set clock_levels_by_side   1
+
+# =============================================================================
+# Decap
+# =============================================================================
+
+# Need of the block in pF and of the logic in fF per um2 of standard-cell
+# area, derived as for dlf_top from the derivative's own power by part
+# (trial t15, whose placement and tree the release's placement repeats)
+set decap_need             4740.0
+set decap_need_density     2.56
+
+# =============================================================================
+# Layout check targets
+# =============================================================================
+
+set check_utilization      55.2
+set check_aspect           1.578
+set check_limits           signoff/dlf_top_compact.limits.toml
