@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile    Build and check targets of dlf_top
+# Makefile    Build and check targets of dlf_top and its compact derivative
 # =============================================================================
 
 include tools/tools.mk
@@ -13,12 +13,31 @@ FAN_IN      ?= 16
 THREADS     ?= 8
 RTL_FILES   ?= $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-BUILD       := build/flow
-SYNTH_DIR   := $(BUILD)/synth
+# BLOCK chooses the hard macro: dlf_top, or its compact derivative
+# dlf_top_compact, which lays out the same netlist in the second SoC's slot
+# from settings and a build folder of its own. TOP stays the module's name.
+BLOCK       ?= dlf_top
+BLOCKS      := dlf_top dlf_top_compact
+
+ifeq ($(BLOCK),dlf_top)
+BUILD          := build/flow
+BLOCK_SETTINGS :=
+BLOCK_FILES    :=
+else ifeq ($(BLOCK),dlf_top_compact)
+BUILD          := build/compact
+BLOCK_SETTINGS := flow/settings_compact.tcl
+BLOCK_FILES    := $(BLOCK_SETTINGS) flow/pin_plan.tcl
+else
+$(error BLOCK is $(BLOCK), not one of $(BLOCKS))
+endif
+
+# Synthesis and the kit's run-time views are shared by both blocks
+SHARED_DIR  := build/flow
+SYNTH_DIR   := $(SHARED_DIR)/synth
+VIEW_DIR    := $(SHARED_DIR)/views
 LAYOUT_DIR  := $(BUILD)/layout
 REPORT_DIR  := $(BUILD)/reports
 IMAGE_DIR   := $(BUILD)/images
-VIEW_DIR    := $(BUILD)/views
 CHECK_DIR   := $(BUILD)/check
 
 OPENROAD    := openroad -exit -no_splash -no_init
@@ -47,7 +66,7 @@ SRAM_LIB      := $(VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
 
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
 
-export TOP FAN_IN THREADS RTL_FILES NETLIST SYNTH_DIR LAYOUT_DIR REPORT_DIR IMAGE_DIR
+export TOP FAN_IN THREADS RTL_FILES NETLIST SYNTH_DIR LAYOUT_DIR REPORT_DIR IMAGE_DIR BLOCK_SETTINGS
 export PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_LIB
 
 .PHONY: all ci path-groups check-leaves check-leaves-fault tools-present readme-picture handoff synth floorplan place route gds timing images equiv check check-layout check-layout-fault \
@@ -95,7 +114,8 @@ $(NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc flow/settings.tcl 
 # Layout stages
 # =============================================================================
 
-STAGE_FILES := flow/settings.tcl flow/common.tcl flow/wire_rc_max.tcl $(LAYOUT_HOOKS) constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF)
+STAGE_FILES := flow/settings.tcl flow/common.tcl flow/wire_rc_max.tcl $(LAYOUT_HOOKS) constraints/func.sdc $(SRAM_LIB) $(SRAM_LEF) \
+               $(BLOCK_FILES)
 
 floorplan: $(LAYOUT_DIR)/4_grid.odb
 place: $(LAYOUT_DIR)/6_place.odb timing $(IMAGE_DIR)/6_place.png
@@ -120,6 +140,7 @@ $(LAYOUT_DIR)/%.odb: flow/%.tcl $(STAGE_FILES)
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 $(LAYOUT_DIR)/6_place.spares: $(LAYOUT_DIR)/6_place.odb ;
+$(LAYOUT_DIR)/5_scan.chains: $(LAYOUT_DIR)/5_scan.odb ;
 
 # =============================================================================
 # Routed block
@@ -291,7 +312,7 @@ FINAL_NETLIST  := $(BASE_NETLIST)
 FINAL_GDS      := $(BASE_GDS)
 FINAL_SPEF     := $(BASE_SPEF)
 FINAL_IMAGE    := $(BASE_IMAGE)
-RELEASE_CONFIG := signoff/$(TOP).toml
+RELEASE_CONFIG := signoff/$(BLOCK).toml
 else
 FINAL_ODB      := $(PATCHED_ODB)
 FINAL_DEF      := $(PATCHED_DEF)
@@ -484,6 +505,31 @@ check-leaves-fault: $(FINAL_DEF) flow/check_leaves.tcl tests/cases/leaves_damage
 	@grep -q "^LEAF CHECK FAIL (1)" $(CHECK_DIR)/leaves_damaged.log || { echo "the damaged layout gave no one offender"; exit 1; }
 	@echo "damaged layout failed as expected"
 
+# The slew at every SRAM input but the clocks, at the slow corner on the
+# flow's extracted wires at maximum RC, and a copy of those wires with one
+# address input's net loaded forty times, which must fail on that pin
+SLEW_LINES     := grep -E "^(NOTE|SRAM SLEW CHECK)|SRAM inputs read|^gen_bank|^macro"
+SLEW_DAMAGED   := $(CHECK_DIR)/11_final_max_loaded.spef
+SLEW_FAULT_PIN := gen_bank[0].u_sram_low.u_macro addr0[3]
+
+.PHONY: check-sram-slews check-sram-slews-fault
+check-sram-slews: $(FINAL_DEF) $(FINAL_SPEF)_max.spef flow/check_sram_slews.tcl
+	@mkdir -p $(CHECK_DIR)
+	FINAL_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF)_max.spef $(OPENROAD) flow/check_sram_slews.tcl > $(CHECK_DIR)/sram_slews.log 2>&1; \
+	    status=$$?; $(SLEW_LINES) $(CHECK_DIR)/sram_slews.log; \
+	    test $$status -eq 0 && grep -q "^SRAM SLEW CHECK PASS" $(CHECK_DIR)/sram_slews.log
+
+check-sram-slews-fault: $(FINAL_DEF) $(FINAL_SPEF)_max.spef flow/check_sram_slews.tcl tests/cases/sram_slew_damage.py
+	@mkdir -p $(CHECK_DIR)
+	python3 tests/cases/sram_slew_damage.py $(FINAL_SPEF)_max.spef $(SLEW_DAMAGED) $(SLEW_FAULT_PIN) 40
+	FINAL_DEF=$(FINAL_DEF) SPEF=$(SLEW_DAMAGED) $(OPENROAD) flow/check_sram_slews.tcl > $(CHECK_DIR)/sram_slews_damaged.log 2>&1; \
+	    status=$$?; grep -E "SRAM inputs read|^SRAM SLEW CHECK" $(CHECK_DIR)/sram_slews_damaged.log; test $$status -eq 1
+	@grep -q "^SRAM SLEW CHECK FAIL" $(CHECK_DIR)/sram_slews_damaged.log || { echo "no verdict on the loaded copy"; exit 1; }
+	@grep -q "1 over 0.20 ns .*u_sram_low.u_macro/addr0\[3\]" $(CHECK_DIR)/sram_slews_damaged.log \
+	    || { echo "the loaded pin was not named alone"; exit 1; }
+	@rm -f $(SLEW_DAMAGED)
+	@echo "loaded copy failed as expected"
+
 # Insertion delay and skew at each mode and corner, on extracted wires
 MODES   := func shift
 CORNERS := slow typical fast
@@ -611,8 +657,18 @@ clock-estimate: $(FINAL_ODB) $(SRAM_LIB) $(SRAM_LEF) flow/clock_estimate.tcl flo
 # Sign-off
 # =============================================================================
 
+# The checks of each block's layout, and those of the RTL, which both
+# blocks share and which run once
 PROJECT_CHECKS := check-layout check-rules check-rules-fault check-leaves check-leaves-fault check-clocks check-scan check-reset check-final-layout \
-                  mutant-proofs check-bench-periods check-bench-periods-fault $(ECO_CHECKS)
+                  check-sram-slews check-sram-slews-fault $(ECO_CHECKS)
+SHARED_CHECKS  := mutant-proofs check-bench-periods check-bench-periods-fault
+
+# dlf_top is released as run r27 built it: its routed DEF from these sources
+# must equal that run's, byte for byte
+R27_DEF_SHA256 := 77f63fe83771ef408a9084e43d54a31772c6c019f98d5574dc4102f57ad52a9e
+ifeq ($(BLOCK),dlf_top)
+PROJECT_CHECKS += check-def-gate check-def-gate-fault
+endif
 
 # Timing by path group and clock power by part, on the sign-off's own
 # parasitics and activity
@@ -623,9 +679,16 @@ SIGNOFF_OUT     := build/signoff/$(basename $(notdir $(RELEASE_CONFIG)))
 # records a release run.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_GDS) $(FINAL_NETLIST) images
+.PHONY: signoff-block check-def-gate check-def-gate-fault
+
+# One block, BLOCK, built and judged with THREADS. Where SIGNOFF_LOCK names
+# a file, the sign-off run waits for it, so that the two blocks' runs,
+# each of which holds up to 25 GB, take turns.
+SIGNOFF_LOCK ?=
+
+signoff-block: $(FINAL_GDS) $(FINAL_NETLIST) images
 	@status=0; \
-	signoff run $(RELEASE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(SIGNOFF_LOCK),flock $(SIGNOFF_LOCK)) signoff run $(RELEASE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
@@ -633,7 +696,48 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST) images
 	    $(MAKE) --no-print-directory $$target PARASITICS=$(SIGNOFF_OUT)/parasitics SIGNOFF_POWER=$(SIGNOFF_OUT) \
 	        || { echo "$$target failed"; status=1; }; \
 	done; \
+	echo "$(BLOCK): $$(test $$status -eq 0 && echo every check ran and passed || echo a check failed)"; \
 	exit $$status
+
+# Both blocks side by side, each with half of THREADS, after the shared
+# synthesis and views; then the RTL's checks. Their sign-off runs take
+# turns. Each block's output goes to its log in build/, which is printed
+# once both have ended.
+SIGNOFF_BLOCKS ?= $(BLOCKS)
+BLOCK_THREADS  := $(shell t=$$(( $(THREADS) / $(words $(SIGNOFF_BLOCKS)) )); echo $$(( t > 0 ? t : 1 )))
+
+signoff:
+	$(MAKE) --no-print-directory synth $(SRAM_LEF)
+	@status=0; pids=""; \
+	for block in $(SIGNOFF_BLOCKS); do \
+	    echo "$$block: building and judging with $(BLOCK_THREADS) threads, output in build/signoff_$$block.log"; \
+	    $(MAKE) --no-print-directory signoff-block BLOCK=$$block THREADS=$(BLOCK_THREADS) SIGNOFF_LOCK=build/.signoff.lock \
+	        > build/signoff_$$block.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for block in $(SIGNOFF_BLOCKS); do echo; echo "===== $$block"; cat build/signoff_$$block.log; done; \
+	for target in $(SHARED_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "$$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The gate on dlf_top's routed DEF, and a copy with one cell moved by a
+# digit of its x place, which must fail it
+GATE_DEF     ?= $(BASE_DEF)
+GATE_DAMAGED := $(CHECK_DIR)/11_final_moved.def
+
+check-def-gate: $(GATE_DEF)
+	@found=$$(sha256sum $(GATE_DEF) | cut -d' ' -f1); \
+	echo "$(GATE_DEF): $$found"; echo "run r27: $(R27_DEF_SHA256)"; \
+	if test "$$found" = "$(R27_DEF_SHA256)"; then echo "DEF GATE PASS"; else echo "DEF GATE FAIL"; exit 1; fi
+
+check-def-gate-fault: $(BASE_DEF)
+	@mkdir -p $(CHECK_DIR)
+	awk '!moved && /\+ PLACED \( [0-9]+ / { sub(/\+ PLACED \( /, "+ PLACED ( 1"); moved = 1 } { print }' $< > $(GATE_DAMAGED)
+	@! cmp -s $< $(GATE_DAMAGED) || { echo "no cell was moved in the copy"; exit 1; }
+	@! $(MAKE) --no-print-directory check-def-gate GATE_DEF=$(GATE_DAMAGED) || { echo "the moved copy passed the gate"; exit 1; }
+	@echo "moved copy failed as expected"
 
 clean:
 	rm -rf $(BUILD)
@@ -644,8 +748,11 @@ clean:
 
 CI_DIR := build/signoff
 
+.PHONY: ci-block
+
 # Model tests, then sign-off on the release's sources with coverage and
-# mutants and the proof of the surviving mutant, the flow of the base layers
+# mutants and the proof of the surviving mutant, the bench at other
+# periods, and for each block side by side the flow of the base layers
 # through placement with equivalence and the floorplan check, and the early
 # sign-off of the placed layout
 ci: tools-present $(if $(CHANGED),$(ECO_SOURCE)/.applied)
@@ -653,16 +760,28 @@ ci: tools-present $(if $(CHANGED),$(ECO_SOURCE)/.applied)
 	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/ci
 	$(MAKE) --no-print-directory mutant-proofs
 	$(MAKE) --no-print-directory check-bench-periods check-bench-periods-fault
+	$(MAKE) --no-print-directory synth $(SRAM_LEF)
+	@status=0; pids=""; \
+	for block in $(BLOCKS); do \
+	    $(MAKE) --no-print-directory ci-block BLOCK=$$block THREADS=$(BLOCK_THREADS) > build/ci_$$block.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for block in $(BLOCKS); do echo; echo "===== $$block"; cat build/ci_$$block.log; done; \
+	exit $$status
+
+ci-block:
 	$(MAKE) --no-print-directory place equiv check
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early
+	signoff run $(RELEASE_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early_$(BLOCK)
 
 # =============================================================================
 # Picture for the README
 # =============================================================================
 
-# A small copy of the routed block's picture, committed with the README
+# A small copy of the routed block's picture, committed with the README, a
+# file for each block
 readme-picture: $(FINAL_IMAGE)
-	convert $< -resize 640x doc/layout.png
+	convert $< -resize 640x doc/layout$(subst dlf_top,,$(BLOCK)).png
 
 # =============================================================================
 # Hand-off views
@@ -670,22 +789,22 @@ readme-picture: $(FINAL_IMAGE)
 
 .PHONY: handoff-check handoff-check-fault
 
-HANDOFF_DIR   := build/flow/handoff
+HANDOFF_DIR   := $(BUILD)/handoff
 HANDOFF_WORK  := $(HANDOFF_DIR)/work
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
 STA           := sta -no_splash -exit -threads $(THREADS)
 
 SLOW_CORNER := $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(SLOW_LIB)))
 FAST_CORNER := $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(FAST_LIB)))
-SLOW_VIEW   := $(HANDOFF_DIR)/$(TOP)_$(SLOW_CORNER).lib
-FAST_VIEW   := $(HANDOFF_DIR)/$(TOP)_$(FAST_CORNER).lib
-ABSTRACT    := $(HANDOFF_DIR)/$(TOP).lef
+SLOW_VIEW   := $(HANDOFF_DIR)/$(BLOCK)_$(SLOW_CORNER).lib
+FAST_VIEW   := $(HANDOFF_DIR)/$(BLOCK)_$(FAST_CORNER).lib
+ABSTRACT    := $(HANDOFF_DIR)/$(BLOCK).lef
 VIEW_SDC    := $(HANDOFF_WORK)/func_views.sdc
 
-HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(ABSTRACT) $(SLOW_VIEW) $(FAST_VIEW) $(HANDOFF_DIR)/$(TOP).v \
-                 $(foreach rc,max nom min,$(HANDOFF_DIR)/$(TOP)_$(rc).spef) \
-                 $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
-                 $(HANDOFF_DIR)/$(TOP).odb $(HANDOFF_DIR)/$(TOP).def $(HANDOFF_DIR)/$(TOP)_rules.log
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(BLOCK).gds $(ABSTRACT) $(SLOW_VIEW) $(FAST_VIEW) $(HANDOFF_DIR)/$(BLOCK).v \
+                 $(foreach rc,max nom min,$(HANDOFF_DIR)/$(BLOCK)_$(rc).spef) \
+                 $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(BLOCK)_$(mode).sdc) \
+                 $(HANDOFF_DIR)/$(BLOCK).odb $(HANDOFF_DIR)/$(BLOCK).def $(HANDOFF_DIR)/$(BLOCK)_rules.log
 
 # Files of an earlier hand-off that are no view of this one are removed
 handoff: $(HANDOFF_VIEWS)
@@ -706,7 +825,7 @@ $(VIEW_SDC): constraints/func.sdc
 
 $(ABSTRACT) $(SLOW_VIEW) &: $(FINAL_ODB) flow/12_views.tcl $(VIEW_SDC)
 	@mkdir -p $(HANDOFF_DIR)
-	VIEW_CORNER=slow VIEW_RC=max VIEW_LIBRARY=$(TOP)_$(SLOW_CORNER) VIEW_LEF=$(ABSTRACT) \
+	VIEW_CORNER=slow VIEW_RC=max VIEW_LIBRARY=$(BLOCK)_$(SLOW_CORNER) VIEW_LEF=$(ABSTRACT) \
 	VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) VIEW_SDC=$(VIEW_SDC) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 	    $(call LAYOUT_RUN,$(HANDOFF_WORK)/views_slow.log,flow/12_views.tcl) > /dev/null 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/views_slow.log; rm -f $(ABSTRACT) $(SLOW_VIEW); exit 1)
@@ -714,42 +833,42 @@ $(ABSTRACT) $(SLOW_VIEW) &: $(FINAL_ODB) flow/12_views.tcl $(VIEW_SDC)
 
 $(FAST_VIEW): $(FINAL_ODB) flow/12_views.tcl $(VIEW_SDC)
 	@mkdir -p $(HANDOFF_DIR)
-	VIEW_CORNER=fast VIEW_RC=min VIEW_LIBRARY=$(TOP)_$(FAST_CORNER) \
+	VIEW_CORNER=fast VIEW_RC=min VIEW_LIBRARY=$(BLOCK)_$(FAST_CORNER) \
 	VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) VIEW_SDC=$(VIEW_SDC) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 	    $(call LAYOUT_RUN,$(HANDOFF_WORK)/views_fast.log,flow/12_views.tcl) > /dev/null 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/views_fast.log; exit 1)
 	@grep -h "^\[stage\]" $(HANDOFF_WORK)/views_fast.log
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_ODB) flow/12_constraints.tcl
+$(HANDOFF_DIR)/$(BLOCK)_%.sdc: constraints/%.sdc $(FINAL_ODB) flow/12_constraints.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	VIEW_MODE=$* VIEW_SDC_OUT=$@ VIEW_WORK=$(HANDOFF_WORK) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 	    $(call LAYOUT_RUN,$(HANDOFF_WORK)/constraints_$*.log,flow/12_constraints.tcl) > /dev/null 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1)
 	@grep -h "^\[stage\]" $(HANDOFF_WORK)/constraints_$*.log
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(BLOCK).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/$(BLOCK).v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(FINAL_SPEF)_%.spef
+$(HANDOFF_DIR)/$(BLOCK)_%.spef: $(FINAL_SPEF)_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).odb: $(FINAL_ODB)
+$(HANDOFF_DIR)/$(BLOCK).odb: $(FINAL_ODB)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).def: $(FINAL_DEF)
+$(HANDOFF_DIR)/$(BLOCK).def: $(FINAL_DEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # check-rules writes the report and fails on a violation, so the report is
 # taken as it stands, once it is newer than the routed DEF
-$(HANDOFF_DIR)/$(TOP)_rules.log: $(FINAL_DEF) $(wildcard $(CHECK_DIR)/rules.log)
+$(HANDOFF_DIR)/$(BLOCK)_rules.log: $(FINAL_DEF) $(wildcard $(CHECK_DIR)/rules.log)
 	@test -f $(CHECK_DIR)/rules.log || { echo "no rule-check report $(CHECK_DIR)/rules.log: run make check-rules"; exit 1; }
 	@test $(CHECK_DIR)/rules.log -nt $(FINAL_DEF) \
 	    || { echo "$(CHECK_DIR)/rules.log is older than $(FINAL_DEF): run make check-rules"; exit 1; }
@@ -766,25 +885,25 @@ HANDOFF_LOGS   := $(HANDOFF_CHECK)/abstract.log $(HANDOFF_CHECK)/gds.log \
                   $(foreach corner,$(CORNERS),$(HANDOFF_CHECK)/timing_func_$(corner).log) \
                   $(foreach corner,slow fast,$(HANDOFF_CHECK)/timing_shift_$(corner).log) \
                   $(foreach corner,slow fast,$(HANDOFF_CHECK)/arcs_$(corner).log)
-DAMAGED_LEF    := $(HANDOFF_CHECK)/$(TOP)_damaged.lef
+DAMAGED_LEF    := $(HANDOFF_CHECK)/$(BLOCK)_damaged.lef
 
 CORNER_VIEW_slow := $(SLOW_VIEW)
 CORNER_VIEW_fast := $(FAST_VIEW)
 
 # Each log must end on its verdict, or the run did not finish and the log
 # is removed
-$(HANDOFF_CHECK)/abstract.log: $(ABSTRACT) $(HANDOFF_DIR)/$(TOP).def flow/handoff_check.tcl
+$(HANDOFF_CHECK)/abstract.log: $(ABSTRACT) $(HANDOFF_DIR)/$(BLOCK).def flow/handoff_check.tcl
 	@mkdir -p $(@D)
-	HANDOFF_LEF=$(ABSTRACT) HANDOFF_DEF=$(HANDOFF_DIR)/$(TOP).def $(OPENROAD) flow/handoff_check.tcl > $@ 2>&1; \
+	HANDOFF_LEF=$(ABSTRACT) HANDOFF_DEF=$(HANDOFF_DIR)/$(BLOCK).def $(OPENROAD) flow/handoff_check.tcl > $@ 2>&1; \
 	    grep -qE "^ABSTRACT CHECK (PASS|FAIL)" $@ || { tail -20 $@; rm -f $@; exit 1; }
 
-$(HANDOFF_CHECK)/gds.log: $(HANDOFF_DIR)/$(TOP).gds $(ABSTRACT) flow/handoff_gds.py
+$(HANDOFF_CHECK)/gds.log: $(HANDOFF_DIR)/$(BLOCK).gds $(ABSTRACT) flow/handoff_gds.py
 	@mkdir -p $(@D)
-	HANDOFF_GDS=$(HANDOFF_DIR)/$(TOP).gds HANDOFF_LEF=$(ABSTRACT) klayout -zz -r flow/handoff_gds.py > $@ 2>&1; \
+	HANDOFF_GDS=$(HANDOFF_DIR)/$(BLOCK).gds HANDOFF_LEF=$(ABSTRACT) klayout -zz -r flow/handoff_gds.py > $@ 2>&1; \
 	    grep -qE "^GDS CHECK (PASS|FAIL)" $@ || { tail -20 $@; rm -f $@; exit 1; }
 
-$(HANDOFF_CHECK)/timing_%.log: $(HANDOFF_DIR)/$(TOP).v $(foreach rc,max nom min,$(HANDOFF_DIR)/$(TOP)_$(rc).spef) \
-        $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(SRAM_LIB) flow/handoff_timing.tcl
+$(HANDOFF_CHECK)/timing_%.log: $(HANDOFF_DIR)/$(BLOCK).v $(foreach rc,max nom min,$(HANDOFF_DIR)/$(BLOCK)_$(rc).spef) \
+        $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(BLOCK)_$(mode).sdc) $(SRAM_LIB) flow/handoff_timing.tcl
 	@mkdir -p $(@D)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	case $$corner in \
@@ -792,16 +911,16 @@ $(HANDOFF_CHECK)/timing_%.log: $(HANDOFF_DIR)/$(TOP).v $(foreach rc,max nom min,
 	    typical) lib=$(CORNER_LIB_typical); rc=$(CORNER_RC_typical) ;; \
 	    fast)    lib=$(CORNER_LIB_fast);    rc=$(CORNER_RC_fast) ;; \
 	esac; \
-	MODE=$$mode CELL_LIB=$$lib SPEF=$(HANDOFF_DIR)/$(TOP)_$$rc.spef \
-	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_$$mode.sdc \
+	MODE=$$mode CELL_LIB=$$lib SPEF=$(HANDOFF_DIR)/$(BLOCK)_$$rc.spef \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(BLOCK).v HANDOFF_SDC=$(HANDOFF_DIR)/$(BLOCK)_$$mode.sdc \
 	    $(STA) flow/handoff_timing.tcl > $@ 2>&1; \
 	    grep -qE "^TIMING READ (PASS|FAIL)" $@ || { tail -20 $@; rm -f $@; exit 1; }
 
-$(HANDOFF_CHECK)/arcs_%.log: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_func.sdc $(SLOW_VIEW) $(FAST_VIEW) \
-        $(foreach rc,max min,$(HANDOFF_DIR)/$(TOP)_$(rc).spef) $(SRAM_LIB) flow/handoff_arcs.tcl
+$(HANDOFF_CHECK)/arcs_%.log: $(HANDOFF_DIR)/$(BLOCK).v $(HANDOFF_DIR)/$(BLOCK)_func.sdc $(SLOW_VIEW) $(FAST_VIEW) \
+        $(foreach rc,max min,$(HANDOFF_DIR)/$(BLOCK)_$(rc).spef) $(SRAM_LIB) flow/handoff_arcs.tcl
 	@mkdir -p $(@D)
-	CELL_LIB=$(CORNER_LIB_$*) BLOCK_LIB=$(CORNER_VIEW_$*) SPEF=$(HANDOFF_DIR)/$(TOP)_$(CORNER_RC_$*).spef \
-	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc \
+	CELL_LIB=$(CORNER_LIB_$*) BLOCK_LIB=$(CORNER_VIEW_$*) SPEF=$(HANDOFF_DIR)/$(BLOCK)_$(CORNER_RC_$*).spef \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(BLOCK).v HANDOFF_SDC=$(HANDOFF_DIR)/$(BLOCK)_func.sdc \
 	ARC_TABLE=$(HANDOFF_CHECK)/arcs_$*.rst WRAPPER=$(HANDOFF_CHECK)/wrapper.v \
 	    $(STA) flow/handoff_arcs.tcl > $@ 2>&1; \
 	    grep -qE "^ARC READ (PASS|FAIL)" $@ || { tail -20 $@; rm -f $@; exit 1; }
@@ -826,11 +945,11 @@ handoff-check: $(HANDOFF_LOGS)
 
 # A copy of the abstract with one pin moved and one obstruction over a
 # reserved track must fail both items
-handoff-check-fault: $(ABSTRACT) $(HANDOFF_DIR)/$(TOP).def flow/handoff_check.tcl tests/cases/abstract_damage.tcl
+handoff-check-fault: $(ABSTRACT) $(HANDOFF_DIR)/$(BLOCK).def flow/handoff_check.tcl tests/cases/abstract_damage.tcl
 	@mkdir -p $(HANDOFF_CHECK)
 	tclsh tests/cases/abstract_damage.tcl $(ABSTRACT) $(DAMAGED_LEF) > $(HANDOFF_CHECK)/abstract_damage.log 2>&1 \
 	    || (tail -20 $(HANDOFF_CHECK)/abstract_damage.log; exit 1)
-	HANDOFF_LEF=$(DAMAGED_LEF) HANDOFF_DEF=$(HANDOFF_DIR)/$(TOP).def $(OPENROAD) flow/handoff_check.tcl \
+	HANDOFF_LEF=$(DAMAGED_LEF) HANDOFF_DEF=$(HANDOFF_DIR)/$(BLOCK).def $(OPENROAD) flow/handoff_check.tcl \
 	    > $(HANDOFF_CHECK)/abstract_damaged.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|ABSTRACT CHECK)" $(HANDOFF_CHECK)/abstract_damaged.log; test $$status -eq 1
 	@for item in pins/position reserved_tracks; do \
@@ -910,10 +1029,13 @@ mutant-109: $(MUTANT_109_SOURCES)
 
 .PHONY: integration-tables unit-sizes wire-rc
 
-# The integration notes' tables, from the routed DEF and the scan stitching
+# The integration notes' tables, from the routed DEF and the scan stitching,
+# a file for each block
+INTEGRATION_FILE := doc/integration_tables$(subst dlf_top,,$(BLOCK)).rst
+
 integration-tables: $(FINAL_DEF) $(LAYOUT_DIR)/5_scan.chains flow/integration_tables.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	INTEGRATION_DEF=$(FINAL_DEF) SCAN_CHAINS=$(LAYOUT_DIR)/5_scan.chains INTEGRATION_TABLES=doc/integration_tables.rst \
+	INTEGRATION_DEF=$(FINAL_DEF) SCAN_CHAINS=$(LAYOUT_DIR)/5_scan.chains INTEGRATION_TABLES=$(INTEGRATION_FILE) \
 	    $(OPENROAD) flow/integration_tables.tcl > $(HANDOFF_WORK)/integration_tables.log 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/integration_tables.log; exit 1)
 	@tail -1 $(HANDOFF_WORK)/integration_tables.log
@@ -925,6 +1047,15 @@ unit-sizes: $(NETLIST) $(FINAL_NETLIST) flow/unit_sizes.tcl $(SRAM_LIB)
 	UNIT_NETLIST=$(NETLIST) SPARE_NETLIST=$(FINAL_NETLIST) UNIT_TABLE=doc/unit_sizes.rst $(STA) flow/unit_sizes.tcl > $(HANDOFF_WORK)/unit_sizes.log 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/unit_sizes.log; exit 1)
 	@tail -1 $(HANDOFF_WORK)/unit_sizes.log
+
+# The nets that cross each macro row through its ends and channels, at the
+# row's middle, on the routed block
+.PHONY: channel-cuts
+channel-cuts: $(FINAL_DEF) flow/channel_cuts.tcl
+	@mkdir -p $(REPORT_DIR)
+	ROUTED_DEF=$(FINAL_DEF) $(OPENROAD) flow/channel_cuts.tcl > $(REPORT_DIR)/channel_cuts.log 2>&1 \
+	    || (tail -20 $(REPORT_DIR)/channel_cuts.log; exit 1)
+	@sed -n '/^row /,/^CHANNEL CUTS/p' $(REPORT_DIR)/channel_cuts.log
 
 # The stages' estimates at maximum RC: the platform's layer RC scaled by
 # the ratio of the maximum to the nominal parasitics of a routed run.

@@ -1,0 +1,31 @@
+# =============================================================================
+# dlf_top_compact.toml    Sign-off of release 1.5, the compact derivative
+# =============================================================================
+
+# Release 1.4's netlist laid out in the second SoC's slot. The limits are the
+# derivative's own, with the slot as goals; modes, ports and checks are
+# dlf_top's.
+include = ["signoff/dlf_top_compact.limits.toml", "signoff/dlf_top.setup.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/dlf_top.v"
+def   = "build/compact/layout/11_final.def"
+gds   = "build/compact/layout/dlf_top.gds"
+
+# -----------------------------------------------------------------------------
+# Power on the workload at ss_100C_1v60
+# -----------------------------------------------------------------------------
+
+# Release 1.4's goals: the same function and clocks in a shorter die
+[[goal]]
+figure = "clock_power_mw"
+max    = 27.5
+
+[[goal]]
+figure = "power_mw"
+max    = 148.75
+
+[[goal]]
+figure = "workload_ns"
+min    = 150485.0
