@@ -102,12 +102,15 @@ $(SRAM_LEF): $(SRAM_KIT_LEF)
 # Synthesis
 # =============================================================================
 
+# One netlist serves both blocks, so synthesis reads dlf_top's settings
+# whichever block is chosen
+
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc flow/settings.tcl $(SRAM_LIB)
+$(NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc flow/settings.tcl $(SRAM_LIB) $(SRAM_LEF)
 	@test -n "$(RTL_FILES)" || (echo "design.json names no RTL files"; exit 1)
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	BLOCK_SETTINGS= $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 
 # =============================================================================
