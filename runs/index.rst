@@ -65,6 +65,12 @@ r26   routed builds, 4       +0.407 to  0      +0.111  0         0    n/a      r
       tree trials                                                              round 2: all met
 r27   whole sign-off,        +0.582     0      +0.119  0         0    889,319  PASS; all project checks
       release 1.4                                                              pass
+r28   trials, derivative,    +0.488,    0      +0.144  0 to 42   0    n/a      channels, street-only
+      16 floorplans and      +0.578                                            placement and split levels
+      trees                                                                    chosen
+r29   routed builds,         +0.193 to  0      +0.101  0         0    n/a      round 1: seed 2 stopped in
+      derivative, 4 seeds,   +0.884                                            routing; round 2: all met
+      3 threads
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -76,7 +82,10 @@ stage stops on any. The slacks of r06 are the flow's own, on its
 extraction at the slow and fast corners, for the last of its main builds,
 whose whole sign-off was stopped in ``drc`` once ``electrical`` had failed
 on four clock gate pins. Run r03 has no overflow figure because its logs were overwritten
-by the next build.
+by the next build. From run r28 the rows of the compact derivative,
+``dlf_top_compact``, are named so. The slacks of r28 are the flow's own at
+maximum RC on its two routed trials, and its overflow the counts left
+after the relief rounds, 0 once placement was kept in the street.
 
 The slacks of r16 are ``signoff``'s from trial 4, the last of its
 trials whose slack check ran; its router counts are those of trial 7. The
