@@ -77,6 +77,63 @@ foreach inst [$block getInsts] {
     }
 }
 
+# In row ends and channels narrower than the strap pitch, pdngen adds
+# straps of its own for a net that has none there, wherever it likes. Where
+# the settings ask, each such strap that would touch a reserved track
+# moves with its vias to the nearest place halfway between two reserved
+# tracks, still over the same rails and under the same met5 straps.
+if {$shift_straps_off_tracks} {
+    set step_pitch [expr {$reserved_track_step * $track_pitch}]
+    set moves {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            set boxes [$swire getWires]
+            foreach box $boxes {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} {
+                    continue
+                }
+                set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+                set half   [expr {([$box xMax] - [$box xMin]) / 2}]
+                set track  [expr {$track_origin + round(double($centre - $track_origin) / $step_pitch) * $step_pitch}]
+                if {abs($centre - $track) >= $half + $clearance} {
+                    continue
+                }
+                set target [expr {$track_origin + (floor(double($centre - $track_origin) / $step_pitch) + 0.5) * $step_pitch}]
+                set shift  [expr {round($target - $centre)}]
+                set vias   {}
+                foreach other $boxes {
+                    if {[$other isVia]} {
+                        lassign [$other getViaXY] via_x via_y
+                        if {$via_x == $centre && $via_y >= [$box yMin] && $via_y <= [$box yMax]} {
+                            lappend vias $other
+                        }
+                    }
+                }
+                lappend moves [list $net_name $swire $box $vias $shift]
+            }
+        }
+    }
+    foreach move $moves {
+        lassign $move net_name swire box vias shift
+        foreach via_box $vias {
+            lassign [$via_box getViaXY] via_x via_y
+            set via [$via_box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$via_box getBlockVia]
+            }
+            odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y [$via_box getWireShapeType]
+            odb::dbSBox_destroy $via_box
+        }
+        puts [format "strap moved off a reserved track: %s at x %.2f, y %.2f to %.2f, %d vias, by %.2f um" $net_name \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box yMax] / double($dbu)}] [llength $vias] [expr {$shift / double($dbu)}]]
+        odb::dbSBox_create $swire $layer [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax] \
+            [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+    }
+    check_supplies $block
+}
+
 set reserved 0
 for {set track 0} {$track < $track_count} {incr track $reserved_track_step} {
     set x     [expr {$track_origin + $track * $track_pitch}]

@@ -77,6 +77,10 @@ set congestion_rounds      5
 set reserved_layer         met4
 set reserved_track_step    4
 
+# Whether the grid stage moves straps that pdngen adds off the reserved
+# tracks
+set shift_straps_off_tracks 0
+
 # =============================================================================
 # Power grid
 # =============================================================================

@@ -33,6 +33,11 @@ set write_channel          90.0
 set pin_plan               1
 set pin_pitch              2.04
 
+# pdngen adds straps of its own in the row ends and read channels, and four
+# VSS straps in the east row end touched a reserved track there, which the
+# grid stage then moves aside (placement p1 of run r29)
+set shift_straps_off_tracks 1
+
 # =============================================================================
 # Placement
 # =============================================================================
