@@ -1470,7 +1470,15 @@ latest unit and set the balance's target for the whole tree.
 
 The power grid is section 5.3's: met1 rails, met4 straps every 32 tracks
 halfway between reserved tracks, met5 straps every 27.2 um that cross
-the macros' rings and are the block's supply pins. The decap fills the
+the macros' rings and are the block's supply pins. The row ends and read
+channels are narrower than the straps' pitch, and the grid generator
+adds short straps of its own there for a net that has none nearby. Four
+``VSS`` straps in the east row end touched the reserved track at
+x 2933.42 um, and the rule check failed on them (placement p1 of run
+r29). The grid stage now moves any such strap, with its vias, to the
+nearest place halfway between two reserved tracks (0.92 um west there),
+over the same rails and under the same met5 straps, and checks that each
+supply is still in one piece. The decap fills the
 row gaps before detailed routing as in section 5.7. The street is fuller,
 so there is less room for it: 6.45 nF in trial t15 against 9.97 nF in
 release 1.4. The need is derived for the derivative in section 9.7.

@@ -68,9 +68,10 @@ r27   whole sign-off,        +0.582     0      +0.119  0         0    889,319  P
 r28   trials, derivative,    +0.488,    0      +0.144  0 to 42   0    n/a      channels, street-only
       16 floorplans and      +0.578                                            placement and split levels
       trees                                                                    chosen
-r29   routed builds,         +0.193 to  0      +0.101  0         0    n/a      round 1: seed 2 stopped in
-      derivative, 4 seeds,   +0.884                                            routing; round 2: all met
-      3 threads
+r29   routed builds,         +0.239 to  0      +0.074  0         0    n/a      round 1: seed 2 stopped in
+      derivative, 4 seeds,   +0.617                                            routing; round 2: rule
+      3 threads, three                                                         check failed; round 3: all
+      rounds                                                                   met
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
