@@ -22,6 +22,9 @@ period, which the text says. The tables said to be generated are written by
 flow/integration_tables.tcl from the routed DEF and the scan stitching
 report (``make integration-tables``), and every position is in microns from
 the block's origin.
+Release 1.5 adds a compact derivative, ``dlf_top_compact``, which lays out
+release 1.4's netlist in a second SoC's smaller slot and is described in
+section 16, while sections 1 to 15 describe ``dlf_top``.
 
 1 Outline and placement
 =======================
@@ -582,3 +585,306 @@ Clock network                      21.9 mW        27.1 mW
 Setup slack (``signoff``)          +2.476 ns      +0.582 ns
 =================================  =============  =============
 
+16 Compact derivative (release 1.5)
+===================================
+
+``dlf_top_compact`` is release 1.4's synthesized netlist placed and routed
+a second time for a second SoC, whose slot is 2,950 um wide and 1,870 um
+high. Its function, ``ID`` (0x444C4602), clock ports, port budgets, resets
+and scan chains are release 1.4's, so sections 5.1, 6 and 8 hold for it,
+and section 7 except for the places of the scan ports. Its outline, pin
+places, reserved tracks, supply straps, decap and clock figures differ and
+are given here. The plan behind them is in the Detection List Framer
+Specification, section 9.
+
+Every figure of this section comes from placement p1 of run r29, the
+derivative's release placement, on its routed layout. The derivative's
+release run comes later, and its figures will take the place of these. The
+tables said to be generated are written by the same script as release
+1.4's, from the derivative's routed DEF and scan stitching report (``make
+integration-tables``). Every ``make`` command of this section is run with
+``BLOCK=dlf_top_compact``.
+
+16.1 Outline and placement
+--------------------------
+
+The die fills the slot. The derivative's outline, core and keep-out are
+given below (generated, placement p1 of run r29).
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
+
+The block must be placed unrotated and unmirrored (R0), with release 1.4's pin
+edges. The keep-out is again a 200 um square at the north-east corner of
+the core, widened to the die's edges, and the abstract holds nothing in it
+(``make handoff-check``).
+
+16.2 Pins
+---------
+
+The derivative has release 1.4's 551 signal pins on the same edges and
+layers, at new places. Each group is centred in its share of the street
+between the macro rows, and its pins stand bit by bit in the order given
+after the table, not in release 1.4's order. The groups are given below
+with the centres of their first and last pins.
+
+=======  ============================================  ====  ==========  ==========  ==========================
+Edge     Group                                         Pins  Layer       Pitch (um)  Centres (um)
+=======  ============================================  ====  ==========  ==========  ==========================
+West     ``s_eng0_*``                                  68    met3        2.04        y 530.06 to 666.74
+West     ``s_eng1_*``                                  68    met3        2.04        y 710.26 to 846.94
+West     ``s_eng2_*``                                  68    met3        2.04        y 890.46 to 1027.14
+West     ``s_eng3_*``                                  68    met3        2.04        y 1070.66 to 1207.34
+East     ``m_pkt_*``                                   131   met3        2.04        y 555.90 to 821.10
+East     ``cfg_clk``, ``cfg_rst_n``, ``s_axil_*``,     109   met3        2.04        y 938.74 to 1159.06
+         ``irq``
+South    clocks, resets, test and scan ports           39    met2, met4              x 97.29 to 2931.58
+=======  ============================================  ====  ==========  ==========  ==========================
+
+Within an engine the pins run from south to north as ``tvalid``,
+``tready``, ``tdata[0]`` to ``tdata[63]``, ``tlast`` and ``tuser``. The
+packet stream runs from ``m_pkt_tvalid``, ``m_pkt_tready`` and
+``m_pkt_tdata[0]`` up to ``m_pkt_tdata[127]`` and ``m_pkt_tlast``. The
+register interface begins with ``cfg_clk`` and ``cfg_rst_n``, continues
+with the AXI4-Lite channels in the RTL's order and ends with ``irq``. The
+pitch of 2.04 um is three met3 tracks. On the south edge ``scan_in[n]``
+and ``scan_out[n]`` stand 3.68 um apart, and ``clk`` and ``tb_clk`` are on
+met4, each halfway between two reserved tracks (``clk`` in the write
+channel, ``tb_clk`` in the east row end). As in release 1.4, the abstract
+keeps one routing pitch of the pin's layer open on either side of each
+pin. The pins of each edge are summarized below (generated, placement p1
+of run r29).
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin pin_summary
+   :end-before: .. end pin_summary
+
+The west pins are listed below from south to north (generated).
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin pins_west
+   :end-before: .. end pins_west
+
+The east pins are listed below from south to north (generated).
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin pins_east
+   :end-before: .. end pins_east
+
+The south pins are listed below from west to east (generated).
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin pins_south
+   :end-before: .. end pins_south
+
+The 16 scan chains keep release 1.4's clocks and lengths. Their ports are
+given below (generated).
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
+
+16.3 Abstract, obstructions and reserved tracks
+-----------------------------------------------
+
+The abstract holds one macro, ``dlf_top``, of 2950 by 1870 um, with the
+551 signal pins and the supply pins ``VDD`` and ``VSS``. As in release 1.4
+(section 4.3), it obstructs li1 to met4 over the outline except for the
+keep-out, the reserved met4 tracks and the openings beside the pins, and
+it leaves met5 open apart from the supply straps. It has 659 obstruction
+rectangles, of which 2 are on li1, 2 on met1, 76 on met2, 516 on met3 and
+63 on met4 (placement p1 of run r29, ``make handoff-check``).
+
+The rule of section 4.2 holds unchanged. Only the row ends and the
+channels between the macros clear the macros' columns, so the derivative
+leaves 58 reserved met4 tracks to the SoC against release 1.4's 111. The
+SoC therefore has 53 fewer north-south met4 tracks across the block, and
+the 58 that remain lie in the two row ends and the three channels. Routes
+that the SoC would lay across release 1.4's block must be fewer, or must
+go round the derivative. The figures and the centre of every reserved
+track are listed below (generated, placement p1 of run r29).
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin track_figures
+   :end-before: .. end track_figures
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin tracks
+   :end-before: .. end tracks
+
+On placement p1 of run r29 the rule check fails on one of these tracks
+(``make check-rules``, RULE CHECK FAIL with 30 shapes). The power grid
+stage placed four short ``VSS`` straps on met4 in the east row end, at x
+2931.70 to 2933.30 um and from y 217.36 to 239.60, 260.88 to 283.12,
+1474.00 to 1496.24 and 1588.24 to 1621.36 um, with their vias. They reach
+into the open band of the track at x 2933.42 um, which runs from 2932.97
+to 2933.87 um. The abstract opens every reserved track by rule and shows
+this one open, so a wire of the SoC on it would touch ``VSS`` at those
+four places. The other 57 tracks are clear, and the track at x 2933.42 um
+cannot be used on this layout.
+
+16.4 Supply
+-----------
+
+The supply pins are the block's horizontal met5 straps, as in section 3,
+and are given below (generated, placement p1 of run r29).
+
+.. include:: integration_tables_compact.rst
+   :start-after: .. begin supply
+   :end-before: .. end supply
+
+``VDD`` has 69 straps and ``VSS`` 68, each 1.6 um wide, with the two nets
+alternating every 13.6 um. As in release 1.4, the straps end a few microns
+inside the west and east edges, and the eight ``VDD`` and seven ``VSS``
+straps in the keep-out's rows end at x 2742.86 um, beside it. One further
+``VDD`` strap, at y 1657.50 um from x 2713.66 to 2936.06 um, lies between
+the north-east macro and the keep-out, which is why the table gives the
+``VDD`` pitch as 20.06, 27.20 and 7.14 um. It reaches neither edge and
+takes its supply through the block's met4 straps. The SoC joins the other
+straps on met5 from the west and east edges. No static IR drop is given
+for placement p1, and section 3's figures do not carry over to the
+derivative.
+
+16.5 Clocks
+-----------
+
+The derivative's insertion delays and skews are given below for each edge.
+They were measured by the project's clock check (``make check-clocks``) on
+placement p1 of run r29, with extracted parasitics and counted as in
+section 5.2. The functional and scan shift modes give the same figures.
+Every clock meets the specification's 3.5 ns and 0.6 ns at every corner,
+and ``clk`` and ``cfg_clk`` meet the derivative's own 3.325 ns and 0.57 ns
+at ss_100C_1v60 (Detection List Framer Specification, section 9.8).
+
+===========  ============  ==========  =========  ==========  =========
+Clock        Corner        Insertion,  Skew,      Insertion,  Skew,
+                           rise (ns)   rise (ns)  fall (ns)   fall (ns)
+===========  ============  ==========  =========  ==========  =========
+``clk``      ss_100C_1v60  3.085       0.475      2.901       0.434
+``clk``      tt_025C_1v80  1.712       0.255      1.636       0.242
+``clk``      ff_n40C_1v95  1.147       0.166      1.108       0.162
+``cfg_clk``  ss_100C_1v60  2.788       0.151      2.852       0.153
+``cfg_clk``  tt_025C_1v80  1.485       0.064      1.535       0.081
+``cfg_clk``  ff_n40C_1v95  0.979       0.036      1.016       0.053
+``tb_clk``   ss_100C_1v60  1.109       0.005      1.077       0.004
+``tb_clk``   tt_025C_1v80  0.635       0.003      0.617       0.003
+``tb_clk``   ff_n40C_1v95  0.433       0.003      0.427       0.002
+===========  ============  ==========  =========  ==========  =========
+
+The mean arrival at the registers, from which the port budgets of section
+8 count, comes from the sign-off report, which is not given for placement
+p1.
+
+The skew between ``cfg_clk`` and ``clk`` that the derivative tolerates at
+its pins, beyond its clock uncertainty, was measured on its hand-off views
+as in section 5.3. The bounds are given below with release 1.4's (run r27)
+beside them.
+
+=============  =========================  =========================  =======================
+Corner         ``cfg_clk`` later by at    ``cfg_clk`` earlier by at  Release 1.4, later and
+               most                       most                       earlier
+=============  =========================  =========================  =======================
+ss_100C_1v60   0.770 ns                   1.223 ns                   0.786 and 1.295 ns
+tt_025C_1v80   0.692 ns                   0.519 ns                   0.550 and 0.558 ns
+ff_n40C_1v95   0.433 ns                   0.285 ns                   0.342 and 0.282 ns
+=============  =========================  =========================  =======================
+
+The fast corner binds, so the SoC must deliver ``cfg_clk`` to the
+derivative's pin no more than 0.43 ns after and 0.28 ns before the
+matching ``clk`` edge.
+
+16.6 Hand-off views
+-------------------
+
+``make handoff`` writes the views below into build/compact/handoff from
+the derivative's routed database. The file names carry the derivative's
+name, but the cell inside keeps the module's name, ``dlf_top``, in the
+abstract's macro, the GDS top cell, the netlist's module, the SPEF's
+design and both timing views. The timing views' libraries are named after
+the files. An SoC that reads these views instantiates ``dlf_top``.
+
+==================================================  ==========================================================
+File                                                Content
+==================================================  ==========================================================
+``dlf_top_compact.gds``                             layout with the cells' and macros' layouts merged, pins
+                                                    labelled
+``dlf_top_compact.lef``                             abstract: pins, supply straps and obstructions
+``dlf_top_compact_ss_100C_1v60.lib``                timing view at the slow corner, functional mode
+``dlf_top_compact_ff_n40C_1v95.lib``                timing view at the fast corner, functional mode
+``dlf_top_compact.v``                               netlist, with fill and tap cells and no supply ports
+``dlf_top_compact_max.spef``                        parasitics with the kit's maximum RC, for ss_100C_1v60
+``dlf_top_compact_nom.spef``                        parasitics with the nominal RC, for tt_025C_1v80
+``dlf_top_compact_min.spef``                        parasitics with the minimum RC, for ff_n40C_1v95
+``dlf_top_compact_func.sdc``                        constraints of the functional mode
+``dlf_top_compact_shift.sdc``                       constraints of the scan shift mode
+``dlf_top_compact.def``, ``dlf_top_compact.odb``    routed database, as DEF and in the layout tool's format
+``dlf_top_compact_rules.log``                       report of the manufacturability rule check
+==================================================  ==========================================================
+
+The views are written as in section 10. ``make handoff-check`` read every
+view of placement p1 of run r29 back without a fault (HANDOFF CHECK PASS).
+The layout tool's database was not read, since no open tool reads it, and
+its DEF was read in its place. The rule report is read by people, and on
+this placement it holds the failure of section 16.3. ``make
+handoff-check-fault`` gave a copy of the derivative's abstract one pin
+moved by 10 um and one met4 obstruction over a reserved track, and the
+read-back failed on both. The read-back timed the netlist with each mode's
+constraints and each corner's parasitics, with the slacks below.
+
+=====  ============  ==========  =========
+Mode   Corner        Setup (ns)  Hold (ns)
+=====  ============  ==========  =========
+func   ss_100C_1v60  +0.580      +0.600
+func   tt_025C_1v80  +2.091      +0.261
+func   ff_n40C_1v95  +2.534      +0.143
+shift  ss_100C_1v60  +8.682      +0.600
+shift  ff_n40C_1v95  +9.594      +0.143
+=====  ============  ==========  =========
+
+Compared as in section 10, the setup and hold values of the timing views
+agree with the routed timing to within 0.129 ns at ss_100C_1v60 and 0.046
+ns at ff_n40C_1v95. Their clock-to-output values are 0.19 to 0.29 ns
+inside the routed figures at ss_100C_1v60 and 0.07 to 0.11 ns at
+ff_n40C_1v95.
+
+16.7 Differences from release 1.4
+---------------------------------
+
+A floorplan, pin connection, supply connection and routes over the block
+made for release 1.4 must be redone for the derivative. Software drivers
+made for release 1.4 hold, and so do the port budgets of section 8. The
+hand-off constraints, timing views, netlist and parasitics are the
+derivative's own, and its scan patterns must come from its netlist, since
+its chains are stitched on its own placement. The items that differ are
+listed below, release 1.4 from run r27 and the derivative from placement
+p1 of run r29.
+
+=========================================  ============================  ============================
+Item                                       Release 1.4 (``dlf_top``)     Derivative
+                                                                         (``dlf_top_compact``)
+=========================================  ============================  ============================
+Die                                        3140.26 x 2097.12 um          2950.00 x 1870.00 um
+Keep-out, south-west corner                (2934.44, 1891.68) um         (2744.46, 1663.20) um
+West pin centres                           y 508.98 to 1463.70 um        y 530.06 to 1207.34 um
+East pin centres                           y 508.98 to 1463.70 um        y 555.90 to 1159.06 um
+Pitch where the pins are densest           1.36 um                       2.04 um
+Pin order within a group                   release 1.2's abstract        bit by bit
+``clk`` and ``tb_clk`` pins                x 1569.98 and 3082.46 um      x 1477.98 and 2931.58 um
+Reserved met4 tracks                       111                           58, one of them blocked
+                                                                         (section 16.3)
+met5 straps of ``VDD`` and ``VSS``         76 and 77                     69 and 68
+Decap                                      9.97 nF in 270,766 cells      6.45 nF in 184,500 cells
+``clk`` insertion, rising edge, ss         3.243 ns                      3.085 ns
+``clk`` skew, largest, ss                  0.485 ns                      0.475 ns
+``cfg_clk`` against ``clk``, ff            0.34 ns later, 0.28 ns        0.43 ns later, 0.28 ns
+                                           earlier                       earlier
+=========================================  ============================  ============================
+
+The derivative's decap comes from its final layout stage and is 136% of
+the 4.74 nF that the Detection List Framer Specification, section 9.7,
+derives for it. For this section the rule check, the hand-off, its
+read-back and fault test and the clock check were run on placement p1 of
+run r29. No figure of the sign-off command is given for the derivative
+(power, IR drop, port timing and mean clock arrival), and those of its
+release run will be added with the release.
