@@ -12,8 +12,10 @@ team takes in, and one (G4) at the first sign-off of release 1.1, which
 carries the fixes of all four. Five (E1 to E5) concern the metal patch of
 release 1.2, and seven (F1 to F7) the clock network of release 1.3 and
 its checks. Five (V1 to V5) come from the review of release 1.4, the
-100 MHz grade, and one more (V6) was found on its placements. The
-table below keeps each failing case, its severity, the fix that the
+100 MHz grade, and one more (V6) was found on its placements. Five (D1
+to D5) come from the work order of release 1.5, the compact derivative
+for a second SoC's slot, and two more (D6 and D7) were found in its
+floorplan trials. The table below keeps each failing case, its severity, the fix that the
 specification now carries and the bench run or flow step that covers it.
 Bench runs are named as in the Verification Plan.
 
@@ -436,3 +438,77 @@ Bench runs are named as in the Verification Plan.
        beside the tap's root (Specification, section 4.1).
      - ``make check-leaves`` and ``check-leaves-fault``, and ``signoff``
        clocks on the four placements (runs r26 and r27)
+   * - D1
+     - A derivative that ends global routing with congested edges writes
+       no routed database, so nothing can be signed off or handed over.
+     - High
+     - After three well-founded attempts the best one would go on with
+       its count of congested edges as the derivative's overflow limit,
+       listed as a miss. The floorplan trials found the causes instead
+       (Specification, sections 9.2 and 9.3), and every placement of the
+       release's settings ends global routing with no congested edge.
+     - The routing stage's count on the trials and the four placements
+       (runs r28 and r29) and on the release (run r30)
+   * - D2
+     - Two whole sign-offs one after the other take about 2.5 hours of an
+       eight-hour session.
+     - High
+     - ``make signoff`` builds both blocks side by side within
+       ``THREADS``, each with its project checks. Their sign-off runs take
+       turns, since each holds up to 25 GB of the machine's 48 GB. Every
+       attempt and placement record landed before the release run.
+     - The release run (run r30) and its log
+   * - D3
+     - A shared script changed for the derivative (the pin stage reads
+       release 1.2's pin table, whose east pins stand outside a 2,950 um
+       die) can move ``dlf_top``'s layout.
+     - Medium
+     - Every change for the derivative is a setting whose default is
+       ``dlf_top``'s behaviour, and the derivative's pins come from its own
+       plan. ``dlf_top``'s routed DEF must equal run r27's byte for byte.
+     - ``make check-def-gate`` and ``check-def-gate-fault`` in the release
+       run (run r30)
+   * - D4
+     - The area goal alone passes a die 3,000 um wide, and the layout check
+       holds 46% and 1.5 for every block.
+     - Medium
+     - The derivative's limits bound the die's width and height, and its
+       layout check takes its own utilization and aspect (55.2% and
+       1.578) and the slot from its settings and limits. ``dlf_top``'s
+       check keeps 46% and 1.5.
+     - ``signoff``'s goals and ``make check-layout`` with
+       ``BLOCK=dlf_top_compact`` (runs r29 and r30)
+   * - D5
+     - At the slot's width the row ends hold no cell rows, and the end
+       macros' write controls lie 155 to 200 um from a buffer (0.28 to
+       0.34 ns with a buf_4, over 0.2 ns), which ``signoff`` would not flag
+       on ``addr0`` (0.75 ns design limit).
+     - Medium
+     - Each row end keeps 28.3 um of core with 24.3 um of cell rows beside
+       the end macros, and the write buses' routes are named
+       (Specification, section 9.2).
+     - ``make check-sram-slews`` and ``check-sram-slews-fault``: every SRAM
+       input's slew at ss_100C_1v60 on the routed block, each at most
+       0.2 ns (runs r28 and r30)
+   * - D6
+     - A street that holds the logic at its placement density lets global
+       placement push leaf-buffer, merge-node and time-base registers into
+       the row ends and margins, where they take row leaves, delay cells
+       and long routes (29.1 mW of clock power at the tree stage against
+       26.2 mW).
+     - High
+     - The derivative keeps global placement in the street by soft
+       blockages over the bands above and below it (Specification,
+       section 9.3).
+     - The tree stage's clock power and delay cells and the routing
+       stage's count (runs r28 and r29), ``signoff``'s clock power goal
+       (run r30)
+   * - D7
+     - A level cell of the clock tree over gate copies in a margin and in
+       the street stands in the margin, 430 um from a street copy, which
+       then sets the balance's target for the whole tree (0.58 ns after
+       the next unit).
+     - Medium
+     - The derivative splits the levels above the leaves at the street's
+       edges, as the leaves are split (Specification, section 9.6).
+     - The project's clock check on the four placements (run r29)

@@ -597,11 +597,11 @@ places, reserved tracks, supply straps, decap and clock figures differ and
 are given here. The plan behind them is in the Detection List Framer
 Specification, section 9.
 
-Every figure of this section comes from placement p1 of run r29, the
-derivative's release placement, on its routed layout. The derivative's
-release run comes later, and its figures will take the place of these. The
-tables said to be generated are written by the same script as release
-1.4's, from the derivative's routed DEF and scan stitching report (``make
+Every figure of this section comes from the derivative's release run,
+run r30 at commit ec7ffb8, on its routed layout, and the hand-off views
+were built and read back from a copy of that run's build. The tables said
+to be generated are written by the same script as release 1.4's, from the
+derivative's routed DEF and scan stitching report (``make
 integration-tables``). Every ``make`` command of this section is run with
 ``BLOCK=dlf_top_compact``.
 
@@ -609,7 +609,7 @@ integration-tables``). Every ``make`` command of this section is run with
 --------------------------
 
 The die fills the slot. The derivative's outline, core and keep-out are
-given below (generated, placement p1 of run r29).
+given below (generated, run r30).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin outline
@@ -653,8 +653,7 @@ and ``scan_out[n]`` stand 3.68 um apart, and ``clk`` and ``tb_clk`` are on
 met4, each halfway between two reserved tracks (``clk`` in the write
 channel, ``tb_clk`` in the east row end). As in release 1.4, the abstract
 keeps one routing pitch of the pin's layer open on either side of each
-pin. The pins of each edge are summarized below (generated, placement p1
-of run r29).
+pin. The pins of each edge are summarized below (generated, run r30).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin pin_summary
@@ -694,7 +693,7 @@ The abstract holds one macro, ``dlf_top``, of 2950 by 1870 um, with the
 keep-out, the reserved met4 tracks and the openings beside the pins, and
 it leaves met5 open apart from the supply straps. It has 659 obstruction
 rectangles, of which 2 are on li1, 2 on met1, 76 on met2, 516 on met3 and
-63 on met4 (placement p1 of run r29, ``make handoff-check``).
+63 on met4 (run r30, ``make handoff-check``).
 
 The rule of section 4.2 holds unchanged. Only the row ends and the
 channels between the macros clear the macros' columns, so the derivative
@@ -703,7 +702,7 @@ SoC therefore has 53 fewer north-south met4 tracks across the block, and
 the 58 that remain lie in the two row ends and the three channels. Routes
 that the SoC would lay across release 1.4's block must be fewer, or must
 go round the derivative. The figures and the centre of every reserved
-track are listed below (generated, placement p1 of run r29).
+track are listed below (generated, run r30).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin track_figures
@@ -713,22 +712,18 @@ track are listed below (generated, placement p1 of run r29).
    :start-after: .. begin tracks
    :end-before: .. end tracks
 
-On placement p1 of run r29 the rule check fails on one of these tracks
-(``make check-rules``, RULE CHECK FAIL with 30 shapes). The power grid
-stage placed four short ``VSS`` straps on met4 in the east row end, at x
-2931.70 to 2933.30 um and from y 217.36 to 239.60, 260.88 to 283.12,
-1474.00 to 1496.24 and 1588.24 to 1621.36 um, with their vias. They reach
-into the open band of the track at x 2933.42 um, which runs from 2932.97
-to 2933.87 um. The abstract opens every reserved track by rule and shows
-this one open, so a wire of the SoC on it would touch ``VSS`` at those
-four places. The other 57 tracks are clear, and the track at x 2933.42 um
-cannot be used on this layout.
+The rule check finds no block shape on any of the 58 tracks (``make
+check-rules``, run r30). On an earlier placement (run r29) four short
+``VSS`` straps that the grid generator adds in the east row end reached
+into the track at x 2933.42 um. The grid stage now moves such straps
+0.92 um west, halfway between two reserved tracks, so every track that
+the abstract opens is clear in the layout too.
 
 16.4 Supply
 -----------
 
 The supply pins are the block's horizontal met5 straps, as in section 3,
-and are given below (generated, placement p1 of run r29).
+and are given below (generated, run r30).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin supply
@@ -742,16 +737,17 @@ straps in the keep-out's rows end at x 2742.86 um, beside it. One further
 the north-east macro and the keep-out, which is why the table gives the
 ``VDD`` pitch as 20.06, 27.20 and 7.14 um. It reaches neither edge and
 takes its supply through the block's met4 straps. The SoC joins the other
-straps on met5 from the west and east edges. No static IR drop is given
-for placement p1, and section 3's figures do not carry over to the
-derivative.
+straps on met5 from the west and east edges. The static IR drop is
+0.056% of the supply (0.89 mV) at ss_100C_1v60 with each SRAM at 3.75 mW,
+fed from all straps (``signoff`` ir, run r30), against release 1.4's
+0.058%. It rests on the SRAMs' typical power view and is an estimate.
 
 16.5 Clocks
 -----------
 
 The derivative's insertion delays and skews are given below for each edge.
 They were measured by the project's clock check (``make check-clocks``) on
-placement p1 of run r29, with extracted parasitics and counted as in
+run r30's routed layout, with extracted parasitics and counted as in
 section 5.2. The functional and scan shift modes give the same figures.
 Every clock meets the specification's 3.5 ns and 0.6 ns at every corner,
 and ``clk`` and ``cfg_clk`` meet the derivative's own 3.325 ns and 0.57 ns
@@ -761,20 +757,20 @@ at ss_100C_1v60 (Detection List Framer Specification, section 9.8).
 Clock        Corner        Insertion,  Skew,      Insertion,  Skew,
                            rise (ns)   rise (ns)  fall (ns)   fall (ns)
 ===========  ============  ==========  =========  ==========  =========
-``clk``      ss_100C_1v60  3.085       0.475      2.901       0.434
-``clk``      tt_025C_1v80  1.712       0.255      1.636       0.242
-``clk``      ff_n40C_1v95  1.147       0.166      1.108       0.162
-``cfg_clk``  ss_100C_1v60  2.788       0.151      2.852       0.153
-``cfg_clk``  tt_025C_1v80  1.485       0.064      1.535       0.081
-``cfg_clk``  ff_n40C_1v95  0.979       0.036      1.016       0.053
-``tb_clk``   ss_100C_1v60  1.109       0.005      1.077       0.004
-``tb_clk``   tt_025C_1v80  0.635       0.003      0.617       0.003
-``tb_clk``   ff_n40C_1v95  0.433       0.003      0.427       0.002
+``clk``      ss_100C_1v60  3.099       0.431      2.906       0.391
+``clk``      tt_025C_1v80  1.720       0.237      1.641       0.224
+``clk``      ff_n40C_1v95  1.154       0.155      1.113       0.149
+``cfg_clk``  ss_100C_1v60  2.858       0.165      2.929       0.170
+``cfg_clk``  tt_025C_1v80  1.542       0.105      1.583       0.095
+``cfg_clk``  ff_n40C_1v95  1.023       0.074      1.050       0.064
+``tb_clk``   ss_100C_1v60  1.114       0.008      1.081       0.006
+``tb_clk``   tt_025C_1v80  0.639       0.006      0.620       0.004
+``tb_clk``   ff_n40C_1v95  0.436       0.004      0.429       0.004
 ===========  ============  ==========  =========  ==========  =========
 
 The mean arrival at the registers, from which the port budgets of section
-8 count, comes from the sign-off report, which is not given for placement
-p1.
+8 count, is 2.755 ns for ``clk``, 2.611 ns for ``cfg_clk`` and 1.071 ns for
+``tb_clk`` at ss_100C_1v60 (``signoff`` clocks, run r30).
 
 The skew between ``cfg_clk`` and ``clk`` that the derivative tolerates at
 its pins, beyond its clock uncertainty, was measured on its hand-off views
@@ -785,14 +781,14 @@ beside them.
 Corner         ``cfg_clk`` later by at    ``cfg_clk`` earlier by at  Release 1.4, later and
                most                       most                       earlier
 =============  =========================  =========================  =======================
-ss_100C_1v60   0.770 ns                   1.223 ns                   0.786 and 1.295 ns
-tt_025C_1v80   0.692 ns                   0.519 ns                   0.550 and 0.558 ns
-ff_n40C_1v95   0.433 ns                   0.285 ns                   0.342 and 0.282 ns
+ss_100C_1v60   1.055 ns                   1.175 ns                   0.786 and 1.295 ns
+tt_025C_1v80   0.544 ns                   0.553 ns                   0.550 and 0.558 ns
+ff_n40C_1v95   0.338 ns                   0.312 ns                   0.342 and 0.282 ns
 =============  =========================  =========================  =======================
 
 The fast corner binds, so the SoC must deliver ``cfg_clk`` to the
-derivative's pin no more than 0.43 ns after and 0.28 ns before the
-matching ``clk`` edge.
+derivative's pin no more than 0.33 ns after and 0.31 ns before the
+matching ``clk`` edge, about release 1.4's bounds.
 
 16.6 Hand-off views
 -------------------
@@ -823,10 +819,10 @@ File                                                Content
 ==================================================  ==========================================================
 
 The views are written as in section 10. ``make handoff-check`` read every
-view of placement p1 of run r29 back without a fault (HANDOFF CHECK PASS).
+view of run r30 back without a fault (HANDOFF CHECK PASS).
 The layout tool's database was not read, since no open tool reads it, and
-its DEF was read in its place. The rule report is read by people, and on
-this placement it holds the failure of section 16.3. ``make
+its DEF was read in its place. The rule report is read by people, and
+it holds no violation. ``make
 handoff-check-fault`` gave a copy of the derivative's abstract one pin
 moved by 10 um and one met4 obstruction over a reserved track, and the
 read-back failed on both. The read-back timed the netlist with each mode's
@@ -835,17 +831,17 @@ constraints and each corner's parasitics, with the slacks below.
 =====  ============  ==========  =========
 Mode   Corner        Setup (ns)  Hold (ns)
 =====  ============  ==========  =========
-func   ss_100C_1v60  +0.580      +0.600
-func   tt_025C_1v80  +2.091      +0.261
-func   ff_n40C_1v95  +2.534      +0.143
-shift  ss_100C_1v60  +8.682      +0.600
-shift  ff_n40C_1v95  +9.594      +0.143
+func   ss_100C_1v60  +0.494      +0.596
+func   tt_025C_1v80  +2.114      +0.266
+func   ff_n40C_1v95  +2.568      +0.141
+shift  ss_100C_1v60  +8.515      +0.596
+shift  ff_n40C_1v95  +9.529      +0.141
 =====  ============  ==========  =========
 
 Compared as in section 10, the setup and hold values of the timing views
-agree with the routed timing to within 0.129 ns at ss_100C_1v60 and 0.046
-ns at ff_n40C_1v95. Their clock-to-output values are 0.19 to 0.29 ns
-inside the routed figures at ss_100C_1v60 and 0.07 to 0.11 ns at
+agree with the routed timing to within 0.102 ns at ss_100C_1v60 and
+0.039 ns at ff_n40C_1v95. Their clock-to-output values lie up to 0.29 ns
+inside the routed figures at ss_100C_1v60 and up to 0.11 ns at
 ff_n40C_1v95.
 
 16.7 Differences from release 1.4
@@ -857,8 +853,7 @@ made for release 1.4 hold, and so do the port budgets of section 8. The
 hand-off constraints, timing views, netlist and parasitics are the
 derivative's own, and its scan patterns must come from its netlist, since
 its chains are stitched on its own placement. The items that differ are
-listed below, release 1.4 from run r27 and the derivative from placement
-p1 of run r29.
+listed below, release 1.4 from run r27 and the derivative from run r30.
 
 =========================================  ============================  ============================
 Item                                       Release 1.4 (``dlf_top``)     Derivative
@@ -871,20 +866,22 @@ East pin centres                           y 508.98 to 1463.70 um        y 555.9
 Pitch where the pins are densest           1.36 um                       2.04 um
 Pin order within a group                   release 1.2's abstract        bit by bit
 ``clk`` and ``tb_clk`` pins                x 1569.98 and 3082.46 um      x 1477.98 and 2931.58 um
-Reserved met4 tracks                       111                           58, one of them blocked
-                                                                         (section 16.3)
+Reserved met4 tracks                       111                           58
 met5 straps of ``VDD`` and ``VSS``         76 and 77                     69 and 68
-Decap                                      9.97 nF in 270,766 cells      6.45 nF in 184,500 cells
-``clk`` insertion, rising edge, ss         3.243 ns                      3.085 ns
-``clk`` skew, largest, ss                  0.485 ns                      0.475 ns
-``cfg_clk`` against ``clk``, ff            0.34 ns later, 0.28 ns        0.43 ns later, 0.28 ns
+Decap                                      9.97 nF in 270,766 cells      6.43 nF in 184,449 cells
+Power on the workload, ss, clock network   148.11 mW, 27.07 mW           147.18 mW, 26.05 mW
+Static IR drop                             0.058%                        0.056%
+``clk`` insertion, rising edge, ss         3.243 ns                      3.099 ns
+``clk`` skew, largest, ss                  0.485 ns                      0.431 ns
+Mean ``clk`` arrival at the registers, ss  2.868 ns                      2.755 ns
+``cfg_clk`` against ``clk``, ff            0.34 ns later, 0.28 ns        0.33 ns later, 0.31 ns
                                            earlier                       earlier
+Setup at ss, hold at ff (``signoff``)      +0.582, +0.119 ns             +0.578, +0.138 ns
 =========================================  ============================  ============================
 
 The derivative's decap comes from its final layout stage and is 136% of
 the 4.74 nF that the Detection List Framer Specification, section 9.7,
-derives for it. For this section the rule check, the hand-off, its
-read-back and fault test and the clock check were run on placement p1 of
-run r29. No figure of the sign-off command is given for the derivative
-(power, IR drop, port timing and mean clock arrival), and those of its
-release run will be added with the release.
+derives for it. Every check of the sign-off command passed for the
+derivative in run r30 (SIGNOFF PASS), and the rule check, the hand-off,
+its read-back and fault test and the clock check were run on that run's
+routed block.

@@ -1374,11 +1374,11 @@ stretches over the whole core's width. It holds the same logic, so its
 mean density over 100 um windows rises from 0.28 to 0.39 and release
 1.4's empty windows in the street's west and around the register file
 fill. At the placement density of 0.55 the windows stay at 0.55 or less
-(0.54 on the release's placement, seven windows at 0.50 or more). The
-densest stand at the east end, where the filter, packetizer and register
-file meet the packet pins (0.47 to 0.54), and along the merge tree and
-the leaves in the centre (0.40 to 0.50). The lanes in the west stand at
-0.36 to 0.51.
+(0.54 on the release's placement, eight windows at 0.50 or more, run
+r30). The densest stand at the east end, where the filter, packetizer
+and register file meet the packet pins (0.47 to 0.54), and along the
+merge tree and the leaves in the centre (0.40 to 0.51). The lanes in the
+west stand at 0.37 to 0.53.
 
 A street this full does not hold the placer to it. In the first trials
 global placement pushed 193 leaf-buffer, 122 merge-node and 84 time-base
@@ -1480,13 +1480,15 @@ nearest place halfway between two reserved tracks (0.92 um west there),
 over the same rails and under the same met5 straps, and checks that each
 supply is still in one piece. The decap fills the
 row gaps before detailed routing as in section 5.7. The street is fuller,
-so there is less room for it: 6.45 nF in trial t15 against 9.97 nF in
-release 1.4. The need is derived for the derivative in section 9.7.
+so there is less room for it: 6.43 nF on the release's placement (run
+r30) against 9.97 nF in release 1.4. The need is derived for the
+derivative in section 9.7.
 
 The spare cells keep release 1.4's rule: clusters on a 12 by 4 grid over
 the street and one among the register file's configuration registers,
 49 in all, scaled by the cells around each point. The release's
-placement holds 804 spares, 151 of them flops, with 210 tie cells.
+placement holds 798 spares, 150 of them flops, with 208 tie cells (run
+r30).
 
 9.7 Power and decap need
 ------------------------
@@ -1525,8 +1527,9 @@ cells, 14.1 pF at the density limit. The fuller street leaves room for
 6.45 nF (trial t15), 136% of the need against release 1.4's 207%, so the
 droop is larger: 269.8 pC over 6.45 nF of decap and 0.89 nF at rest is
 36.8 mV, 2.30% of the supply, which costs a path 3.8 x 2.30% of 2.5 ns,
-0.218 ns. The derivative's setup slack at ss must cover that, and the
-release record gives the figures of its own layout.
+0.218 ns. The derivative's setup slack at ss must cover that. On the
+release's layout (run r30) 270.7 pC over 6.43 nF and 0.89 nF is 37.0 mV,
+2.31%, which costs 0.220 ns against a setup slack of +0.578 ns.
 
 9.8 Targets
 -----------
