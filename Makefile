@@ -685,8 +685,9 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff-block check-def-gate check-def-gate-fault
 
 # One block, BLOCK, built and judged with THREADS. Where SIGNOFF_LOCK names
-# a file, the sign-off run waits for it, so that the two blocks' runs,
-# each of which holds up to 25 GB, take turns.
+# a file, the sign-off run waits for it, so that the two blocks' runs take
+# turns. One run with the other block's checks beside it took the machine
+# to 28 GB of its 48 GB (run r30).
 SIGNOFF_LOCK ?=
 
 signoff-block: $(FINAL_GDS) $(FINAL_NETLIST) images

@@ -455,8 +455,9 @@ Bench runs are named as in the Verification Plan.
      - High
      - ``make signoff`` builds both blocks side by side within
        ``THREADS``, each with its project checks. Their sign-off runs take
-       turns, since each holds up to 25 GB of the machine's 48 GB. Every
-       attempt and placement record landed before the release run.
+       turns, since one with the other block's checks beside it took the
+       machine to 28 GB of its 48 GB. Every attempt and placement record
+       landed before the release run.
      - The release run (run r30) and its log
    * - D3
      - A shared script changed for the derivative (the pin stage reads

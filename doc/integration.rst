@@ -598,8 +598,9 @@ are given here. The plan behind them is in the Detection List Framer
 Specification, section 9.
 
 Every figure of this section comes from the derivative's release run,
-run r30 at commit ec7ffb8, on its routed layout, and the hand-off views
-were built and read back from a copy of that run's build. The tables said
+run r30 at commit e1faf89, on its routed layout. The hand-off views were
+built and read back from a copy of the build of that run's second
+attempt, whose routed DEF is the same byte for byte. The tables said
 to be generated are written by the same script as release 1.4's, from the
 derivative's routed DEF and scan stitching report (``make
 integration-tables``). Every ``make`` command of this section is run with

@@ -72,6 +72,9 @@ r29   routed builds,         +0.239 to  0      +0.074  0         0    n/a      r
       derivative, 4 seeds,   +0.617                                            routing; round 2: rule
       3 threads, three                                                         check failed; round 3: all
       rounds                                                                   met
+r30   whole sign-off of      +0.582     0      +0.119  0         0    889,319  PASS both; all project
+      both blocks, release   +0.578            +0.138                 907,802  checks pass; dlf_top's DEF
+      1.5                                                                      is run r27's
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -86,7 +89,9 @@ on four clock gate pins. Run r03 has no overflow figure because its logs were ov
 by the next build. From run r28 the rows of the compact derivative,
 ``dlf_top_compact``, are named so. The slacks of r28 are the flow's own at
 maximum RC on its two routed trials, and its overflow the counts left
-after the relief rounds, 0 once placement was kept in the street.
+after the relief rounds, 0 once placement was kept in the street. Run r30
+gives ``dlf_top``'s figures on its first line and ``dlf_top_compact``'s
+on its second.
 
 The slacks of r16 are ``signoff``'s from trial 4, the last of its
 trials whose slack check ran; its router counts are those of trial 7. The
