@@ -5,8 +5,9 @@
 set mode   $::env(MODE)
 set corner $::env(CORNER)
 
-set max_insertion 3.5
-set max_skew      0.6
+# Targets of the specification, 5% inside the limits of 3.5 and 0.6 ns
+set max_insertion {clk 3.325 cfg_clk 3.325 tb_clk 3.5}
+set max_skew      0.57
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -58,16 +59,22 @@ set_timing_derate -late  1.0 -net_delay
 
 set failures 0
 dict for {clock edges} $insertion {
+    if {![dict exists $max_insertion $clock]} {
+        puts [format "FAIL %-22s no insertion target" "$clock/$mode/$corner"]
+        incr failures
+        continue
+    }
+    set insertion_target [dict get $max_insertion $clock]
     foreach {edge figures} [latencies $clock] {
         lassign $figures low high early_pin late_pin
         set latest  [lindex [dict get $edges $edge] 1]
         set spread  [expr {$high - $low}]
-        set passed  [expr {$latest <= $max_insertion && $spread <= $max_skew}]
+        set passed  [expr {$latest <= $insertion_target && $spread <= $max_skew}]
         if {!$passed} {
             incr failures
         }
-        puts [format "%-4s %-22s insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), earliest %s, latest %s" \
-            [expr {$passed ? "PASS" : "FAIL"}] "$clock/$edge/$mode/$corner" $latest $max_insertion $spread $max_skew $early_pin $late_pin]
+        puts [format "%-4s %-22s insertion %.3f ns (target %.3f), skew %.3f ns (target %.2f), earliest %s, latest %s" \
+            [expr {$passed ? "PASS" : "FAIL"}] "$clock/$edge/$mode/$corner" $latest $insertion_target $spread $max_skew $early_pin $late_pin]
     }
 }
 

@@ -14,6 +14,14 @@ def   = "build/compact/layout/11_final.def"
 gds   = "build/compact/layout/dlf_top.gds"
 
 # -----------------------------------------------------------------------------
+# Clock-pin slew at tt_025C_1v80
+# -----------------------------------------------------------------------------
+
+# The specification's target, 5% inside the limit of 150 ps
+[limits]
+clock_slew_ps = 142.5
+
+# -----------------------------------------------------------------------------
 # Power on the workload at ss_100C_1v60
 # -----------------------------------------------------------------------------
 
