@@ -31,7 +31,7 @@ proc engine_bits {macro} {
             lappend front [$iterm getNet]
         }
     }
-    for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
         set next {}
         foreach net $front {
             if {[dict exists $visited $net]} {
