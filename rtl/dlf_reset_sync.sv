@@ -2,9 +2,7 @@
 // dlf_reset_sync.sv    Reset synchronizer with test bypass
 // =============================================================================
 
-module dlf_reset_sync #(
-  parameter bit ASYNC_ASSERT = 0
-) (
+module dlf_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
@@ -14,27 +12,9 @@ module dlf_reset_sync #(
   logic first_stage;
   logic second_stage;
 
-  if (ASYNC_ASSERT) begin : g_async_assert
-
-    // Only the timestamp flag uses this form, so that it falls before a count
-    // torn by the time-base reset reaches the core.
-    always_ff @(posedge clk or negedge reset_in_n) begin
-      if (!reset_in_n) begin
-        first_stage  <= 1'b0;
-        second_stage <= 1'b0;
-      end else begin
-        first_stage  <= 1'b1;
-        second_stage <= first_stage;
-      end
-    end
-
-  end else begin : g_sync_assert
-
-    always_ff @(posedge clk) begin
-      first_stage  <= reset_in_n;
-      second_stage <= first_stage;
-    end
-
+  always_ff @(posedge clk) begin
+    first_stage  <= reset_in_n;
+    second_stage <= first_stage;
   end
 
   // The bypass is a cell of its own, kept through synthesis, so that no gate

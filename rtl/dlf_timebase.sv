@@ -109,7 +109,7 @@ module dlf_timebase (
   end
 
   // timestamp flag
-  dlf_reset_sync #(.ASYNC_ASSERT(1)) u_flag_reset_sync (
+  dlf_reset_sync u_flag_reset_sync (
     .clk         (clk),
     .reset_in_n  (tb_rst_n),
     .test_mode   (test_mode),
@@ -126,7 +126,8 @@ module dlf_timebase (
     end
   end
 
-  // The flag drops with the asynchronous clear, ahead of any torn count.
+  // The flag falls two clk edges after tb_rst_n, so before a count that the
+  // time-base reset tears at its third tb_clk edge reaches the core.
   assign timestamp_valid = settled & time_base_up_n;
 
   // counts and frame event

@@ -86,18 +86,14 @@ module dlf_top #(
   logic core_reset_n;
   logic cfg_reset_n;
 
-  dlf_reset_sync #(
-    .ASYNC_ASSERT (0)
-  ) u_core_reset (
+  dlf_reset_sync u_core_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
     .reset_out_n (core_reset_n)
   );
 
-  dlf_reset_sync #(
-    .ASYNC_ASSERT (0)
-  ) u_cfg_reset (
+  dlf_reset_sync u_cfg_reset (
     .clk         (cfg_clk),
     .reset_in_n  (cfg_rst_n),
     .test_mode   (test_mode),

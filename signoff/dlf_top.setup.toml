@@ -94,8 +94,9 @@ reason = "outside resets, asserted and released through two-flop synchronizers o
 [[crossing]]
 scheme = "reset"
 from   = ["tb_rst_n"]
+to     = ["u_timebase.u_tb_reset_sync.first_stage", "u_timebase.u_flag_reset_sync.first_stage"]
 modes  = ["func"]
-reason = "outside reset, released through a two-flop synchronizer on tb_clk and through an asynchronously cleared synchronizer on clk for the timestamp flag"
+reason = "outside reset, asserted and released through two-flop synchronizers on tb_clk for the time base and on clk for the timestamp flag"
 
 [[crossing]]
 scheme = "synchroniser"
