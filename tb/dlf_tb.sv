@@ -127,17 +127,17 @@ module dlf_tb;
     .m_pkt_tlast    (m_pkt_tlast),
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
-    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awvalid (s_axil_awvalid & cfg_rst_n),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wvalid  (s_axil_wvalid & cfg_rst_n),
     .s_axil_wready  (s_axil_wready),
     .s_axil_wdata   (s_axil_wdata),
     .s_axil_wstrb   (s_axil_wstrb),
     .s_axil_bvalid  (s_axil_bvalid),
     .s_axil_bready  (s_axil_bready),
     .s_axil_bresp   (s_axil_bresp),
-    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arvalid (s_axil_arvalid & cfg_rst_n),
     .s_axil_arready (s_axil_arready),
     .s_axil_araddr  (s_axil_araddr),
     .s_axil_rvalid  (s_axil_rvalid),
@@ -890,6 +890,15 @@ module dlf_tb;
   longint     sent_since     = 0;
   longint     sent_event     = -1000;
 
+  // The master is reset with the register file. Its valid signals fall with
+  // cfg_rst_n, without waiting for a clock, which withdraws an access not yet
+  // taken, and the port sees them low until cfg_rst_n rises.
+  always @(negedge cfg_rst_n) begin
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_arvalid = 1'b0;
+  end
+
   task automatic cfg_step();
     @(posedge cfg_clk);
     #1.0;
@@ -1146,6 +1155,52 @@ module dlf_tb;
     end
   endtask
 
+  // ---- accesses withdrawn at a register file reset --------------------------
+
+  // The access is presented, its valid signals are seen at the next cfg_clk
+  // edge, and cfg_rst_n falls the given phase after that edge, while the
+  // ready that answers them is up. The handshake edge then finds the valid
+  // signals low, so no transfer, effect or response may follow.
+  task automatic withdrawn_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  input int phase_ps);
+    int write_start;
+    int data_start;
+    int read_start;
+    int response_start;
+    int read_data_start;
+    bit ready;
+    write_start     = aw_count;
+    data_start      = w_count;
+    read_start      = ar_count;
+    response_start  = b_count;
+    read_data_start = r_count;
+    s_axil_awaddr   = address;
+    s_axil_araddr   = address;
+    s_axil_wdata    = data;
+    s_axil_wstrb    = 4'hF;
+    s_axil_awvalid  = write;
+    s_axil_wvalid   = write;
+    s_axil_arvalid  = !write;
+    @(posedge cfg_clk);
+    #(phase_ps / 1000.0);
+    ready = write ? s_axil_awready && s_axil_wready : s_axil_arready;
+    if (!ready)
+      fail($sformatf("no ready for the access to %h when cfg_rst_n fell", address));
+    cfg_reset(CFG_RESET_NS);
+    repeat (12) begin
+      cfg_step();
+      if (s_axil_bvalid || s_axil_rvalid)
+        fail($sformatf("%s after the access to %h was withdrawn at a register file reset",
+                       s_axil_bvalid ? "BVALID" : "RVALID", address));
+    end
+    if (aw_count != write_start || w_count != data_start || ar_count != read_start)
+      fail($sformatf("access to %h taken after it was withdrawn", address));
+    if (b_count != response_start || r_count != read_data_start)
+      fail($sformatf("response to the access to %h taken after it was withdrawn", address));
+    $display("INFO %s of %h withdrawn at a register file reset %0d ps after its valid signals were seen",
+             write ? "write" : "read", address, phase_ps);
+  endtask
+
   // ---- special sequences ----------------------------------------------------
 
   // A register file reset at its minimum length, with an access presented
@@ -1302,6 +1357,8 @@ module dlf_tb;
             9: axi_write(ops[i].b[11:0], ops[i].c, 4'hF, int'(signed'(ops[i].d)), accepted, handshake);
             10: reset_access(ops[i].b[11:0], ops[i].c, ops[i].d[0]);
             11: reset_frame();
+            12: withdrawn_access(1'b1, ops[i].b[11:0], ops[i].c, int'(ops[i].d));
+            13: withdrawn_access(1'b0, ops[i].b[11:0], ops[i].c, int'(ops[i].d));
             default: fail("unknown special sequence");
           endcase
         end
@@ -1331,7 +1388,9 @@ module dlf_tb;
         fail("irq high in register file reset");
       if (s_axil_awready !== s_axil_wready)
         fail("AWREADY and WREADY differ");
-      if (s_axil_awready && !(s_axil_awvalid && s_axil_wvalid))
+      // A ready that answers valid signals withdrawn by the master's reset
+      // still rises, and no transfer is taken.
+      if (cfg_rst_n && s_axil_awready && !(s_axil_awvalid && s_axil_wvalid))
         fail("AWREADY high without both AWVALID and WVALID");
       if (s_axil_bvalid && s_axil_bresp !== 2'b00)
         fail("BRESP not OKAY");
@@ -1355,16 +1414,16 @@ module dlf_tb;
       end
     end
 
-    if (s_axil_awvalid && s_axil_awready) begin
+    if (s_axil_awvalid && cfg_rst_n && s_axil_awready) begin
       aw_count <= aw_count + 1;
       aw_cycle <= cycle;
       outstanding_writes++;
     end
-    if (s_axil_wvalid && s_axil_wready) begin
+    if (s_axil_wvalid && cfg_rst_n && s_axil_wready) begin
       w_count <= w_count + 1;
       w_cycle <= cycle;
     end
-    if (s_axil_arvalid && s_axil_arready) begin
+    if (s_axil_arvalid && cfg_rst_n && s_axil_arready) begin
       ar_count <= ar_count + 1;
       ar_cycle <= cycle;
       outstanding_reads++;
