@@ -131,6 +131,12 @@ class Case:
     def special(self, cycle, kind, b=0, c=0, d=0):
         self.record(cycle, f"K {cycle} {kind:x} {hex32(b)} {hex32(c)} {hex32(d)}")
 
+    def withdrawn(self, cycle, address, data, phase_ps, write=True):
+        # The access is not modeled, since it never transfers, but the
+        # register file reset that withdraws it is.
+        self.special(cycle, 12 if write else 13, address, data, phase_ps)
+        self.config_reset(cycle)
+
     # ---- time base, DMA and resets ------------------------------------------
 
     def frame(self, cycle, modeled=True):
@@ -1292,6 +1298,56 @@ def resets_clocks():
     return case
 
 
+# The register file reset falls after the edge at which the valid signals
+# are seen, and before the next cfg_clk edge, in three phases of that cycle
+# (ps, at the bench's 12.5 ns clk): after the edge, after the clk edge
+# between, and just before the handshake edge.
+WITHDRAW_PHASES = (1000, 12600, 24000)
+
+
+def register_reset():
+    case = Case("register_reset", seed=19)
+    case.lane_cycle = [300] * 4
+    at = 300
+    tile = 40
+
+    # Flush withdrawn with a packet open, which then closes by its timeout
+    for phase in WITHDRAW_PHASES:
+        case.send(tile, [line(tile, 10, 3), [], [], []], at)
+        tile += 1
+        case.withdrawn(at + 150, m.CONTROL, 1, phase)
+        case.checkpoint(at + 300, packet_open=True)
+        at += 1200
+
+    # Clear withdrawn with the counters nonzero
+    for phase in WITHDRAW_PHASES:
+        case.withdrawn(at, m.CONTROL, 2, phase)
+        case.checkpoint(at + 200)
+        at += 600
+
+    # A lower packet timeout withdrawn while a packet waits. Had it acted, the
+    # packet would close before the next tile, which would open another.
+    for phase in WITHDRAW_PHASES:
+        case.send(tile, [line(tile, 10, 3), [], [], []], at)
+        case.withdrawn(at + 150, m.PKT_TIMEOUT, 16, phase)
+        case.read(at + 250, m.PKT_TIMEOUT, RESET_VALUES[m.PKT_TIMEOUT])
+        case.send(tile + 1, [[], line(tile + 1, 20, 3), [], []], at + 350)
+        tile += 2
+        at += 1500
+    case.checkpoint(at)
+    at += 300
+
+    # IRQ_STATUS write and a read withdrawn
+    for phase in WITHDRAW_PHASES:
+        case.withdrawn(at, m.IRQ_STATUS, 0x1F, phase)
+        at += 300
+    for phase in WITHDRAW_PHASES:
+        case.withdrawn(at, m.DETECTIONS_IN, 0, phase, write=False)
+        at += 300
+    case.checkpoint(at)
+    return case
+
+
 def random_traffic(name, seed):
     for attempt in range(50):
         try:
@@ -1388,7 +1444,8 @@ def main():
         print(f"{os.path.relpath(path, ROOT)}: {packets} packets, {case.end} cycles")
 
 
-RUNS = [workload, latency, repeats, limits, stream, registers, resets_core, resets_clocks, random_1, random_2]
+RUNS = [workload, latency, repeats, limits, stream, registers, resets_core, resets_clocks, random_1, random_2,
+        register_reset]
 
 if __name__ == "__main__":
     main()
