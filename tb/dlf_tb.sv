@@ -1197,7 +1197,7 @@ module dlf_tb;
       fail($sformatf("access to %h taken after it was withdrawn", address));
     if (b_count != response_start || r_count != read_data_start)
       fail($sformatf("response to the access to %h taken after it was withdrawn", address));
-    $display("INFO %s of %h withdrawn at a register file reset %0d ps after its valid signals were seen",
+    $display("INFO %0s of %h withdrawn at a register file reset %0d ps after its valid signals were seen",
              write ? "write" : "read", address, phase_ps);
   endtask
 
