@@ -88,6 +88,8 @@ module dlf_axil_regs (
 
   logic        write_accept;
   logic        read_accept;
+  logic        write_handshake;
+  logic        read_handshake;
   logic [9:0]  write_address;
   logic [9:0]  read_address;
   logic [15:0] write_mask;
@@ -101,7 +103,12 @@ module dlf_axil_regs (
   assign unused_bits = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0], s_axil_wdata[31:16], s_axil_wstrb[3:2]};
 
   // Both readies are registered, so each rises in the cycle after its valid
-  // signals are seen and stays high for one cycle.
+  // signals are seen and stays high for one cycle. A master that is reset in
+  // that cycle withdraws its valid signals, so a transfer takes place only
+  // where they are still high at the edge that ends it.
+  assign write_handshake = write_accept & s_axil_awvalid & s_axil_wvalid;
+  assign read_handshake  = read_accept & s_axil_arvalid;
+
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       write_accept  <= 1'b0;
@@ -111,8 +118,8 @@ module dlf_axil_regs (
     end else begin
       write_accept  <= s_axil_awvalid & s_axil_wvalid & ~s_axil_bvalid & ~write_accept;
       read_accept   <= s_axil_arvalid & ~s_axil_rvalid & ~read_accept;
-      s_axil_bvalid <= write_accept | (s_axil_bvalid & ~s_axil_bready);
-      s_axil_rvalid <= read_accept | (s_axil_rvalid & ~s_axil_rready);
+      s_axil_bvalid <= write_handshake | (s_axil_bvalid & ~s_axil_bready);
+      s_axil_rvalid <= read_handshake | (s_axil_rvalid & ~s_axil_rready);
     end
   end
 
@@ -139,7 +146,7 @@ module dlf_axil_regs (
       ADDRESS_EL_TOL,
       ADDRESS_HOLD_TIMEOUT,
       ADDRESS_PKT_TIMEOUT,
-      ADDRESS_IRQ_ENABLE:   config_write = write_accept;
+      ADDRESS_IRQ_ENABLE:   config_write = write_handshake;
       default:              config_write = 1'b0;
     endcase
   end
@@ -163,7 +170,7 @@ module dlf_axil_regs (
       hold_timeout <= 16'd256;
       pkt_timeout  <= 16'd512;
       irq_enable   <= '0;
-    end else if (write_accept) begin
+    end else if (write_handshake) begin
       case (write_address)
         ADDRESS_STRIP_SHIFT:  strip_shift  <= (strip_shift & ~write_mask[3:0]) | (s_axil_wdata[3:0] & write_mask[3:0]);
         ADDRESS_OVERLAP:      overlap      <= (overlap & ~write_mask[11:0]) | (s_axil_wdata[11:0] & write_mask[11:0]);
@@ -189,8 +196,8 @@ module dlf_axil_regs (
   logic              write_control;
   logic              write_irq_status;
 
-  assign write_control    = write_accept & (write_address == ADDRESS_CONTROL) & s_axil_wstrb[0];
-  assign write_irq_status = write_accept & (write_address == ADDRESS_IRQ_STATUS) & s_axil_wstrb[0];
+  assign write_control    = write_handshake & (write_address == ADDRESS_CONTROL) & s_axil_wstrb[0];
+  assign write_irq_status = write_handshake & (write_address == ADDRESS_IRQ_STATUS) & s_axil_wstrb[0];
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
@@ -305,7 +312,7 @@ module dlf_axil_regs (
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n)
       s_axil_rdata <= '0;
-    else if (read_accept)
+    else if (read_handshake)
       s_axil_rdata <= read_value;
   end
 
