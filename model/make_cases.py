@@ -131,10 +131,10 @@ class Case:
     def special(self, cycle, kind, b=0, c=0, d=0):
         self.record(cycle, f"K {cycle} {kind:x} {hex32(b)} {hex32(c)} {hex32(d)}")
 
-    def withdrawn(self, cycle, address, data, phase_ps, write=True):
+    def withdrawn(self, cycle, address, data, phase, write=True):
         # The access is not modeled, since it never transfers, but the
         # register file reset that withdraws it is.
-        self.special(cycle, 12 if write else 13, address, data, phase_ps)
+        self.special(cycle, 12 if write else 13, address, data, phase)
         self.config_reset(cycle)
 
     # ---- time base, DMA and resets ------------------------------------------
@@ -1299,10 +1299,10 @@ def resets_clocks():
 
 
 # The register file reset falls after the edge at which the valid signals
-# are seen, and before the next cfg_clk edge, in three phases of that cycle
-# (ps, at the bench's 12.5 ns clk): after the edge, after the clk edge
-# between, and just before the handshake edge.
-WITHDRAW_PHASES = (1000, 12600, 24000)
+# are seen and before the handshake edge, in thousandths of that cfg_clk
+# cycle: after the first edge, after the clk edge between, and just before
+# the handshake edge.
+WITHDRAW_PHASES = (40, 504, 960)
 
 
 def register_reset():

@@ -1158,11 +1158,12 @@ module dlf_tb;
   // ---- accesses withdrawn at a register file reset --------------------------
 
   // The access is presented, its valid signals are seen at the next cfg_clk
-  // edge, and cfg_rst_n falls the given phase after that edge, while the
-  // ready that answers them is up. The handshake edge then finds the valid
-  // signals low, so no transfer, effect or response may follow.
+  // edge, and cfg_rst_n falls after that edge, while the ready that answers
+  // them is up. The handshake edge then finds the valid signals low, so no
+  // transfer, effect or response may follow. The phase is given in
+  // thousandths of a cfg_clk cycle, so that it holds at every clock period.
   task automatic withdrawn_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                  input int phase_ps);
+                                  input int phase);
     int write_start;
     int data_start;
     int read_start;
@@ -1182,7 +1183,7 @@ module dlf_tb;
     s_axil_wvalid   = write;
     s_axil_arvalid  = !write;
     @(posedge cfg_clk);
-    #(phase_ps / 1000.0);
+    #(2.0 * period_ns * phase / 1000.0);
     ready = write ? s_axil_awready && s_axil_wready : s_axil_arready;
     if (!ready)
       fail($sformatf("no ready for the access to %h when cfg_rst_n fell", address));
@@ -1197,8 +1198,8 @@ module dlf_tb;
       fail($sformatf("access to %h taken after it was withdrawn", address));
     if (b_count != response_start || r_count != read_data_start)
       fail($sformatf("response to the access to %h taken after it was withdrawn", address));
-    $display("INFO %0s of %h withdrawn at a register file reset %0d ps after its valid signals were seen",
-             write ? "write" : "read", address, phase_ps);
+    $display("INFO %0s of %h withdrawn at a register file reset %0d/1000 of a cycle after its valid signals were seen",
+             write ? "write" : "read", address, phase);
   endtask
 
   // ---- special sequences ----------------------------------------------------
