@@ -310,6 +310,7 @@ class Lane:
         self.previous_range = 0
         self.run = None
         self.accepted = []
+        self.waiting_since = None
 
 
 # -----------------------------------------------------------------------------
@@ -415,7 +416,7 @@ class Framer:
         self.release_slots(cycle)
         self.filter_step(cycle)
         self.packetizer_step(cycle)
-        for lane in self.lanes:
+        for lane in sorted(self.lanes, key=self.begin_order(cycle)):
             self.lane_step(lane, cycle)
         self.schedule_merge(cycle)
 
@@ -467,12 +468,23 @@ class Framer:
     def open_slots(self):
         return list(self.slots)
 
+    def begin_order(self, cycle):
+        # A lane that waits for a free slot began its tile when it first
+        # tried, so it goes ahead of the lanes that begin or write now.
+        def order(lane):
+            since = cycle if lane.waiting_since is None else lane.waiting_since
+            return since, lane.index
+        return order
+
     def lane_step(self, lane, cycle):
         if not lane.beats or lane.beats[0].cycle > cycle:
             return
         beat = lane.beats[0]
         if lane.state == "idle" and not self.begin_tile(lane, beat, cycle):
+            if lane.waiting_since is None:
+                lane.waiting_since = cycle
             return
+        lane.waiting_since = None
         lane.beats.popleft()
         lane.accepted.append(cycle)
         if not beat.user:

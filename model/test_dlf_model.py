@@ -190,6 +190,43 @@ class Slots(unittest.TestCase):
         self.assertEqual(framer.counts["tile_drops"], 0)
 
 
+    def test_waiting_lanes_open_in_begin_order(self):
+        # Lane 1 holds tiles 70 and 71 open while lane 2 and then lane 0 wait
+        # with newer tiles.
+        stimulus = m.Stimulus(100)
+        for index in range(20):
+            stimulus.beat(1, 100 + 3 * index, m.detection(10 + index, 1, 0, 0, 1, 70), last=int(index == 19))
+        for lane in (0, 2, 3):
+            stimulus.beat(lane, 100, m.detection(40 + lane, 0, 0, 0, 1, 70), last=1)
+            stimulus.beat(lane, 105, m.detection(50 + lane, 0, 0, 0, 1, 71), last=1)
+        stimulus.beat(2, 110, m.detection(60, 0, 0, 0, 1, 72), last=1)
+        stimulus.beat(0, 112, m.detection(70, 0, 0, 0, 1, 73), last=1)
+        stimulus.beat(3, 120, m.detection(61, 0, 0, 0, 1, 72), last=1)
+        stimulus.beat(3, 121, m.detection(73, 0, 0, 0, 1, 73), last=1)
+        stimulus.beat(2, 111, m.detection(72, 0, 0, 0, 1, 73), last=1)
+        for index, tile in enumerate((71, 72, 73)):
+            stimulus.beat(1, 170 + index, m.detection(51 + 10 * index, 0, 0, 0, 1, tile), last=1)
+        framer = m.Framer().run(stimulus)
+        tiles = [m.tile_of(d) for p in framer.packets for d in p.slots]
+        self.assertEqual(tiles, [70] * 23 + [71] * 4 + [72] * 3 + [73] * 4)
+        self.assertEqual(framer.counts["tile_drops"], 0)
+
+    def test_runs_numbered_in_acceptance_order(self):
+        # Lane 1 starts fourteen runs and lane 3 one. In one cycle lane 0
+        # begins its tile and lane 3 starts a run, which is the seventeenth.
+        stimulus = m.Stimulus(100)
+        for index in range(m.FAN_IN - 2):
+            stimulus.beat(1, 100 + index, m.detection(3000 - 10 * index, 0, 0, 0, 1, 9), last=int(index == 13))
+        stimulus.beat(2, 100, m.detection(0, 0, 0, 0, 0, 9), last=1, user=1)
+        stimulus.beat(3, 120, m.detection(3500, 0, 0, 0, 1, 9))
+        for lane, low in ((0, 120), (3, 100)):
+            stimulus.beat(lane, 140, m.detection(low, 0, 0, 0, 1, 9))
+            stimulus.beat(lane, 146, m.detection(low + 100, 0, 0, 0, 1, 9), last=1)
+        framer = m.Framer().run(stimulus)
+        ranges = sorted(m.range_of(d) for p in framer.packets for d in p.slots)
+        self.assertEqual(ranges[:3], [120, 220, 2870])
+        self.assertEqual(framer.counts["run_drops"], 1)
+
 class Registers(unittest.TestCase):
 
     def test_detections_out_counts_placed_slots(self):
