@@ -811,6 +811,113 @@ def limits():
     return case
 
 
+def lane_beats(case, lane, at, entries, pace=1):
+    for index, data in enumerate(entries):
+        case.beat(lane, at + pace * index, data, int(index == len(entries) - 1))
+
+
+def settle_counters(case, gap=1000):
+    at = case.idle_after(gap)
+    case.checkpoint(at)
+    case.write(at + 150, m.IRQ_STATUS, 0x1F)
+    return at + 300
+
+
+def run_order():
+    case = Case("run_order", seed=16)
+    case.write(40, m.PKT_TIMEOUT, 200)
+    case.write(44, m.OVERLAP, 0)
+    case.write(48, m.IRQ_ENABLE, 0x1F)
+    case.lane_cycle = [300] * 4
+    at = 300
+    tile = 200
+
+    # Runs up to one below the fan-in, then two more. One of them is the
+    # first detection of a lane's tile, which waits in the beat register
+    # while the lane finds its slot, and the other starts in a lane that is
+    # already in the tile. The one accepted later, or the higher lane in the
+    # same cycle, is numbered at the fan-in and dropped.
+    scenarios = (
+        # lane and cycle offset of the first beat, then of the new run
+        (0, 0, 3, 0),
+        (3, 0, 0, 1),
+        (3, 0, 0, 0),
+        (3, 1, 0, 0),
+        (0, 1, 3, 0),
+    )
+    for _ in range(2):
+        for first_lane, first_at, run_lane, run_at in scenarios:
+            busy = [lane for lane in (1, 2) if lane not in (first_lane, run_lane)]
+            steps = [det(3000 - 10 * index, index, tile) for index in range(m.FAN_IN - 2)]
+            lane_beats(case, busy[0], at, steps)
+            case.beat(busy[1], at, det(0, 0, tile), 1, 1)
+            case.beat(run_lane, at + 20, det(3500, 20, tile))
+            edge = at + 40
+            lane_beats(case, first_lane, edge + first_at, [det(120, 30, tile), det(220, 31, tile)], pace=6)
+            lane_beats(case, run_lane, edge + run_at, [det(100, 40, tile), det(200, 41, tile)], pace=6)
+            at = settle_counters(case)
+            tile += 1
+    return case
+
+
+def slot_order():
+    case = Case("slot_order", seed=17)
+    case.write(40, m.PKT_TIMEOUT, 200)
+    case.write(44, m.OVERLAP, 0)
+    case.write(48, m.IRQ_ENABLE, 0x1F)
+    case.lane_cycle = [300] * 4
+    at = 300
+
+    def short(tile, low):
+        return line(tile, low, 3, 2)
+
+    # Two lanes begin different tiles in one cycle while both slots are
+    # free, and a third lane begins a newer tile in the next cycle. The
+    # higher of the first two opens the second slot in its third cycle,
+    # ahead of the lane that began later.
+    for variant, (first, second, third) in enumerate(((0, 2, 1), (1, 3, 0), (2, 3, 1), (0, 1, 3))):
+        base = 300 + 10 * variant
+        fourth = 6 - first - second - third
+        lane_beats(case, first, at, short(base, 10))
+        lane_beats(case, second, at, short(base + 2, 20))
+        lane_beats(case, third, at + 1, short(base + 4, 30))
+        later = at + 30
+        lane_beats(case, first, later, short(base + 2, 40))
+        lane_beats(case, first, later + 20, short(base + 4, 50))
+        lane_beats(case, second, later, short(base + 4, 60))
+        lane_beats(case, fourth, later, short(base + 2, 70))
+        lane_beats(case, fourth, later + 20, short(base + 4, 80))
+        at = settle_counters(case)
+
+    # Both slots are held by a slow lane 1, and lanes 0 and 2, which have
+    # closed both tiles, begin newer ones two cycles apart. They open slots in
+    # the order in which they began, whatever their lane numbers, and lane 3
+    # begins the tile of the first and waits with it. Across the wrap the
+    # later lane's tile is older than the slot that the first one opens.
+    scenarios = (
+        (2, 0, (400, 401, 402, 403), {1: (402, 403), 2: (403,), 3: (403,)}),
+        (0, 2, (410, 411, 412, 413), {1: (412, 413), 0: (413,), 3: (413,)}),
+        (2, 0, (65533, 65534, 0, 65535), {1: (0,), 0: (0,)}),
+        (0, 2, (65533, 65534, 0, 65535), {1: (0,), 2: (0,)}),
+    )
+    for early, late, tiles, follow in scenarios:
+        older, newer, early_tile, late_tile = tiles
+        lane_beats(case, 1, at, line(older, 100, 30, 3), pace=4)
+        for lane in (0, 2, 3):
+            lane_beats(case, lane, at, short(older, 10 + lane))
+            lane_beats(case, lane, at + 10, short(newer, 20 + lane))
+        begin = at + 40
+        lane_beats(case, early, begin, short(early_tile, 30))
+        lane_beats(case, late, begin + 2, short(late_tile, 40))
+        lane_beats(case, 3, begin + 10, short(early_tile, 50))
+        lane_beats(case, 1, at + 130, short(newer, 60))
+        for lane, numbers in follow.items():
+            for tile in numbers:
+                lane_beats(case, lane, max(case.lane_cycle[lane], at + 150), short(tile, 70 + lane))
+        at = settle_counters(case)
+    return case
+
+
 def stream():
     case = Case("stream", seed=15)
     case.distance = 8
@@ -1445,7 +1552,7 @@ def main():
 
 
 RUNS = [workload, latency, repeats, limits, stream, registers, resets_core, resets_clocks, random_1, random_2,
-        register_reset]
+        register_reset, run_order, slot_order]
 
 if __name__ == "__main__":
     main()
