@@ -96,6 +96,9 @@ module dlf_merge_ctrl #(
   logic [3:0][3:0]             lane_equal;
   logic [3:0][3:0]             lane_newer;
   logic [3:0]                  request_seen;
+  logic [3:0]                  arriving;
+  logic [3:0][3:0]             older;
+  logic [3:0]                  first_detection;
   logic [1:0]                  slot_fresh;
   logic [1:0][1:0]             slot_opener;
 
@@ -106,6 +109,7 @@ module dlf_merge_ctrl #(
   logic [3:0]                  joins;
   logic [3:0]                  newest;
   logic [3:0]                  wants_open;
+  logic [3:0]                  eldest;
   logic                        slot_free;
   logic                        opening;
   logic [1:0]                  opener;
@@ -113,8 +117,21 @@ module dlf_merge_ctrl #(
   logic [3:0]                  waits;
   logic [3:0][1:0]             mark_absent;
 
+  logic [3:0]                  stage_run;
+  logic [3:0][1:0]             settled_join;
+  logic [3:0]                  join_run;
+  logic [3:0]                  new_run;
   logic [3:0][1:0]             prefix;
+  logic [3:0][1:0]             join_prefix;
+  logic [3:0][1:0]             new_prefix;
+  logic [3:0][COUNT_BITS-1:0]  stage_number;
   logic [3:0][COUNT_BITS-1:0]  number;
+  logic [3:0][COUNT_BITS-1:0]  join_number;
+  logic [3:0][COUNT_BITS-1:0]  claim_number;
+  logic [2:0]                  new_starts;
+  logic [3:0]                  claimed;
+  logic [3:0][RUN_BITS-1:0]    claimed_run;
+  logic [3:0]                  claimed_drop;
   logic [3:0]                  bound_run;
   logic [1:0][2:0]             starts;
   logic [1:0][COUNT_BITS+1:0]  count_sum;
@@ -184,7 +201,7 @@ module dlf_merge_ctrl #(
   // ---------------------------------------------------------------------------
 
   // Joins to open slots are decided for all lanes at once. At most one slot
-  // opens in a cycle, by the lowest lane that needs one, and a higher lane
+  // opens in a cycle, by the lane that began its tile first, and a lane
   // with the same tile joins it in the same cycle. A lane that moves on to a
   // newer tile is marked absent from the older open slots it has not joined,
   // also when it joins, or the older slot would wait for it forever.
@@ -201,14 +218,21 @@ module dlf_merge_ctrl #(
       wants_open[lane] = deciding[lane] & ~joins[lane] & newest[lane];
     end
 
-    // lowest lane that opens a slot
+    // eldest lane that opens a slot
+    for (int lane = 0; lane < 4; lane++) begin
+      eldest[lane] = wants_open[lane];
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane && wants_open[other] && older[other][lane]) begin
+          eldest[lane] = 1'b0;
+        end
+      end
+    end
     slot_free = ~slot_used[open_pointer];
-    opening   = 1'b0;
+    opening   = slot_free & (|wants_open);
     opener    = 2'd0;
-    for (int lane = 3; lane >= 0; lane--) begin
-      if (wants_open[lane] && slot_free) begin
-        opening = 1'b1;
-        opener  = 2'(lane);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (eldest[lane]) begin
+        opener = 2'(lane);
       end
     end
 
@@ -239,6 +263,31 @@ module dlf_merge_ctrl #(
       tile_join[lane] = deciding[lane] & (joins[lane] | join_new[lane]);
       for (int slot = 0; slot < 2; slot++) begin
         mark_absent[lane][slot] = (tile_join[lane] | waits[lane]) & slot_used[slot] & ~slot_joined[slot][lane] & newer[lane][slot];
+      end
+    end
+  end
+
+  // Order of the first beats that wait for a slot decision. A beat is
+  // older than every beat that arrives after it, and beats that arrive
+  // together are ordered by lane.
+  assign arriving = tile_request & ~request_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older           <= '0;
+      first_detection <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int other = 0; other < 4; other++) begin
+          if (other != lane && arriving[other]) begin
+            older[lane][other] <= ~arriving[lane] | (lane < other);
+          end else if (other != lane && arriving[lane]) begin
+            older[lane][other] <= 1'b0;
+          end
+        end
+        if (arriving[lane]) begin
+          first_detection[lane] <= detection_event[lane];
+        end
       end
     end
   end
@@ -314,20 +363,57 @@ module dlf_merge_ctrl #(
   // Run numbers
   // ---------------------------------------------------------------------------
 
-  // Runs that begin in one cycle are numbered in lane order within their
-  // slot. A number at or above the fan-in drops the run.
+  // Runs are numbered in the cycle after the edge that accepted their first
+  // detection, in lane order. The first detection of a lane's tile is
+  // numbered when its slot is decided and keeps the number for the write
+  // stage of the next cycle, so a run that a lane already in the tile starts
+  // later can't take a lower number while the slot decision runs. A number
+  // at or above the fan-in drops the run.
+  //
+  // The write stage only counts joins of slots opened before the last edge.
+  // A slot opened at that edge holds no run from the write stage yet, and
+  // leaving those joins out keeps the opener choice off the drop path.
   always_comb begin
-    starts = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      prefix[lane] = 2'd0;
-      for (int lower = 0; lower < lane; lower++) begin
-        prefix[lane] = prefix[lane] + 2'(run_begin[lower] & (run_slot[lower] == run_slot[lane]));
+      stage_run[lane] = run_begin[lane] & ~claimed[lane];
+      join_run[lane]  = deciding[lane] & first_detection[lane] & joins[lane];
+      new_run[lane]   = deciding[lane] & first_detection[lane] & join_new[lane];
+      for (int slot = 0; slot < 2; slot++) begin
+        settled_join[lane][slot] = deciding[lane] & first_detection[lane] & slot_used[slot] & ~slot_fresh[slot]
+                                 & compare_equal[lane][slot] & ~slot_joined[slot][lane] & ~slot_absent[slot][lane];
       end
-      number[lane]           = slot_count[run_slot[lane]] + COUNT_BITS'(prefix[lane]);
-      run_drop[lane]         = number[lane] >= FULL;
-      bound_run[lane]        = run_begin[lane] & ~run_drop[lane];
-      starts[run_slot[lane]] = starts[run_slot[lane]] + 3'(run_begin[lane]);
     end
+
+    starts     = '0;
+    new_starts = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      prefix[lane]      = 2'd0;
+      join_prefix[lane] = 2'd0;
+      new_prefix[lane]  = 2'd0;
+      for (int lower = 0; lower < lane; lower++) begin
+        prefix[lane]      = prefix[lane] + {1'b0, (stage_run[lower] & (run_slot[lower] == run_slot[lane]))
+                                                   | settled_join[lower][run_slot[lane]]};
+        join_prefix[lane] = join_prefix[lane] + {1'b0, (stage_run[lower] & (run_slot[lower] == join_here[lane][1]))
+                                                        | (join_run[lower] & (join_here[lower][1] == join_here[lane][1]))};
+      end
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane) begin
+          new_prefix[lane] = new_prefix[lane] + 2'(new_run[other] & older[other][lane]);
+        end
+      end
+
+      stage_number[lane] = slot_count[run_slot[lane]] + COUNT_BITS'(prefix[lane]);
+      join_number[lane]  = slot_count[join_here[lane][1]] + COUNT_BITS'(join_prefix[lane]);
+      claim_number[lane] = join_new[lane] ? COUNT_BITS'(new_prefix[lane]) : join_number[lane];
+      number[lane]       = claimed[lane] ? COUNT_BITS'(claimed_run[lane]) : stage_number[lane];
+      run_drop[lane]     = claimed[lane] ? claimed_drop[lane] : (stage_number[lane] >= FULL);
+      bound_run[lane]    = run_begin[lane] & ~run_drop[lane];
+
+      starts[run_slot[lane]]     = starts[run_slot[lane]] + 3'(stage_run[lane]);
+      starts[join_here[lane][1]] = starts[join_here[lane][1]] + 3'(join_run[lane]);
+      new_starts                 = new_starts + 3'(new_run[lane]);
+    end
+
     for (int slot = 0; slot < 2; slot++) begin
       count_sum[slot]         = (COUNT_BITS+2)'(slot_count[slot]) + (COUNT_BITS+2)'(starts[slot]);
       run_overflow_hit[slot]  = 1'b0;
@@ -341,6 +427,22 @@ module dlf_merge_ctrl #(
     end
   end
 
+  // numbers held for the first detections
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claimed <= '0;
+    end else begin
+      claimed <= join_run | new_run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      claimed_run[lane]  <= claim_number[lane][RUN_BITS-1:0];
+      claimed_drop[lane] <= claim_number[lane] >= FULL;
+    end
+  end
+
   // run counts and overflow flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -350,7 +452,7 @@ module dlf_merge_ctrl #(
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
         if (opening && open_pointer == 1'(slot)) begin
-          slot_count[slot]         <= '0;
+          slot_count[slot]         <= COUNT_BITS'(new_starts);
           slot_run_overflow[slot]  <= 1'b0;
           slot_half_overflow[slot] <= 1'b0;
         end else begin
@@ -362,11 +464,20 @@ module dlf_merge_ctrl #(
     end
   end
 
-  // leaf bound to a run
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int run = 0; run < FAN_IN; run++) begin
-        table_bound[slot][run] = slot_count[slot] > COUNT_BITS'(run);
+  // A run can be bound ahead of a lower number that a first detection
+  // holds, so each entry keeps its own bound flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_bound <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int run = 0; run < FAN_IN; run++) begin
+          if (opening && open_pointer == 1'(slot)) begin
+            table_bound[slot][run] <= 1'b0;
+          end else if (bind_hit[slot][run]) begin
+            table_bound[slot][run] <= 1'b1;
+          end
+        end
       end
     end
   end
