@@ -72,6 +72,7 @@ class Case:
         self.lane_cycle = [0, 0, 0, 0]
         self.occupancy = 12
         self.distance = None
+        self.spans = []
 
     @property
     def segment(self):
@@ -190,6 +191,9 @@ class Case:
     def measure(self, tile):
         self.record(0, f"M {tile}")
 
+    def span(self, figure, tile):
+        self.spans.append((figure, tile))
+
     # ---- output -------------------------------------------------------------
 
     def run_models(self):
@@ -230,6 +234,24 @@ class Case:
             opened = framer.packet_open_at(cycle) if packet_open is None else packet_open
             self.read(cycle, m.STATUS, 0x3 | (opened << 2), 0x7)
 
+    def span_records(self):
+        # A tile's four full packets are timed from beat 1 of the first to
+        # beat 30 of the last, the beats that carry slots 1 and 59.
+        framer = self.segments[0].framer
+        records = []
+        for figure, tile in self.spans:
+            numbers = [number for number, packet in enumerate(framer.packets) if packet.first_tile == tile]
+            if len(numbers) != 4 or any(len(framer.packets[number].slots) != 60 for number in numbers):
+                raise m.AmbiguousCase(f"{self.name}: tile {tile} does not fill four packets")
+            first = framer.packets[numbers[0]]
+            last = framer.packets[numbers[-1]]
+            detections = last.merge_indices[59] - first.merge_indices[1]
+            cycles = last.arrivals[59] - first.arrivals[1]
+            if cycles != detections:
+                raise m.AmbiguousCase(f"{self.name}: an ideal pipeline takes {cycles} cycles for tile {tile}")
+            records.append((figure, numbers[0], numbers[-1], detections))
+        return records
+
     def expected_records(self):
         lines = []
         for index, segment in enumerate(self.segments):
@@ -260,6 +282,8 @@ class Case:
                 handle.write(f"O {option} {value}\n")
             if self.figure:
                 handle.write(f"N {self.figure}\n")
+            for figure, first, last, detections in self.span_records():
+                handle.write(f"C {figure} {first} {last} {detections}\n")
             handle.write(f"E {self.end}\n")
             for _, _, text in sorted(self.records, key=lambda entry: (entry[0], entry[1])):
                 if text.startswith("B"):

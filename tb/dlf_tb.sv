@@ -214,6 +214,12 @@ module dlf_tb;
   int          exp_base   [$];
   logic [63:0] exp_slots  [$];
   int          latency_tiles [int];
+  string       span_name  [$];
+  int          span_first [$];
+  int          span_last  [$];
+  int          span_limit [$];
+  longint      span_start [$];
+  longint      span_end   [$];
 
   string  test_name;
   longint end_cycle       = 0;
@@ -246,6 +252,7 @@ module dlf_tb;
     string       kind;
     string       line;
     string       option_name;
+    string       figure;
     beat_t       beat;
     op_t         op;
     reset_t      reset;
@@ -333,6 +340,15 @@ module dlf_tb;
         "M": begin
           code = $fscanf(fd, "%d", number);
           latency_tiles[int'(number)] = 1;
+        end
+        "C": begin
+          code = $fscanf(fd, "%s %d %d %d", figure, number, other, count);
+          span_name.push_back(figure);
+          span_first.push_back(int'(number));
+          span_last.push_back(int'(other));
+          span_limit.push_back(count);
+          span_start.push_back(-1);
+          span_end.push_back(-1);
         end
         default: begin
           $display("BENCH FAIL unknown record %s in %s", kind, path);
@@ -762,6 +778,12 @@ module dlf_tb;
       if (rate_first < 0)
         rate_first = beat_cycle[16];
       rate_last = beat_cycle[16];
+    end
+    foreach (span_first[i]) begin
+      if (packets_seen == span_first[i])
+        span_start[i] = beat_cycle[1];
+      if (packets_seen == span_last[i])
+        span_end[i] = beat_cycle[30];
     end
     packets_seen++;
     packet_sequence = (packet_sequence + 1) & 16'hFFFF;
@@ -1484,6 +1506,16 @@ module dlf_tb;
         $display("FIGURE tile_latency_cycles %0d", latency_max);
         if (latency_max > 16)
           fail("tile latency above 16 cycles");
+      end
+    end
+    foreach (span_name[i]) begin
+      if (span_start[i] < 0 || span_end[i] < 0) begin
+        fail($sformatf("%s: packets %0d to %0d not seen", span_name[i], span_first[i], span_last[i]));
+      end else begin
+        $display("FIGURE %s %0d", span_name[i], span_end[i] - span_start[i]);
+        if (span_end[i] - span_start[i] > span_limit[i])
+          fail($sformatf("%s: beat 1 of packet %0d to beat 30 of packet %0d took %0d cycles for %0d detections",
+                         span_name[i], span_first[i], span_last[i], span_end[i] - span_start[i], span_limit[i]));
       end
     end
 
