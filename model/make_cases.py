@@ -335,6 +335,20 @@ def split_runs(entries, runs):
     return ordered
 
 
+def scatter_runs(entries, runs, generator):
+    # Sorted entries go to runs drawn at random, so the merge drains each run
+    # in uneven bursts. A draw with an empty run, or with a run that does not
+    # start below the end of the one before, is drawn again.
+    entries = sorted(entries, key=m.key_of)
+    while True:
+        buckets = [[] for _ in range(runs)]
+        for data in entries:
+            buckets[generator.randrange(runs)].append(data)
+        if all(buckets) and all(m.range_of(buckets[run + 1][0]) < m.range_of(buckets[run][-1])
+                                for run in range(runs - 1)):
+            return [data for bucket in buckets for data in bucket]
+
+
 def spread(entries, generator, run_limit=16, lane_runs=(1, 4)):
     lanes = [[] for _ in range(4)]
     for data in entries:
@@ -491,6 +505,26 @@ def latency():
             last = case.tile(start, tile, [entries, partner, [], []])
             cycle = last + 250
             tile += 1
+
+    case.checkpoint(cycle + 200)
+    return case
+
+
+def one_lane_rate():
+    case = Case("one_lane_rate", seed=19)
+    generator = case.random
+    cycle = 300
+
+    # Every run of the tile sits in bank 0, so its leaves share one read port.
+    for tile, runs in enumerate((1, 4, 8, 16), start=1):
+        base = tile * 128
+        keys = sorted(generator.sample(range((base + 8) << 8, (base + 128) << 8), 240))
+        entries = [det(key >> 8, key & 0xFF, tile, snr=generator.randint(20, 900),
+                       azimuth=generator.randint(-300, 300), elevation=generator.randint(-100, 100))
+                   for key in keys]
+        last = case.tile(cycle, tile, [scatter_runs(entries, runs, generator), [], [], []])
+        case.span(f"one_lane_{runs}_runs_cycles", tile)
+        cycle = last + 400
 
     case.checkpoint(cycle + 200)
     return case
@@ -1412,7 +1446,8 @@ def main():
         print(f"{os.path.relpath(path, ROOT)}: {packets} packets, {case.end} cycles")
 
 
-RUNS = [workload, latency, repeats, limits, stream, registers, resets_core, resets_clocks, random_1, random_2]
+RUNS = [workload, latency, repeats, limits, stream, registers, resets_core, resets_clocks, random_1, random_2,
+        one_lane_rate]
 
 if __name__ == "__main__":
     main()
