@@ -72,6 +72,7 @@ class Case:
         self.lane_cycle = [0, 0, 0, 0]
         self.occupancy = 12
         self.distance = None
+        self.spans = []
 
     @property
     def segment(self):
@@ -196,6 +197,9 @@ class Case:
     def measure(self, tile):
         self.record(0, f"M {tile}")
 
+    def span(self, figure, tile):
+        self.spans.append((figure, tile))
+
     # ---- output -------------------------------------------------------------
 
     def run_models(self):
@@ -236,6 +240,24 @@ class Case:
             opened = framer.packet_open_at(cycle) if packet_open is None else packet_open
             self.read(cycle, m.STATUS, 0x3 | (opened << 2), 0x7)
 
+    def span_records(self):
+        # A tile's four full packets are timed from beat 1 of the first to
+        # beat 30 of the last, the beats that carry slots 1 and 59.
+        framer = self.segments[0].framer
+        records = []
+        for figure, tile in self.spans:
+            numbers = [number for number, packet in enumerate(framer.packets) if packet.first_tile == tile]
+            if len(numbers) != 4 or any(len(framer.packets[number].slots) != 60 for number in numbers):
+                raise m.AmbiguousCase(f"{self.name}: tile {tile} does not fill four packets")
+            first = framer.packets[numbers[0]]
+            last = framer.packets[numbers[-1]]
+            detections = last.merge_indices[59] - first.merge_indices[1]
+            cycles = last.arrivals[59] - first.arrivals[1]
+            if cycles != detections:
+                raise m.AmbiguousCase(f"{self.name}: an ideal pipeline takes {cycles} cycles for tile {tile}")
+            records.append((figure, numbers[0], numbers[-1], detections))
+        return records
+
     def expected_records(self):
         lines = []
         for index, segment in enumerate(self.segments):
@@ -266,6 +288,8 @@ class Case:
                 handle.write(f"O {option} {value}\n")
             if self.figure:
                 handle.write(f"N {self.figure}\n")
+            for figure, first, last, detections in self.span_records():
+                handle.write(f"C {figure} {first} {last} {detections}\n")
             handle.write(f"E {self.end}\n")
             for _, _, text in sorted(self.records, key=lambda entry: (entry[0], entry[1])):
                 if text.startswith("B"):
@@ -315,6 +339,20 @@ def split_runs(entries, runs):
     for bucket in buckets:
         ordered += bucket
     return ordered
+
+
+def scatter_runs(entries, runs, generator):
+    # Sorted entries go to runs drawn at random, so the merge drains each run
+    # in uneven bursts. A draw with an empty run, or with a run that does not
+    # start below the end of the one before, is drawn again.
+    entries = sorted(entries, key=m.key_of)
+    while True:
+        buckets = [[] for _ in range(runs)]
+        for data in entries:
+            buckets[generator.randrange(runs)].append(data)
+        if all(buckets) and all(m.range_of(buckets[run + 1][0]) < m.range_of(buckets[run][-1])
+                                for run in range(runs - 1)):
+            return [data for bucket in buckets for data in bucket]
 
 
 def spread(entries, generator, run_limit=16, lane_runs=(1, 4)):
@@ -473,6 +511,26 @@ def latency():
             last = case.tile(start, tile, [entries, partner, [], []])
             cycle = last + 250
             tile += 1
+
+    case.checkpoint(cycle + 200)
+    return case
+
+
+def one_lane_rate():
+    case = Case("one_lane_rate", seed=19)
+    generator = case.random
+    cycle = 300
+
+    # Every run of the tile sits in bank 0, so its leaves share one read port.
+    for tile, runs in enumerate((1, 4, 8, 16), start=1):
+        base = tile * 128
+        keys = sorted(generator.sample(range((base + 8) << 8, (base + 128) << 8), 240))
+        entries = [det(key >> 8, key & 0xFF, tile, snr=generator.randint(20, 900),
+                       azimuth=generator.randint(-300, 300), elevation=generator.randint(-100, 100))
+                   for key in keys]
+        last = case.tile(cycle, tile, [scatter_runs(entries, runs, generator), [], [], []])
+        case.span(f"one_lane_{runs}_runs_cycles", tile)
+        cycle = last + 400
 
     case.checkpoint(cycle + 200)
     return case
@@ -1552,7 +1610,7 @@ def main():
 
 
 RUNS = [workload, latency, repeats, limits, stream, registers, resets_core, resets_clocks, random_1, random_2,
-        register_reset, run_order, slot_order]
+        register_reset, run_order, slot_order, one_lane_rate]
 
 if __name__ == "__main__":
     main()
