@@ -73,7 +73,10 @@
       "+test=resets_core",
       "+test=resets_clocks",
       "+test=random_1",
-      "+test=random_2"
+      "+test=random_2",
+      "+test=register_reset",
+      "+test=run_order",
+      "+test=slot_order"
     ]
   },
   "spec": "doc/specification.rst",
