@@ -136,9 +136,8 @@ set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 # =============================================================================
 
 # Each reset passes two flops in every domain that uses it and is asserted
-# and released synchronously from the second. Only the timestamp flag's
-# synchronizer on clk is cleared directly by tb_rst_n. The bound holds the
-# spread to the synchronizers within one core period.
+# and released synchronously from the second. The bound holds the spread
+# to the synchronizers within one core period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n tb_rst_n}]
 # The synchronizers resolve both edges, so no hold relation exists
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n tb_rst_n}]

@@ -82,10 +82,12 @@ Bench runs are named as in the Verification Plan.
      - ``tb_rst_n`` falls 2 ns before a ``clk`` edge at count 13207, and a
        packet opening next marks a partly cleared count valid.
      - Medium
-     - The timestamp flag is cleared through an asynchronously asserted
-       reset synchronizer in the core and rises 8 cycles after the
-       synchronized release. The time base clears its count only two
-       ``tb_clk`` cycles after ``tb_rst_n`` falls.
+     - The timestamp flag follows ``tb_rst_n`` through a two-flop
+       synchronizer on ``clk`` and falls at the second ``clk`` edge. The
+       time base clears its count at the third ``tb_clk`` edge after
+       ``tb_rst_n`` falls, and the cleared count reaches the core three
+       ``clk`` edges later. The flag rises 8 cycles after the synchronized
+       release.
      - ``resets_clocks``: time-base resets in 24 phases against a packet
        opening
    * - R7

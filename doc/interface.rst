@@ -109,20 +109,20 @@ bins.
 --------------
 
 Each engine has its own bank, whose two halves hold one tile each. An
-engine's ``tready`` is high while the lane has a half to write into,
-which is always the case while the block keeps up. It is low while the
-core is in reset, while both halves of the lane hold tiles that wait for
-the merge, and for up to three cycles after the first beat of a tile is
-accepted, while the lane finds the tile's slot (section 2.3). Only one slot opens
-in a cycle, so the third cycle is taken only when two lanes open slots
+engine's ``tready`` is high except while the core is in reset, after the
+lane has accepted the first beat of a tile for which no slot is free
+until one is (section 2.3), and for up to three cycles after the first
+beat of a tile is accepted, while the lane finds the tile's slot. Only
+one slot opens in a cycle, so the third cycle is taken only when two lanes open slots
 for different tiles at once, which happens only in realignment.
 
 A half holds 256 detections. Every detection of a lane's tile takes a
 place in its half, also one of a dropped run (section 2.4). The
 detections beyond the 256th are accepted and discarded, with ``tready``
 kept high, counted in ``HALF_DROPS``, and no run begins among them. The
-tile still closes at its ``tlast`` beat. ``DETECTIONS_IN`` counts every
-accepted detection, also a discarded one.
+tile still closes at its ``tlast`` beat. A tile discarded by alignment
+takes no half, and none of its detections is counted in ``HALF_DROPS``.
+``DETECTIONS_IN`` counts every accepted detection, also a discarded one.
 
 2.3 Tile slots and alignment
 ----------------------------
@@ -138,13 +138,20 @@ in the merge. When a lane begins a tile with tile number *t*:
 2. Otherwise, if *t* is newer than the tile number of every open slot,
    the lane is marked absent at once from every open slot that it has
    not joined. It then opens a free slot with *t* and joins it, and if
-   no slot is free, it waits with ``tready`` low until one is.
-3. Otherwise *t* is older than an open slot's tile number. The lane
-   discards the tile up to its ``tlast`` beat and counts it in
-   ``TILE_DROPS``.
+   no slot is free, it waits with ``tready`` low until one is. A lane
+   that begins the same tile while another lane waits for a free slot
+   with it waits too, and joins the slot when it opens.
+3. Otherwise (*t* is older than an open slot's tile number, equal to
+   that of a slot that the lane has joined or is absent from, or 32768
+   from one), the lane discards the tile up to its ``tlast`` beat and
+   counts it in ``TILE_DROPS``.
 
 Lanes that begin tiles in the same cycle are taken in lane order, so a
-lane sees the slot that a lower-numbered lane opened in that cycle. Tile
+lane sees the slot that a lower-numbered lane opened in that cycle.
+Lanes that wait for a free slot open slots in the order in which they
+began their tiles, lane order within a cycle, and a waiting lane is
+marked absent from every slot that opens meanwhile with an older tile
+number. Tile
 numbers are compared modulo 2\ :sup:`16`: *a* is newer than *b*
 when (*a* - *b*) mod 2\ :sup:`16` lies in 1 to 32767. A slot is
 complete when every lane has either accepted its ``tlast`` beat in it or
@@ -296,8 +303,8 @@ resolved, leaves as soon as every entry ahead of it has left.
 
 A held detection *h* of tile *t* is resolved when:
 
-1. a detection of another tile with a range bin above *h*'s reaches
-   the filter;
+1. a detection whose tile number field differs from *h*'s and whose
+   range bin is above *h*'s reaches the filter;
 2. a tile other than *t* ends at the filter, with its last detection or
    as an empty tile, the tile being named by the tile number field of that
    detection or marker;
@@ -310,7 +317,9 @@ tiles, with the oldest match taken, and then resolves held detections by
 rules 1 and 2. Only then, if it needs an entry of a full window, it pushes
 the oldest entry out at once, filtered or not. Such an entry that was
 still held is counted in ``WINDOW_DROPS`` and carries the window overflow
-flag. A detection dropped as a repeat takes no entry. A detection that is
+flag. While the packet stream stalls, an arrival that needs an entry of a
+full window waits at the filter's input. It has not yet reached the
+filter, so the hold timeout runs on. A detection dropped as a repeat takes no entry. A detection that is
 kept from a repeat pair on arrival is held like any other if it lies in
 its band, and it can then take part in a later pair. A frame sync or flush
 marker waits in the window behind the detections that it releases and
@@ -342,9 +351,9 @@ in a 48-bit time-base count, and rising edges of ``frame_sync`` in a
 16-bit frame count. Both wrap. Both cross into the core clock domain in
 Gray code through two-flop synchronizers. The timestamp of a packet is
 the frame count and time-base count as the core sees them when the packet
-opens. It is marked valid when the time base has been out of reset, as
-seen in the core clock domain, for at least 8 core cycles, and both the
-core and the time base have been out of reset since then.
+opens. It is marked valid 8 ``clk`` cycles after the core has seen the
+release of ``tb_rst_n`` through two ``clk`` flip-flops, while the core
+and the time base have been out of reset since then.
 
 A ``frame_sync`` rising edge counts only while ``tb_rst_n`` is high. The
 core sees a frame sync only while the timestamp is valid.
@@ -363,17 +372,19 @@ high with no write response waiting. The write takes effect in that
 handshake cycle, and ``BVALID`` rises in the next. ``ARREADY`` rises for
 one cycle, in the cycle after ``ARVALID`` is seen high with no read
 response waiting, and ``RVALID`` rises in the next with the data read in
-the handshake cycle. ``FLUSH``, ``CLEAR`` and a write of 1 to
-``IRQ_STATUS`` act at the first ``clk`` edge after the handshake's
-``cfg_clk`` edge. ``WSTRB``
-selects the bytes written. Reads of unmapped addresses return 0, writes
+the handshake cycle. A response counts as waiting up to and including
+the edge at which it is accepted. ``FLUSH``, ``CLEAR`` and a write of 1
+to ``IRQ_STATUS`` act at the first ``clk`` edge after the handshake's
+``cfg_clk`` edge. ``WSTRB`` selects the bytes written. Reads of unmapped addresses return 0, writes
 to them and to read-only fields are ignored, and every response is OKAY.
 
 When a read and a write of the same register are accepted in the same
 cycle, the read returns the value before the write. When a hardware event
 and a write of 1 to clear the same ``IRQ_STATUS`` bit meet in the ``clk``
-cycle that starts at the handshake edge, the bit stays set. When a counter increments in the cycle in which
-``CONTROL.CLEAR`` reaches it, it reads 0 afterwards.
+cycle that starts at the handshake edge, the bit stays set. When a
+counter increments in the cycle in which ``CONTROL.CLEAR`` reaches it,
+it reads 0 afterwards. An event at the handshake edge or at the ``clk``
+edge either side of it may be counted before or after the clear.
 
 6.2 Register map
 ----------------
@@ -420,7 +431,9 @@ and ``IRQ_ENABLE`` are both set. The configuration registers take effect
 in the core within two ``clk`` cycles of the write.
 
 A value of ``OVERLAP`` above 2\ :sup:`k` or of ``STRIP_SHIFT`` above 11
-is allowed, and the rules of section 4 then apply as written.
+is allowed, and the rules of section 4 then apply as written. A timeout
+of 0 acts at once: no detection is held, and an open packet closes as
+soon as no detection waits at the packetizer.
 
 7 Resets
 ========
@@ -441,8 +454,8 @@ Reset          Minimum length        What the other domains see
                                      the reset acts. No flush or clear is issued.
                                      ``IRQ_STATUS`` and ``IRQ_ENABLE`` return to 0.
 ``tb_rst_n``   4 ``tb_clk`` cycles   The timestamp of packets is not valid from the
-                                     assertion until 8 ``clk`` cycles after the release
-                                     is seen. The core runs on.
+                                     assertion until 8 ``clk`` cycles after the release,
+                                     each as the core sees it. The core runs on.
 =============  ====================  ==================================================
 
 While ``rst_n`` acts, ``s_engN_tready`` and ``m_pkt_tvalid`` are low. A
@@ -452,9 +465,12 @@ header beat. The DMA's stream channel must therefore be reset together
 with ``rst_n``. Tiles in the banks are lost, and the lanes begin with the
 next beat of each engine (section 2.3). While ``cfg_rst_n`` acts,
 ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low and
-no response is given, and ``irq`` is low. ``tb_rst_n`` is asserted to
-the core's timestamp flag at once, without a synchronizer, so that no
-count taken while the time base is being reset is marked valid.
+no response is given, and ``irq`` is low. The core sees the assertion of
+``tb_rst_n`` at the second ``clk`` edge after it falls, and the timestamp
+flag falls with it. The time base clears its counts at the third
+``tb_clk`` edge after ``tb_rst_n`` falls, and the new count reaches the
+core's count registers three ``clk`` edges later, so no count taken
+while the time base is being reset is marked valid.
 
 Through its two-flop synchronizer a reset holds its ports idle from the
 fourth rising edge of its clock after the port falls to the second rising

@@ -78,8 +78,8 @@ the low word (bits 31:0) to the first and the high word to the second,
 with address bit 8 selecting the half.
 
 The lane starts a run at the tile's first detection and wherever the
-range bin falls. At each run start it asks the merge control for a run
-number in the tile's slot, and it reports the run's start address and,
+range bin falls. Each run takes a number in the tile's slot from the
+merge control, and the lane reports the run's start address and,
 as the run grows, its length. It tells the merge control when the tile
 closes and how many detections and runs it discarded. Beats with
 ``tuser`` = 1 write nothing.
@@ -89,9 +89,16 @@ closes and how many detections and runs it discarded. Beats with
 
 ``dlf_merge_ctrl`` keeps the two tile slots: their tile numbers, which
 lanes have joined, closed or are absent, their run counts and their
-overflow flags. Run numbers are handed out at run start, so each run is
-bound to its leaf while the tile is still being collected. Up to four
-runs may start in one cycle, and they are numbered in lane order.
+overflow flags. Runs are numbered by the edge that accepted their first
+detection, in lane order within an edge, so each run is bound to its leaf
+while the tile is still being collected. A tile's first detection takes
+its number in the cycle in which its slot is decided, together with the
+runs accepted at the same edge in lanes already in the tile, and the lane
+holds the number for its write stage. Each entry of the run table has its
+own bound flag, since a held number can be bound a cycle after a higher
+one. Of the lanes that wait to open a slot, the one whose first beat was
+accepted first opens it, in lane order within an edge, by an age order of
+the pending first beats.
 
 A slot becomes the current tile of the tree once it is complete and the
 previous slot has left the tree. Its halves are returned to their lanes
@@ -204,24 +211,32 @@ Filter stream      Width  Meaning
 2.9 Latency
 -----------
 
-The latency from a tile's close to its first packet data beat is budgeted
-below for ``FAN_IN`` = 32, with the block otherwise idle, the DMA ready,
-the filter window empty and the tile's first detection outside its upper
-overlap band. The heads of the runs wait in the leaves at the close.
+The latency of a tile runs from the transfer of its last lane's ``tlast``
+beat to that of its first packet data beat, with the block otherwise
+idle, the DMA ready, no frame marker waiting, the filter window empty and
+the tile's first detections outside their upper overlap band. The tile
+opens a packet and holds at least two detections, and the heads of its
+runs wait in the leaves at the close. The steps as built are listed
+below.
 
-==============================================  ======
-Step                                            Cycles
-==============================================  ======
-Close of the last lane registered and gathered  2
-Merge tree, five levels                         5
-Duplicate filter                                2
-Packetizer, header beat then first data beat    3
-Total, against 16 allowed                       12
-==============================================  ======
+==============================================  =============  =============
+Step                                            ``FAN_IN`` 16  ``FAN_IN`` 32
+==============================================  =============  =============
+Close registered and gathered                   2              2
+Merge tree, a buffer per node level and the     5              6
+root buffer
+Duplicate filter, two stages and the output     3              3
+register
+Packetizer, header register, header beat,       4              4
+data beat and its transfer
+Total, against 16 allowed                       14             15
+==============================================  =============  =============
 
-The bench's latency run measures 14 cycles at ``FAN_IN`` = 16, in every
-release. Release 1.4 closes 100 MHz with no new pipeline stage, so the
-table stands as it is (run r27 measured 14 cycles at 10 ns).
+A last lane that sends its tile as a single beat (an empty tile, or one
+detection) has its slot decided after that beat, which adds a cycle to
+the close, so such a tile takes 15 cycles at ``FAN_IN`` = 16 and 16 at
+``FAN_IN`` = 32. The testbench's latency run measures 14 cycles at
+``FAN_IN`` = 16 on its tiles whose last lane sends more than one beat.
 
 2.10 Register file and counters
 -------------------------------
@@ -249,10 +264,13 @@ file reset uses the register's reset value until software writes it.
 ``dlf_timebase`` counts in binary on ``tb_clk`` and registers the Gray
 code of each count. The core synchronizes both Gray counts through two
 flip-flops per bit, and converts them to binary with a parallel prefix of
-exclusive-ORs. The core's timestamp flag is cleared through a reset
-synchronizer whose asynchronous clear is ``tb_rst_n``, so it falls before
-a torn count can reach the synchronizer's output, and rises 8 cycles
-after the synchronized release.
+exclusive-ORs. The core's timestamp flag follows ``tb_rst_n`` through a
+two-flop synchronizer on ``clk``, so every register that samples it sees
+a value launched by a ``clk`` edge. It falls at the second ``clk`` edge
+after ``tb_rst_n`` falls, while the time base clears its counts at the
+third ``tb_clk`` edge and the cleared count reaches the core three
+``clk`` edges after that, and it rises 8 cycles after the synchronized
+release.
 
 3 Memories
 ==========
@@ -289,10 +307,11 @@ with ``clk`` at 12.5 ns and ``cfg_clk`` at 25 ns, with the same port
 delays in ns (section 7).
 
 ``clk`` and ``cfg_clk`` are timed as one synchronous pair. The only
-crossings between ``tb_clk`` and ``clk`` are the two Gray counts and the
-time-base reset to the timestamp flag. Their paths are bounded by a
-maximum delay of one ``clk`` period, so that the bits of one Gray code
-change arrive within one sampling period.
+crossings from ``tb_clk`` to ``clk`` are the two Gray counts. Their paths
+are bounded by a maximum delay of one ``clk`` period, so that the bits of
+one Gray code change arrive within one sampling period. ``tb_rst_n``
+reaches the core only through the timestamp flag's two-flop synchronizer
+on ``clk``.
 
 Each clock port drives one sky130_fd_sc_hd__buf_16 beside its pin, so
 that the port's own wire is a few microns long. The upper levels of
