@@ -75,8 +75,7 @@
       "+test=random_1",
       "+test=random_2",
       "+test=register_reset",
-      "+test=run_order",
-      "+test=slot_order"
+      "+test=merge_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,6 +76,8 @@ Record  Meaning
         line per slot
 ``Z``   core reset: packets expected before it may be cut short
 ``M``   tile number whose latency is measured
+``C``   span: figure name, first and last packet, and the detections from
+        slot 1 of the first packet to slot 59 of the last
 ======  ====================================================================
 
 Cycles count rising edges of ``clk`` from time zero, and packets are
@@ -192,7 +194,11 @@ and its ``tready`` may come two cycles later than that.
 -------------------------------
 
 ``AWREADY`` and ``WREADY`` must be equal and may be high only while both
-``AWVALID`` and ``WVALID`` are. ``BVALID`` and ``RVALID`` must hold until
+``AWVALID`` and ``WVALID`` are, except while ``cfg_rst_n`` is low. The
+register master drives ``AWVALID``, ``WVALID`` and ``ARVALID`` low as
+``cfg_rst_n`` falls and holds them low while it is low, as a master reset
+with the register file does, and a transfer is counted only at an edge
+where valid and ready are both high. ``BVALID`` and ``RVALID`` must hold until
 taken, with ``RDATA`` unchanged, must follow a request, and must carry an
 OKAY response. While a register file reset acts, no ready or valid output
 and no ``irq`` may be high. A read is compared with the value that the
@@ -246,6 +252,12 @@ Kind  Sequence
 11    A time-base reset at its minimum length, with a ``frame_sync`` rising
       edge in the first ``tb_clk`` cycle after the reset ends; the next
       packet's frame count must show it.
+12,   A write (12) or a read (13) whose valid signals are seen at a
+13    ``cfg_clk`` edge, with a register file reset at its minimum length
+      asserted a given share of the cycle later, before the handshake
+      edge. The master withdraws the access, so no register, ``FLUSH``,
+      ``CLEAR`` or ``IRQ_STATUS`` write may act and no ``BVALID`` or
+      ``RVALID`` may follow in the next 12 cycles.
 ====  ===================================================================
 
 An access presented at the assertion of a register file reset may be
@@ -350,6 +362,27 @@ random_1        19,588   eight episodes of one to six tiles with random sizes, r
                          random back-pressure, each ended by a flush, a frame sync or
                          the timeouts
 random_2        20,802   the same with another seed
+register_reset  12,500   sequences 12 and 13 at 40, 504 and 960 thousandths of the
+                         cycle: a ``CONTROL.FLUSH`` write with a packet open, which
+                         must then close by its timeout; a ``CONTROL.CLEAR`` write with
+                         the counters nonzero, which must keep them; a ``PKT_TIMEOUT``
+                         write while a packet waits, which must read its old value; an
+                         ``IRQ_STATUS`` write; a read of ``DETECTIONS_IN``
+merge_order     28,262   runs at the fan-in: 14 runs in one lane, an empty tile in
+                         another and a 15th run, then a lane's first detection and a
+                         run in a lane already in the tile accepted at one edge, and
+                         the mirror a cycle apart, with controls, in both slots;
+                         ``RUN_DROPS`` must rise by one a tile and the run of the lane
+                         accepted later, or of the higher lane, must be dropped. Two
+                         lanes that begin different tiles at one edge and a third a
+                         cycle later, in three lane orders and a control, with
+                         ``TILE_DROPS`` 0; lanes that wait while both slots are taken
+                         and began newer tiles two cycles apart, in both orders; the
+                         same across the wrap, where ``TILE_DROPS`` must read 1. Four
+                         tiles of 240 detections from lane 0 alone in 1, 4, 8 and 16
+                         runs, each detection drawn at random into a run, so every
+                         run is in bank 0, with the other lanes sending empty tiles
+                         and the DMA always ready; ``one_lane_R_runs_cycles``
 ==============  =======  =================================================================
 
 Every run begins with all three resets together and reads the counters
@@ -357,7 +390,7 @@ and ``IRQ_STATUS`` at the quiet points of its case. The testbench sets
 reset lengths in ns, so the resets that section 2 and the table give at
 their minimum lengths are at them when the core period is 12.5 ns, and
 last 10 ``clk`` and 5 ``cfg_clk`` cycles at the sign-off's 10 ns (section
-5.1). The ten runs take 10 to 15 s together in Verilator.
+5.1). The twelve runs take about 15 s together in Verilator.
 
 4 Figures
 =========
@@ -407,7 +440,18 @@ when it exceeds 16. Each tile follows at least 250 idle cycles, so the
 block is idle, the DMA ready and the duplicate window empty, and no
 detection of these tiles lies in an overlap band. A tile measured in the
 second slot follows a one-beat tile on every lane that is still in the
-merge when it begins.
+merge when it begins. A tile whose last lane sends one beat takes a cycle
+more (Specification, section 2.9). The run holds such tiles but does not
+measure them, so its figure is 14 where they take 15.
+
+4.4 One-lane rate
+-----------------
+
+The merge_order run prints ``FIGURE one_lane_R_runs_cycles`` for each
+of its one-lane tiles, the cycles from the transfer of beat 1 of its first packet to that
+of beat 30 of its fourth, 238 detections apart, and fails when any tile
+takes more than 238. The tiles are complete before their merge starts,
+so the figure measures the merge with every run in one bank.
 
 5 Running
 =========

@@ -516,10 +516,7 @@ def latency():
     return case
 
 
-def one_lane_rate():
-    case = Case("one_lane_rate", seed=19)
-    generator = case.random
-    cycle = 300
+def one_lane_rate(case, cycle, generator):
 
     # Every run of the tile sits in bank 0, so its leaves share one read port.
     for tile, runs in enumerate((1, 4, 8, 16), start=1):
@@ -531,9 +528,7 @@ def one_lane_rate():
         last = case.tile(cycle, tile, [scatter_runs(entries, runs, generator), [], [], []])
         case.span(f"one_lane_{runs}_runs_cycles", tile)
         cycle = last + 400
-
-    case.checkpoint(cycle + 200)
-    return case
+    return cycle
 
 
 def repeats():
@@ -881,13 +876,7 @@ def settle_counters(case, gap=1000):
     return at + 300
 
 
-def run_order():
-    case = Case("run_order", seed=16)
-    case.write(40, m.PKT_TIMEOUT, 200)
-    case.write(44, m.OVERLAP, 0)
-    case.write(48, m.IRQ_ENABLE, 0x1F)
-    case.lane_cycle = [300] * 4
-    at = 300
+def run_order(case, at):
     tile = 200
 
     # Runs up to one below the fan-in, then two more. One of them is the
@@ -915,17 +904,10 @@ def run_order():
             lane_beats(case, run_lane, edge + run_at, [det(100, 40, tile), det(200, 41, tile)], pace=6)
             at = settle_counters(case)
             tile += 1
-    return case
+    return at
 
 
-def slot_order():
-    case = Case("slot_order", seed=17)
-    case.write(40, m.PKT_TIMEOUT, 200)
-    case.write(44, m.OVERLAP, 0)
-    case.write(48, m.IRQ_ENABLE, 0x1F)
-    case.lane_cycle = [300] * 4
-    at = 300
-
+def slot_order(case, at):
     def short(tile, low):
         return line(tile, low, 3, 2)
 
@@ -973,6 +955,24 @@ def slot_order():
             for tile in numbers:
                 lane_beats(case, lane, max(case.lane_cycle[lane], at + 150), short(tile, 70 + lane))
         at = settle_counters(case)
+    return at
+
+
+def merge_order():
+    case = Case("merge_order", seed=16)
+    case.write(40, m.PKT_TIMEOUT, 200)
+    case.write(44, m.OVERLAP, 0)
+    case.write(48, m.IRQ_ENABLE, 0x1F)
+    case.lane_cycle = [300] * 4
+    at = run_order(case, 300)
+    at = slot_order(case, at)
+
+    # The rate tiles come last, with the newest tile numbers, at the reset
+    # values of the timeouts and overlap
+    case.write(at, m.PKT_TIMEOUT, 512)
+    case.write(at + 4, m.OVERLAP, 8)
+    at = one_lane_rate(case, at + 300, random.Random(19))
+    case.checkpoint(at + 200)
     return case
 
 
@@ -1610,7 +1610,7 @@ def main():
 
 
 RUNS = [workload, latency, repeats, limits, stream, registers, resets_core, resets_clocks, random_1, random_2,
-        register_reset, run_order, slot_order, one_lane_rate]
+        register_reset, merge_order]
 
 if __name__ == "__main__":
     main()
