@@ -3,30 +3,35 @@
 // =============================================================================
 
 module dlf_bank_read #(
-  parameter int FAN_IN = 16
+  parameter int FAN_IN = 16,
+  parameter int DEPTH  = 6
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                         clk,
+  input  logic                         rst_n,
 
   // leaves
-  input  logic [FAN_IN-1:0]      request,
-  output logic [FAN_IN-1:0]      grant,
-  input  logic [FAN_IN-1:0][8:0] address,
-  output logic [FAN_IN-1:0]      busy,
-  output logic [FAN_IN-1:0]      owner,
-  output logic                   forwarded,
-  output logic [63:0]            capture,
+  input  logic [FAN_IN-1:0]            request_next,
+  input  logic [FAN_IN-1:0][DEPTH-1:0] fill_at_most,
+  output logic [FAN_IN-1:0]            grant,
+  input  logic [FAN_IN-1:0][8:0]       address,
+  output logic [FAN_IN-1:0]            busy,
+  output logic [FAN_IN-1:0]            owner,
+  output logic                         forwarded,
+  output logic [63:0]                  capture,
 
   // write of the bank's lane
-  input  logic                   write_request,
-  input  logic [63:0]            write_data,
+  input  logic                         write_request,
+  input  logic [63:0]                  write_data,
 
   // read port of both macros
-  output logic                   read_enable,
-  output logic [8:0]             read_address,
-  input  logic [63:0]            read_word
+  output logic                         read_enable,
+  output logic [8:0]                   read_address,
+  input  logic [63:0]                  read_word
 );
 
+  logic [DEPTH-1:0]  level_taken;
+  logic [FAN_IN-1:0] neediest;
+  logic [FAN_IN-1:0] request;
   logic [FAN_IN-1:0] priority_mask;
   logic [FAN_IN-1:0] masked;
   logic [FAN_IN-1:0] masked_prefix;
@@ -36,11 +41,38 @@ module dlf_bank_read #(
   logic [8:0]        selected;
 
   // ---------------------------------------------------------------------------
+  // Neediest requests
+  // ---------------------------------------------------------------------------
+
+  // Only the requests of the leaves that will hold the fewest entries take
+  // part in the next arbitration. They are chosen here from the leaves' next
+  // state and registered, which keeps the ranking off the path from the
+  // grant to the macro address.
+  always_comb begin
+    level_taken = '0;
+    for (int leaf = 0; leaf < FAN_IN; leaf++) begin
+      level_taken = level_taken | (fill_at_most[leaf] & {DEPTH{request_next[leaf]}});
+    end
+    for (int leaf = 0; leaf < FAN_IN; leaf++) begin
+      neediest[leaf] = request_next[leaf] & &(fill_at_most[leaf] | ~level_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= '0;
+    end else begin
+      request <= neediest;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Round-robin arbiter
   // ---------------------------------------------------------------------------
 
   // Prefix ORs of the requests, in log depth. The leaf after the winner
-  // gets the highest priority in the next cycle.
+  // gets the highest priority in the next cycle, so leaves tied on the
+  // fewest entries take the port in turn.
   always_comb begin
     masked       = request & priority_mask;
     masked_prefix  = masked;

@@ -4,7 +4,8 @@
 
 module dlf_leaf #(
   parameter int FAN_IN = 16,
-  parameter int INDEX  = 0
+  parameter int INDEX  = 0,
+  parameter int DEPTH  = 6
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -30,7 +31,8 @@ module dlf_leaf #(
   input  logic [3:0][7:0]                  forward_address,
 
   // bank read ports
-  output logic [3:0]                       read_request,
+  output logic [3:0]                       read_request_next,
+  output logic [DEPTH-1:0]                 fill_at_most,
   input  logic [3:0]                       read_grant,
   output logic [8:0]                       read_address,
   input  logic [3:0]                       read_busy,
@@ -46,9 +48,11 @@ module dlf_leaf #(
   output logic                             out_empty
 );
 
-  // Four entries cover the read round trip: request, macro, capture and
-  // buffer write, so one leaf alone is drained at one entry per cycle.
-  localparam int DEPTH        = 4;
+  // Four entries cover the read round trip of a leaf drained alone. When
+  // every run of a tile is in one bank, the node buffers above take about
+  // three entries a leaf at the tile start, and the read port can not return
+  // them while the root takes one a cycle. Two more entries keep a leaf that
+  // the tree begins to drain ahead of its reads.
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS   = $clog2(DEPTH + 1);
   localparam int RUN_BITS     = $clog2(FAN_IN);
@@ -64,6 +68,8 @@ module dlf_leaf #(
   logic [8:0]              fetch_next;
   logic [1:0]              fetch_done;
   logic [COUNT_BITS-1:0]   occupancy;
+  logic [COUNT_BITS-1:0]   occupancy_next;
+  logic [3:0]              read_request;
 
   logic                    present_slot;
   logic                    present_started;
@@ -175,6 +181,16 @@ module dlf_leaf #(
     end
   end
 
+  assign read_request_next = {4{request_next}} & (4'b0001 << request_bank);
+  assign occupancy_next    = occupancy + COUNT_BITS'(granted) + COUNT_BITS'(forward_take) - COUNT_BITS'(pop);
+
+  // The bank arbiters rank the leaves by these levels at the next edge.
+  always_comb begin
+    for (int level = 0; level < DEPTH; level++) begin
+      fill_at_most[level] = occupancy_next <= COUNT_BITS'(level);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_request  <= '0;
@@ -183,8 +199,8 @@ module dlf_leaf #(
       fetch_done    <= '0;
       occupancy     <= '0;
     end else begin
-      read_request <= {4{request_next}} & (4'b0001 << request_bank);
-      occupancy    <= occupancy + COUNT_BITS'(granted) + COUNT_BITS'(forward_take) - COUNT_BITS'(pop);
+      read_request <= read_request_next;
+      occupancy    <= occupancy_next;
       if (move) begin
         fetch_slot    <= other_slot;
         fetch_started <= 1'b0;

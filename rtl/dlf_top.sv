@@ -73,10 +73,11 @@ module dlf_top #(
   output logic [15:0]  scan_out
 );
 
-  localparam int RUN_BITS = $clog2(FAN_IN);
-  localparam int LEVELS   = $clog2(FAN_IN);
-  localparam int PLACES   = 1 << LEVELS;
-  localparam int LINKS    = 2 * PLACES;
+  localparam int RUN_BITS   = $clog2(FAN_IN);
+  localparam int LEVELS     = $clog2(FAN_IN);
+  localparam int PLACES     = 1 << LEVELS;
+  localparam int LINKS      = 2 * PLACES;
+  localparam int LEAF_DEPTH = 6;
 
   // ---------------------------------------------------------------------------
   // Resets
@@ -151,17 +152,18 @@ module dlf_top #(
   logic [3:0][8:0]        macro_read_address;
   logic [3:0][63:0]       macro_read_word;
 
-  logic [FAN_IN-1:0][3:0] leaf_request;
-  logic [FAN_IN-1:0][3:0] leaf_grant;
-  logic [FAN_IN-1:0][3:0] leaf_busy;
-  logic [FAN_IN-1:0][3:0] leaf_return;
-  logic [FAN_IN-1:0][8:0] leaf_address;
-  logic [3:0][FAN_IN-1:0] bank_request;
-  logic [3:0][FAN_IN-1:0] bank_grant;
-  logic [3:0][FAN_IN-1:0] bank_busy;
-  logic [3:0][FAN_IN-1:0] bank_owner;
-  logic [3:0][63:0]       bank_capture;
-  logic [3:0]             bank_forwarded;
+  logic [FAN_IN-1:0][3:0]            leaf_request;
+  logic [FAN_IN-1:0][3:0]            leaf_grant;
+  logic [FAN_IN-1:0][3:0]            leaf_busy;
+  logic [FAN_IN-1:0][3:0]            leaf_return;
+  logic [FAN_IN-1:0][8:0]            leaf_address;
+  logic [FAN_IN-1:0][LEAF_DEPTH-1:0] leaf_fill;
+  logic [3:0][FAN_IN-1:0]            bank_request;
+  logic [3:0][FAN_IN-1:0]            bank_grant;
+  logic [3:0][FAN_IN-1:0]            bank_busy;
+  logic [3:0][FAN_IN-1:0]            bank_owner;
+  logic [3:0][63:0]                  bank_capture;
+  logic [3:0]                        bank_forwarded;
 
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
 
@@ -224,11 +226,13 @@ module dlf_top #(
     );
 
     dlf_bank_read #(
-      .FAN_IN (FAN_IN)
+      .FAN_IN (FAN_IN),
+      .DEPTH  (LEAF_DEPTH)
     ) u_read (
       .clk           (clk),
       .rst_n         (core_reset_n),
-      .request       (bank_request[bank]),
+      .request_next  (bank_request[bank]),
+      .fill_at_most  (leaf_fill),
       .grant         (bank_grant[bank]),
       .address       (leaf_address),
       .busy          (bank_busy[bank]),
@@ -394,37 +398,39 @@ module dlf_top #(
   for (genvar leaf = 0; leaf < PLACES; leaf++) begin : gen_leaf
     if (leaf < FAN_IN) begin : gen_used
       dlf_leaf #(
-        .FAN_IN          (FAN_IN),
-        .INDEX           (leaf)
+        .FAN_IN            (FAN_IN),
+        .INDEX             (leaf),
+        .DEPTH             (LEAF_DEPTH)
       ) u_leaf (
-        .clk             (clk),
-        .rst_n           (core_reset_n),
-        .scan_en         (scan_en),
-        .run_bound       ({table_bound[1][leaf], table_bound[0][leaf]}),
-        .run_bank        ({table_bank[1][leaf], table_bank[0][leaf]}),
-        .run_start       ({table_start[1][leaf], table_start[0][leaf]}),
-        .run_closed      ({table_closed[1][leaf], table_closed[0][leaf]}),
-        .run_last        ({table_last[1][leaf], table_last[0][leaf]}),
-        .slot_complete   (slot_complete),
-        .slot_opened     (slot_opened),
-        .lane_done       (lane_done),
-        .lane_last       (lane_last),
-        .forward_valid   (bank_forwarded),
-        .forward_slot    (forward_slot),
-        .forward_run     (forward_run),
-        .forward_address (forward_address),
-        .read_request    (leaf_request[leaf]),
-        .read_grant      (leaf_grant[leaf]),
-        .read_address    (leaf_address[leaf]),
-        .read_busy       (leaf_busy[leaf]),
-        .read_return     (leaf_return[leaf]),
-        .read_data       (bank_capture),
-        .out_valid       (link_valid[PLACES+leaf]),
-        .out_ready       (link_ready[PLACES+leaf]),
-        .out_data        (link_data[PLACES+leaf]),
-        .out_lane        (link_lane[PLACES+leaf]),
-        .out_last        (link_last[PLACES+leaf]),
-        .out_empty       (link_empty[PLACES+leaf])
+        .clk               (clk),
+        .rst_n             (core_reset_n),
+        .scan_en           (scan_en),
+        .run_bound         ({table_bound[1][leaf], table_bound[0][leaf]}),
+        .run_bank          ({table_bank[1][leaf], table_bank[0][leaf]}),
+        .run_start         ({table_start[1][leaf], table_start[0][leaf]}),
+        .run_closed        ({table_closed[1][leaf], table_closed[0][leaf]}),
+        .run_last          ({table_last[1][leaf], table_last[0][leaf]}),
+        .slot_complete     (slot_complete),
+        .slot_opened       (slot_opened),
+        .lane_done         (lane_done),
+        .lane_last         (lane_last),
+        .forward_valid     (bank_forwarded),
+        .forward_slot      (forward_slot),
+        .forward_run       (forward_run),
+        .forward_address   (forward_address),
+        .read_request_next (leaf_request[leaf]),
+        .fill_at_most      (leaf_fill[leaf]),
+        .read_grant        (leaf_grant[leaf]),
+        .read_address      (leaf_address[leaf]),
+        .read_busy         (leaf_busy[leaf]),
+        .read_return       (leaf_return[leaf]),
+        .read_data         (bank_capture),
+        .out_valid         (link_valid[PLACES+leaf]),
+        .out_ready         (link_ready[PLACES+leaf]),
+        .out_data          (link_data[PLACES+leaf]),
+        .out_lane          (link_lane[PLACES+leaf]),
+        .out_last          (link_last[PLACES+leaf]),
+        .out_empty         (link_empty[PLACES+leaf])
       );
     end else begin : gen_absent
       assign link_valid[PLACES+leaf] = 1'b0;
