@@ -666,12 +666,11 @@ PROJECT_CHECKS := check-layout check-rules check-rules-fault check-leaves check-
                   check-sram-slews check-sram-slews-fault $(ECO_CHECKS)
 SHARED_CHECKS  := mutant-proofs check-bench-periods check-bench-periods-fault
 
-# dlf_top is released as run r27 built it: its routed DEF from these sources
-# must equal that run's, byte for byte
+# Release 1.5 kept dlf_top as run r27 built it, and its sign-off checked
+# the routed DEF against that run's. Release 1.6 lays dlf_top out again, so
+# the gate is outside the sign-off and stays for a rebuild of release 1.5
+# at commit f1e8dc5 (make check-def-gate BLOCK=dlf_top).
 R27_DEF_SHA256 := 77f63fe83771ef408a9084e43d54a31772c6c019f98d5574dc4102f57ad52a9e
-ifeq ($(BLOCK),dlf_top)
-PROJECT_CHECKS += check-def-gate check-def-gate-fault
-endif
 
 # Timing by path group and clock power by part, on the sign-off's own
 # parasitics and activity
