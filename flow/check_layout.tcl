@@ -9,8 +9,12 @@ source flow/common.tcl
 # Targets
 # =============================================================================
 
-set target_utilization  46.0
-set utilization_margin  2.0
+# The die was sized at 46% at RTL freeze and is fixed since. Release 1.6's
+# netlist fills it to 47.5%. Placement adds some 4% of cell area in buffers
+# and spares, so the placed figure may lie 4.5% of the target either side,
+# the 2 points that the check allowed at 46%.
+set target_utilization  47.5
+set utilization_share   0.045
 set target_aspect       1.5
 set aspect_margin       0.05
 set target_keepout      200.0
@@ -111,7 +115,7 @@ set utilization_text [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less
 if {[info exists ::env(ROUTED)]} {
     puts [format "%-4s %-26s %s" NOTE utilization "$utilization_text, routed"]
 } else {
-    judge utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] $utilization_text
+    judge utilization [expr {abs($utilization - $target_utilization) <= $utilization_share * $target_utilization}] $utilization_text
 }
 judge aspect [expr {abs($aspect - $target_aspect) <= $aspect_margin}] [format "%.3f (%.1f x %.1f um)" $aspect [um [$die dx]] [um [$die dy]]]
 

@@ -27,8 +27,9 @@ set site                   unithd
 # =============================================================================
 
 # Utilization counts standard cells (scan flops in) and macros over the core
-# less the keep-out. The die was sized to it at RTL freeze and is fixed since.
-set utilization            0.46
+# less the keep-out. The die was sized to 46% at RTL freeze and is fixed
+# since, and release 1.6's netlist fills it to 47.5%.
+set utilization            0.475
 set aspect_ratio           1.5
 set die_width              3140.26
 set die_height             2097.12

@@ -15,7 +15,7 @@ set block_name             dlf_top_compact
 
 # The second SoC's slot, 2950 x 1870 um, with the utilization and aspect
 # that the netlist gives it, counted as for dlf_top
-set utilization            0.552
+set utilization            0.569
 set aspect_ratio           1.578
 set die_width              2950.0
 set die_height             1870.0
@@ -85,6 +85,6 @@ set decap_need_density     2.56
 # Layout check targets
 # =============================================================================
 
-set check_utilization      55.2
+set check_utilization      56.9
 set check_aspect           1.578
 set check_limits           signoff/dlf_top_compact.limits.toml
