@@ -186,6 +186,55 @@ proc move_sinks {group net} {
     }
 }
 
+# The street lies between the macro rows
+set dbu       [$block getDbUnitsPerMicron]
+set core      [$block getCoreArea]
+set street_y0 [$core yMin]
+set street_y1 [$core yMax]
+set middle    [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMax] < $middle} {
+            set street_y0 [expr {max($street_y0, [$box yMax])}]
+        } else {
+            set street_y1 [expr {min($street_y1, [$box yMin])}]
+        }
+    }
+}
+
+# A cluster with sinks in the street and in a macro row, or in both rows,
+# is split at the street's edges, and each side gets a leaf of its own at
+# its own centre. On one placement of run r20 a leaf straddled the north
+# row's edge with its pair in the row, 430 um from the street registers
+# that the load split left on it, and gave them 213.8 ps of clock-pin slew.
+# The first builds at 100 MHz had four or five such leaves on each of
+# four placements, driving write-port registers in the channels and SRAM
+# clock pins from the street or street registers from a channel, and on
+# the third one such a leaf gave 175.9 ps (run r26). Gated leaves are split
+# the same way, as a leaf buffer's cluster with one register in the north
+# margin put its pair in a write channel (run r31).
+# An SRAM's clock pin on its edge facing the street lies 1.5 um outside it,
+# and its leaf's pair can only stand in the street, so a pin within the
+# edge margin counts as the street's
+proc side_of {y} {
+    global street_y0 street_y1 clock_edge_margin
+    set margin [expr {round($clock_edge_margin * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [expr {$y < $street_y0 - $margin ? "south" : ($y > $street_y1 + $margin ? "north" : "street")}]
+}
+
+proc split_by_side {groups} {
+    set result {}
+    foreach group $groups {
+        set sides {}
+        foreach sink $group {
+            dict lappend sides [side_of [lindex $sink 2]] $sink
+        }
+        lappend result {*}[dict values $sides]
+    }
+    return $result
+}
+
 set gate_master  [[ord::get_db] findMaster $clock_gate_cell]
 set gated_masters [lmap name $clock_gated_cells {[ord::get_db] findMaster $name}]
 set gates        {}
@@ -236,7 +285,7 @@ foreach gate $gates {
     }
 
     set clusters {}
-    foreach group [split_by_place $points $clock_gated_sinks] {
+    foreach group [split_by_side [split_by_place $points $clock_gated_sinks]] {
         lappend clusters {*}[split_by_load $group $clock_gated_load $clock_leaf_wire_cap [centre_of $group]]
     }
     set index 0
@@ -311,21 +360,6 @@ foreach buffer $inputs {
 # clock's trunk halves the street along its longer side three times, with a
 # buffer at the centre of each half, and ends in eight taps. The register
 # clock has one tap beside the register file.
-set dbu       [$block getDbUnitsPerMicron]
-set core      [$block getCoreArea]
-set street_y0 [$core yMin]
-set street_y1 [$core yMax]
-set middle    [expr {([$core yMin] + [$core yMax]) / 2}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        if {[$box yMax] < $middle} {
-            set street_y0 [expr {max($street_y0, [$box yMax])}]
-        } else {
-            set street_y1 [expr {min($street_y1, [$box yMin])}]
-        }
-    }
-}
 
 
 # A net never takes its driver's name: the timer reading the parasitics
@@ -550,36 +584,6 @@ proc split_far {group cluster} {
         return [list $group]
     }
     return [concat [list $near] [split_by_place $far $cluster]]
-}
-
-# A cluster with sinks in the street and in a macro row, or in both rows,
-# is split at the street's edges, and each side gets a leaf of its own at
-# its own centre. On one placement of run r20 a leaf straddled the north
-# row's edge with its pair in the row, 430 um from the street registers
-# that the load split left on it, and gave them 213.8 ps of clock-pin slew.
-# The first builds at 100 MHz had four or five such leaves on each of
-# four placements, driving write-port registers in the channels and SRAM
-# clock pins from the street or street registers from a channel, and on
-# the third one such a leaf gave 175.9 ps (run r26).
-# An SRAM's clock pin on its edge facing the street lies 1.5 um outside it,
-# and its leaf's pair can only stand in the street, so a pin within the
-# edge margin counts as the street's
-proc side_of {y} {
-    global street_y0 street_y1 clock_edge_margin
-    set margin [expr {round($clock_edge_margin * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    return [expr {$y < $street_y0 - $margin ? "south" : ($y > $street_y1 + $margin ? "north" : "street")}]
-}
-
-proc split_by_side {groups} {
-    set result {}
-    foreach group $groups {
-        set sides {}
-        foreach sink $group {
-            dict lappend sides [side_of [lindex $sink 2]] $sink
-        }
-        lappend result {*}[dict values $sides]
-    }
-    return $result
 }
 
 # Another root beside a tap's root, on the same trunk net, driving a group
