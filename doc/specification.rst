@@ -113,22 +113,31 @@ marker takes one cycle of the merge stream.
 ------------------------------
 
 Leaf *i* serves run *i* of each slot, from whichever bank holds it. A
-leaf holds at least as many entries as its read round trip, so one leaf
-alone can be drained at one detection per cycle. It fetches a run's
+leaf holds six entries. Four cover its read round trip, so one leaf alone
+can be drained at one detection per cycle. The other two cover the
+entries that the merge nodes' buffers take from the leaves in the first
+cycles of a tile's merge, about three a leaf when every run of the tile
+is in one bank, which the bank's one read a cycle cannot return while the
+root takes one detection a cycle. It fetches a run's
 entries as soon as they are written, including those of a tile that is
 still open, so the heads of all runs wait in the leaves when the tile
 closes. A detection that a leaf waits for is taken from the write path
 in the cycle in which it is written, through the bank's capture register
 in a cycle without read data, so the head of a run that starts on a
 tile's last beat reaches its leaf at once. The macros take the read
-address in the grant cycle, so the read round trip is four cycles and a
-leaf holds four entries. A leaf serves its slots in tile order. A leaf
+address in the grant cycle, so the read round trip is four cycles. A
+leaf serves its slots in tile order. A leaf
 whose run of the current tile is exhausted goes on with its run of the
 next complete tile at once, and a leaf without a run in a complete tile
 presents an empty run to its node.
 
-Each bank read port grants one read per cycle among the leaves that hold
-a run in the bank and have free space, in round-robin order. Both macros
+Each bank read port grants one read per cycle among the requesting leaves
+that will hold the fewest entries, counting stored entries and reads in
+flight, in round-robin order among them. The choice is registered at the
+edge before the grant, from each leaf's next request and next fill, so
+the path from the grant to the macros' address keeps its depth. A leaf
+that the tree drains wins every grant once it holds fewer entries than
+every other requester. Both macros
 of the bank read the same address. The read data leaves the macros after
 the falling edge of ``clk``, so it has half a cycle to the capture
 register, which stands at the macros' read pins. A leaf never reads an
