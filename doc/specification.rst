@@ -1057,10 +1057,9 @@ IR-drop checks (3 mW at 80 MHz, scaled with the read rate).
 The release's own sign-off configuration adds goals on the testbench's
 workload at ss_100C_1v60 in the functional mode. They are release 1.3's
 goals at the same energy a cycle, and the workload keeps release 1.3's
-15,048.5 cycles. The clock targets are measured by the project's clock
-check on the release's placement and on three others drawn with the
-placer's seed. Each is 5% inside the limit that it guards, so that a new
-placement keeps the limit.
+15,048.5 cycles. Each clock target is 5% inside the limit that it guards,
+so that a new placement keeps the limit, and the check named beside it
+fails the release above the target.
 
 =================================  ==========================  =============================
 Target                             Value                       Judged by
@@ -1068,11 +1067,12 @@ Target                             Value                       Judged by
 Clock network power                at most 27.5 mW             ``signoff`` goals
 Block power                        at most 148.75 mW           ``signoff`` goals
 Workload window                    at least 150,485.0 ns       ``signoff`` goals
-``clk``, ``cfg_clk`` insertion     at most 3.325 ns at ss,     project clock check, four
-                                   late derate                 placements
-``tb_clk`` insertion               at most 3.5 ns              project clock check
-Skew, each edge of each clock      at most 0.57 ns             project clock check
-Clock-pin slew at tt_025C_1v80     at most 142.5 ps            ``signoff`` clocks
+``clk``, ``cfg_clk`` insertion     at most 3.325 ns at ss,     ``make check-clocks``
+                                   late derate
+``tb_clk`` insertion               at most 3.5 ns              ``make check-clocks``
+Skew, each edge of each clock      at most 0.57 ns             ``make check-clocks``
+Clock-pin slew at tt_025C_1v80     at most 142.5 ps            ``signoff`` clocks, its bar
+                                                               set to 142.5 ps
 Setup slack at ss                  at least the droop's cost   ``signoff`` slack, section 5.7
                                    (0.150 ns)
 Leaf pairs                         each on its sinks' side     ``make check-leaves``

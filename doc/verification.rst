@@ -553,13 +553,12 @@ and 3,807 ns at 12.5 ns).
 ======================
 
 The sign-off command draws mutants from the RTL and runs every run of the
-bench on each. The figures below are from run r15, the whole sign-off run
-of release 1.1 with the stream run's skid sequence.
+bench on each. The figures below are from release 1.6's RTL (run r32).
 
 ========================  ========  =====
 Draw                      Caught    Bar
 ========================  ========  =====
-30 over all modules       29 (97%)  85%
+30 over all modules       28 (93%)  85%
 20 in control logic       19 (95%)  70%
 ========================  ========  =====
 
@@ -571,12 +570,20 @@ stream run now closes packets of five detections under a stall, so the
 marker finds the odd slot's data beat pending and waits in the input skid.
 The mutant then closes them with a stale reason, and the stream run fails.
 
-Two mutants survive, and neither is removed from the draw. Each was run
-against added timing sweeps and cases without a difference at the ports.
+Three mutants survive, and none is removed from the draw. Mutants 9 and
+109 were run against added timing sweeps and cases without a difference at
+the ports.
 
 =========  ==================================  ===============================================
 Mutant     Place                               Why no run catches it
 =========  ==================================  ===============================================
+5          ``dlf_bank_read`` of bank 2, bit 5  A leaf requests only while it will hold at
+           of the fill levels taken, stuck at  most five entries after the edge, so bit 5 of
+           0 where it is inverted              every requester's fill level is set, and the
+                                               bit never ranks one requester against another.
+                                               The mutant's grants equal the design's.
+                                               Argued from the leaf's request conditions, not
+                                               proved.
 9          ``dlf_axil_regs``, reset value of   The inverted bit pulses the tile-drop clear
            the interrupt clear level, bit 2    once, at the first ``clk`` edge after the
                                                level rises. That edge falls inside the
@@ -620,6 +627,18 @@ the first assumption, or with ``cfg_rst_n`` free, scratch runs found a
 difference, so the result rests on them. A stopped ``clk`` under a running
 ``cfg_clk`` lies outside the proof. The proof is on the module alone,
 without timing, and the clock gate cell takes the testbench's model.
+
+Mutant 5 rests on the leaf's occupancy, which counts the stored entries
+and the reads in flight. A check of the leaf's logic over every state and
+input, run once with a SAT solver, found the claim false only where the
+occupancy is zero while a read returns, a state that no reset reaches. A
+proof would need the leaf's reachable states, and none was made.
+
+``make mutant-109`` ran on release 1.5's RTL (commit f1e8dc5). Release
+1.6 changed the ports of ``dlf_leaf`` and the run numbering of
+``dlf_merge_ctrl``, and the miter was not brought up to date, so the
+target no longer builds at the head and mutant 109 rests on the argument
+in the table. The text below describes the miter of release 1.5.
 
 ``make mutant-109`` runs mutant 109 on a miter of the run table and leaf 15
 (formal/), the only leaf that reads entry 15 of slot 1. The mutant holds
