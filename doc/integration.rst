@@ -886,3 +886,35 @@ derives for it. Every check of the sign-off command passed for the
 derivative in run r30 (SIGNOFF PASS), and the rule check, the hand-off,
 its read-back and fault test and the clock check were run on that run's
 routed block.
+
+17 Release 1.6
+==============
+
+Release 1.6 mends five faults of the RTL and lays both blocks out again
+from the mended netlist: ``dlf_top`` in release 1.4's outline and pins,
+and ``dlf_top_compact`` in the second SoC's slot with release 1.5's pins.
+The ports, pin places, keep-outs, reserved tracks, clocks, port budgets,
+resets, register map and ``ID`` (0x444C4602) are unchanged, so sections
+2 to 8 hold, and sections 16.1 to 16.4 for the derivative. What the SoC
+sees differently is listed below.
+
+* A register write or read whose valid signals the master withdraws at
+  its own reset, after the register file has seen them and before the
+  handshake edge, no longer takes effect and gets no response. A master
+  that keeps its valid signals until the handshake, as AXI4 requires
+  outside reset, sees no change.
+* The timestamp flag falls at the second ``clk`` edge after ``tb_rst_n``
+  falls, through a two-flop synchronizer, where it fell at once. Packets
+  opened in those two cycles still carry the count from before the reset,
+  marked valid (Interface, section 7).
+* Runs are numbered by the edge that accepted their first detection, so
+  at the merge fan-in the run of the lane that began later is the one
+  dropped, and lanes that wait for a free slot open slots in the order in
+  which they began their tiles (Interface, sections 2.3 and 2.4).
+* A tile whose runs all come from one engine merges at one detection a
+  cycle. Each leaf holds six entries and the bank read ports serve the
+  neediest leaves first.
+
+The larger leaves raise the blocks' power on the workload, and the clock
+network's, above release 1.4's goals, which the release therefore misses
+(README, section 1.9). The SoC's power budget takes the figures below.
