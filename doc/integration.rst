@@ -10,21 +10,22 @@ in the Detection List Framer Interface, and how it is built in the
 Detection List Framer Specification. This document gives what the SoC team
 needs to place the block, connect it and time it.
 
-The block's current release is release 1.4, the 100 MHz grade of release
-1.3's function, ports, pins and outline on new base layers (section 15).
-Figures marked run r27 come from its release run at commit 497968e: the
-sign-off command passed every check (SIGNOFF PASS) and every project
-check passed. Releases 1.3 (run r23), 1.2 (run r17, a metal patch of
-release 1.1's run r13, section 13) and 1.0 (run r08) are signed off too,
-at 80 MHz. Figures marked with an earlier run hold for release 1.4 where
-they depend neither on the clock network, the placement nor the clock
-period, which the text says. The tables said to be generated are written by
-flow/integration_tables.tcl from the routed DEF and the scan stitching
-report (``make integration-tables``), and every position is in microns from
-the block's origin.
-Release 1.5 adds a compact derivative, ``dlf_top_compact``, which lays out
-release 1.4's netlist in a second SoC's smaller slot and is described in
-section 16, while sections 1 to 15 describe ``dlf_top``.
+The block's current release is release 1.6 (section 17), which mends five
+faults of release 1.4's RTL and lays the block out again in the same
+outline and pins. Its release run, run r32 at commit 0c684fb, passed every
+check of the sign-off command but the goals on power, so the release is
+not signed off (SIGNOFF OPEN), and every project check passed. The tables
+said to be generated are written by flow/integration_tables.tcl from
+run r32's routed DEF and scan stitching report (``make
+integration-tables``), and every position is in microns from the block's
+origin. Figures marked with an earlier run are release 1.4's (run r27 at
+commit 497968e, signed off) and hold for release 1.6 where they depend
+neither on the clock network, the placement nor the power, which the text
+says, and section 17 gives release 1.6's own. Releases 1.3 (run r23), 1.2
+(run r17, a metal patch of release 1.1's run r13, section 13) and 1.0 (run
+r08) are signed off at 80 MHz. Release 1.5 added a compact derivative,
+``dlf_top_compact``, described in section 16, while sections 1 to 15
+describe ``dlf_top``.
 
 1 Outline and placement
 =======================
@@ -422,14 +423,14 @@ given for their cluster and are on no scan chain. Five clusters in parts
 of the street without registers hold no flops (clock ``none``).
 
 The clusters are listed below with the mean position of their cells and
-the number of cells of each function (generated, run r22).
+the number of cells of each function (generated, run r32).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_clusters
    :end-before: .. end spare_clusters
 
 The master of each function and the total count are given below
-(generated, run r22).
+(generated, run r32).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_mix
@@ -597,20 +598,20 @@ places, reserved tracks, supply straps, decap and clock figures differ and
 are given here. The plan behind them is in the Detection List Framer
 Specification, section 9.
 
-Every figure of this section comes from the derivative's release run,
-run r30 at commit e1faf89, on its routed layout. The hand-off views were
-built and read back from a copy of the build of that run's second
-attempt, whose routed DEF is the same byte for byte. The tables said
-to be generated are written by the same script as release 1.4's, from the
-derivative's routed DEF and scan stitching report (``make
-integration-tables``). Every ``make`` command of this section is run with
-``BLOCK=dlf_top_compact``.
+The figures of this section in the text come from the derivative's
+release 1.5 run, run r30 at commit e1faf89, on its routed layout, and
+section 17 gives release 1.6's where they changed. The tables said to be
+generated are written by the same script as release 1.4's, from release
+1.6's routed DEF of the derivative and its scan stitching report (run
+r32, ``make integration-tables``). Release 1.6 keeps the derivative's
+outline, pins and reserved tracks. Every ``make`` command of this section
+is run with ``BLOCK=dlf_top_compact``.
 
 16.1 Outline and placement
 --------------------------
 
 The die fills the slot. The derivative's outline, core and keep-out are
-given below (generated, run r30).
+given below (generated, run r32).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin outline
@@ -654,7 +655,7 @@ and ``scan_out[n]`` stand 3.68 um apart, and ``clk`` and ``tb_clk`` are on
 met4, each halfway between two reserved tracks (``clk`` in the write
 channel, ``tb_clk`` in the east row end). As in release 1.4, the abstract
 keeps one routing pitch of the pin's layer open on either side of each
-pin. The pins of each edge are summarized below (generated, run r30).
+pin. The pins of each edge are summarized below (generated, run r32).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin pin_summary
@@ -703,7 +704,7 @@ SoC therefore has 53 fewer north-south met4 tracks across the block, and
 the 58 that remain lie in the two row ends and the three channels. Routes
 that the SoC would lay across release 1.4's block must be fewer, or must
 go round the derivative. The figures and the centre of every reserved
-track are listed below (generated, run r30).
+track are listed below (generated, run r32).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin track_figures
@@ -724,7 +725,7 @@ the abstract opens is clear in the layout too.
 -----------
 
 The supply pins are the block's horizontal met5 straps, as in section 3,
-and are given below (generated, run r30).
+and are given below (generated, run r32).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin supply
@@ -918,3 +919,29 @@ sees differently is listed below.
 The larger leaves raise the blocks' power on the workload, and the clock
 network's, above release 1.4's goals, which the release therefore misses
 (README, section 1.9). The SoC's power budget takes the figures below.
+
+=================================  ===============  ===============  ===============  ===============
+Figure, run r32 against r30        ``dlf_top`` 1.5  ``dlf_top`` 1.6  Derivative 1.5   Derivative 1.6
+=================================  ===============  ===============  ===============  ===============
+Power on the workload, ss          148.11 mW        152.89 mW        147.18 mW        150.52 mW
+Clock network                      27.07 mW         30.16 mW         26.05 mW         27.73 mW
+``clk`` insertion, rising edge,    3.243 ns         3.294 ns         3.099 ns         3.161 ns
+ss
+``cfg_clk`` insertion, ss          3.029 ns         3.214 ns         2.929 ns         3.047 ns
+Mean ``clk`` arrival at the        2.868 ns         2.971 ns         2.755 ns         2.856 ns
+registers, ss
+Setup at ss, hold at ff            +0.582,          +0.378,          +0.578,          +0.526,
+(``signoff``)                      +0.119 ns        +0.107 ns        +0.138 ns        +0.112 ns
+Decap                              9.97 nF          9.45 nF          6.43 nF          5.97 nF
+Static IR drop                     0.058%           0.058%           0.056%           0.056%
+Scan chain length, ``clk``         1,010 or 1,011   1,168 or 1,169   1,010 or 1,011   1,168 or 1,169
+=================================  ===============  ===============  ===============  ===============
+
+Both blocks' hand-off views were built from the release build and read
+back (``make handoff`` and ``handoff-check``, with the fault run on a
+damaged abstract failing as it should). They were not compared with
+release 1.5's views, which were not rebuilt for this release. The pins,
+outline, keep-out, reserved tracks and supply straps come from the same
+tables and settings, and the generated tables of sections 1 to 4 and 16.1
+to 16.3 are release 1.6's. The scan patterns must be generated again from
+release 1.6's netlists, since the chains hold more flops.

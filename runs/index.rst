@@ -75,6 +75,12 @@ r29   routed builds,         +0.239 to  0      +0.074  0         0    n/a      r
 r30   whole sign-off of      +0.582     0      +0.119  0         0    889,319  PASS both; all project
       both blocks, release   +0.578            +0.138                 907,802  checks pass; dlf_top's DEF
       1.5                                                                      is run r27's
+r31   trials, both blocks,   -0.036 to  0      +0.090  0 to 571  0    n/a      six-entry leaves and the
+      five builds, power     +0.641                                            neediest grant chosen;
+      and clock checks                                                         power goals missed
+r32   whole sign-off of      +0.378     0      +0.107  0         0    1034717  OPEN both, the power
+      both blocks, release   +0.526            +0.112                 1033302  goals; all project checks
+      1.6                                                                      pass
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -114,3 +120,8 @@ The slacks of r20 are ``signoff``'s, from its slack check alone on seeds
 2 to 4 of its last two rounds (seed 1 is run r21 in the third and run
 r22 in the fourth). Runs r18 and r19 ran no
 slack check: r18 the power check alone, r19 the tree stage.
+
+The slacks of r31 are the flow's own, on its extraction at maximum RC,
+over the five builds of both blocks, and its overflow of 571 edges is
+trial t1's derivative, which stopped in routing. The areas of r32 are
+``dlf_top``'s and the derivative's.

@@ -1,5 +1,5 @@
 # =============================================================================
-# dlf_top.toml    Sign-off of release 1.4
+# dlf_top.toml    Sign-off of the block
 # =============================================================================
 
 include = ["signoff/dlf_top.limits.toml", "signoff/dlf_top.setup.toml"]

@@ -1,8 +1,8 @@
 # =============================================================================
-# dlf_top_compact.toml    Sign-off of release 1.5, the compact derivative
+# dlf_top_compact.toml    Sign-off of the compact derivative
 # =============================================================================
 
-# Release 1.4's netlist laid out in the second SoC's slot. The limits are the
+# dlf_top's netlist laid out in the second SoC's slot. The limits are the
 # derivative's own, with the slot as goals; modes, ports and checks are
 # dlf_top's.
 include = ["signoff/dlf_top_compact.limits.toml", "signoff/dlf_top.setup.toml"]
