@@ -162,8 +162,10 @@ Each node holds a two-entry buffer on each input, which registers the
 winner of the child below, so a tree level costs one cycle. The
 compare-and-pop loop (the 22-bit compare, the select and the buffer
 pointer update that drive the 64-bit multiplexers) closes in one cycle,
-and the buffer's ready signal toward the child is registered. A two-entry
-buffer after the root feeds the merge stream.
+and the buffer's ready signal toward the child is registered. A node's four
+entries are clocked through a clock gate whose enable is a store into
+either buffer, so a node that holds its entries draws no clock power
+for them. A two-entry buffer after the root feeds the merge stream.
 
 2.6 Duplicate filter
 --------------------
@@ -365,19 +367,22 @@ grows the ``tb_clk`` tree, whose 132 registers lie within 400 um of its
 input buffer.
 
 A clock gate is clocked in every cycle, and its registers only while its
-enable is on. A gate whose registers two copies can hold, each with up to
-8 registers within 150 um, drives them through those copies, and so does
-the duplicate filter's window gate, which is on in 82% of the workload's
-cycles. Every other gate, those of the leaf buffers (on 1.3% of the
-cycles), the register file (0.05%) and the merge control (0.1%), gets
-gated leaves: at the centre of each cluster of up to 16 of its registers
-a copy of the gate drives a pair of a clkinv_8 and a clkinv_16, which
-drives the cluster. Each copy has the gate's own clock, enable and scan
-enable, and drives only that gate's registers. A gated leaf comes later
-than a leaf pair by its gate, about 0.35 ns at the slow corner, which the
-balance below mostly absorbs. A gate's clusters are split at the
-street's edges as the leaf clusters are. Release 1.6 has 865 copies of
-162 gates in ``dlf_top`` (run r32).
+enable is on. A gate whose registers two copies can hold, each with up
+to 8 registers within 150 um, drives them through those copies, and so
+does the duplicate filter's window gate, which is on in 82% of the
+workload's cycles. Every other gate, those of the leaf buffers (on 1.3%
+of the cycles), the merge nodes (0.5% to 84%, 22% on average), the
+register file (0.05%) and the merge control (0.1%), gets gated leaves:
+at the centre of each cluster of up to 16 of its registers a copy of the
+gate drives a pair of a clkinv_8 and a clkinv_16, which drives the
+cluster. A merge node's 272 entry registers stand bit by bit beside its
+selects, and its clusters hold up to 32 registers, as the ungated leaves
+do. Each copy has the gate's own clock, enable and scan enable, and
+drives only that gate's registers. A gated leaf comes later than a leaf
+pair by its gate, about 0.35 ns at the slow corner, which the balance
+below mostly absorbs. A gate's clusters are split at the street's edges
+as the leaf clusters are. Release 1.6 has 865 copies of 162 gates in
+``dlf_top`` (run r32).
 
 Loads are bounded by an estimate: the Liberty capacitance of the sinks
 and the wire of a minimum spanning tree over the driver and the sinks,
@@ -385,8 +390,9 @@ at 0.120 fF/um on leaf nets and 0.177 fF/um on a gate's short nets (both
 as extracted at tt). A leaf cluster whose estimate passes 0.15 pF keeps
 part of its registers, and its other parts get pairs of their own beside
 its driver, on the same level net. A gated cluster is split where its
-estimate passes 0.10 pF, and a gate's group where its estimate passes
-0.040 pF, into which the gate rises in about 0.13 ns at tt.
+estimate passes 0.10 pF (a merge node's 0.15 pF), and a gate's group
+where its estimate passes 0.040 pF, into which the gate rises in about
+0.13 ns at tt.
 
 The trees are balanced on the arrivals of global routes at the slow
 corner. The latest register behind each cell of the lowest level, then
@@ -437,7 +443,8 @@ stitched in the layout.
 
 The clock gates are sky130_fd_sc_hd__sdlclkp cells behind
 ``dlf_clock_gate``, with their test enable on ``scan_en``. They gate the
-leaf buffers, the run table, the filter window and the register file.
+leaf buffers, the merge nodes' entries, the run table, the filter window
+and the register file.
 
 5 Floorplan
 ===========
@@ -812,8 +819,9 @@ behind fewer copies took their place. Balancing cells cost 2.1 mW; a
 looser balance took a share of them. The leaf pairs (12.5 mW) drive the
 8,594 ungated registers, of which 5,004 change in fewer than one cycle of
 100, 2,422 of them in the merge nodes' entry buffers (6.8 mW). Clock
-gates on those entries in the RTL were tried and withdrawn, since every
-tree tried with them put the latest register past 3.5 ns (run r19).
+gates on those entries in the RTL put the latest register past 3.5 ns on
+every tree of run r19; release 1.6 gates them, one gate a node (section
+2.5), on the gated leaves of section 4.1.
 
 The layout stages estimate the clock network's power with the clocks'
 activity from the constraints and each gate's enable duty from

@@ -5,6 +5,7 @@
 module dlf_merge_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // left input, from the lower-numbered runs
   input  logic        left_valid,
@@ -62,6 +63,8 @@ module dlf_merge_node (
   logic [1:0]       store;
   logic [1:0]       take;
   logic [1:0]       pop;
+  logic             node_load;
+  logic             node_clock;
 
   logic             left_first;
   logic             select_left;
@@ -97,7 +100,18 @@ module dlf_merge_node (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The entries are clocked through a gate, only in a cycle that stores
+  // into one of them, so a node that holds its entries draws no clock power
+  assign node_load = store[LEFT] | store[RIGHT];
+
+  dlf_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (node_load),
+    .scan_en   (scan_en),
+    .gated_clk (node_clock)
+  );
+
+  always_ff @(posedge node_clock) begin
     for (int side = 0; side < 2; side++) begin
       if (store[side]) begin
         buffer[side][write_pointer[side]] <= link_entry[side];

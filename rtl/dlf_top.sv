@@ -357,6 +357,7 @@ module dlf_top #(
       dlf_merge_node u_node (
         .clk         (clk),
         .rst_n       (core_reset_n),
+        .scan_en     (scan_en),
         .left_valid  (link_valid[2*node]),
         .left_ready  (link_ready[2*node]),
         .left_data   (link_data[2*node]),
