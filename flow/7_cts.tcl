@@ -284,9 +284,17 @@ foreach gate $gates {
         continue
     }
 
+    set sinks $clock_gated_sinks
+    set load  $clock_gated_load
+    foreach pattern $clock_wide_gated_gates {
+        if {[string match $pattern [string map {\\ {}} [$gate getName]]]} {
+            set sinks $clock_wide_gated_sinks
+            set load  $clock_wide_gated_load
+        }
+    }
     set clusters {}
-    foreach group [split_by_side [split_by_place $points $clock_gated_sinks]] {
-        lappend clusters {*}[split_by_load $group $clock_gated_load $clock_leaf_wire_cap [centre_of $group]]
+    foreach group [split_by_side [split_by_place $points $sinks]] {
+        lappend clusters {*}[split_by_load $group $load $clock_leaf_wire_cap [centre_of $group]]
     }
     set index 0
     foreach cluster $clusters {

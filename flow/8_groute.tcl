@@ -16,6 +16,7 @@ foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 set_dont_use $dont_use_cells
+set pad_sites $route_pad_sites
 set_padding
 
 set trunks [clock_trunks $block]

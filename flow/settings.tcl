@@ -102,6 +102,10 @@ set density_window         100.0
 set pad_sites              1
 set pad_pin_count          5
 
+# Sites each side of the same cells while the routing stage legalizes its
+# repair and its relief rounds
+set route_pad_sites        1
+
 # Whether global placement is kept in the street, out of the row ends and
 # the margins as well as the channels
 set place_street_only      0
@@ -210,17 +214,30 @@ set clock_gate_direct_copies 2
 
 # The gates that get gated leaves: those of the leaf buffers (on 1.3% of
 # the workload's cycles), the register file (0.05%) and the merge control
-# (0.1%), but not the filter window's (82%), as run r18 measured. A gated
+# (0.1%), but not the filter window's (82%), as run r18 measured, and
+# those of the merge nodes (0.5% to 84%, 22% on average, on release 1.6's
+# workload in trial p1 of run r33). A gated
 # leaf holds up to 16 registers, split further where the estimated load
 # passes 0.10 pF, and is driven by a pair of clock inverters behind its
 # gate, so that a leaf loaded well over its estimate keeps its clock pins'
 # slew. A clock buffer in place of the pair, on the same estimate, drove a
 # leaf of four registers 470 um apart, 0.15 pF once routed, at 172 ps at
 # the typical corner (run r20).
-set clock_gated_leaf_gates {*u_leaf.gen_buffer* *u_config_gate* *u_merge_ctrl*}
+set clock_gated_leaf_gates {*u_leaf.gen_buffer* *u_node.u_gate* *u_config_gate* *u_merge_ctrl*}
 set clock_gated_cells      {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_gated_sinks      16
 set clock_gated_load       0.10
+
+# A merge node's gate clocks its 272 entry registers, which stand bit by
+# bit beside the node's selects. Its gated leaves hold up to 32 registers
+# and 0.15 pF, as the ungated leaves do, so that the nodes' registers take
+# about as many leaves as they took ungated. Gates of 68 registers in
+# leaves of 16 took 485 gated leaves for the 4,080 registers, whose copies
+# put a second level of clock buffers behind five of the eight taps and
+# the latest register 0.4 ns later (trial s1 of run r33).
+set clock_wide_gated_gates {*u_node.u_gate*}
+set clock_wide_gated_sinks 32
+set clock_wide_gated_load  0.15
 
 # The test clock's tree is the tree builder's. Slew at the slow corner: at
 # 0.25 ns the typical corner read up to 167 ps at the clock pins, over its

@@ -61,6 +61,13 @@ set place_street_only      1
 # routing ended without a marker.
 set route_adjustments      {met1 0.15 met2 0.05 met3 0.0 met4 0.0}
 
+# With the merge nodes' gated leaves, three edges in the street's middle
+# stayed one horizontal track over through five relief rounds of one-site
+# padding (3, 1, 2, 2 and 3 edges). With two sites each side of the dense
+# cells while the routing stage legalizes, its first round left none and
+# setup held +0.108 ns on global routes (trial p3 of run r33).
+set route_pad_sites        2
+
 # =============================================================================
 # Clock tree
 # =============================================================================
