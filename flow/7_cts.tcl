@@ -286,14 +286,16 @@ foreach gate $gates {
 
     set sinks $clock_gated_sinks
     set load  $clock_gated_load
+    set reach 0
     foreach pattern $clock_wide_gated_gates {
         if {[string match $pattern [string map {\\ {}} [$gate getName]]]} {
             set sinks $clock_wide_gated_sinks
             set load  $clock_wide_gated_load
+            set reach [expr {round($clock_wide_gated_reach * $dbu)}]
         }
     }
     set clusters {}
-    foreach group [split_by_side [split_by_place $points $sinks]] {
+    foreach group [split_by_side [split_by_place $points $sinks $reach]] {
         lappend clusters {*}[split_by_load $group $load $clock_leaf_wire_cap [centre_of $group]]
     }
     set index 0

@@ -234,10 +234,16 @@ set clock_gated_load       0.10
 # about as many leaves as they took ungated. Gates of 68 registers in
 # leaves of 16 took 485 gated leaves for the 4,080 registers, whose copies
 # put a second level of clock buffers behind five of the eight taps and
-# the latest register 0.4 ns later (trial s1 of run r33).
+# the latest register 0.4 ns later (trial s1 of run r33). A cluster spans
+# at most 400 um across its registers' box (width and height together):
+# on trial p5 a cluster of eight registers in two groups 450 um apart
+# loaded 0.207 pF once routed, 0.194 pF of it wire, and its clock pins saw
+# 144.2 ps at the typical corner. Half the nodes' clusters span less than
+# 110 um.
 set clock_wide_gated_gates {*u_node.u_gate*}
 set clock_wide_gated_sinks 32
 set clock_wide_gated_load  0.15
+set clock_wide_gated_reach 400.0
 
 # The test clock's tree is the tree builder's. Slew at the slow corner: at
 # 0.25 ns the typical corner read up to 167 ps at the clock pins, over its

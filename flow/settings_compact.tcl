@@ -58,14 +58,19 @@ set place_street_only      1
 # gcell and relief rounds did not converge (seed 2 of the first four
 # placements, 3 edges after five rounds). Global routing takes a further
 # twentieth of met1, as trials t5, t8 and t12 to t15 did, whose detailed
-# routing ended without a marker.
-set route_adjustments      {met1 0.15 met2 0.05 met3 0.0 met4 0.0}
+# routing ended without a marker. With the merge nodes' gated leaves, whose
+# nets up to the last inverter before the registers run on met3 and met4
+# beside the taps' column, one edge to seven stayed one horizontal track
+# over through five relief rounds, with one site or two of padding. A
+# further 3% of met1 cleared every edge in the first global route (trial
+# p8 of run r33).
+set route_adjustments      {met1 0.12 met2 0.05 met3 0.0 met4 0.0}
 
 # With the merge nodes' gated leaves, three edges in the street's middle
 # stayed one horizontal track over through five relief rounds of one-site
 # padding (3, 1, 2, 2 and 3 edges). With two sites each side of the dense
 # cells while the routing stage legalizes, its first round left none and
-# setup held +0.108 ns on global routes (trial p3 of run r33).
+# setup held +0.108 ns on global routes (trial p4 of run r33).
 set route_pad_sites        2
 
 # =============================================================================
