@@ -370,19 +370,20 @@ A clock gate is clocked in every cycle, and its registers only while its
 enable is on. A gate whose registers two copies can hold, each with up
 to 8 registers within 150 um, drives them through those copies, and so
 does the duplicate filter's window gate, which is on in 82% of the
-workload's cycles. Every other gate, those of the leaf buffers (on 1.3%
+workload's cycles. Every other gate, those of the leaf buffers (on 0.9%
 of the cycles), the merge nodes (0.5% to 84%, 22% on average), the
-register file (0.05%) and the merge control (0.1%), gets gated leaves:
-at the centre of each cluster of up to 16 of its registers a copy of the
-gate drives a pair of a clkinv_8 and a clkinv_16, which drives the
-cluster. A merge node's 272 entry registers stand bit by bit beside its
-selects, and its clusters hold up to 32 registers, as the ungated leaves
-do. Each copy has the gate's own clock, enable and scan enable, and
-drives only that gate's registers. A gated leaf comes later than a leaf
-pair by its gate, about 0.35 ns at the slow corner, which the balance
-below mostly absorbs. A gate's clusters are split at the street's edges
-as the leaf clusters are. Release 1.6 has 865 copies of 162 gates in
-``dlf_top`` (run r32).
+register file (0.1%) and the merge control (0.1%), gets gated leaves
+(enables on the workload of trial p1 of run r33): at the centre of each
+cluster of up to 16 of its registers a copy of the gate drives a pair of
+a clkinv_8 and a clkinv_16, which drives the cluster. A merge node's 272
+entry registers stand bit by bit beside its selects, and its clusters
+hold up to 32 registers, as the ungated leaves do, and span at most 400
+um across (width and height together). Each copy has the gate's own
+clock, enable and scan enable, and drives only that gate's registers. A
+gated leaf comes later than a leaf pair by its gate, about 0.35 ns at
+the slow corner, which the balance below mostly absorbs. A gate's
+clusters are split at the street's edges as the leaf clusters are.
+Release 1.6 has 865 copies of 162 gates in ``dlf_top`` (run r32).
 
 Loads are bounded by an estimate: the Liberty capacitance of the sinks
 and the wire of a minimum spanning tree over the driver and the sinks,
