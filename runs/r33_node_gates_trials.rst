@@ -110,9 +110,56 @@ hold endpoints and routed again, and the worst setup path, a leaf
 buffer's gate enable, went from +0.311 to -0.023 ns on the flow's
 extraction.
 
-3 Not run
+3 The clusters' reach and the derivative's met1
+=============================================
+
+On p5 the sign-off's clock check failed the derivative: three clock pins
+of the last node saw 144.21 ps at tt_025C_1v80, against the target of
+142.5 ps. Their gated cluster held eight registers in two groups 450 um
+apart, with its pair between them, and loaded 0.207 pF once routed,
+0.194 pF of it wire. Half the nodes' clusters spanned less than 110 um
+and 98% less than 580 um. ``dlf_top`` passed the check with 24.05 mW in
+the clock network and 136.03 mW in all, setup +0.659 ns on the sign-off's
+extraction, and the derivative drew 137.31 and 24.35 mW with setup
++0.247 ns.
+
+=====  ======================================  ======================  ======================
+Trial  Settings                                ``dlf_top``             Derivative
+=====  ======================================  ======================  ======================
+p6     p5 with the nodes' clusters within      ``clk`` passes, setup   2 edges after five
+       400 um (width and height together)      +0.423 ns               rounds (5, 5, 7, 2, 6)
+p7     p6 with two sites in the relief         not built               5 edges (5, 4, 3, 4, 7)
+       rounds' padding
+p8     p6 with the derivative's global         not built               no edge in the first
+       routing taking a further 3% of met1                             global route, setup
+                                                                       +0.294 ns after repair
+p9     p8 built through                        as p6                   0 router markers,
+                                                                       setup +0.423 ns
+=====  ======================================  ======================  ======================
+
+The sign-off's slack and clock checks passed p6's ``dlf_top`` and p9's
+derivative::
+
+   dlf_top          PASS  clocks  22 of 22 items passed; setup_slack_ns=0.5034 hold_slack_ns=0.10688
+   dlf_top_compact  PASS  clocks  22 of 22 items passed; setup_slack_ns=0.48118 hold_slack_ns=0.094192
+
+and the project clock check gave ``clk`` 3.234 ns with 0.471 ns of skew
+on ``dlf_top`` and 3.251 ns with 0.436 ns on the derivative. Commit
+a94f3f6 holds p6's ``dlf_top`` and p9's derivative.
+
+The derivative's edges lay beside the taps' column in the upper street,
+where the clock nets up to the last inverter before the registers run on
+met3 and met4 and the lanes' buses cross to the north write channel. p8
+and p9 take the derivative's met1 share for detailed routing from 15% to
+12%. p7 and p8 ran the routing stage alone from p6's tree, p7 from a
+worktree copy of the flow with the relief rounds' padding changed.
+
+4 Not run
 =========
 
 No trial ran the whole sign-off. p2 to p4 built the derivative alone and
 p3 and p4 its routing stage alone, from p2's tree. s1 to s3 and s5 ran no
-project script, and s4 and p1 the clock check alone.
+project script, and s4 and p1 the clock check alone. p5 ran the project
+checks of the layout, the clock check, the rule, leaf, SRAM slew, reset
+and scan checks, and the sign-off's power, slack and clock checks; p6 and p9 the
+project clock check and the sign-off's slack and clock checks.
