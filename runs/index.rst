@@ -81,6 +81,9 @@ r31   trials, both blocks,   -0.036 to  0      +0.090  0 to 571  0    n/a      s
 r32   whole sign-off of      +0.378     0      +0.107  0         0    1034717  OPEN both, the power
       both blocks, release   +0.526            +0.112                 1033302  goals; all project checks
       1.6                                                                      pass
+r33   trials, both blocks,   -0.023 to  0      +0.075  0 to 70   0    n/a      a clock gate a merge node
+      clock gates on the     +0.699                                            chosen; power goals met on
+      merge nodes                                                              p5
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -120,6 +123,10 @@ The slacks of r20 are ``signoff``'s, from its slack check alone on seeds
 2 to 4 of its last two rounds (seed 1 is run r21 in the third and run
 r22 in the fourth). Runs r18 and r19 ran no
 slack check: r18 the power check alone, r19 the tree stage.
+
+The slacks of r33 are the flow's own, on its extraction at maximum RC,
+over its routed builds of both blocks, and its overflow of 70 edges is
+trial s5's derivative, which stopped in routing.
 
 The slacks of r31 are the flow's own, on its extraction at maximum RC,
 over the five builds of both blocks, and its overflow of 571 edges is
