@@ -15,7 +15,8 @@ its checks. Five (V1 to V5) come from the review of release 1.4, the
 100 MHz grade, and one more (V6) was found on its placements. Five (D1
 to D5) come from the work order of release 1.5, the compact derivative
 for a second SoC's slot, and two more (D6 and D7) were found in its
-floorplan trials. The table below keeps each failing case, its severity, the fix that the
+floorplan trials. One (N1) comes from the review of the merge nodes' clock
+gates in release 1.6. The table below keeps each failing case, its severity, the fix that the
 specification now carries and the bench run or flow step that covers it.
 Bench runs are named as in the Verification Plan.
 
@@ -515,3 +516,17 @@ Bench runs are named as in the Verification Plan.
      - The derivative splits the levels above the leaves at the street's
        edges, as the leaves are split (Specification, section 9.6).
      - The project's clock check on the four placements (run r29)
+   * - N1
+     - A merge node's gate enable, or a copy's ``GATE`` pin, stuck at 1
+       clocks the node's entries in every capture cycle, but each entry
+       keeps its value unless a store selects it, so the next state equals
+       a good part's. The faults on the 15 enables and the copies' pins
+       escape stuck-at and at-speed scan tests, and cost only the gate's
+       power saving.
+     - Low
+     - None in the RTL: with one gate a node the entries need their own
+       hold condition. The faults are untestable by design and are listed
+       with the scan patterns (Integration Notes, section 17).
+     - The review's proof of the gated node against the ungated one at the
+       node's ports, which a mutant of the enable failed at step 5; not
+       kept as a project target
