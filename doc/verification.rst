@@ -553,14 +553,19 @@ and 3,807 ns at 12.5 ns).
 ======================
 
 The sign-off command draws mutants from the RTL and runs every run of the
-bench on each. The figures below are from release 1.6's RTL (run r32).
+bench on each. The figures below are from release 1.6's RTL with the
+merge nodes' clock gates (run r34).
 
-========================  ========  =====
-Draw                      Caught    Bar
-========================  ========  =====
-30 over all modules       28 (93%)  85%
-20 in control logic       19 (95%)  70%
-========================  ========  =====
+========================  =========  =====
+Draw                      Caught     Bar
+========================  =========  =====
+30 over all modules       28 (93%)   85%
+20 in control logic       20 (100%)  70%
+========================  =========  =====
+
+The draw follows the RTL, so the merge nodes' gates changed it. In the
+control draw the sign-off set mutant 95 aside by its own rule and drew
+another in its place.
 
 Mutant 108 (``dlf_packetizer``, the condition that loads ``skid_reason``)
 survived every run up to release 1.1. No case held a close marker in the
@@ -570,9 +575,8 @@ stream run now closes packets of five detections under a stall, so the
 marker finds the odd slot's data beat pending and waits in the input skid.
 The mutant then closes them with a stale reason, and the stream run fails.
 
-Three mutants survive, and none is removed from the draw. Mutants 9 and
-109 were run against added timing sweeps and cases without a difference at
-the ports.
+Two mutants survive, and none is removed from the draw. Mutant 9 was run
+against added timing sweeps and cases without a difference at the ports.
 
 =========  ==================================  ===============================================
 Mutant     Place                               Why no run catches it
@@ -591,18 +595,6 @@ Mutant     Place                               Why no run catches it
                                                ``IRQ_STATUS`` at zero, or just after it,
                                                when the bit is still zero and an event wins
                                                over a clear. Proved, see below.
-109        ``dlf_merge_ctrl``, lane 1's close  Run 15 of slot 1 stays open when lane 1
-           of run 15 of slot 1, condition      begins its next run. Every later run of the
-           stuck at 0                          slot is dropped and writes nothing, so the
-                                               lane's last written address, the limit of an
-                                               open run, stays at run 15's end, and the run
-                                               closes at the lane's tile close. Leaf 15
-                                               stays on the slot until then and fetches
-                                               the other slot's run later, which a miter
-                                               shows (see below). A tile is presented only
-                                               once it is complete, so the packets are
-                                               inferred to be the same. Not proved at the
-                                               ports.
 =========  ==================================  ===============================================
 
 ``make mutant-proofs`` proves mutant 9 equal to ``dlf_axil_regs`` at every
@@ -634,11 +626,20 @@ input, run once with a SAT solver, found the claim false only where the
 occupancy is zero while a read returns, a state that no reset reaches. A
 proof would need the leaf's reachable states, and none was made.
 
-``make mutant-109`` ran on release 1.5's RTL (commit f1e8dc5). Release
-1.6 changed the ports of ``dlf_leaf`` and the run numbering of
-``dlf_merge_ctrl``, and the miter was not brought up to date, so the
-target no longer builds at the head and mutant 109 rests on the argument
-in the table. The text below describes the miter of release 1.5.
+Run r32's draw, before the merge nodes' gates, held a third survivor,
+mutant 109 of the control draw: lane 1's close of run 15 of slot 1 in
+``dlf_merge_ctrl``, stuck at 0. Run 15 of slot 1 then stays open when
+lane 1 begins its next run, and every later run of the slot is dropped
+and writes nothing, so the run closes at the lane's tile close and leaf
+15 fetches the other slot's run later. A tile is presented only once it
+is complete, so the packets were inferred to be the same, not proved at
+the ports. Run r34's draw does not hold that mutant, and its number 109
+now names a caught mutant of ``dlf_leaf``. ``make mutant-109`` keeps the
+earlier mutant, which it makes itself. It ran on release 1.5's RTL
+(commit f1e8dc5). Release 1.6 changed the ports of ``dlf_leaf`` and the
+run numbering of ``dlf_merge_ctrl``, and the miter was not brought up to
+date, so the target no longer builds at the head. The text below
+describes the miter of release 1.5.
 
 ``make mutant-109`` runs mutant 109 on a miter of the run table and leaf 15
 (formal/), the only leaf that reads entry 15 of slot 1. The mutant holds
