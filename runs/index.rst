@@ -84,6 +84,9 @@ r32   whole sign-off of      +0.378     0      +0.107  0         0    1034717  O
 r33   trials, both blocks,   -0.023 to  0      +0.075  0 to 70   0    n/a      a clock gate a merge node
       clock gates on the     +0.699                                            chosen; power goals met on
       merge nodes                                                              p5
+r34   whole sign-off of      +0.503     0      +0.107  0         0    1006391  PASS both; all project
+      both blocks, release   +0.481            +0.094                 1033178  checks pass@@PC@@
+      1.6, merge nodes gated
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -130,5 +133,5 @@ trial s5's derivative, which stopped in routing.
 
 The slacks of r31 are the flow's own, on its extraction at maximum RC,
 over the five builds of both blocks, and its overflow of 571 edges is
-trial t1's derivative, which stopped in routing. The areas of r32 are
-``dlf_top``'s and the derivative's.
+trial t1's derivative, which stopped in routing. The areas of r32 and
+r34 are ``dlf_top``'s and the derivative's.

@@ -1,6 +1,6 @@
-==============================================
+=================================================
 Run r33: Trials of Clock Gates on the Merge Nodes
-==============================================
+=================================================
 
 Builds of both blocks from working trees on the way to the commit that
 gates the merge nodes, 28 December, each block with 3 to 7 threads from
@@ -111,7 +111,7 @@ buffer's gate enable, went from +0.311 to -0.023 ns on the flow's
 extraction.
 
 3 The clusters' reach and the derivative's met1
-=============================================
+===============================================
 
 On p5 the sign-off's clock check failed the derivative: three clock pins
 of the last node saw 144.21 ps at tt_025C_1v80, against the target of
