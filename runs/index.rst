@@ -85,8 +85,8 @@ r33   trials, both blocks,   -0.023 to  0      +0.075  0 to 70   0    n/a      a
       clock gates on the     +0.699                                            chosen; power goals met on
       merge nodes                                                              p5
 r34   whole sign-off of      +0.503     0      +0.107  0         0    1006391  PASS both; all project
-      both blocks, release   +0.481            +0.094                 1033178  checks pass@@PC@@
-      1.6, merge nodes gated
+      both blocks, release   +0.481            +0.094                 1033178  checks pass
+      1.6, nodes gated
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
