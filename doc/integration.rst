@@ -912,7 +912,11 @@ reserved tracks, clocks, port budgets, resets, register map and ``ID``
 * Runs are numbered by the edge that accepted their first detection, so
   at the merge fan-in the run of the lane that began later is the one
   dropped, and lanes that wait for a free slot open slots in the order in
-  which they began their tiles (Interface, sections 2.3 and 2.4).
+  which they began their tiles. A waiting lane applies the slot rules
+  again whenever a slot opens: it joins one that opens with its tile, is
+  marked absent from one with an older tile number, and discards its tile
+  when one opens with any other tile number (Interface, sections 2.3 and
+  2.4).
 * A tile whose runs all come from one engine merges at one detection a
   cycle for the measured splits (README, section 1.10). Each leaf holds
   six entries and the bank read ports serve the neediest leaves first.

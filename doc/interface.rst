@@ -149,10 +149,11 @@ in the merge. When a lane begins a tile with tile number *t*:
 Lanes that begin tiles in the same cycle are taken in lane order, so a
 lane sees the slot that a lower-numbered lane opened in that cycle.
 Lanes that wait for a free slot open slots in the order in which they
-began their tiles, lane order within a cycle, and a waiting lane is
-marked absent from every slot that opens meanwhile with an older tile
-number. Tile
-numbers are compared modulo 2\ :sup:`16`: *a* is newer than *b*
+began their tiles, lane order within a cycle. A waiting lane applies
+rules 1 to 3 again whenever a slot opens: it joins a slot that opens with
+its tile, is marked absent from one that opens with an older tile number,
+and discards its tile by rule 3 when one opens with any other tile
+number. Tile numbers are compared modulo 2\ :sup:`16`: *a* is newer than *b*
 when (*a* - *b*) mod 2\ :sup:`16` lies in 1 to 32767. A slot is
 complete when every lane has either accepted its ``tlast`` beat in it or
 is absent from it. Complete slots are merged in the order in which they
@@ -317,7 +318,8 @@ tiles, with the oldest match taken, and then resolves held detections by
 rules 1 and 2. Only then, if it needs an entry of a full window, it pushes
 the oldest entry out at once, filtered or not. Such an entry that was
 still held is counted in ``WINDOW_DROPS`` and carries the window overflow
-flag. While the packet stream stalls, an arrival that needs an entry of a
+flag. While the packetizer can take no detection, because the packet stream
+has stalled long enough to fill it, an arrival that needs an entry of a
 full window waits at the filter's input. It has not yet reached the
 filter, so the hold timeout runs on. A detection dropped as a repeat takes no entry. A detection that is
 kept from a repeat pair on arrival is held like any other if it lies in
