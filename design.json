@@ -7,6 +7,7 @@
     "rtl/dlf_sram_512x32.sv",
     "rtl/dlf_ingest_lane.sv",
     "rtl/dlf_bank_write.sv",
+    "rtl/dlf_forecast.sv",
     "rtl/dlf_bank_read.sv",
     "rtl/dlf_leaf.sv",
     "rtl/dlf_merge_node.sv",

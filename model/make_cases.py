@@ -531,6 +531,59 @@ def one_lane_rate(case, cycle, generator):
     return cycle
 
 
+def burst_runs(blocks, runs, order=None):
+    # Consecutive blocks of sorted detections go to the runs in turn, so the
+    # merge takes a block from one run before it moves to the next. The runs
+    # are sent in the given order, each ascending.
+    buckets = [[] for _ in range(runs)]
+    for index, block in enumerate(blocks):
+        buckets[index % runs].extend(block)
+    order = order or list(range(runs))
+    lane = [buckets[run] for run in order]
+    if not all(lane) or any(m.range_of(lane[run + 1][0]) >= m.range_of(lane[run][-1])
+                            for run in range(runs - 1)):
+        return None
+    return [data for bucket in lane for data in bucket]
+
+
+def burst_rate(case, cycle, generator, first_tile):
+
+    # Every run of the tile sits in bank 0, and the merged order takes blocks
+    # of consecutive detections from one run. Fixed blocks first: 16 runs of
+    # 8 (the last two runs, of one block each, sent in reverse so that they
+    # stay two runs), 8 runs of 12 and 8 runs of 8.
+    tile = first_tile
+    for runs, block, order in ((16, 8, list(range(14)) + [15, 14]), (8, 12, None), (8, 8, None)):
+        entries = [det(17 * index, 1, tile) for index in range(240)]
+        blocks = [entries[start:start + block] for start in range(0, 240, block)]
+        lane = burst_runs(blocks, runs, order)
+        last = case.tile(cycle, tile, [lane, [], [], []])
+        case.span(f"burst_{runs}_runs_{block}_cycles", tile)
+        cycle = last + 400
+        tile += 1
+
+    # Then blocks of 1 to 8 detections drawn at random, over random keys
+    for runs, draws in ((16, 4), (8, 2)):
+        for draw in range(draws):
+            while True:
+                keys = sorted(generator.sample(range(8 << 8, 4088 << 8), 240))
+                entries = [det(key >> 8, key & 0xFF, tile, snr=generator.randint(20, 900)) for key in keys]
+                blocks = []
+                start = 0
+                while start < 240:
+                    size = generator.randint(1, 8)
+                    blocks.append(entries[start:start + size])
+                    start += size
+                lane = burst_runs(blocks, runs)
+                if lane is not None:
+                    break
+            last = case.tile(cycle, tile, [lane, [], [], []])
+            case.span(f"burst_{runs}_runs_random_{draw + 1}_cycles", tile)
+            cycle = last + 400
+            tile += 1
+    return cycle
+
+
 def repeats():
     case = Case("repeats", seed=13)
     generator = case.random
@@ -972,6 +1025,13 @@ def merge_order():
     case.write(at, m.PKT_TIMEOUT, 512)
     case.write(at + 4, m.OVERLAP, 8)
     at = one_lane_rate(case, at + 300, random.Random(19))
+
+    # The burst tiles span every strip, so they run with no overlap band and
+    # with short timeouts, as the rule on the merge rate is stated
+    case.write(at, m.OVERLAP, 0)
+    case.write(at + 4, m.HOLD_TIMEOUT, 64)
+    case.write(at + 8, m.PKT_TIMEOUT, 64)
+    at = burst_rate(case, at + 300, random.Random(23), 5)
     case.checkpoint(at + 200)
     return case
 

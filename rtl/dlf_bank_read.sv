@@ -3,58 +3,48 @@
 // =============================================================================
 
 module dlf_bank_read #(
-  parameter int FAN_IN = 16,
-  parameter int DEPTH  = 6
+  parameter int FAN_IN = 16
 ) (
-  input  logic                         clk,
-  input  logic                         rst_n,
+  input  logic                          clk,
+  input  logic                          rst_n,
 
   // leaves
-  input  logic [FAN_IN-1:0]            request_next,
-  input  logic [FAN_IN-1:0][DEPTH-1:0] fill_at_most,
-  output logic [FAN_IN-1:0]            grant,
-  input  logic [FAN_IN-1:0][8:0]       address,
-  output logic [FAN_IN-1:0]            busy,
-  output logic [FAN_IN-1:0]            owner,
-  output logic                         forwarded,
-  output logic [63:0]                  capture,
+  input  logic [FAN_IN-1:0]             request_next,
+  input  logic [FAN_IN-1:0][FAN_IN-1:0] ahead,
+  output logic [FAN_IN-1:0]             grant,
+  input  logic [FAN_IN-1:0][8:0]        address,
+  output logic [FAN_IN-1:0]             busy,
+  output logic [FAN_IN-1:0]             owner,
+  output logic                          forwarded,
+  output logic [63:0]                   capture,
 
   // write of the bank's lane
-  input  logic                         write_request,
-  input  logic [63:0]                  write_data,
+  input  logic                          write_request,
+  input  logic [63:0]                   write_data,
 
   // read port of both macros
-  output logic                         read_enable,
-  output logic [8:0]                   read_address,
-  input  logic [63:0]                  read_word
+  output logic                          read_enable,
+  output logic [8:0]                    read_address,
+  input  logic [63:0]                   read_word
 );
 
-  logic [DEPTH-1:0]  level_taken;
-  logic [FAN_IN-1:0] neediest;
+  logic [FAN_IN-1:0] winner;
   logic [FAN_IN-1:0] request;
-  logic [FAN_IN-1:0] priority_mask;
-  logic [FAN_IN-1:0] masked;
-  logic [FAN_IN-1:0] masked_prefix;
-  logic [FAN_IN-1:0] request_prefix;
-  logic              masked_any;
   logic [FAN_IN-1:0] sampled;
   logic [8:0]        selected;
 
   // ---------------------------------------------------------------------------
-  // Neediest requests
+  // Forecasting arbiter
   // ---------------------------------------------------------------------------
 
-  // Only the requests of the leaves that will hold the fewest entries take
-  // part in the next arbitration. They are chosen here from the leaves' next
-  // state and registered, which keeps the ranking off the path from the
-  // grant to the macro address.
+  // The port reads for the leaf whose fetches rank first (dlf_forecast): the
+  // one whose last fetched detection has the lowest range bin, which the
+  // tree drains first. It is chosen among the leaves that request the bank
+  // in the next cycle and registered, which keeps the choice off the path
+  // from the grant to the macro address.
   always_comb begin
-    level_taken = '0;
     for (int leaf = 0; leaf < FAN_IN; leaf++) begin
-      level_taken = level_taken | (fill_at_most[leaf] & {DEPTH{request_next[leaf]}});
-    end
-    for (int leaf = 0; leaf < FAN_IN; leaf++) begin
-      neediest[leaf] = request_next[leaf] & &(fill_at_most[leaf] | ~level_taken);
+      winner[leaf] = request_next[leaf] & &(ahead[leaf] | ~request_next | (FAN_IN'(1) << leaf));
     end
   end
 
@@ -62,45 +52,11 @@ module dlf_bank_read #(
     if (!rst_n) begin
       request <= '0;
     end else begin
-      request <= neediest;
+      request <= winner;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Round-robin arbiter
-  // ---------------------------------------------------------------------------
-
-  // Prefix ORs of the requests, in log depth. The leaf after the winner
-  // gets the highest priority in the next cycle, so leaves tied on the
-  // fewest entries take the port in turn.
-  always_comb begin
-    masked       = request & priority_mask;
-    masked_prefix  = masked;
-    request_prefix = request;
-    for (int step = 1; step < FAN_IN; step = step * 2) begin
-      for (int leaf = FAN_IN - 1; leaf >= step; leaf--) begin
-        masked_prefix[leaf]  = masked_prefix[leaf] | masked_prefix[leaf-step];
-        request_prefix[leaf] = request_prefix[leaf] | request_prefix[leaf-step];
-      end
-    end
-    masked_any = masked_prefix[FAN_IN-1];
-    if (masked_any) begin
-      grant = masked_prefix & ~(masked_prefix << 1);
-    end else begin
-      grant = request_prefix & ~(request_prefix << 1);
-    end
-  end
-
-  // priority after the winner
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      priority_mask <= '1;
-    end else if (masked_any) begin
-      priority_mask <= masked_prefix << 1;
-    end else if (|request) begin
-      priority_mask <= request_prefix << 1;
-    end
-  end
+  assign grant = request;
 
   // ---------------------------------------------------------------------------
   // Read pipeline

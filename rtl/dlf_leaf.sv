@@ -30,9 +30,12 @@ module dlf_leaf #(
   input  logic [3:0][$clog2(FAN_IN)-1:0]   forward_run,
   input  logic [3:0][7:0]                  forward_address,
 
+  // slot of the tile in the merge
+  input  logic                             merge_slot,
+
   // bank read ports
   output logic [3:0]                       read_request_next,
-  output logic [DEPTH-1:0]                 fill_at_most,
+  output logic [12:0]                      forecast,
   input  logic [3:0]                       read_grant,
   output logic [8:0]                       read_address,
   input  logic [3:0]                       read_busy,
@@ -102,6 +105,7 @@ module dlf_leaf #(
   logic                    forward_hit;
   logic                    forward_take;
   logic [COUNT_BITS-1:0]   credit_base;
+  logic [11:0]             fetch_key;
   logic                    request_next;
   logic [1:0]              request_bank;
 
@@ -184,12 +188,21 @@ module dlf_leaf #(
   assign read_request_next = {4{request_next}} & (4'b0001 << request_bank);
   assign occupancy_next    = occupancy + COUNT_BITS'(granted) + COUNT_BITS'(forward_take) - COUNT_BITS'(pop);
 
-  // The bank arbiters rank the leaves by these levels at the next edge.
-  always_comb begin
-    for (int level = 0; level < DEPTH; level++) begin
-      fill_at_most[level] = occupancy_next <= COUNT_BITS'(level);
+  // The bank arbiters rank the leaves by the range bin of the detection
+  // fetched last, lowest first, since the tree drains that leaf first. A run
+  // not yet fetched ranks at zero. A fetch for the tile after the one in the
+  // merge ranks behind all others.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_key <= '0;
+    end else if (move) begin
+      fetch_key <= '0;
+    end else if (push) begin
+      fetch_key <= push_word[63:52];
     end
   end
+
+  assign forecast = {fetch_slot != merge_slot, fetch_key};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -35,6 +35,7 @@ module dlf_merge_ctrl #(
 
   // slots
   output logic [1:0]                           slot_complete,
+  output logic                                 merge_slot,
   output logic [1:0]                           slot_opened,
   output logic [1:0][3:0]                      lane_done,
 
@@ -657,6 +658,9 @@ module dlf_merge_ctrl #(
       tile_first <= tile_done;
     end
   end
+
+  // The bank read ports rank fetches for this slot's tile first.
+  assign merge_slot = root_slot;
 
   // ---------------------------------------------------------------------------
   // Frame sync

@@ -157,13 +157,25 @@ module dlf_top #(
   logic [FAN_IN-1:0][3:0]            leaf_busy;
   logic [FAN_IN-1:0][3:0]            leaf_return;
   logic [FAN_IN-1:0][8:0]            leaf_address;
-  logic [FAN_IN-1:0][LEAF_DEPTH-1:0] leaf_fill;
+  logic [FAN_IN-1:0][12:0]           leaf_forecast;
+  logic [FAN_IN-1:0][FAN_IN-1:0]     leaf_ahead;
+  logic                              merge_slot;
   logic [3:0][FAN_IN-1:0]            bank_request;
   logic [3:0][FAN_IN-1:0]            bank_grant;
   logic [3:0][FAN_IN-1:0]            bank_busy;
   logic [3:0][FAN_IN-1:0]            bank_owner;
   logic [3:0][63:0]                  bank_capture;
   logic [3:0]                        bank_forwarded;
+
+  // Ranking of the leaves' fetches, shared by the four bank read ports
+  dlf_forecast #(
+    .FAN_IN   (FAN_IN)
+  ) u_forecast (
+    .clk      (clk),
+    .rst_n    (core_reset_n),
+    .forecast (leaf_forecast),
+    .ahead    (leaf_ahead)
+  );
 
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
 
@@ -226,13 +238,12 @@ module dlf_top #(
     );
 
     dlf_bank_read #(
-      .FAN_IN (FAN_IN),
-      .DEPTH  (LEAF_DEPTH)
+      .FAN_IN (FAN_IN)
     ) u_read (
       .clk           (clk),
       .rst_n         (core_reset_n),
       .request_next  (bank_request[bank]),
-      .fill_at_most  (leaf_fill),
+      .ahead         (leaf_ahead),
       .grant         (bank_grant[bank]),
       .address       (leaf_address),
       .busy          (bank_busy[bank]),
@@ -317,6 +328,7 @@ module dlf_top #(
     .table_closed    (table_closed),
     .table_last      (table_last),
     .slot_complete   (slot_complete),
+    .merge_slot      (merge_slot),
     .slot_opened     (slot_opened),
     .lane_done       (lane_done),
     .forward_slot    (forward_slot),
@@ -420,7 +432,8 @@ module dlf_top #(
         .forward_run       (forward_run),
         .forward_address   (forward_address),
         .read_request_next (leaf_request[leaf]),
-        .fill_at_most      (leaf_fill[leaf]),
+        .merge_slot        (merge_slot),
+        .forecast          (leaf_forecast[leaf]),
         .read_grant        (leaf_grant[leaf]),
         .read_address      (leaf_address[leaf]),
         .read_busy         (leaf_busy[leaf]),
