@@ -17,6 +17,7 @@ set units {
     {^(gen_bank\[\d+\]\.u_lane)\.}         "Ingest lanes"
     {^(gen_bank\[\d+\]\.u_write)\.}        "Bank write ports"
     {^(gen_bank\[\d+\]\.u_sram_[a-z]+)\.}  "SRAM macros"
+    {^(u_forecast)\.}                      "Forecast ranking"
     {^(gen_bank\[\d+\]\.u_read)\.}         "Bank read ports"
     {^(gen_leaf\[\d+\])\.}                 "Leaves"
     {^(gen_node\[\d+\])\.}                 "Merge nodes"
