@@ -562,6 +562,18 @@ def burst_rate(case, cycle, generator, first_tile):
         cycle = last + 400
         tile += 1
 
+    # The tile of 16 runs in blocks of 8 again from each other lane, so that
+    # every bank's port ranks a full set of leaves
+    for lane_index in (1, 2, 3):
+        entries = [det(17 * index, 1, tile) for index in range(240)]
+        blocks = [entries[start:start + 8] for start in range(0, 240, 8)]
+        lanes = [[], [], [], []]
+        lanes[lane_index] = burst_runs(blocks, 16, list(range(14)) + [15, 14])
+        last = case.tile(cycle, tile, lanes)
+        case.span(f"burst_lane_{lane_index}_cycles", tile)
+        cycle = last + 400
+        tile += 1
+
     # Then blocks of 1 to 8 detections drawn at random, over random keys
     for runs, draws in ((16, 4), (8, 2)):
         for draw in range(draws):
