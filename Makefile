@@ -995,6 +995,44 @@ mutant-proofs: $(FORMAL_SOURCES)
 	if test $$status -ne 0; then echo "MUTANT PROOFS FAIL"; exit 1; fi
 	@echo "MUTANT PROOFS PASS"
 
+.PHONY: rate-sweep
+
+# The merge rate on random burst tiles at FAN_IN 16 and 32, outside ci. The
+# bench keeps the block's parameters, so each fan-in runs on a copy of the
+# RTL whose default it sets; RATE_RTL takes another RTL folder, such as an
+# earlier release's. Each file holds 40 tiles, wide ones over the whole
+# range and narrow ones over 120 range bins, and a tile fails its run when
+# its four packets take more than 238 cycles.
+RATE_DIR   := build/rate_sweep
+RATE_RTL   ?= rtl
+RATE_WIDE  := 1 2 3 4
+RATE_NARROW := 5 6
+
+rate-sweep: model/rate_sweep.py model/make_cases.py model/dlf_model.py tb/dlf_tb.sv tb/run_bench.sh
+	@status=0; \
+	for fan_in in 16 32; do \
+	    dir=$(RATE_DIR)/fan_in_$$fan_in; rm -rf $$dir; mkdir -p $$dir/tb $$dir/tests/cases; \
+	    cp -r $(RATE_RTL) $$dir/rtl; cp -r tb/dlf_tb.sv tb/run_bench.sh tb/models $$dir/tb/; \
+	    sed -i "s/parameter int FAN_IN *= *[0-9]*/parameter int FAN_IN = $$fan_in/" $$dir/rtl/dlf_top.sv; \
+	    grep -q "parameter int FAN_IN = $$fan_in\b" $$dir/rtl/dlf_top.sv || { echo "FAN_IN not set in the copy"; exit 1; }; \
+	    names=""; \
+	    for seed in $(RATE_WIDE); do \
+	        python3 model/rate_sweep.py --fan-in $$fan_in --out $$dir/tests/cases wide_$$seed $$((fan_in * 100 + seed)) || exit 1; \
+	        names="$$names wide_$$seed"; \
+	    done; \
+	    for seed in $(RATE_NARROW); do \
+	        python3 model/rate_sweep.py --fan-in $$fan_in --narrow --out $$dir/tests/cases narrow_$$seed $$((fan_in * 100 + seed)) || exit 1; \
+	        names="$$names narrow_$$seed"; \
+	    done; \
+	    echo "FAN_IN $$fan_in"; \
+	    bash $$dir/tb/run_bench.sh verilator $$names > $$dir/bench.log 2>&1 || status=1; \
+	    awk '/^(wide|narrow)_/ { worst = 0; for (i = 4; i < NF; i += 2) if ($$(i + 1) > worst) worst = $$(i + 1); \
+	         printf "  %-10s %-5s %3d tiles, worst %d cycles\n", $$1, $$2, (NF - 3) / 2, worst } \
+	         /passed, .* failed/ { print "  " $$0 }' $$dir/bench.log; \
+	done; \
+	if test $$status -ne 0; then echo "RATE SWEEP FAIL"; exit 1; fi; \
+	echo "RATE SWEEP PASS"
+
 .PHONY: mutant-109
 
 MUTANT_109_SOURCES := formal/make_mutants.py formal/dlf_merge_ctrl_mutant.sby formal/dlf_merge_ctrl_miter.sv \
