@@ -659,8 +659,8 @@ proc build_local_tree {block root master leaf_masters cluster load fanout top_it
     # The root drives at most a few cells, and more roots beside it, on
     # the same trunk net, drive the rest. A root driving the eight cells of
     # its top level across the tap's region gave them 0.46 ns of slew at
-    # the slow corner (run r12 trials). Up to 24 cells on roots of 6 let
-    # most taps drop a level, and small roots keep the load on the trunk's
+    # the slow corner (run r12 trials). Up to clock_top_items cells on
+    # roots of 6 let most taps drop a level, and small roots keep the load on the trunk's
     # last inverters down (run r19 trials).
     set index 0
     foreach group [lrange [split_by_place $items $root_fanout] 1 end] {

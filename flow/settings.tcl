@@ -167,7 +167,12 @@ set register_clock_reach   220.0
 set clock_trunk_layers     met3-met4
 
 # Behind each tap, leaf clusters of registers and levels of at most a
-# dozen cells, until the tap's roots drive 24 cells or fewer, 6 to a root.
+# dozen cells, until the tap's roots drive 36 cells or fewer, 6 to a root.
+# The release's placements keep 24 or fewer at each tap. Seed placements
+# that spread a leaf's entries over the street hold up to half as many
+# gate copies again, and a level more behind their taps put clk at 3.5 to
+# 3.8 ns; six roots a tap kept them to 3.2 to 3.33 ns at the tree stage,
+# and left the release's trees as they were (run r35).
 # The levels are clock buffers, which draw a fifth less power a stage than
 # plain ones for some 40 ps more at the slow corner (Liberty tables), and
 # the roots are clock inverters of size 8, as the odd trunk needs (run r19
@@ -176,7 +181,7 @@ set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
 set clock_root_inverter    sky130_fd_sc_hd__clkinv_8
 set clock_cluster_size     32
 set clock_fanout           12
-set clock_top_items        24
+set clock_top_items        36
 set clock_root_fanout      6
 
 # Each leaf is driven by a small clock inverter and a large one. A leaf of
