@@ -368,7 +368,7 @@ register_reset  12,500   sequences 12 and 13 at 40, 504 and 960 thousandths of t
                          the counters nonzero, which must keep them; a ``PKT_TIMEOUT``
                          write while a packet waits, which must read its old value; an
                          ``IRQ_STATUS`` write; a read of ``DETECTIONS_IN``
-merge_order     28,262   runs at the fan-in: 14 runs in one lane, an empty tile in
+merge_order     36,230   runs at the fan-in: 14 runs in one lane, an empty tile in
                          another and a 15th run, then a lane's first detection and a
                          run in a lane already in the tile accepted at one edge, and
                          the mirror a cycle apart, with controls, in both slots;
@@ -382,7 +382,10 @@ merge_order     28,262   runs at the fan-in: 14 runs in one lane, an empty tile 
                          tiles of 240 detections from lane 0 alone in 1, 4, 8 and 16
                          runs, each detection drawn at random into a run, so every
                          run is in bank 0, with the other lanes sending empty tiles
-                         and the DMA always ready; ``one_lane_R_runs_cycles``
+                         and the DMA always ready; ``one_lane_R_runs_cycles``. Twelve
+                         burst tiles whose runs take blocks of consecutive detections
+                         (section 4.4), at ``OVERLAP`` 0 and timeouts of 64:
+                         ``burst_...`` figures
 ==============  =======  =================================================================
 
 Every run begins with all three resets together and reads the counters
@@ -448,10 +451,33 @@ measure them, so its figure is 14 where they take 15.
 -----------------
 
 The merge_order run prints ``FIGURE one_lane_R_runs_cycles`` for each
-of its one-lane tiles, the cycles from the transfer of beat 1 of its first packet to that
-of beat 30 of its fourth, 238 detections apart, and fails when any tile
+of its one-lane tiles, and ``FIGURE burst_...`` for each of its burst
+tiles: the cycles from the transfer of beat 1 of its first packet to that
+of beat 30 of its fourth, 238 detections apart. It fails when any tile
 takes more than 238. The tiles are complete before their merge starts,
-so the figure measures the merge with every run in one bank.
+so the figure measures the merge with every run in one bank. The
+one-lane tiles scatter sorted detections over 1, 4, 8 and 16 runs at
+random. The burst tiles give each run blocks of consecutive detections of
+the merged order, so the tree drains one run's leaf for a block at a
+time: 16 runs in blocks of 8 (the last two runs, of one block each, sent
+in reverse so that they stay two runs) from each of the four lanes, so
+that every bank's port ranks a full set of leaves, 8 runs in blocks of 12
+and of 8 from lane 0,
+and four draws of 16 runs and two of 8 runs in blocks of 1 to 8, at
+``OVERLAP`` 0 with both timeouts at 64. The bench is at the sign-off's
+limit of twelve runs, so these tiles are part of the merge_order run.
+On release 1.6's bank read ports, which granted the neediest leaves
+first, the burst tiles of lane 0 took 240 to 247 cycles and the run
+failed.
+
+``make rate-sweep``, outside ``make ci``, builds the bench on copies of
+the RTL at ``FAN_IN`` 16 and 32 and runs six case files at each, written
+by model/rate_sweep.py: 40 random tiles a file, of 4 to 16 runs (to 32
+runs at ``FAN_IN`` 32) in blocks of up to 4, 8, 12 or 16 detections,
+from one lane or two, over the whole range (wide) or over 120 range bins
+(narrow). A tile fails its run above 238 cycles. ``RATE_RTL`` runs it on
+another RTL folder. On release 1.6's RTL every file failed, with tiles of
+up to 250 cycles at ``FAN_IN`` 16 and 253 at 32 (run r35).
 
 5 Running
 =========
@@ -554,18 +580,27 @@ and 3,807 ns at 12.5 ns).
 
 The sign-off command draws mutants from the RTL and runs every run of the
 bench on each. The figures below are from release 1.6's RTL with the
-merge nodes' clock gates (run r34).
+forecasting read ports, on the head's bench (``signoff run ... --only
+design,bench,coverage,mutants``, run r36's sources with commit 9895b2e's
+bench tiles).
 
 ========================  =========  =====
 Draw                      Caught     Bar
 ========================  =========  =====
-30 over all modules       28 (93%)   85%
+30 over all modules       29 (97%)   85%
 20 in control logic       20 (100%)  70%
 ========================  =========  =====
 
-The draw follows the RTL, so the merge nodes' gates changed it. In the
+The draw follows the RTL, so the forecasting ports changed it. In the
 control draw the sign-off set mutant 95 aside by its own rule and drew
 another in its place.
+
+Mutant 8 (``dlf_bank_read`` of bank 1, leaf 15's rank term stuck at 1)
+survived the release run's bench (run r36, commit f60cbd9): leaf 15 is
+then granted beside the true winner, and both leaves read one mixed
+address, but no tile of that bench had 16 runs from lane 1. The
+merge_order run now sends its 16-run burst tile from lanes 1, 2 and 3 as
+well (commit 9895b2e), and fails on the mutant at packet 50.
 
 Mutant 108 (``dlf_packetizer``, the condition that loads ``skid_reason``)
 survived every run up to release 1.1. No case held a close marker in the
@@ -575,19 +610,12 @@ stream run now closes packets of five detections under a stall, so the
 marker finds the odd slot's data beat pending and waits in the input skid.
 The mutant then closes them with a stale reason, and the stream run fails.
 
-Two mutants survive, and none is removed from the draw. Mutant 9 was run
+One mutant survives, and none is removed from the draw. Mutant 9 was run
 against added timing sweeps and cases without a difference at the ports.
 
 =========  ==================================  ===============================================
 Mutant     Place                               Why no run catches it
 =========  ==================================  ===============================================
-5          ``dlf_bank_read`` of bank 2, bit 5  A leaf requests only while it will hold at
-           of the fill levels taken, stuck at  most five entries after the edge, so bit 5 of
-           0 where it is inverted              every requester's fill level is set, and the
-                                               bit never ranks one requester against another.
-                                               The mutant's grants equal the design's.
-                                               Argued from the leaf's request conditions, not
-                                               proved.
 9          ``dlf_axil_regs``, reset value of   The inverted bit pulses the tile-drop clear
            the interrupt clear level, bit 2    once, at the first ``clk`` edge after the
                                                level rises. That edge falls inside the
@@ -620,12 +648,6 @@ difference, so the result rests on them. A stopped ``clk`` under a running
 ``cfg_clk`` lies outside the proof. The proof is on the module alone,
 without timing, and the clock gate cell takes the testbench's model.
 
-Mutant 5 rests on the leaf's occupancy, which counts the stored entries
-and the reads in flight. A check of the leaf's logic over every state and
-input, run once with a SAT solver, found the claim false only where the
-occupancy is zero while a read returns, a state that no reset reaches. A
-proof would need the leaf's reachable states, and none was made.
-
 Run r32's draw, before the merge nodes' gates, held a third survivor,
 mutant 109 of the control draw: lane 1's close of run 15 of slot 1 in
 ``dlf_merge_ctrl``, stuck at 0. Run 15 of slot 1 then stays open when
@@ -636,9 +658,10 @@ is complete, so the packets were inferred to be the same, not proved at
 the ports. Run r34's draw does not hold that mutant, and its number 109
 now names a caught mutant of ``dlf_leaf``. ``make mutant-109`` keeps the
 earlier mutant, which it makes itself. It ran on release 1.5's RTL
-(commit f1e8dc5). Release 1.6 changed the ports of ``dlf_leaf`` and the
-run numbering of ``dlf_merge_ctrl``, and the miter was not brought up to
-date, so the target no longer builds at the head. The text below
+(commit f1e8dc5). Release 1.6 changed the ports of ``dlf_leaf`` (its
+fill levels, then its forecast and the merge slot) and the run numbering
+of ``dlf_merge_ctrl``, and the miter was not brought up to date, so the
+target no longer builds at the head. The text below
 describes the miter of release 1.5.
 
 ``make mutant-109`` runs mutant 109 on a miter of the run table and leaf 15
@@ -703,7 +726,8 @@ not reach this depth with free inputs. Mutant 109 therefore remains a
 survivor, and its equality at the ports is inferred from the RTL only.
 
 Coverage over all runs, in the same run, is 99.90% of the RTL's lines
-(971 of 972) and 99.45% of its branches (362 of 364), against bars of 90%.
+(1,021 of 1,022) and 99.48% of its branches (386 of 388), against bars
+of 90%.
 No line or branch is excluded.
 
 7 Release 1.2
