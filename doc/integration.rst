@@ -11,22 +11,23 @@ Detection List Framer Specification. This document gives what the SoC team
 needs to place the block, connect it and time it.
 
 The block's current release is release 1.6 (section 17), which mends five
-faults of release 1.4's RTL, gates the merge nodes' clocks and lays the
-block out again in the same outline and pins. Its
-release run, run r34 at commit a94f3f6, signed both blocks off (SIGNOFF
-PASS), and every project check passed. Its first build, run r32, missed
-the goals on power. The tables
-said to be generated are written by flow/integration_tables.tcl from
-run r34's routed DEF and scan stitching report (``make
-integration-tables``), and every position is in microns from the block's
-origin. Figures marked with an earlier run are release 1.4's (run r27 at
-commit 497968e, signed off) and hold for release 1.6 where they depend
-neither on the clock network, the placement nor the power, which the text
-says, and section 17 gives release 1.6's own. Releases 1.3 (run r23), 1.2
-(run r17, a metal patch of release 1.1's run r13, section 13) and 1.0 (run
-r08) are signed off at 80 MHz. Release 1.5 added a compact derivative,
-``dlf_top_compact``, described in section 16, while sections 1 to 15
-describe ``dlf_top``.
+faults of release 1.4's RTL, gates the merge nodes' clocks, has the bank
+read ports grant by forecast and lays the block out again in the same
+outline and pins. Its release run, run r36 at commit f60cbd9, signed the
+derivative off (SIGNOFF PASS). For ``dlf_top`` it gave SIGNOFF FAIL: the
+DRC did not end within its time-out, every other check passed, and its DRC
+alone, started again on the same files, had not ended when the release
+landed (run r37). Every project check passed. The tables said to be
+generated are written by flow/integration_tables.tcl from run r36's routed
+DEF and scan stitching report (``make integration-tables``), and every
+position is in microns from the block's origin. Figures marked with an
+earlier run are release 1.4's (run r27 at commit 497968e, signed off) and
+hold for release 1.6 where they depend neither on the clock network, the
+placement nor the power, which the text says, and section 17 gives release
+1.6's own. Releases 1.3 (run r23), 1.2 (run r17, a metal patch of release
+1.1's run r13, section 13) and 1.0 (run r08) are signed off at 80 MHz.
+Release 1.5 added a compact derivative, ``dlf_top_compact``, described in
+section 16, while sections 1 to 15 describe ``dlf_top``.
 
 1 Outline and placement
 =======================
@@ -424,14 +425,14 @@ given for their cluster and are on no scan chain. Five clusters in parts
 of the street without registers hold no flops (clock ``none``).
 
 The clusters are listed below with the mean position of their cells and
-the number of cells of each function (generated, run r34).
+the number of cells of each function (generated, run r36).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_clusters
    :end-before: .. end spare_clusters
 
 The master of each function and the total count are given below
-(generated, run r34).
+(generated, run r36).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_mix
@@ -604,7 +605,7 @@ release 1.5 run, run r30 at commit e1faf89, on its routed layout, and
 section 17 gives release 1.6's where they changed. The tables said to be
 generated are written by the same script as release 1.4's, from release
 1.6's routed DEF of the derivative and its scan stitching report (run
-r34, ``make integration-tables``). Release 1.6 keeps the derivative's
+r36, ``make integration-tables``). Release 1.6 keeps the derivative's
 outline, pins and reserved tracks. Every ``make`` command of this section
 is run with ``BLOCK=dlf_top_compact``.
 
@@ -612,7 +613,7 @@ is run with ``BLOCK=dlf_top_compact``.
 --------------------------
 
 The die fills the slot. The derivative's outline, core and keep-out are
-given below (generated, run r34).
+given below (generated, run r36).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin outline
@@ -656,7 +657,7 @@ and ``scan_out[n]`` stand 3.68 um apart, and ``clk`` and ``tb_clk`` are on
 met4, each halfway between two reserved tracks (``clk`` in the write
 channel, ``tb_clk`` in the east row end). As in release 1.4, the abstract
 keeps one routing pitch of the pin's layer open on either side of each
-pin. The pins of each edge are summarized below (generated, run r34).
+pin. The pins of each edge are summarized below (generated, run r36).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin pin_summary
@@ -705,7 +706,7 @@ SoC therefore has 53 fewer north-south met4 tracks across the block, and
 the 58 that remain lie in the two row ends and the three channels. Routes
 that the SoC would lay across release 1.4's block must be fewer, or must
 go round the derivative. The figures and the centre of every reserved
-track are listed below (generated, run r34).
+track are listed below (generated, run r36).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin track_figures
@@ -726,7 +727,7 @@ the abstract opens is clear in the layout too.
 -----------
 
 The supply pins are the block's horizontal met5 straps, as in section 3,
-and are given below (generated, run r34).
+and are given below (generated, run r36).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin supply
@@ -893,7 +894,8 @@ routed block.
 ==============
 
 Release 1.6 mends five faults of the RTL, gates the merge nodes' clocks,
-and lays both blocks out again from the new netlist: ``dlf_top`` in
+has the bank read ports grant by forecast, and lays both blocks out again
+from the new netlist: ``dlf_top`` in
 release 1.4's outline and pins, and ``dlf_top_compact`` in the second
 SoC's slot with release 1.5's pins. The ports, pin places, keep-outs,
 reserved tracks, clocks, port budgets, resets, register map and ``ID``
@@ -918,8 +920,11 @@ reserved tracks, clocks, port budgets, resets, register map and ``ID``
   when one opens with any other tile number (Interface, sections 2.3 and
   2.4).
 * A tile whose runs all come from one engine merges at one detection a
-  cycle for the measured splits (README, section 1.10). Each leaf holds
-  six entries and the bank read ports serve the neediest leaves first.
+  cycle, also when its runs take blocks of consecutive detections. Each
+  leaf holds six entries, and each bank read port reads for the leaf
+  whose last fetched detection has the lowest range bin. The rate held on
+  every tile measured, at ``FAN_IN`` 16 and 32, and is not proved for
+  every split (Verification Plan, section 4.4).
 * Each merge node clocks its entries through a clock gate. The nodes'
   gate enables are redundant with the entries' own hold condition, so a
   stuck-at-1 fault on a node's enable or on a gate copy's ``GATE`` pin
@@ -930,20 +935,21 @@ The SoC's power budget takes the figures below, on the workload at
 ss_100C_1v60 with the SRAMs at their Liberty figures plus 3.75 mW each.
 
 =================================  ===============  ===============  ===============  ===============
-Figure, run r34 against r30        ``dlf_top`` 1.5  ``dlf_top`` 1.6  Derivative 1.5   Derivative 1.6
+Figure, run r36 against r30        ``dlf_top`` 1.5  ``dlf_top`` 1.6  Derivative 1.5   Derivative 1.6
 =================================  ===============  ===============  ===============  ===============
-Power on the workload, ss          148.11 mW        136.01 mW        147.18 mW        137.32 mW
-Clock network                      27.07 mW         23.80 mW         26.05 mW         24.35 mW
-``clk`` insertion, rising edge,    3.243 ns         3.234 ns         3.099 ns         3.251 ns
+Power on the workload, ss          148.11 mW        140.35 mW        147.18 mW        137.60 mW
+Clock network                      27.07 mW         26.64 mW         26.05 mW         23.80 mW
+``clk`` insertion, rising edge,    3.243 ns         3.273 ns         3.099 ns         3.074 ns
 ss
-``cfg_clk`` insertion, ss          3.029 ns         3.081 ns         2.929 ns         3.059 ns
-Mean ``clk`` arrival at the        2.868 ns         2.864 ns         2.755 ns         2.886 ns
+``cfg_clk`` insertion, ss, later   3.029 ns         3.159 ns         2.929 ns         3.036 ns
+edge
+Mean ``clk`` arrival at the        2.868 ns         2.975 ns         2.755 ns         2.780 ns
 registers, ss
-Setup at ss, hold at ff            +0.582,          +0.503,          +0.578,          +0.481,
-(``signoff``)                      +0.119 ns        +0.107 ns        +0.138 ns        +0.094 ns
-Decap                              9.97 nF          9.55 nF          6.43 nF          5.90 nF
+Setup at ss, hold at ff            +0.582,          +0.385,          +0.578,          +0.846,
+(``signoff``)                      +0.119 ns        +0.103 ns        +0.138 ns        +0.094 ns
+Decap                              9.97 nF          9.40 nF          6.43 nF          5.93 nF
 Static IR drop                     0.058%           0.058%           0.056%           0.056%
-Scan chain length, ``clk``         1,010 or 1,011   1,168 or 1,169   1,010 or 1,011   1,168 or 1,169
+Scan chain length, ``clk``         1,010 or 1,011   1,194 or 1,195   1,010 or 1,011   1,194 or 1,195
 =================================  ===============  ===============  ===============  ===============
 
 Both blocks' hand-off views were built from the release's layout and read

@@ -54,6 +54,7 @@ Unit                          Module               Count
 Ingest lane                   ``dlf_ingest_lane``  4
 Bank write port               ``dlf_bank_write``   4
 SRAM wrapper                  ``dlf_sram_512x32``  8
+Fetch ranking of the leaves   ``dlf_forecast``     1
 Bank read port and arbiter    ``dlf_bank_read``    4
 Leaf prefetch buffer          ``dlf_leaf``         ``FAN_IN``
 Two-input merge node          ``dlf_merge_node``   ``FAN_IN`` - 1
@@ -131,13 +132,20 @@ whose run of the current tile is exhausted goes on with its run of the
 next complete tile at once, and a leaf without a run in a complete tile
 presents an empty run to its node.
 
-Each bank read port grants one read per cycle among the requesting leaves
-that will hold the fewest entries, counting stored entries and reads in
-flight, in round-robin order among them. The choice is registered at the
-edge before the grant, from each leaf's next request and next fill, so
-the path from the grant to the macros' address keeps its depth. A leaf
-that the tree drains wins every grant once it holds fewer entries than
-every other requester. Both macros
+Each bank read port grants one read per cycle, to the requesting leaf
+whose fetches rank first. A leaf ranks by the range bin of the detection
+that it fetched last, lowest first, since the tree drains the leaf whose
+fetched entries end lowest before any other; a leaf whose run has no
+entry fetched yet ranks at zero, a leaf that fetches for the tile after
+the one at the root ranks behind every leaf that fetches for that tile,
+and equal ranks go to the lower leaf. The port so reads the runs close
+to their merged order. When every run of a tile is in one bank, the port
+supplies exactly the root's one detection a cycle, so a read spent on a
+leaf that the tree does not need soon would be a cycle lost at the root.
+The ranks are compared once for all four ports (``dlf_forecast``) and
+registered, and each port's choice among the leaves' next requests is
+registered at the edge before the grant, so the path from the grant to
+the macros' address keeps its depth. Both macros
 of the bank read the same address. The read data leaves the macros after
 the falling edge of ``clk``, so it has half a cycle to the capture
 register, which stands at the macros' read pins. A leaf never reads an
@@ -383,7 +391,7 @@ clock, enable and scan enable, and drives only that gate's registers. A
 gated leaf comes later than a leaf pair by its gate, about 0.35 ns at
 the slow corner, which the balance below mostly absorbs. A gate's
 clusters are split at the street's edges as the leaf clusters are.
-Release 1.6 has 782 copies of 177 gates in ``dlf_top`` (run r34).
+Release 1.6 has 863 copies of 177 gates in ``dlf_top`` (run r36).
 
 Loads are bounded by an estimate: the Liberty capacitance of the sinks
 and the wire of a minimum spanning tree over the driver and the sinks,
@@ -414,10 +422,10 @@ skew, the spread of the arrivals without the derates, within 0.6 ns. The
 targets of section 7 hold both 5% inside those limits, and the clock-pin
 slew 5% inside the sign-off's 150 ps. At the slow corner the trunk takes
 some 1.1 ns from the input buffer to the taps and the trees behind the
-taps about 1.7 ns. In release 1.6 (run r34) ``clk`` reaches its latest
-register 3.234 ns after the port in ``dlf_top``, with 0.471 ns of skew on
-the rising edge and 0.409 ns on the falling one, and the clock pins see
-at most 130.3 ps of slew at tt_025C_1v80.
+taps about 1.8 ns. In release 1.6 (run r36) ``clk`` reaches its latest
+register 3.273 ns after the port in ``dlf_top``, with 0.383 ns of skew on
+the rising edge and 0.382 ns on the falling one, and the clock pins see
+at most 134.3 ps of slew at tt_025C_1v80.
 
 4.2 Resets
 ----------
@@ -463,6 +471,12 @@ The floorplan stage takes the die from its settings and reports the
 utilization that each synthesis would give it, with the aspect. The
 figures below come from the synthesis of the frozen RTL at ``FAN_IN`` =
 16 (run r05).
+
+The requirements' starting utilization of 46% is missed. The outline was
+frozen at 46% and the netlist has grown since: this release's fills it
+to 47.8% (section 9.1, run r36). The outline cannot grow for it, since
+the die already takes 6.5855 of the 6.59 mm\ :sup:`2` that the die-area
+goal allows.
 
 =============================  ===================================
 Quantity                       Value
@@ -753,9 +767,13 @@ cell area counts no fill, tap or decap cell.
 5.7 Power and decoupling
 ------------------------
 
-Release 1.6 draws 136.01 mW on the workload in ``dlf_top`` and 137.32 mW
-in the derivative, 23.80 and 24.35 mW of it in the clock network (run r34),
-against the goals of 148.75 and 27.5 mW. Its first build drew 152.89 and
+Release 1.6 draws 140.35 mW on the workload in ``dlf_top`` and 137.60 mW
+in the derivative, 26.64 and 23.80 mW of it in the clock network (run
+r36), against the goals of 148.75 and 27.5 mW. Run r34, before the
+forecasting read ports, drew 136.01 and 137.32 mW, 23.80 and 24.35 mW in
+the clock network; ``dlf_top``'s tree now needs 510 delay cells to
+balance where r34's needed 173, and its forecast ranking adds 240
+registers clocked every cycle. Its first build drew 152.89 and
 30.16 mW (run r32), 5.9 mW more than four-entry leaves (run r31). The
 merge nodes' clock gates (section 2.5) took 16.9 mW off ``dlf_top``, 9.6
 mW of it in the registers' own clock power and 6.4 mW in the clock
@@ -1028,12 +1046,12 @@ planned 36,000 instances is therefore low by a factor of about 2.3. The
 specification's cell limit of 72,000 holds for the synthesized netlist,
 and the outline at 46% absorbs the difference.
 
-The synthesized netlist of release 1.6 in run r34 is divided by unit in
+The synthesized netlist of release 1.6 in run r36 is divided by unit in
 the table below. The table was generated by flow/unit_sizes.tcl from that
 netlist (build/flow/synth/dlf_top.v of the release build), with the area
-of each cell from the kit's Liberty at ss_100C_1v60. It has 6,642 cells
-more than release 1.5's netlist (65,668 cells), most of them in the bank
-read ports' ranking of the leaves and in the leaves' two more entries. The
+of each cell from the kit's Liberty at ss_100C_1v60. It has 7,607 cells
+more than release 1.5's netlist (65,668 cells), most of them in the
+forecast ranking and in the leaves' two more entries. The
 0.2 ns input slew limit of the
 flow's SRAM view (section 5.5) is met by repair in the layout, and the
 clock gates are copied when the clock tree is built, so neither changes
@@ -1044,14 +1062,14 @@ is counted with the unit that takes most of its loads, and the logic in
 front of an SRAM pin with the port that drives the pin. The rest is the
 reset synchronizers and the glue at the top. The last row counts the
 spare cells of section 5.6 with their tie cells, which the layout adds,
-in the routed netlist of run r34 (build/flow/layout/11_final.v), and its
+in the routed netlist of run r36 (build/flow/layout/11_final.v), and its
 share is of the synthesized standard-cell area.
 
 .. include:: unit_sizes.rst
 
-The sixteen leaves and fifteen merge nodes hold 36,761 of the 72,310
-cells, 11,030 of the 16,609 registers and 57% of the cell area. A leaf
-stores six 64-bit entries and a node two for each input, which gives 425
+The sixteen leaves and fifteen merge nodes hold 38,420 of the 73,275
+cells, 11,222 of the 16,977 registers and 57% of the cell area. A leaf
+stores six 64-bit entries and a node two for each input, which gives 437
 registers to a leaf and 282 to a node. The tree alone therefore comes
 near the planned 36,000 instances, and the filter's 16-entry window with
 its comparators adds another 12% of the cell area.
@@ -1073,7 +1091,9 @@ workload at ss_100C_1v60 in the functional mode. They are release 1.3's
 goals at the same energy a cycle, and the workload keeps release 1.3's
 15,048.5 cycles. Each clock target is 5% inside the limit that it guards,
 so that a new placement keeps the limit, and the check named beside it
-fails the release above the target.
+fails the release above the target. The clock targets are judged on each
+block's release placement and on three others drawn with the placer's
+seed (``PLACE_SEED`` 2 to 4), each routed from the release's sources.
 
 =================================  ==========================  =============================
 Target                             Value                       Judged by
@@ -1081,16 +1101,36 @@ Target                             Value                       Judged by
 Clock network power                at most 27.5 mW             ``signoff`` goals
 Block power                        at most 148.75 mW           ``signoff`` goals
 Workload window                    at least 150,485.0 ns       ``signoff`` goals
-``clk``, ``cfg_clk`` insertion     at most 3.325 ns at ss,     ``make check-clocks``
-                                   late derate
-``tb_clk`` insertion               at most 3.5 ns              ``make check-clocks``
-Skew, each edge of each clock      at most 0.57 ns             ``make check-clocks``
+``clk``, ``cfg_clk`` insertion     at most 3.325 ns at ss,     ``make check-clocks``, four
+                                   late derate                 placements
+``tb_clk`` insertion               at most 3.5 ns              ``make check-clocks``, four
+                                                               placements
+Skew, each edge of each clock      at most 0.57 ns             ``make check-clocks``, four
+                                                               placements
 Clock-pin slew at tt_025C_1v80     at most 142.5 ps            ``signoff`` clocks, its bar
-                                                               set to 142.5 ps
+                                                               set to 142.5 ps, four
+                                                               placements
 Setup slack at ss                  at least the droop's cost   ``signoff`` slack, section 5.7
                                    (0.150 ns)
 Leaf pairs                         each on its sinks' side     ``make check-leaves``
 =================================  ==========================  =============================
+
+On the release's placements (run r36) both blocks meet every target of
+the table. On the seed placements (run r35, after one attempt) these
+clock targets are missed:
+
+* ``dlf_top``, seeds 2 and 3, and the derivative's seed 3: global routing
+  stopped with 26, 6 and 5 congested edges, so no clock target was judged
+  on a routed layout; the tree stage put ``clk`` at 3.311, 3.310 and
+  3.210 ns on placed wires.
+* ``dlf_top``, seed 4: ``clk`` insertion 3.458 ns (rising edge) and
+  ``cfg_clk`` 3.379 ns (falling edge) at ss, against 3.325 ns.
+* The derivative's seed 2: clock-pin slew 145.6 ps at tt, against
+  142.5 ps.
+
+The derivative's seed 4 meets every clock target, and its seed 2 every
+one but the slew. Every figure above is within its limit of 3.5 ns,
+0.6 ns or 150 ps where it was measured.
 
 7.1 Timing budgets
 ------------------
@@ -1335,17 +1375,24 @@ Die                            3140.26 x 2097.12 um,           2950.00 x 1870.00
                                6.5855 mm\ :sup:`2`             5.5165 mm\ :sup:`2`
 Core, 5.44 um margin,          3128.9 x 2086.2 um              2938.9 x 1857.8 um
 whole rows and sites
-Standard cells, scan flops in  0.805 mm\ :sup:`2`              0.805 mm\ :sup:`2`
+Standard cells, scan flops in  0.823 mm\ :sup:`2`              0.823 mm\ :sup:`2`
 Eight macros                   2.276 mm\ :sup:`2`              2.276 mm\ :sup:`2`
 Core less the keep-out         6.487 mm\ :sup:`2`              5.420 mm\ :sup:`2`
-Utilization                    47.5%, sized at 46%             56.9%, sized at 55.2%
+Utilization                    47.8%: missed, against 46%      57.2%: missed, against its
+                                                               sizing of 55.2%
 Aspect, width over height      1.497, target 1.5               1.578, target 1.578
 =============================  ==============================  ==============================
 
-The outlines were sized with release 1.4's netlist, and release 1.6's
-netlist gives the figures above on them. The floorplan check holds each
-placed block to its utilization within 4.5% of it and to its aspect
-within 0.05, and the derivative to the slot from its limits.
+The outlines were sized with release 1.4's netlist, and this release's
+netlist gives the figures above on them (run r36). Both miss their
+starting utilization: the netlist has grown by the clock gates of the
+merge nodes, the leaves' six entries and the forecast ranking, and
+neither outline can grow, ``dlf_top``'s within the die-area goal and the
+derivative's within the slot. The floorplan check holds each placed
+block within 4.5% of release 1.6's first figures on the same outlines,
+47.5% and 56.9% (``dlf_top`` places at 49.6% against at most 49.64%, the
+derivative at 59.3% against 59.46%), and its aspect within 0.05, and
+the derivative to the slot from its limits.
 
 9.2 Macro rows, channels and row ends
 -------------------------------------

@@ -87,6 +87,15 @@ r33   trials, both blocks,   -0.023 to  0      +0.075  0 to 70   0    n/a      a
 r34   whole sign-off of      +0.503     0      +0.107  0         0    1006391  PASS both; all project
       both blocks, release   +0.481            +0.094                 1033178  checks pass
       1.6, nodes gated
+r35   trials, forecasting    +0.438 to  0      +0.088  0 to 26   0    n/a      forecast ranking chosen;
+      ports, rate sweeps,    +0.511            +0.141                          clock targets missed on
+      seed placements                                                          four seeds of six
+r36   whole sign-off of      +0.385     0      +0.103  0         0    1044055  FAIL dlf_top, DRC time-out;
+      both blocks, release   +0.846            +0.094                 1022842  PASS derivative; all
+      1.6, forecasting                                                         project checks pass
+      ports
+r37   DRC of r36's           n/a        n/a    n/a     n/a       n/a  n/a      not ended when the release
+      ``dlf_top`` again                                                        landed
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -135,3 +144,8 @@ The slacks of r31 are the flow's own, on its extraction at maximum RC,
 over the five builds of both blocks, and its overflow of 571 edges is
 trial t1's derivative, which stopped in routing. The areas of r32 and
 r34 are ``dlf_top``'s and the derivative's.
+
+The slacks of r35 are ``signoff``'s on the seed placements that routed
+(the derivative's seeds 2 and 4), and its overflow of 26 edges is
+``dlf_top``'s seed 2, which stopped in global routing. The areas of r36
+are ``dlf_top``'s and the derivative's.
