@@ -17,9 +17,12 @@ result::
    ERROR drc          2 of 3 items passed, 6990 s
            error run: klayout had not finished after 90 minutes (patience = 3 triples every time-out)
 
-The machine was running the seed placements' builds of run r35, the
-hand-off builds and a CI run beside it; in run r34 the same block's DRC
-ended within the time-out. The DRC alone was started again on the clone's files at 20:10 (run r37) and had not ended when this release landed. Every project script of both blocks passed, and so did
+KLayout ran on one core throughout (92 minutes of CPU when stopped),
+while the seed placements' builds of run r35, the hand-off builds and a
+CI run shared the machine; in run r34 the same block's DRC ended within
+the time-out. The DRC alone was started again on the clone's files at
+20:10 (run r37) and had not ended when this release landed. Every project
+script of both blocks passed, and so did
 the checks of the RTL (the mutant proof, the bench at 12.5 and 9.7 ns and
 its fault run). The run exited with status 2, from ``dlf_top``'s
 sign-off alone.

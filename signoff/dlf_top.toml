@@ -5,6 +5,10 @@
 include = ["signoff/dlf_top.limits.toml", "signoff/dlf_top.setup.toml"]
 design  = "design.json"
 
+# Each tool's time-out is multiplied by this. The sign-off's own choice of
+# 3 stopped dlf_top's DRC after 90 minutes in run r36, short of its end.
+patience = 5
+
 [files]
 synth = "build/flow/synth/dlf_top.v"
 def   = "build/flow/layout/11_final.def"

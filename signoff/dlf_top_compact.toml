@@ -8,6 +8,10 @@
 include = ["signoff/dlf_top_compact.limits.toml", "signoff/dlf_top.setup.toml"]
 design  = "design.json"
 
+# Each tool's time-out is multiplied by this. The sign-off's own choice of
+# 3 stopped dlf_top's DRC after 90 minutes in run r36, short of its end.
+patience = 5
+
 [files]
 synth = "build/flow/synth/dlf_top.v"
 def   = "build/compact/layout/11_final.def"
