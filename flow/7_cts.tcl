@@ -21,8 +21,10 @@ set_padding
 # =============================================================================
 
 # Groups of at most max points {iterm x y} within a span of reach, by
-# halving along the wider side
-proc split_by_place {points max {reach 0}} {
+# halving along the wider side. Where a gap is given, a group whose points
+# stand in two clumps at least that far apart along that side is cut at
+# the widest gap instead of halved.
+proc split_by_place {points max {reach 0} {gap 0}} {
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -30,10 +32,24 @@ proc split_by_place {points max {reach 0}} {
     if {[llength $points] <= $max && ($reach == 0 || $dx + $dy <= $reach)} {
         return [list $points]
     }
-    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $points]
+    set axis   [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
     set half   [expr {[llength $sorted] / 2}]
-    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $max $reach] \
-                   [split_by_place [lrange $sorted $half end] $max $reach]]
+    if {$gap > 0} {
+        set widest 0
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set width [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+            if {$width > $widest} {
+                set widest $width
+                set cut    $i
+            }
+        }
+        if {$widest >= $gap} {
+            set half $cut
+        }
+    }
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $max $reach $gap] \
+                   [split_by_place [lrange $sorted $half end] $max $reach $gap]]
 }
 
 proc centre_of {group} {
@@ -100,13 +116,13 @@ proc driver_load {group wire_cap {driver {}}} {
 
 # A group whose load from the given driver point would pass the limit is
 # halved by place until each part's load from there holds
-proc split_by_load {group limit wire_cap driver} {
+proc split_by_load {group limit wire_cap driver {gap 0}} {
     if {[llength $group] < 2 || [driver_load $group $wire_cap $driver] <= $limit} {
         return [list $group]
     }
     set result {}
-    foreach half [split_by_place $group [expr {([llength $group] + 1) / 2}]] {
-        lappend result {*}[split_by_load $half $limit $wire_cap $driver]
+    foreach half [split_by_place $group [expr {([llength $group] + 1) / 2}] 0 $gap] {
+        lappend result {*}[split_by_load $half $limit $wire_cap $driver $gap]
     }
     return $result
 }
@@ -287,16 +303,18 @@ foreach gate $gates {
     set sinks $clock_gated_sinks
     set load  $clock_gated_load
     set reach 0
+    set gap   [expr {round($clock_gated_gap * $dbu)}]
     foreach pattern $clock_wide_gated_gates {
         if {[string match $pattern [string map {\\ {}} [$gate getName]]]} {
             set sinks $clock_wide_gated_sinks
             set load  $clock_wide_gated_load
             set reach [expr {round($clock_wide_gated_reach * $dbu)}]
+            set gap   0
         }
     }
     set clusters {}
-    foreach group [split_by_side [split_by_place $points $sinks $reach]] {
-        lappend clusters {*}[split_by_load $group $load $clock_leaf_wire_cap [centre_of $group]]
+    foreach group [split_by_side [split_by_place $points $sinks $reach $gap]] {
+        lappend clusters {*}[split_by_load $group $load $clock_leaf_wire_cap [centre_of $group] $gap]
     }
     set index 0
     foreach cluster $clusters {

@@ -63,6 +63,21 @@ clear_congestion $block
 global_route -congestion_report_file $report_dir/8_groute_repaired_congestion.rpt
 relieve_congestion $block $report_dir/8_groute_repaired_congestion.rpt $congestion_rounds
 set overflow [congested_edges $block]
+
+# Edges that the relief rounds leave over are over the share of tracks
+# kept for detailed routing, not over the layers' tracks. Where the
+# settings give a second set of shares, global routing takes those and
+# routes again, with relief rounds of its own.
+if {$overflow > $route_overflow_limit && [llength $route_fallback_adjustments]} {
+    puts "$overflow congested gcell edges after relief; routing again with the shares $route_fallback_adjustments"
+    foreach {layer share} $route_fallback_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    clear_congestion $block
+    global_route -congestion_report_file $report_dir/8_groute_fallback_congestion.rpt
+    relieve_congestion $block $report_dir/8_groute_fallback_congestion.rpt $congestion_rounds
+    set overflow [congested_edges $block]
+}
 if {$overflow > $route_overflow_limit} {
     error "global routing leaves $overflow congested gcell edges"
 }

@@ -73,6 +73,15 @@ set route_overflow_limit   0
 # Rounds of padding around edges that stay over capacity after repair
 set congestion_rounds      5
 
+# Shares that global routing takes where the relief rounds end with edges
+# still over, before it routes again with relief rounds of its own. On the
+# seed placements every such edge was a track over the share kept for
+# detailed routing, with free tracks left, at the street's south edge
+# beside the mouth of the channel that brings the clock trunk up, and the
+# padding moved the excess from edge to edge (runs r35, r39). The
+# release's placements route without relief rounds and never come here.
+set route_fallback_adjustments {met1 0.15 met2 0.05 met3 0.0 met4 0.0}
+
 # Of the met4 tracks clear of the macros, every fourth, counted from the
 # die's first, is kept free for the SoC
 set reserved_layer         met4
@@ -232,6 +241,17 @@ set clock_gated_leaf_gates {*u_leaf.gen_buffer* *u_node.u_gate* *u_config_gate* 
 set clock_gated_cells      {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_gated_sinks      16
 set clock_gated_load       0.10
+
+# Registers of a gate that stand in two clumps at least this far apart
+# along the wider side of their box are cut at the widest gap, where they
+# would be halved at the middle register. Seed placements fold a leaf
+# entry's 64 registers into two bands of the street, and a halving that
+# takes some of one band with the other leaves a leaf over its load,
+# split again. The cut took 4% to 10% of the seeds' gate copies off (1,288
+# to 1,168 on dlf_top's seed 2), and the release's placements, with no
+# such gap, keep their trees byte for byte (run r39). The merge nodes'
+# gates keep their reach instead.
+set clock_gated_gap        400.0
 
 # A merge node's gate clocks its 272 entry registers, which stand bit by
 # bit beside the node's selects. Its gated leaves hold up to 32 registers

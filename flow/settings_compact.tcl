@@ -73,6 +73,10 @@ set route_adjustments      {met1 0.12 met2 0.05 met3 0.0 met4 0.0}
 # setup held +0.108 ns on global routes (trial p4 of run r33).
 set route_pad_sites        2
 
+# Where relief rounds leave edges over, global routing takes a further
+# twentieth of met1, as dlf_top does from its 20%
+set route_fallback_adjustments {met1 0.07 met2 0.05 met3 0.0 met4 0.0}
+
 # =============================================================================
 # Clock tree
 # =============================================================================
