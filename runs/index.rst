@@ -96,6 +96,13 @@ r36   whole sign-off of      +0.385     0      +0.103  0         0    1044055  F
       ports
 r37   DRC of r36's           n/a        n/a    n/a     n/a       n/a  n/a      not ended when the release
       ``dlf_top`` again                                                        landed
+r38   whole sign-off of      +0.385     0      +0.103  0         0    1044055  PASS both; all project
+      both blocks, release   +0.846            +0.094                 1022842  checks pass; DEFs are
+      1.6, patience 5                                                          r36's
+r39   trials, seed           +0.194 to  0      +0.088  0 to 9    0    n/a      gap cut and second global
+      placements, attempts   +0.617                                            routing chosen; clock
+      2 and 3                                                                  targets missed on four
+                                                                               seeds of six
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -149,3 +156,8 @@ The slacks of r35 are ``signoff``'s on the seed placements that routed
 (the derivative's seeds 2 and 4), and its overflow of 26 edges is
 ``dlf_top``'s seed 2, which stopped in global routing. The areas of r36
 are ``dlf_top``'s and the derivative's.
+
+The slacks of r39 are ``signoff``'s on the seed placements that routed
+with attempt 3 (``dlf_top``'s seeds 3 and 4, the derivative's 2 and 4),
+and its overflow of 9 edges is ``dlf_top``'s seed 2 after the second
+global routing, which stopped there.

@@ -8,6 +8,9 @@ dlf_top,bench_burst_8_runs_12_cycles,238
 dlf_top,bench_burst_8_runs_8_cycles,238
 dlf_top,bench_burst_8_runs_random_1_cycles,238
 dlf_top,bench_burst_8_runs_random_2_cycles,238
+dlf_top,bench_burst_lane_1_cycles,238
+dlf_top,bench_burst_lane_2_cycles,238
+dlf_top,bench_burst_lane_3_cycles,238
 dlf_top,bench_merge_rate_pct,100
 dlf_top,bench_one_lane_16_runs_cycles,238
 dlf_top,bench_one_lane_1_runs_cycles,238
@@ -37,6 +40,9 @@ dlf_top_compact,bench_burst_8_runs_12_cycles,238
 dlf_top_compact,bench_burst_8_runs_8_cycles,238
 dlf_top_compact,bench_burst_8_runs_random_1_cycles,238
 dlf_top_compact,bench_burst_8_runs_random_2_cycles,238
+dlf_top_compact,bench_burst_lane_1_cycles,238
+dlf_top_compact,bench_burst_lane_2_cycles,238
+dlf_top_compact,bench_burst_lane_3_cycles,238
 dlf_top_compact,bench_merge_rate_pct,100
 dlf_top_compact,bench_one_lane_16_runs_cycles,238
 dlf_top_compact,bench_one_lane_1_runs_cycles,238
