@@ -13,13 +13,12 @@ needs to place the block, connect it and time it.
 The block's current release is release 1.6 (section 17), which mends five
 faults of release 1.4's RTL, gates the merge nodes' clocks, has the bank
 read ports grant by forecast and lays the block out again in the same
-outline and pins. Its release run, run r36 at commit f60cbd9, signed the
-derivative off (SIGNOFF PASS). For ``dlf_top`` it gave SIGNOFF FAIL: the
-DRC did not end within its time-out, every other check passed, and its DRC
-alone, started again on the same files, had not ended when the release
-landed (run r37). Every project check passed. The tables said to be
-generated are written by flow/integration_tables.tcl from run r36's routed
-DEF and scan stitching report (``make integration-tables``), and every
+outline and pins. Its release run, run r40 at commit 3306a7b, signed
+both blocks off (SIGNOFF PASS), with every project check passing, on
+routed DEFs equal to run r36's (commit f60cbd9), whose DRC of ``dlf_top``
+had timed out; run r38 at commit 975968c gave the same. The tables said
+to be generated are written by flow/integration_tables.tcl from run r36's
+routed DEF and scan stitching report (``make integration-tables``), and every
 position is in microns from the block's origin. Figures marked with an
 earlier run are release 1.4's (run r27 at commit 497968e, signed off) and
 hold for release 1.6 where they depend neither on the clock network, the

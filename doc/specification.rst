@@ -391,6 +391,11 @@ clock, enable and scan enable, and drives only that gate's registers. A
 gated leaf comes later than a leaf pair by its gate, about 0.35 ns at
 the slow corner, which the balance below mostly absorbs. A gate's
 clusters are split at the street's edges as the leaf clusters are.
+Registers of a gate other than a merge node's that stand in two clumps
+at least 400 um apart along the wider side of their box are cut at the
+widest gap before they are halved, which changes no tree of the
+release's placements and takes 4% to 10% of the copies off placements
+that fold a leaf entry's registers into two bands (run r39).
 Release 1.6 has 863 copies of 177 gates in ``dlf_top`` (run r36).
 
 Loads are bounded by an estimate: the Liberty capacitance of the sinks
@@ -1115,22 +1120,27 @@ Setup slack at ss                  at least the droop's cost   ``signoff`` slack
 Leaf pairs                         each on its sinks' side     ``make check-leaves``
 =================================  ==========================  =============================
 
-On the release's placements (run r36) both blocks meet every target of
-the table. On the seed placements (run r35, after one attempt) these
-clock targets are missed:
+On the release's placements (run r36, built again byte for byte by runs
+r38 and r40) both blocks meet every target of the table. On the seed
+placements, after three attempts (run r39: the tap roots' limit of 36,
+gated leaves cut at a gap of 400 um, and a second global routing with a
+further twentieth of met1), these clock targets are missed:
 
-* ``dlf_top``, seeds 2 and 3, and the derivative's seed 3: global routing
-  stopped with 26, 6 and 5 congested edges, so no clock target was judged
-  on a routed layout; the tree stage put ``clk`` at 3.311, 3.310 and
-  3.210 ns on placed wires.
-* ``dlf_top``, seed 4: ``clk`` insertion 3.458 ns (rising edge) and
-  ``cfg_clk`` 3.379 ns (falling edge) at ss, against 3.325 ns.
-* The derivative's seed 2: clock-pin slew 145.6 ps at tt, against
+* ``dlf_top``, seed 2, and the derivative's seed 3: global routing
+  stopped with 9 and 1 congested edges, so no clock target was judged on
+  a routed layout; the tree stage put ``clk`` at 3.305 and 3.292 ns on
+  placed wires.
+* ``dlf_top``, seed 3: clock-pin slew 148.98 ps at tt, against 142.5 ps.
+* ``dlf_top``, seed 4: ``clk`` insertion 3.360 ns (rising edge) at ss,
+  against 3.325 ns.
+* The derivative's seed 2: clock-pin slew 144.81 ps at tt, against
   142.5 ps.
 
-The derivative's seed 4 meets every clock target, and its seed 2 every
-one but the slew. Every figure above is within its limit of 3.5 ns,
-0.6 ns or 150 ps where it was measured.
+The derivative's seed 4 meets every clock target; ``dlf_top``'s seed 3
+and the derivative's seed 2 meet every one but the slew, and
+``dlf_top``'s seed 4 every one but ``clk``'s rising insertion. Every
+figure above is within its limit of 3.5 ns, 0.6 ns or 150 ps where it
+was measured.
 
 7.1 Timing budgets
 ------------------
@@ -1490,8 +1500,13 @@ The lanes' buses to the north write channel cross the upper street beside
 the taps' column, where global routing found 15 to 17 horizontal tracks a
 gcell. On one of the first four placements (seed 2) relief rounds did not
 converge there and three edges stayed congested. The derivative's global
-routing therefore takes 85% of met1's tracks, against release 1.4's 80%.
-Every trial routed with it ended detailed routing without a marker.
+routing therefore takes 88% of met1's tracks (85% before run r33),
+against release 1.4's 80%. Every trial routed with it ended detailed
+routing without a marker. Where five relief rounds still leave congested
+edges, global routing of either block takes a further twentieth of
+met1's tracks and routes again with relief rounds of its own; the
+release's placements route without it, and two seed placements routed
+with it (run r39).
 
 9.4 Pins
 --------

@@ -580,9 +580,10 @@ and 3,807 ns at 12.5 ns).
 
 The sign-off command draws mutants from the RTL and runs every run of the
 bench on each. The figures below are from release 1.6's RTL with the
-forecasting read ports, on the head's bench (``signoff run ... --only
-design,bench,coverage,mutants``, run r36's sources with commit 9895b2e's
-bench tiles).
+forecasting read ports, on the head's bench, in the release run (run r38,
+commit 975968c, both blocks; ``signoff run ... --only
+design,bench,coverage,mutants`` on run r36's sources with commit
+9895b2e's bench tiles gave the same).
 
 ========================  =========  =====
 Draw                      Caught     Bar

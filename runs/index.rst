@@ -103,6 +103,9 @@ r39   trials, seed           +0.194 to  0      +0.088  0 to 9    0    n/a      g
       placements, attempts   +0.617                                            routing chosen; clock
       2 and 3                                                                  targets missed on four
                                                                                seeds of six
+r40   whole sign-off of      +0.385     0      +0.103  0         0    1044055  PASS both; all project
+      both blocks, release   +0.846            +0.094                 1022842  checks pass; DEFs are
+      1.6, seed fallbacks                                                      r36's
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
