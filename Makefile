@@ -1002,11 +1002,15 @@ mutant-proofs: $(FORMAL_SOURCES)
 # RTL whose default it sets; RATE_RTL takes another RTL folder, such as an
 # earlier release's. Each file holds 40 tiles, wide ones over the whole
 # range and narrow ones over 120 range bins, and a tile fails its run when
-# its four packets take more than 238 cycles.
+# its four packets take more than 238 cycles. The border files hold tiles
+# whose runs share range bins and pairs of tiles from one lane (the bench's
+# run merge_rate with 12 random draws of each), timed as that run times
+# them.
 RATE_DIR   := build/rate_sweep
 RATE_RTL   ?= rtl
 RATE_WIDE  := 1 2 3 4
 RATE_NARROW := 5 6
+RATE_BORDER := 7 8
 
 rate-sweep: model/rate_sweep.py model/make_cases.py model/dlf_model.py tb/dlf_tb.sv tb/run_bench.sh
 	@status=0; \
@@ -1024,9 +1028,13 @@ rate-sweep: model/rate_sweep.py model/make_cases.py model/dlf_model.py tb/dlf_tb
 	        python3 model/rate_sweep.py --fan-in $$fan_in --narrow --out $$dir/tests/cases narrow_$$seed $$((fan_in * 100 + seed)) || exit 1; \
 	        names="$$names narrow_$$seed"; \
 	    done; \
+	    for seed in $(RATE_BORDER); do \
+	        python3 model/rate_sweep.py --fan-in $$fan_in --border --tiles 12 --out $$dir/tests/cases border_$$seed $$((fan_in * 100 + seed)) || exit 1; \
+	        names="$$names border_$$seed"; \
+	    done; \
 	    echo "FAN_IN $$fan_in"; \
 	    bash $$dir/tb/run_bench.sh verilator $$names > $$dir/bench.log 2>&1 || status=1; \
-	    awk '/^(wide|narrow)_/ { worst = 0; for (i = 4; i < NF; i += 2) if ($$(i + 1) > worst) worst = $$(i + 1); \
+	    awk '/^(wide|narrow|border)_/ { worst = 0; for (i = 4; i < NF; i += 2) if ($$(i + 1) > worst) worst = $$(i + 1); \
 	         printf "  %-10s %-5s %3d tiles, worst %d cycles\n", $$1, $$2, (NF - 3) / 2, worst } \
 	         /passed, .* failed/ { print "  " $$0 }' $$dir/bench.log; \
 	done; \

@@ -197,8 +197,8 @@ class Case:
     def measure(self, tile):
         self.record(0, f"M {tile}")
 
-    def span(self, figure, tile):
-        self.spans.append((figure, tile))
+    def span(self, figure, tile, tiles=1):
+        self.spans.append((figure, tile, tiles))
 
     # ---- output -------------------------------------------------------------
 
@@ -245,10 +245,11 @@ class Case:
         # beat 30 of the last, the beats that carry slots 1 and 59.
         framer = self.segments[0].framer
         records = []
-        for figure, tile in self.spans:
-            numbers = [number for number, packet in enumerate(framer.packets) if packet.first_tile == tile]
-            if len(numbers) != 4 or any(len(framer.packets[number].slots) != 60 for number in numbers):
-                raise m.AmbiguousCase(f"{self.name}: tile {tile} does not fill four packets")
+        for figure, tile, tiles in self.spans:
+            numbers = [number for number, packet in enumerate(framer.packets)
+                       if tile <= packet.first_tile < tile + tiles]
+            if len(numbers) < 4 or any(len(framer.packets[number].slots) != 60 for number in numbers):
+                raise m.AmbiguousCase(f"{self.name}: tiles {tile} to {tile + tiles - 1} do not fill full packets")
             first = framer.packets[numbers[0]]
             last = framer.packets[numbers[-1]]
             detections = last.merge_indices[59] - first.merge_indices[1]
@@ -594,6 +595,82 @@ def burst_rate(case, cycle, generator, first_tile):
             cycle = last + 400
             tile += 1
     return cycle
+
+
+def shared_bins_rate(case, cycle, generator, first_tile, draws=4):
+
+    # Every run of the tile takes its keys from the same four range bins, so
+    # the runs tie on the range bin and differ in the Doppler bin. Key i has
+    # range bin 100 + 1000 (i div 60) and Doppler bin i mod 60, and block b
+    # of B keys goes to run 15 - (b mod 16), so the run sent first holds the
+    # latest blocks. Fixed blocks of 4 and 6 keys first, then random blocks
+    # of 1 to 4 keys dealt to the runs in turn.
+    tile = first_tile
+    keys = [(100 + 1000 * (index // 60), index % 60) for index in range(240)]
+    order = list(range(15, -1, -1))
+    for size in (4, 6):
+        entries = [det(bin_, doppler, tile) for bin_, doppler in keys]
+        blocks = [entries[start:start + size] for start in range(0, 240, size)]
+        lane = burst_runs(blocks, 16, order)
+        last = case.tile(cycle, tile, [lane, [], [], []])
+        case.span(f"shared_bins_{size}_cycles", tile)
+        cycle = last + 400
+        tile += 1
+    for draw in range(draws):
+        while True:
+            entries = [det(bin_, doppler, tile, snr=generator.randint(20, 900)) for bin_, doppler in keys]
+            blocks = []
+            start = 0
+            while start < 240:
+                size = generator.randint(1, 4)
+                blocks.append(entries[start:start + size])
+                start += size
+            lane = burst_runs(blocks, 16, order)
+            if lane is not None:
+                break
+        last = case.tile(cycle, tile, [lane, [], [], []])
+        case.span(f"shared_bins_random_{draw + 1}_cycles", tile)
+        cycle = last + 400
+        tile += 1
+    return cycle, tile
+
+
+def tile_pair_rate(case, cycle, generator, first_tile, fan_in=16, draws=3):
+
+    # Two tiles from lane 0 back to back, the second complete while the
+    # first merges, with both in bank 0: tile A of 240 detections at range
+    # bins 17 i in run i mod RA, then tile A + 1 of 120 at range bins 34 j in
+    # run j mod RB. The other lanes send both tiles empty. The six packets
+    # are timed together, across the border between the tiles.
+    tile = first_tile
+    pairs = [(fan_in, fan_in), (1, fan_in), (fan_in, 1), (fan_in // 2, fan_in), (fan_in, fan_in // 4)]
+    counts = [count for count in (1, 2, 4, 8, 12, 16, 24, 32) if count <= fan_in]
+    pairs += [(generator.choice(counts), generator.choice(counts)) for _ in range(draws)]
+    for number, (first_runs, second_runs) in enumerate(pairs):
+        first = [[det(17 * index, 1, tile)] for index in range(240)]
+        second = [[det(34 * index, 1, tile + 1)] for index in range(120)]
+        case.tile(cycle, tile, [burst_runs(first, first_runs), [], [], []])
+        last = case.tile(cycle + 1, tile + 1, [burst_runs(second, second_runs), [], [], []])
+        name = f"{first_runs}_{second_runs}" + (f"_draw_{number - 4}" if number >= 5 else "")
+        case.span(f"tile_pair_{name}_cycles", tile, 2)
+        cycle = last + 600
+        tile += 2
+    return cycle, tile
+
+
+def merge_rate():
+    # The merge rate where runs share range bins and across the border of
+    # two tiles from one lane, with no overlap band, short timeouts and the
+    # DMA always ready
+    case = Case("merge_rate", seed=17)
+    case.write(40, m.OVERLAP, 0)
+    case.write(44, m.HOLD_TIMEOUT, 64)
+    case.write(48, m.PKT_TIMEOUT, 64)
+    case.lane_cycle = [300] * 4
+    at, tile = shared_bins_rate(case, 400, random.Random(29), 1)
+    at, tile = tile_pair_rate(case, at, random.Random(31), tile)
+    case.checkpoint(at + 200)
+    return case
 
 
 def repeats():
@@ -1682,7 +1759,7 @@ def main():
 
 
 RUNS = [workload, latency, repeats, limits, stream, registers, resets_core, resets_clocks, random_1, random_2,
-        register_reset, merge_order]
+        register_reset, merge_order, merge_rate]
 
 if __name__ == "__main__":
     main()

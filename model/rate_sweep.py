@@ -91,16 +91,38 @@ def sweep(name, seed, fan_in, tiles, narrow, out):
     print(f"{path}: {packets} packets, {case.end} cycles")
 
 
+def border(name, seed, fan_in, draws, out):
+    # Tiles whose runs share range bins, with the later runs sent first, and
+    # pairs of tiles from lane 0 whose second tile is complete while the
+    # first merges, as in the bench's run merge_rate, with more random draws
+    m.FAN_IN = fan_in
+    case = cases.Case(name, seed=seed)
+    case.write(40, m.OVERLAP, 0)
+    case.write(44, m.HOLD_TIMEOUT, 64)
+    case.write(48, m.PKT_TIMEOUT, 64)
+    case.lane_cycle = [300] * 4
+    generator = random.Random(seed)
+    cycle, tile = cases.shared_bins_rate(case, 400, generator, 1, draws)
+    cycle, tile = cases.tile_pair_rate(case, cycle, generator, tile, fan_in, draws)
+    case.checkpoint(cycle + 200)
+    path, packets = case.write_file(out)
+    print(f"{path}: {packets} packets, {case.end} cycles")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--fan-in", type=int, default=16)
     parser.add_argument("--tiles", type=int, default=40)
     parser.add_argument("--narrow", action="store_true")
+    parser.add_argument("--border", action="store_true")
     parser.add_argument("--out", required=True)
     parser.add_argument("name")
     parser.add_argument("seed", type=int)
     arguments = parser.parse_args()
-    sweep(arguments.name, arguments.seed, arguments.fan_in, arguments.tiles, arguments.narrow, arguments.out)
+    if arguments.border:
+        border(arguments.name, arguments.seed, arguments.fan_in, arguments.tiles, arguments.out)
+    else:
+        sweep(arguments.name, arguments.seed, arguments.fan_in, arguments.tiles, arguments.narrow, arguments.out)
 
 
 if __name__ == "__main__":

@@ -15,12 +15,7 @@ module dlf_bank_read #(
   input  logic [FAN_IN-1:0][8:0]        address,
   output logic [FAN_IN-1:0]             busy,
   output logic [FAN_IN-1:0]             owner,
-  output logic                          forwarded,
   output logic [63:0]                   capture,
-
-  // write of the bank's lane
-  input  logic                          write_request,
-  input  logic [63:0]                   write_data,
 
   // read port of both macros
   output logic                          read_enable,
@@ -38,8 +33,8 @@ module dlf_bank_read #(
   // ---------------------------------------------------------------------------
 
   // The port reads for the leaf whose fetches rank first (dlf_forecast): the
-  // one whose last fetched detection has the lowest range bin, which the
-  // tree drains first. It is chosen among the leaves that request the bank
+  // one whose last fetched detection has the lowest key, which the tree
+  // drains first. It is chosen among the leaves that request the bank
   // in the next cycle and registered, which keeps the choice off the path
   // from the grant to the macro address.
   always_comb begin
@@ -88,21 +83,11 @@ module dlf_bank_read #(
   end
 
   // Read data leaves the macros after the falling edge, so the capture
-  // register has half a cycle. In a cycle without read data it takes the
-  // detection that the lane writes, for a leaf that waits for exactly it.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forwarded <= 1'b0;
-    end else begin
-      forwarded <= write_request & ~|sampled;
-    end
-  end
-
+  // register has half a cycle. Detections forwarded from the lane go to the
+  // leaves from the bank's write register instead (dlf_bank_write).
   always_ff @(posedge clk) begin
     if (|sampled) begin
       capture <= read_word;
-    end else if (write_request) begin
-      capture <= write_data;
     end
   end
 

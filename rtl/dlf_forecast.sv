@@ -4,7 +4,7 @@
 
 module dlf_forecast #(
   parameter int FAN_IN = 16,
-  parameter int KEY    = 13
+  parameter int KEY    = 21
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

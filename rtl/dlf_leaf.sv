@@ -24,18 +24,19 @@ module dlf_leaf #(
   input  logic [1:0][3:0]                  lane_done,
   input  logic [3:0][1:0][7:0]             lane_last,
 
-  // detections forwarded from the write path through the capture registers
+  // detections forwarded from the write path through the write registers
   input  logic [3:0]                       forward_valid,
   input  logic [3:0]                       forward_slot,
   input  logic [3:0][$clog2(FAN_IN)-1:0]   forward_run,
   input  logic [3:0][7:0]                  forward_address,
+  input  logic [3:0][63:0]                 forward_data,
 
   // slot of the tile in the merge
   input  logic                             merge_slot,
 
   // bank read ports
   output logic [3:0]                       read_request_next,
-  output logic [12:0]                      forecast,
+  output logic [20:0]                      forecast,
   input  logic [3:0]                       read_grant,
   output logic [8:0]                       read_address,
   input  logic [3:0]                       read_busy,
@@ -105,7 +106,8 @@ module dlf_leaf #(
   logic                    forward_hit;
   logic                    forward_take;
   logic [COUNT_BITS-1:0]   credit_base;
-  logic [11:0]             fetch_key;
+  logic [19:0]             fetch_key;
+  logic [1:0]              return_slot;
   logic                    request_next;
   logic [1:0]              request_bank;
 
@@ -158,9 +160,13 @@ module dlf_leaf #(
   assign finish_on_grant = fetch_closed & ~fetch_more;
   assign move            = granted ? finish_on_grant : fetch_finished;
 
-  // A detection written to the run is taken from the write path when it is
-  // the next one to fetch and no read is under way, which brings the heads
-  // and tails written near the tile close in without the read round trip.
+  // A detection written to the run is taken from the write port's register
+  // when it is the next one to fetch and no read is under way, which brings
+  // the heads and tails written near the tile close in without the read
+  // round trip. The write port's register is apart from the read port's
+  // capture register, so a leaf takes a written detection while the port
+  // reads for others. A leaf that has moved on to the next tile's run thus
+  // fills from the lane while the bank supplies the tile at the root.
   assign in_flight    = |{read_busy, read_return};
   assign forward_hit  = forward_valid[fetch_bank] & (forward_slot[fetch_bank] == fetch_slot)
                       & (forward_run[fetch_bank] == RUN) & (fetch_address == {1'b0, forward_address[fetch_bank]});
@@ -188,17 +194,25 @@ module dlf_leaf #(
   assign read_request_next = {4{request_next}} & (4'b0001 << request_bank);
   assign occupancy_next    = occupancy + COUNT_BITS'(granted) + COUNT_BITS'(forward_take) - COUNT_BITS'(pop);
 
-  // The bank arbiters rank the leaves by the range bin of the detection
-  // fetched last, lowest first, since the tree drains that leaf first. A run
-  // not yet fetched ranks at zero. A fetch for the tile after the one in the
-  // merge ranks behind all others.
+  // The bank arbiters rank the leaves by the key {range bin, Doppler bin} of
+  // the detection fetched last, lowest first, since the tree drains that
+  // leaf first. A run not yet fetched ranks at zero. A fetch for the tile
+  // after the one in the merge ranks behind all others. Read data of the run
+  // that the leaf has left, which returns up to two cycles after the move,
+  // does not set the key, so the new run keeps its rank of zero until its
+  // own first detection arrives. return_slot holds the fetch slot of the
+  // reads granted one and two cycles before.
+  always_ff @(posedge clk) begin
+    return_slot <= {return_slot[0], fetch_slot};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_key <= '0;
     end else if (move) begin
       fetch_key <= '0;
-    end else if (push) begin
-      fetch_key <= push_word[63:52];
+    end else if (forward_take || (|read_return && return_slot[1] == fetch_slot)) begin
+      fetch_key <= push_word[63:44];
     end
   end
 
@@ -242,16 +256,19 @@ module dlf_leaf #(
   // Prefetch buffer
   // ---------------------------------------------------------------------------
 
-  // Read data and forwarded detections both arrive in a capture register.
+  // Read data arrives in a bank's capture register, a forwarded detection in
+  // the bank's write register. A leaf forwards only with no read under way,
+  // so it takes one of them in a cycle.
   always_comb begin
     push_word = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      capture_select[bank] = read_return[bank] | (forward_take & (fetch_bank == 2'(bank)));
-      push_word            = push_word | (read_data[bank] & {64{capture_select[bank]}});
+      capture_select[bank] = forward_take & (fetch_bank == 2'(bank));
+      push_word            = push_word | (read_data[bank] & {64{read_return[bank]}})
+                           | (forward_data[bank] & {64{capture_select[bank]}});
     end
   end
 
-  assign push = |capture_select;
+  assign push = |read_return | forward_take;
 
   // An entry that arrives at an empty buffer while the node takes one goes
   // straight to the node.

@@ -151,13 +151,14 @@ module dlf_top #(
   logic [3:0]             macro_read_enable;
   logic [3:0][8:0]        macro_read_address;
   logic [3:0][63:0]       macro_read_word;
+  logic [3:0][63:0]       macro_write_word;
 
   logic [FAN_IN-1:0][3:0]            leaf_request;
   logic [FAN_IN-1:0][3:0]            leaf_grant;
   logic [FAN_IN-1:0][3:0]            leaf_busy;
   logic [FAN_IN-1:0][3:0]            leaf_return;
   logic [FAN_IN-1:0][8:0]            leaf_address;
-  logic [FAN_IN-1:0][12:0]           leaf_forecast;
+  logic [FAN_IN-1:0][20:0]           leaf_forecast;
   logic [FAN_IN-1:0][FAN_IN-1:0]     leaf_ahead;
   logic                              merge_slot;
   logic [3:0][FAN_IN-1:0]            bank_request;
@@ -165,7 +166,6 @@ module dlf_top #(
   logic [3:0][FAN_IN-1:0]            bank_busy;
   logic [3:0][FAN_IN-1:0]            bank_owner;
   logic [3:0][63:0]                  bank_capture;
-  logic [3:0]                        bank_forwarded;
 
   // Ranking of the leaves' fetches, shared by the four bank read ports
   dlf_forecast #(
@@ -217,6 +217,9 @@ module dlf_top #(
       .write_high       (macro_write_high[bank])
     );
 
+    // The write register also forwards the detection to the leaves
+    assign macro_write_word[bank] = {macro_write_high[bank], macro_write_low[bank]};
+
     dlf_sram_512x32 u_sram_low (
       .clk           (clk),
       .write_enable  (macro_write_enable[bank]),
@@ -248,10 +251,7 @@ module dlf_top #(
       .address       (leaf_address),
       .busy          (bank_busy[bank]),
       .owner         (bank_owner[bank]),
-      .forwarded     (bank_forwarded[bank]),
       .capture       (bank_capture[bank]),
-      .write_request (write_request[bank]),
-      .write_data    (write_data[bank]),
       .read_enable   (macro_read_enable[bank]),
       .read_address  (macro_read_address[bank]),
       .read_word     (macro_read_word[bank])
@@ -427,7 +427,8 @@ module dlf_top #(
         .slot_opened       (slot_opened),
         .lane_done         (lane_done),
         .lane_last         (lane_last),
-        .forward_valid     (bank_forwarded),
+        .forward_valid     (macro_write_enable),
+        .forward_data      (macro_write_word),
         .forward_slot      (forward_slot),
         .forward_run       (forward_run),
         .forward_address   (forward_address),
