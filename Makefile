@@ -1003,9 +1003,9 @@ mutant-proofs: $(FORMAL_SOURCES)
 # earlier release's. Each file holds 40 tiles, wide ones over the whole
 # range and narrow ones over 120 range bins, and a tile fails its run when
 # its four packets take more than 238 cycles. The border files hold tiles
-# whose runs share range bins and pairs of tiles from one lane (the bench's
-# run merge_rate with 12 random draws of each), timed as that run times
-# them.
+# whose runs share range bins and pairs of tiles from one lane (the last
+# tiles of the bench's run merge_order, with 12 random draws of each), timed
+# as that run times them.
 RATE_DIR   := build/rate_sweep
 RATE_RTL   ?= rtl
 RATE_WIDE  := 1 2 3 4

@@ -123,9 +123,13 @@ root takes one detection a cycle. It fetches a run's
 entries as soon as they are written, including those of a tile that is
 still open, so the heads of all runs wait in the leaves when the tile
 closes. A detection that a leaf waits for is taken from the write path
-in the cycle in which it is written, through the bank's capture register
-in a cycle without read data, so the head of a run that starts on a
-tile's last beat reaches its leaf at once. The macros take the read
+in the cycle in which it is written: through the bank's capture register
+in a cycle without read data, and otherwise through the block's relay
+register, which takes the write of one lane, the lowest, among those
+whose capture registers take read data in that cycle. The head of a run
+that starts on a tile's last beat so reaches its leaf at once, and a leaf
+that has gone on to the next tile's run fills from the lane while its
+bank supplies the tile at the root in every cycle. The macros take the read
 address in the grant cycle, so the read round trip is four cycles. A
 leaf serves its slots in tile order. A leaf
 whose run of the current tile is exhausted goes on with its run of the
@@ -133,12 +137,14 @@ next complete tile at once, and a leaf without a run in a complete tile
 presents an empty run to its node.
 
 Each bank read port grants one read per cycle, to the requesting leaf
-whose fetches rank first. A leaf ranks by the range bin of the detection
-that it fetched last, lowest first, since the tree drains the leaf whose
-fetched entries end lowest before any other; a leaf whose run has no
-entry fetched yet ranks at zero, a leaf that fetches for the tile after
-the one at the root ranks behind every leaf that fetches for that tile,
-and equal ranks go to the lower leaf. The port so reads the runs close
+whose fetches rank first. A leaf ranks by the merge key {range bin,
+Doppler bin} of the detection that it fetched last, lowest first, since
+the tree drains the leaf whose fetched entries end lowest before any
+other; a leaf whose run has no entry fetched yet ranks at zero, a leaf
+that fetches for the tile after the one at the root ranks behind every
+leaf that fetches for that tile, and equal ranks go to the lower leaf.
+Read data of the run that a leaf has left, which returns after it has
+gone on, does not set its rank. The port so reads the runs close
 to their merged order. When every run of a tile is in one bank, the port
 supplies exactly the root's one detection a cycle, so a read spent on a
 leaf that the tree does not need soon would be a cycle lost at the root.

@@ -368,7 +368,7 @@ register_reset  12,500   sequences 12 and 13 at 40, 504 and 960 thousandths of t
                          the counters nonzero, which must keep them; a ``PKT_TIMEOUT``
                          write while a packet waits, which must read its old value; an
                          ``IRQ_STATUS`` write; a read of ``DETECTIONS_IN``
-merge_order     36,230   runs at the fan-in: 14 runs in one lane, an empty tile in
+merge_order     47,736   runs at the fan-in: 14 runs in one lane, an empty tile in
                          another and a 15th run, then a lane's first detection and a
                          run in a lane already in the tile accepted at one edge, and
                          the mirror a cycle apart, with controls, in both slots;
@@ -385,7 +385,9 @@ merge_order     36,230   runs at the fan-in: 14 runs in one lane, an empty tile 
                          and the DMA always ready; ``one_lane_R_runs_cycles``. Twelve
                          burst tiles whose runs take blocks of consecutive detections
                          (section 4.4), at ``OVERLAP`` 0 and timeouts of 64:
-                         ``burst_...`` figures
+                         ``burst_...`` figures. Six tiles whose runs share range bins,
+                         ``shared_bins_...``, and eight pairs of tiles from lane 0
+                         timed across their border, ``tile_pair_...`` (section 4.4)
 ==============  =======  =================================================================
 
 Every run begins with all three resets together and reads the counters
@@ -470,14 +472,39 @@ On release 1.6's bank read ports, which granted the neediest leaves
 first, the burst tiles of lane 0 took 240 to 247 cycles and the run
 failed.
 
+The run then times two more kinds of tile from lane 0, at the same
+settings. In six tiles of 240 detections every run takes its keys from
+the same four range bins: key *i* has range bin 100 + 1000 (*i* div 60)
+and Doppler bin *i* mod 60, and block *b* of *B* keys goes to run
+15 - (*b* mod 16), so the run sent first holds the latest blocks. *B* is
+4 and 6 in ``shared_bins_4_cycles`` and ``shared_bins_6_cycles``, and
+1 to 4 at random in four draws. A tile fails above 238 cycles. Eight
+pairs of tiles follow, tile A of 240 detections at range bins 17 *i* in
+run *i* mod RA, then at once tile A + 1 of 120 at range bins 34 *j* in
+run *j* mod RB, so that A + 1 is complete while A merges and both lie in
+bank 0. Their six packets are timed together, from beat 1 of the first
+to beat 30 of the sixth, 358 detections apart, and a pair fails above
+358 cycles: RA and RB are 16 and 16, 1 and 16, 16 and 1, 8 and 16, 16
+and 4, and three draws from 1, 2, 4, 8, 12 and 16 (``tile_pair_...``).
+On the RTL of commit c21fa04 nine of these fourteen failed, with 246
+and 263 cycles for *B* of 4 and 6, 377 for RA = RB = 16 and 428 for
+RA = 1, RB = 16 (run r41).
+
 ``make rate-sweep``, outside ``make ci``, builds the bench on copies of
-the RTL at ``FAN_IN`` 16 and 32 and runs six case files at each, written
-by model/rate_sweep.py: 40 random tiles a file, of 4 to 16 runs (to 32
-runs at ``FAN_IN`` 32) in blocks of up to 4, 8, 12 or 16 detections,
-from one lane or two, over the whole range (wide) or over 120 range bins
-(narrow). A tile fails its run above 238 cycles. ``RATE_RTL`` runs it on
-another RTL folder. On release 1.6's RTL every file failed, with tiles of
-up to 250 cycles at ``FAN_IN`` 16 and 253 at 32 (run r35).
+the RTL at ``FAN_IN`` 16 and 32 and runs eight case files at each,
+written by model/rate_sweep.py. Six hold 40 random tiles a file, of 4 to
+16 runs (to 32 runs at ``FAN_IN`` 32) in blocks of up to 4, 8, 12 or 16
+detections, from one lane or two, over the whole range (wide) or over
+120 range bins (narrow), and a tile fails its run above 238 cycles. Two
+(border) hold the tiles of shared range bins and the tile pairs above,
+with the pairs at the fan-in (32 and 32, 1 and 32 and so on at
+``FAN_IN`` 32) and twelve random draws of each kind. ``RATE_RTL`` runs it
+on another RTL folder. On release 1.6's RTL before the forecasting ports
+every wide and narrow file failed, with tiles of up to 250 cycles at
+``FAN_IN`` 16 and 253 at 32 (run r35). On the RTL of commit c21fa04 both
+border files failed at each fan-in, with pairs of up to 449 cycles at
+``FAN_IN`` 16 and 472 at 32, and the wide and narrow files passed (run
+r41).
 
 5 Running
 =========

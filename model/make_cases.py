@@ -658,21 +658,6 @@ def tile_pair_rate(case, cycle, generator, first_tile, fan_in=16, draws=3):
     return cycle, tile
 
 
-def merge_rate():
-    # The merge rate where runs share range bins and across the border of
-    # two tiles from one lane, with no overlap band, short timeouts and the
-    # DMA always ready
-    case = Case("merge_rate", seed=17)
-    case.write(40, m.OVERLAP, 0)
-    case.write(44, m.HOLD_TIMEOUT, 64)
-    case.write(48, m.PKT_TIMEOUT, 64)
-    case.lane_cycle = [300] * 4
-    at, tile = shared_bins_rate(case, 400, random.Random(29), 1)
-    at, tile = tile_pair_rate(case, at, random.Random(31), tile)
-    case.checkpoint(at + 200)
-    return case
-
-
 def repeats():
     case = Case("repeats", seed=13)
     generator = case.random
@@ -1121,6 +1106,12 @@ def merge_order():
     case.write(at + 4, m.HOLD_TIMEOUT, 64)
     case.write(at + 8, m.PKT_TIMEOUT, 64)
     at = burst_rate(case, at + 300, random.Random(23), 5)
+
+    # Then tiles whose runs share range bins, and pairs of tiles from one lane
+    # timed across their border, at the same settings. The bench is at the
+    # sign-off's limit of twelve runs, so they are part of this run.
+    at, tile = shared_bins_rate(case, at, random.Random(29), 17)
+    at, tile = tile_pair_rate(case, at, random.Random(31), tile)
     case.checkpoint(at + 200)
     return case
 
@@ -1759,7 +1750,7 @@ def main():
 
 
 RUNS = [workload, latency, repeats, limits, stream, registers, resets_core, resets_clocks, random_1, random_2,
-        register_reset, merge_order, merge_rate]
+        register_reset, merge_order]
 
 if __name__ == "__main__":
     main()

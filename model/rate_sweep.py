@@ -94,7 +94,7 @@ def sweep(name, seed, fan_in, tiles, narrow, out):
 def border(name, seed, fan_in, draws, out):
     # Tiles whose runs share range bins, with the later runs sent first, and
     # pairs of tiles from lane 0 whose second tile is complete while the
-    # first merges, as in the bench's run merge_rate, with more random draws
+    # first merges, as in the bench's run merge_order, with more random draws
     m.FAN_IN = fan_in
     case = cases.Case(name, seed=seed)
     case.write(40, m.OVERLAP, 0)

@@ -15,7 +15,12 @@ module dlf_bank_read #(
   input  logic [FAN_IN-1:0][8:0]        address,
   output logic [FAN_IN-1:0]             busy,
   output logic [FAN_IN-1:0]             owner,
+  output logic                          forwarded,
   output logic [63:0]                   capture,
+
+  // write of the bank's lane
+  input  logic                          write_request,
+  input  logic [63:0]                   write_data,
 
   // read port of both macros
   output logic                          read_enable,
@@ -83,11 +88,21 @@ module dlf_bank_read #(
   end
 
   // Read data leaves the macros after the falling edge, so the capture
-  // register has half a cycle. Detections forwarded from the lane go to the
-  // leaves from the bank's write register instead (dlf_bank_write).
+  // register has half a cycle. In a cycle without read data it takes the
+  // detection that the lane writes, for a leaf that waits for exactly it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forwarded <= 1'b0;
+    end else begin
+      forwarded <= write_request & ~|sampled;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (|sampled) begin
       capture <= read_word;
+    end else if (write_request) begin
+      capture <= write_data;
     end
   end
 

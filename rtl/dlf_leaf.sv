@@ -24,12 +24,15 @@ module dlf_leaf #(
   input  logic [1:0][3:0]                  lane_done,
   input  logic [3:0][1:0][7:0]             lane_last,
 
-  // detections forwarded from the write path through the write registers
+  // detections forwarded from the write path, through the capture registers
+  // or the relay register, with the slot, run and address of each lane's
+  // write
   input  logic [3:0]                       forward_valid,
   input  logic [3:0]                       forward_slot,
   input  logic [3:0][$clog2(FAN_IN)-1:0]   forward_run,
   input  logic [3:0][7:0]                  forward_address,
-  input  logic [3:0][63:0]                 forward_data,
+  input  logic [3:0]                       relay_valid,
+  input  logic [63:0]                      relay_data,
 
   // slot of the tile in the merge
   input  logic                             merge_slot,
@@ -105,6 +108,7 @@ module dlf_leaf #(
   logic                    in_flight;
   logic                    forward_hit;
   logic                    forward_take;
+  logic                    forward_relay;
   logic [COUNT_BITS-1:0]   credit_base;
   logic [19:0]             fetch_key;
   logic [1:0]              return_slot;
@@ -160,16 +164,18 @@ module dlf_leaf #(
   assign finish_on_grant = fetch_closed & ~fetch_more;
   assign move            = granted ? finish_on_grant : fetch_finished;
 
-  // A detection written to the run is taken from the write port's register
-  // when it is the next one to fetch and no read is under way, which brings
-  // the heads and tails written near the tile close in without the read
-  // round trip. The write port's register is apart from the read port's
-  // capture register, so a leaf takes a written detection while the port
-  // reads for others. A leaf that has moved on to the next tile's run thus
-  // fills from the lane while the bank supplies the tile at the root.
-  assign in_flight    = |{read_busy, read_return};
-  assign forward_hit  = forward_valid[fetch_bank] & (forward_slot[fetch_bank] == fetch_slot)
-                      & (forward_run[fetch_bank] == RUN) & (fetch_address == {1'b0, forward_address[fetch_bank]});
+  // A detection written to the run is taken from the write path when it is
+  // the next one to fetch and no read is under way, which brings the heads
+  // and tails written near the tile close in without the read round trip.
+  // It comes through the bank's capture register in a cycle without read
+  // data, else through the relay register, which takes one lane's write in
+  // a cycle whose capture register takes read data. A leaf that has gone on
+  // to the next tile's run so fills from the lane while its bank supplies
+  // the tile at the root. forward_valid marks a lane's write on either path.
+  assign in_flight     = |{read_busy, read_return};
+  assign forward_hit   = forward_valid[fetch_bank] & (forward_slot[fetch_bank] == fetch_slot)
+                       & (forward_run[fetch_bank] == RUN) & (fetch_address == {1'b0, forward_address[fetch_bank]});
+  assign forward_relay = relay_valid[fetch_bank];
   assign forward_take = forward_hit & fetch_live & ~in_flight & ~|read_request & (occupancy < COUNT_BITS'(DEPTH));
 
   // Requests are registered, so the next request is prepared for both
@@ -201,7 +207,7 @@ module dlf_leaf #(
   // that the leaf has left, which returns up to two cycles after the move,
   // does not set the key, so the new run keeps its rank of zero until its
   // own first detection arrives. return_slot holds the fetch slot of the
-  // reads granted one and two cycles before.
+  // cycles one and two before, when the returning reads were granted.
   always_ff @(posedge clk) begin
     return_slot <= {return_slot[0], fetch_slot};
   end
@@ -256,19 +262,17 @@ module dlf_leaf #(
   // Prefetch buffer
   // ---------------------------------------------------------------------------
 
-  // Read data arrives in a bank's capture register, a forwarded detection in
-  // the bank's write register. A leaf forwards only with no read under way,
-  // so it takes one of them in a cycle.
+  // Read data and forwarded detections arrive in a capture register, or a
+  // forwarded detection in the relay register.
   always_comb begin
-    push_word = '0;
+    push_word = relay_data & {64{forward_take & forward_relay}};
     for (int bank = 0; bank < 4; bank++) begin
-      capture_select[bank] = forward_take & (fetch_bank == 2'(bank));
-      push_word            = push_word | (read_data[bank] & {64{read_return[bank]}})
-                           | (forward_data[bank] & {64{capture_select[bank]}});
+      capture_select[bank] = read_return[bank] | (forward_take & ~forward_relay & (fetch_bank == 2'(bank)));
+      push_word            = push_word | (read_data[bank] & {64{capture_select[bank]}});
     end
   end
 
-  assign push = |read_return | forward_take;
+  assign push = |capture_select | (forward_take & forward_relay);
 
   // An entry that arrives at an empty buffer while the node takes one goes
   // straight to the node.

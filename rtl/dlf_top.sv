@@ -151,7 +151,6 @@ module dlf_top #(
   logic [3:0]             macro_read_enable;
   logic [3:0][8:0]        macro_read_address;
   logic [3:0][63:0]       macro_read_word;
-  logic [3:0][63:0]       macro_write_word;
 
   logic [FAN_IN-1:0][3:0]            leaf_request;
   logic [FAN_IN-1:0][3:0]            leaf_grant;
@@ -166,6 +165,11 @@ module dlf_top #(
   logic [3:0][FAN_IN-1:0]            bank_busy;
   logic [3:0][FAN_IN-1:0]            bank_owner;
   logic [3:0][63:0]                  bank_capture;
+  logic [3:0]                        bank_forwarded;
+  logic [3:0]                        relay_want;
+  logic [3:0]                        relay_valid;
+  logic [63:0]                       relay_data;
+  logic [3:0]                        forward_valid;
 
   // Ranking of the leaves' fetches, shared by the four bank read ports
   dlf_forecast #(
@@ -217,9 +221,6 @@ module dlf_top #(
       .write_high       (macro_write_high[bank])
     );
 
-    // The write register also forwards the detection to the leaves
-    assign macro_write_word[bank] = {macro_write_high[bank], macro_write_low[bank]};
-
     dlf_sram_512x32 u_sram_low (
       .clk           (clk),
       .write_enable  (macro_write_enable[bank]),
@@ -251,7 +252,10 @@ module dlf_top #(
       .address       (leaf_address),
       .busy          (bank_busy[bank]),
       .owner         (bank_owner[bank]),
+      .forwarded     (bank_forwarded[bank]),
       .capture       (bank_capture[bank]),
+      .write_request (write_request[bank]),
+      .write_data    (write_data[bank]),
       .read_enable   (macro_read_enable[bank]),
       .read_address  (macro_read_address[bank]),
       .read_word     (macro_read_word[bank])
@@ -266,6 +270,34 @@ module dlf_top #(
     end
 
   end
+
+  // Relay register. A lane's write in a cycle whose bank capture register
+  // takes read data, so that it cannot forward the write, goes to the
+  // leaves through this register instead, the lowest such lane first, with
+  // the timing of a capture register. A bank that supplies the tile at the
+  // root in every cycle so still forwards its lane's writes to the leaves
+  // that have gone on to the next tile.
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_relay_want
+    assign relay_want[bank] = write_request[bank] & |bank_busy[bank];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      relay_valid <= '0;
+    end else begin
+      relay_valid <= relay_want & ~(relay_want - 4'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|relay_want) begin
+      relay_data <= relay_want[0] ? write_data[0] : relay_want[1] ? write_data[1]
+                  : relay_want[2] ? write_data[2] : write_data[3];
+    end
+  end
+
+  // A lane's write reaches the leaves on one of the two paths
+  assign forward_valid = bank_forwarded | relay_valid;
 
   // ---------------------------------------------------------------------------
   // Tile sequencer and run table
@@ -427,11 +459,12 @@ module dlf_top #(
         .slot_opened       (slot_opened),
         .lane_done         (lane_done),
         .lane_last         (lane_last),
-        .forward_valid     (macro_write_enable),
-        .forward_data      (macro_write_word),
+        .forward_valid     (forward_valid),
         .forward_slot      (forward_slot),
         .forward_run       (forward_run),
         .forward_address   (forward_address),
+        .relay_valid       (relay_valid),
+        .relay_data        (relay_data),
         .read_request_next (leaf_request[leaf]),
         .merge_slot        (merge_slot),
         .forecast          (leaf_forecast[leaf]),
