@@ -127,8 +127,8 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) flow/scan.tcl
 $(LAYOUT_DIR)/2_macros.odb:    $(LAYOUT_DIR)/1_floorplan.odb
 $(LAYOUT_DIR)/3_pins.odb:      $(LAYOUT_DIR)/2_macros.odb flow/pins.tcl
 $(LAYOUT_DIR)/4_grid.odb:      $(LAYOUT_DIR)/3_pins.odb
-$(LAYOUT_DIR)/5_scan.odb:      $(LAYOUT_DIR)/4_grid.odb flow/scan.tcl
-$(LAYOUT_DIR)/6_place.odb:     $(LAYOUT_DIR)/5_scan.odb flow/spares.tcl flow/scan.tcl
+$(LAYOUT_DIR)/5_scan.odb:      $(LAYOUT_DIR)/4_grid.odb flow/scan.tcl flow/places/$(BLOCK).txt
+$(LAYOUT_DIR)/6_place.odb:     $(LAYOUT_DIR)/5_scan.odb flow/spares.tcl flow/scan.tcl flow/places/$(BLOCK).txt
 $(LAYOUT_DIR)/7_cts.odb:       $(LAYOUT_DIR)/6_place.odb
 $(LAYOUT_DIR)/8_groute.odb:    $(LAYOUT_DIR)/7_cts.odb
 $(LAYOUT_DIR)/9_route.odb:     $(LAYOUT_DIR)/8_groute.odb flow/decap.tcl

@@ -23,6 +23,7 @@ set padded [set_padding]
 
 set clocks    [scan_flop_clocks $block]
 set followers [find_synchronizers $clocks]
+set held      [hold_register_places $block $register_places]
 
 global_placement {*}[placement_draw] -timing_driven -routability_driven -density $place_density
 
@@ -33,5 +34,6 @@ global_placement {*}[placement_draw] -timing_driven -routability_driven -density
 set lengths [stitch_scan_chains $block $scan_chains $clocks $followers $::env(LAYOUT_DIR)/5_scan.chains]
 
 save_stage 5_scan
+report_stage [format "%d registers held at the places of %s" [llength $held] $register_places]
 report_stage [format "%d masters padded, %d synchronizers, chains of %s flops" \
     $padded [dict size $followers] [join $lengths /]]

@@ -125,6 +125,9 @@ if {$place_street_only} {
 # Placement
 # =============================================================================
 
+# The registers that scan placement held at their places (flow/5_scan.tcl)
+# start there and move freely from here on
+release_register_places [hold_register_places $block $register_places]
 global_placement {*}[placement_draw] -incremental -timing_driven -routability_driven -density $place_density
 
 source flow/spares.tcl

@@ -10,10 +10,10 @@ source flow/common.tcl
 # =============================================================================
 
 # The die was sized at 46% at RTL freeze and is fixed since. Release 1.6's
-# netlist fills it to 47.5%. Placement adds some 4% of cell area in buffers
-# and spares, so the placed figure may lie 4.5% of the target either side,
-# the 2 points that the check allowed at 46%.
-set target_utilization  47.5
+# final netlist fills it to 48.1% at the floorplan (run r41). Placement adds some 4%
+# of cell area in buffers and spares, so the placed figure may lie 4.5% of
+# the target either side, the 2 points that the check allowed at 46%.
+set target_utilization  48.1
 set utilization_share   0.045
 set target_aspect       1.5
 set aspect_margin       0.05

@@ -184,6 +184,57 @@ proc report_stage {text} {
     puts "\[stage\] $text"
 }
 
+# Registers of the netlist that the block's register places file names
+# (flow/register_places.py) stand at those places, held against global
+# placement, so that a netlist change keeps the register arrangement of the
+# layout that the file was read from. A register is found by its name up
+# to the '$' that begins its kind. Registers that the file does not name,
+# and every other cell, are placed freely. Returns the held instances.
+proc hold_register_places {block file} {
+    set dbu    [$block getDefUnits]
+    set places [dict create]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 4} {
+            close $channel
+            error "$file: unparsed line: $line"
+        }
+        lassign $line name x y orient
+        dict set places $name [list $x $y $orient]
+    }
+    close $channel
+    if {[dict size $places] == 0} {
+        error "$file names no register"
+    }
+    if {$dbu != 1000} {
+        error "$file is in units of 1000 a micron, the block in $dbu"
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set stem [lindex [split $name \$] 0]
+        if {![dict exists $places $stem]} {
+            continue
+        }
+        lassign [dict get $places $stem] x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+    return $held
+}
+
+# Held registers become movable again for repair and legalization
+proc release_register_places {held} {
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # One site each side of scan flops, of every master with five or more signal
 # pins, and of the tie cell, which breaks a rule beside some cells. The
 # padding lives in the session, so each stage that places sets it again.

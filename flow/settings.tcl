@@ -28,8 +28,8 @@ set site                   unithd
 
 # Utilization counts standard cells (scan flops in) and macros over the core
 # less the keep-out. The die was sized to 46% at RTL freeze and is fixed
-# since, and release 1.6's netlist fills it to 47.5%.
-set utilization            0.475
+# since, and release 1.6's final netlist fills it to 48.1% (run r41).
+set utilization            0.481
 set aspect_ratio           1.5
 set die_width              3140.26
 set die_height             2097.12
@@ -118,6 +118,17 @@ set route_pad_sites        1
 # Whether global placement is kept in the street, out of the row ends and
 # the margins as well as the channels
 set place_street_only      0
+
+# Register places held through the scan stage's global placement
+# (hold_register_places in flow/common.tcl), from which the placement
+# stage's incremental global placement starts with them free: those of run
+# r40's placed layout, whose clock trees met every target. Global placement of a changed netlist otherwise draws a new
+# arrangement, and on release 1.6's final netlist it folded the leaf
+# entries' registers into bands at the street's edges, as on the seed
+# placements of run r39, which multiplied the gated leaves, took clk's
+# insertion over its target and the clock network over its goal, and
+# congested global routing (run r41).
+set register_places        flow/places/dlf_top.txt
 
 # =============================================================================
 # Spare cells

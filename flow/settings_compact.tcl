@@ -15,7 +15,7 @@ set block_name             dlf_top_compact
 
 # The second SoC's slot, 2950 x 1870 um, with the utilization and aspect
 # that the netlist gives it, counted as for dlf_top
-set utilization            0.569
+set utilization            0.576
 set aspect_ratio           1.578
 set die_width              2950.0
 set die_height             1870.0
@@ -48,6 +48,7 @@ set shift_straps_off_tracks 1
 # long routes: 29.1 mW of clock power at the tree stage and 508 delay
 # cells (trial t8), and 26.2 mW and 120 with the street alone (trial t15).
 set place_street_only      1
+set register_places        flow/places/dlf_top_compact.txt
 
 # =============================================================================
 # Routing
@@ -74,8 +75,12 @@ set route_adjustments      {met1 0.12 met2 0.05 met3 0.0 met4 0.0}
 set route_pad_sites        2
 
 # Where relief rounds leave edges over, global routing takes a further
-# twentieth of met1, as dlf_top does from its 20%
-set route_fallback_adjustments {met1 0.07 met2 0.05 met3 0.0 met4 0.0}
+# twentieth of met1, as dlf_top does from its 20%, and no share of met2.
+# On release 1.6's final netlist the relief rounds left four to five
+# vertical met2 edges one track over beside leaf 2's key nets, every one
+# with free tracks under the 5% that the fallback held back (trial x4 of
+# run r41); without that share none was left over (trial g1).
+set route_fallback_adjustments {met1 0.07 met2 0.0 met3 0.0 met4 0.0}
 
 # =============================================================================
 # Clock tree
@@ -101,6 +106,7 @@ set decap_need_density     2.56
 # Layout check targets
 # =============================================================================
 
-set check_utilization      56.9
+# The final netlist of release 1.6 at the floorplan (run r41), as for dlf_top
+set check_utilization      57.6
 set check_aspect           1.578
 set check_limits           signoff/dlf_top_compact.limits.toml
