@@ -368,7 +368,7 @@ register_reset  12,500   sequences 12 and 13 at 40, 504 and 960 thousandths of t
                          the counters nonzero, which must keep them; a ``PKT_TIMEOUT``
                          write while a packet waits, which must read its old value; an
                          ``IRQ_STATUS`` write; a read of ``DETECTIONS_IN``
-merge_order     47,736   runs at the fan-in: 14 runs in one lane, an empty tile in
+merge_order     50,613   runs at the fan-in: 14 runs in one lane, an empty tile in
                          another and a 15th run, then a lane's first detection and a
                          run in a lane already in the tile accepted at one edge, and
                          the mirror a cycle apart, with controls, in both slots;
@@ -387,7 +387,8 @@ merge_order     47,736   runs at the fan-in: 14 runs in one lane, an empty tile 
                          (section 4.4), at ``OVERLAP`` 0 and timeouts of 64:
                          ``burst_...`` figures. Six tiles whose runs share range bins,
                          ``shared_bins_...``, and eight pairs of tiles from lane 0
-                         timed across their border, ``tile_pair_...`` (section 4.4)
+                         and one from each of lanes 1 to 3, timed across their
+                         border, ``tile_pair_...`` (section 4.4)
 ==============  =======  =================================================================
 
 Every run begins with all three resets together and reads the counters
@@ -486,9 +487,14 @@ bank 0. Their six packets are timed together, from beat 1 of the first
 to beat 30 of the sixth, 358 detections apart, and a pair fails above
 358 cycles: RA and RB are 16 and 16, 1 and 16, 16 and 1, 8 and 16, 16
 and 4, and three draws from 1, 2, 4, 8, 12 and 16 (``tile_pair_...``).
-On the RTL of commit c21fa04 nine of these fourteen failed, with 246
-and 263 cycles for *B* of 4 and 6, 377 for RA = RB = 16 and 428 for
-RA = 1, RB = 16 (run r41).
+Three more pairs of one run, then 16, come from lanes 1, 2 and 3 alone,
+into their own banks (``tile_pair_1_16_lane_L_cycles``), since each bank
+has its own request to the relay register. On the RTL of commit c21fa04
+nine of the fourteen tiles and pairs from lane 0 failed, with 246 and
+263 cycles for *B* of 4 and 6, 377 for RA = RB = 16 and 428 for RA = 1,
+RB = 16 (run r41). With the relay register's requests held at zero, the
+pairs from lane 0 take up to 430 cycles and five of them fail (run
+r42).
 
 ``make rate-sweep``, outside ``make ci``, builds the bench on copies of
 the RTL at ``FAN_IN`` 16 and 32 and runs eight case files at each,

@@ -635,23 +635,35 @@ def shared_bins_rate(case, cycle, generator, first_tile, draws=4):
     return cycle, tile
 
 
-def tile_pair_rate(case, cycle, generator, first_tile, fan_in=16, draws=3):
+def tile_pair_rate(case, cycle, generator, first_tile, fan_in=16, draws=3, other_lanes=()):
 
     # Two tiles from lane 0 back to back, the second complete while the
     # first merges, with both in bank 0: tile A of 240 detections at range
     # bins 17 i in run i mod RA, then tile A + 1 of 120 at range bins 34 j in
     # run j mod RB. The other lanes send both tiles empty. The six packets
-    # are timed together, across the border between the tiles.
+    # are timed together, across the border between the tiles. Then, for
+    # each lane of other_lanes, the pair of one run and then fan_in runs
+    # from that lane alone, into its own bank, since each bank has its own
+    # relay request.
     tile = first_tile
     pairs = [(fan_in, fan_in), (1, fan_in), (fan_in, 1), (fan_in // 2, fan_in), (fan_in, fan_in // 4)]
     counts = [count for count in (1, 2, 4, 8, 12, 16, 24, 32) if count <= fan_in]
     pairs += [(generator.choice(counts), generator.choice(counts)) for _ in range(draws)]
-    for number, (first_runs, second_runs) in enumerate(pairs):
+    names = [f"{a}_{b}" + (f"_draw_{number - 4}" if number >= 5 else "") for number, (a, b) in enumerate(pairs)]
+    lanes = [0] * len(pairs)
+    for lane in other_lanes:
+        pairs.append((1, fan_in))
+        names.append(f"1_{fan_in}_lane_{lane}")
+        lanes.append(lane)
+    for name, lane, (first_runs, second_runs) in zip(names, lanes, pairs):
         first = [[det(17 * index, 1, tile)] for index in range(240)]
         second = [[det(34 * index, 1, tile + 1)] for index in range(120)]
-        case.tile(cycle, tile, [burst_runs(first, first_runs), [], [], []])
-        last = case.tile(cycle + 1, tile + 1, [burst_runs(second, second_runs), [], [], []])
-        name = f"{first_runs}_{second_runs}" + (f"_draw_{number - 4}" if number >= 5 else "")
+        first_lanes = [[], [], [], []]
+        second_lanes = [[], [], [], []]
+        first_lanes[lane] = burst_runs(first, first_runs)
+        second_lanes[lane] = burst_runs(second, second_runs)
+        case.tile(cycle, tile, first_lanes)
+        last = case.tile(cycle + 1, tile + 1, second_lanes)
         case.span(f"tile_pair_{name}_cycles", tile, 2)
         cycle = last + 600
         tile += 2
@@ -1111,7 +1123,7 @@ def merge_order():
     # timed across their border, at the same settings. The bench is at the
     # sign-off's limit of twelve runs, so they are part of this run.
     at, tile = shared_bins_rate(case, at, random.Random(29), 17)
-    at, tile = tile_pair_rate(case, at, random.Random(31), tile)
+    at, tile = tile_pair_rate(case, at, random.Random(31), tile, other_lanes=(1, 2, 3))
     case.checkpoint(at + 200)
     return case
 
