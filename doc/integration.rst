@@ -919,11 +919,14 @@ reserved tracks, clocks, port budgets, resets, register map and ``ID``
   when one opens with any other tile number (Interface, sections 2.3 and
   2.4).
 * A tile whose runs all come from one engine merges at one detection a
-  cycle, also when its runs take blocks of consecutive detections. Each
-  leaf holds six entries, and each bank read port reads for the leaf
-  whose last fetched detection has the lowest range bin. The rate held on
-  every tile measured, at ``FAN_IN`` 16 and 32, and is not proved for
-  every split (Verification Plan, section 4.4).
+  cycle, also when its runs take blocks of consecutive detections, when
+  they share range bins, and across the border to the engine's next
+  tile. Each leaf holds six entries, each bank read port reads for the
+  leaf whose last fetched detection has the lowest key {range bin,
+  Doppler bin}, and a relay register forwards a lane's write to a waiting
+  leaf while the lane's bank reads for others. The rate held on every
+  tile measured, at ``FAN_IN`` 16 and 32, and is not proved for every
+  split (Verification Plan, section 4.4).
 * Each merge node clocks its entries through a clock gate. The nodes'
   gate enables are redundant with the entries' own hold condition, so a
   stuck-at-1 fault on a node's enable or on a gate copy's ``GATE`` pin

@@ -123,11 +123,11 @@ set place_street_only      0
 # (hold_register_places in flow/common.tcl), from which the placement
 # stage's incremental global placement starts with them free: those of run
 # r40's placed layout, whose clock trees met every target. Global placement of a changed netlist otherwise draws a new
-# arrangement, and on release 1.6's final netlist it folded the leaf
-# entries' registers into bands at the street's edges, as on the seed
-# placements of run r39, which multiplied the gated leaves, took clk's
-# insertion over its target and the clock network over its goal, and
-# congested global routing (run r41).
+# arrangement. On the netlist of commit be1e972 it drew 45% of the leaf
+# entries' registers into the street's southern 300 um (30% in run r40)
+# and 373 of them out of the street, which took the gated leaves from 799
+# to 1063, clk's insertion over its target and the clock network over its
+# goal, and left global routing with 63 congested edges (run r41).
 set register_places        flow/places/dlf_top.txt
 
 # =============================================================================
