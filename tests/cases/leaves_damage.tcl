@@ -9,10 +9,11 @@ read_def $::env(FINAL_DEF)
 
 set block [ord::get_db_block]
 
-# The clock pin of a register in a macro row moved onto a leaf in the street.
-# Where the rows hold no register, as in a layout whose placement is kept
-# in the street, an SRAM's clock pin is moved from a row leaf that drives
-# another, so that the leaf keeps a sink.
+# The clock pin of a register in a macro row moved onto a leaf in the street,
+# from a row leaf that drives another, so that the leaf keeps a sink and the
+# moved pin is the one offender. Where the rows hold no such register, as in
+# a layout whose placement is kept in the street, an SRAM's clock pin is
+# moved in the same way.
 proc leaf_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
         }
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "CLK"} {
-            if {$y < 508500 && $row eq ""} {
+            if {$y < 508500 && $row eq "" && [llength [[leaf_net $inst] getITerms]] > 2} {
                 set row $iterm
             } elseif {$y > 600000 && $y < 1400000 && $street eq ""} {
                 set street $inst
