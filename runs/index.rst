@@ -106,6 +106,14 @@ r39   trials, seed           +0.194 to  0      +0.088  0 to 9    0    n/a      g
 r40   whole sign-off of      +0.385     0      +0.103  0         0    1044055  PASS both; all project
       both blocks, release   +0.846            +0.094                 1022842  checks pass; DEFs are
       1.6, seed fallbacks                                                      r36's
+r41   global routing of the  -0.081 to  -0.5   +0.007  0 to 63   n/a  n/a      stopped in global routing
+      final netlist, trials  +0.377     to 0   to                              on both blocks; register
+      x1 to x5 and g1                          +0.090                          places and no met2 share
+                                                                               in the fallback chosen
+r42   whole sign-off of      +0.705     0      +0.126  0         0    1085765  FAIL dlf_top, electrical
+      both blocks, release   +0.431            +0.085                 1068875  (12 scan-enable pins over
+      1.6, final netlist                                                       slew); PASS derivative;
+                                                                               all project checks pass
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -159,6 +167,14 @@ The slacks of r35 are ``signoff``'s on the seed placements that routed
 (the derivative's seeds 2 and 4), and its overflow of 26 edges is
 ``dlf_top``'s seed 2, which stopped in global routing. The areas of r36
 are ``dlf_top``'s and the derivative's.
+
+The slacks and areas of r42 are ``dlf_top``'s and the derivative's.
+
+The slacks of r41 are the flow's own on global routes at maximum RC,
+after repair, over the builds that reached that point (trials x2 and
+x4 on both blocks, x3's ``dlf_top``, g1's derivative); the failed
+build's derivative and x3's stopped before repair with -1.788 and
+-0.759 ns. Its overflow of 63 edges is the failed build's ``dlf_top``.
 
 The slacks of r39 are ``signoff``'s on the seed placements that routed
 with attempt 3 (``dlf_top``'s seeds 3 and 4, the derivative's 2 and 4),

@@ -1,13 +1,13 @@
-==========================================================
+===========================================================
 Run r41: First Build of the Final Netlist, Placement Trials
-==========================================================
+===========================================================
 
 A clean clone of commit be1e972, with the lock copied beside it, built
 with ``make signoff THREADS=14 SIGNOFF_FLAGS=--record``, 29 December
 from 07:29, then trials in clones of their own, each from synthesis to
 global routing of both blocks with 4 threads a block. The aim was a
-layout of release 1.6's netlist with the merge-rate mend of issue 42 that
-meets the clock targets of Specification 7 and routes, since the
+layout of release 1.6's netlist with the merge-rate mend (shared range bins and one-lane tile borders) that
+meets the clock targets of the Specification, section 7, and routes, since the
 release's layouts of runs r36 to r40 no longer fit the netlist.
 
 1 The release attempt on commit be1e972
@@ -17,7 +17,7 @@ Commit be1e972 forwarded detections to the leaves from any bank's write
 register, an 8-way choice in each leaf, and synthesized to some 2,500
 more cells than commit c21fa04. The RTL's checks passed: the bench at
 12.5 and 9.7 ns (12 runs each, every ``merge_order`` tile at 238
-cycles; the new tiles of issue 42 were not yet in the bench at that
+cycles; the tiles of shared range bins and the tile pairs were not yet in the bench at that
 commit), its fault run, and the mutant proof. Both blocks stopped in
 global routing, so no ``signoff run`` was made:
 
