@@ -934,24 +934,27 @@ reserved tracks, clocks, port budgets, resets, register map and ``ID``
   pattern generator must count them as untestable.
 
 The SoC's power budget takes the figures below, on the workload at
-ss_100C_1v60 with the SRAMs at their Liberty figures plus 3.75 mW each.
+ss_100C_1v60 with the SRAMs at their Liberty figures plus 3.75 mW each. The
+figures of release 1.6 are those of run r42's layouts, of which the
+derivative's is signed off and ``dlf_top``'s is not: its sign-off failed
+on the slew of 12 of its scan enable pins (README, section 1.10).
 
 =================================  ===============  ===============  ===============  ===============
-Figure, run r36 against r30        ``dlf_top`` 1.5  ``dlf_top`` 1.6  Derivative 1.5   Derivative 1.6
+Figure, run r42 against r30        ``dlf_top`` 1.5  ``dlf_top`` 1.6  Derivative 1.5   Derivative 1.6
 =================================  ===============  ===============  ===============  ===============
-Power on the workload, ss          148.11 mW        140.35 mW        147.18 mW        137.60 mW
-Clock network                      27.07 mW         26.64 mW         26.05 mW         23.80 mW
-``clk`` insertion, rising edge,    3.243 ns         3.273 ns         3.099 ns         3.074 ns
+Power on the workload, ss          148.11 mW        142.78 mW        147.18 mW        140.31 mW
+Clock network                      27.07 mW         27.13 mW         26.05 mW         24.64 mW
+``clk`` insertion, rising edge,    3.243 ns         3.317 ns         3.099 ns         3.149 ns
 ss
-``cfg_clk`` insertion, ss, later   3.029 ns         3.159 ns         2.929 ns         3.036 ns
+``cfg_clk`` insertion, ss, later   3.029 ns         3.218 ns         2.929 ns         3.084 ns
 edge
-Mean ``clk`` arrival at the        2.868 ns         2.975 ns         2.755 ns         2.780 ns
+Mean ``clk`` arrival at the        2.868 ns         3.004 ns         2.755 ns         2.864 ns
 registers, ss
-Setup at ss, hold at ff            +0.582,          +0.385,          +0.578,          +0.846,
-(``signoff``)                      +0.119 ns        +0.103 ns        +0.138 ns        +0.094 ns
-Decap                              9.97 nF          9.40 nF          6.43 nF          5.93 nF
+Setup at ss, hold at ff            +0.582,          +0.705,          +0.578,          +0.431,
+(``signoff``)                      +0.119 ns        +0.126 ns        +0.138 ns        +0.085 ns
+Decap                              9.97 nF          9.24 nF          6.43 nF          5.75 nF
 Static IR drop                     0.058%           0.058%           0.056%           0.056%
-Scan chain length, ``clk``         1,010 or 1,011   1,194 or 1,195   1,010 or 1,011   1,194 or 1,195
+Scan chain length, ``clk``         1,010 or 1,011   1,211 or 1,212   1,010 or 1,011   1,211 or 1,212
 =================================  ===============  ===============  ===============  ===============
 
 Both blocks' hand-off views were built from the release's layout and read

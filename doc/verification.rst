@@ -612,11 +612,10 @@ and 3,807 ns at 12.5 ns).
 ======================
 
 The sign-off command draws mutants from the RTL and runs every run of the
-bench on each. The figures below are from release 1.6's RTL with the
-forecasting read ports, on the head's bench, in the release run (run r38,
-commit 975968c, both blocks; ``signoff run ... --only
-design,bench,coverage,mutants`` on run r36's sources with commit
-9895b2e's bench tiles gave the same).
+bench on each. The figures below are from release 1.6's final RTL, on the
+head's bench, in the release run (run r42, commit 6f153b0, both blocks).
+Run r38 (commit 975968c) gave the same on the RTL before the relay
+register.
 
 ========================  =========  =====
 Draw                      Caught     Bar
@@ -625,9 +624,17 @@ Draw                      Caught     Bar
 20 in control logic       20 (100%)  70%
 ========================  =========  =====
 
-The draw follows the RTL, so the forecasting ports changed it. In the
-control draw the sign-off set mutant 95 aside by its own rule and drew
-another in its place.
+The draw follows the RTL, so the forecasting ports and the relay
+register changed it. In the control draw the sign-off set mutant 95
+aside by its own rule and drew another in its place.
+
+Mutant 15 (``dlf_top``, bank 3's relay request with its term
+``|bank_busy[bank]`` inverted) survived the bench of commit c7d78f8: bank
+3's lane is then relayed only in cycles whose capture register forwards
+anyway, and every tile pair of that bench came from lane 0. The
+merge_order run now ends with a tile pair from each of lanes 1, 2 and 3
+(commit 66df152), and fails on the mutant with 430 cycles for the
+lane-3 pair (run r42).
 
 Mutant 8 (``dlf_bank_read`` of bank 1, leaf 15's rank term stuck at 1)
 survived the release run's bench (run r36, commit f60cbd9): leaf 15 is
@@ -760,7 +767,7 @@ not reach this depth with free inputs. Mutant 109 therefore remains a
 survivor, and its equality at the ports is inferred from the RTL only.
 
 Coverage over all runs, in the same run, is 99.90% of the RTL's lines
-(1,021 of 1,022) and 99.48% of its branches (386 of 388), against bars
+(1,032 of 1,033) and 99.50% of its branches (396 of 398), against bars
 of 90%.
 No line or branch is excluded.
 
