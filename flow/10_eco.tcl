@@ -30,8 +30,13 @@ set rules $maximum_rc_rules
 set removed [remove_decaps $block]
 
 # Each round repairs on extracted wires, routes the changed nets and keeps
-# the round only if it gains
+# the round only if it gains. The functional constraints hold scan_en and
+# test_mode constant, which would leave the nets of the scan enable's tree
+# without slew, so the repair runs with both free, as the routing stage's
+# does, and judges the nets of both modes.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_on_routes $eco_rounds $hold_margin $rules $slew_margin $cap_margin $min_routing_layer $max_routing_layer
+read_constraints constraints/func.sdc
 
 # Cells that the repair placed or resized beside padded cells are legalized
 # again, and the nets of any that move are routed again
@@ -86,9 +91,10 @@ extract_for_timing $rules
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/10_eco_endpoints.txt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/10_eco_hold_endpoints.txt
 report_checks -path_delay max -fields {slew cap input fanout} > $report_dir/10_eco_worst_path.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/10_eco_electrical.txt
 
 report_stage [format "%d decap cells out for the repair; %s" $removed [decap_line "back before detailed routing" $decaps]]
 report_stage [format "%d router markers, %d antenna nets (%d before %d repair rounds), %d wiring faults" $markers $antennas $first_antennas $round $faults]
 report_stage [format "worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns (func, ss and ff, extracted at maximum RC)" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+report_electrical 10_eco

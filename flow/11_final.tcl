@@ -53,7 +53,6 @@ extract_for_timing $maximum_rc_rules
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/11_final_endpoints.txt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/11_final_hold_endpoints.txt
 report_checks -path_delay max -fields {slew cap input fanout} > $report_dir/11_final_worst_path.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/11_final_electrical.txt
 
 # Cell area without fillers, decaps and taps, over the core less the keep-out
 set cell_area  0.0
@@ -190,3 +189,14 @@ report_stage [format "decap %.1f pF in %d cells against a need of %.1f pF, leaka
 report_stage [format "%d street windows at density %.2f or more: least decap %.1f pF against %.1f pF at %.1f %.1f (%.0f%%), with neighbours %.1f against %.1f pF (%.0f%%)" \
     $dense $decap_dense_density [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] [lindex $worst 4] [expr {100 * [lindex $worst 0]}] \
     [lindex $worst_area 1] [lindex $worst_area 2] [expr {100 * [lindex $worst_area 0]}]]
+
+# =============================================================================
+# Electrical limits
+# =============================================================================
+
+# The sign-off judges every pin in both modes, so a pin over a limit in
+# either fails the stage
+set over [report_electrical 11_final]
+if {$over} {
+    error "$over pins over a slew, capacitance or fanout limit: $report_dir/11_final_electrical_func.txt and 11_final_electrical_shift.txt"
+}

@@ -106,7 +106,6 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/8_groute_endpoints.txt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/8_groute_hold_endpoints.txt
 report_checks -path_delay max -fields {slew cap input fanout} > $report_dir/8_groute_worst_path.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_groute_electrical.txt
 set antennas [check_antennas -report_file $report_dir/8_groute_antennas.txt]
 
 report_stage [format "%d congested gcell edges; before repair worst setup slack %.3f ns, worst hold slack %.3f ns (global routes at the platform's RC)" \
@@ -116,3 +115,5 @@ report_stage [format "%d congested gcell edges after repair; worst setup slack %
 
 source flow/clock_estimate.tcl
 report_clock_power "global routes at maximum RC"
+
+report_electrical 8_groute

@@ -74,10 +74,11 @@ save_stage 9_route
 extract_for_timing $maximum_rc_rules
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/9_route_endpoints.txt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/9_route_hold_endpoints.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_route_electrical.txt
 
 report_stage [decap_line "decap before detailed routing" $decaps]
 report_stage [format "%d router markers, %d antenna nets (%d before %d repair rounds), %d wiring faults" \
     $markers $antennas $first_antennas $round $faults]
 report_stage [format "worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns (func, ss and ff, extracted at maximum RC)" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+report_electrical 9_route

@@ -68,6 +68,27 @@ proc check_endpoints {} {
     }
 }
 
+# Slew, capacitance and fanout against their limits in each mode, into
+# REPORT_DIR/STAGE_electrical_MODE.txt. The functional constraints hold
+# scan_en and test_mode constant, and the timer then gives the nets of the
+# scan enable's tree no slew, so only the shift constraints judge those
+# nets. Returns the pins over a limit, summed over both modes, and leaves
+# the functional constraints in force.
+proc report_electrical {stage} {
+    set counts {}
+    foreach mode {func shift} {
+        read_constraints constraints/$mode.sdc
+        report_check_types -max_slew -max_capacitance -max_fanout -violators \
+            > $::env(REPORT_DIR)/${stage}_electrical_$mode.txt
+        lappend counts $mode [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                                    + [sta::max_fanout_violation_count]}]
+    }
+    read_constraints constraints/func.sdc
+    report_stage [format "pins over a slew, capacitance or fanout limit: %d in func, %d in shift" \
+        [dict get $counts func] [dict get $counts shift]]
+    return [expr {[dict get $counts func] + [dict get $counts shift]}]
+}
+
 # And a supply pin or grid shape that is cut off
 proc check_supplies {block} {
     set open 0
