@@ -194,9 +194,9 @@ report_stage [format "%d street windows at density %.2f or more: least decap %.1
 # Electrical limits
 # =============================================================================
 
-# The sign-off judges every pin in both modes, so a pin over a limit in
-# either fails the stage
+# The sign-off judges every pin in both modes, so a pin over a limit
+# fails the stage
 set over [report_electrical 11_final]
 if {$over} {
-    error "$over pins over a slew, capacitance or fanout limit: $report_dir/11_final_electrical_func.txt and 11_final_electrical_shift.txt"
+    error "$over pins over a slew, capacitance or fanout limit: $report_dir/11_final_electrical.txt"
 }

@@ -68,25 +68,23 @@ proc check_endpoints {} {
     }
 }
 
-# Slew, capacitance and fanout against their limits in each mode, into
-# REPORT_DIR/STAGE_electrical_MODE.txt. The functional constraints hold
-# scan_en and test_mode constant, and the timer then gives the nets of the
-# scan enable's tree no slew, so only the shift constraints judge those
-# nets. Returns the pins over a limit, summed over both modes, and leaves
+# Slew, capacitance and fanout against their limits, into
+# REPORT_DIR/STAGE_electrical.txt. Each mode's constraints hold scan_en and
+# test_mode constant, and the timer gives a net that a constant drives no
+# slew, so under either mode's constraints the nets of the scan enable's
+# tree are never judged. The tester switches both pins between shift and
+# capture, so the report is read with them free, which judges every net
+# and every arc of both modes. Returns the pins over a limit and leaves
 # the functional constraints in force.
 proc report_electrical {stage} {
-    set counts {}
-    foreach mode {func shift} {
-        read_constraints constraints/$mode.sdc
-        report_check_types -max_slew -max_capacitance -max_fanout -violators \
-            > $::env(REPORT_DIR)/${stage}_electrical_$mode.txt
-        lappend counts $mode [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-                                    + [sta::max_fanout_violation_count]}]
-    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $::env(REPORT_DIR)/${stage}_electrical.txt
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                     + [sta::max_fanout_violation_count]}]
     read_constraints constraints/func.sdc
-    report_stage [format "pins over a slew, capacitance or fanout limit: %d in func, %d in shift" \
-        [dict get $counts func] [dict get $counts shift]]
-    return [expr {[dict get $counts func] + [dict get $counts shift]}]
+    report_stage [format "%d pins over a slew, capacitance or fanout limit (scan_en and test_mode free)" $count]
+    return $count
 }
 
 # And a supply pin or grid shape that is cut off
