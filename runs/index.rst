@@ -114,6 +114,10 @@ r42   whole sign-off of      +0.705     0      +0.126  0         0    1085765  F
       both blocks, release   +0.431            +0.085                 1068875  (12 scan-enable pins over
       1.6, final netlist                                                       slew); PASS derivative;
                                                                                all project checks pass
+r43   whole sign-off of      +0.623     0      +0.126  0         0    1085900  PASS both; all project
+      both blocks, release   +0.348            +0.085                 1068878  checks pass; ECO repair
+      1.6, ECO repair on                                                       with both test pins free
+      both modes
 ====  =====================  =========  =====  ======  ========  ===  =======  ==========================
 
 Run r01 placed with ideal clocks and probed global routing. The slack of
@@ -168,7 +172,7 @@ The slacks of r35 are ``signoff``'s on the seed placements that routed
 ``dlf_top``'s seed 2, which stopped in global routing. The areas of r36
 are ``dlf_top``'s and the derivative's.
 
-The slacks and areas of r42 are ``dlf_top``'s and the derivative's.
+The slacks and areas of r42 and r43 are ``dlf_top``'s and the derivative's.
 
 The slacks of r41 are the flow's own on global routes at maximum RC,
 after repair, over the builds that reached that point (trials x2 and
