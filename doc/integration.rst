@@ -13,12 +13,10 @@ needs to place the block, connect it and time it.
 The block's current release is release 1.6 (section 17), which mends five
 faults of release 1.4's RTL, gates the merge nodes' clocks, has the bank
 read ports grant by forecast and lays the block out again in the same
-outline and pins. Its release run, run r40 at commit 3306a7b, signed
-both blocks off (SIGNOFF PASS), with every project check passing, on
-routed DEFs equal to run r36's (commit f60cbd9), whose DRC of ``dlf_top``
-had timed out; run r38 at commit 975968c gave the same. The tables said
-to be generated are written by flow/integration_tables.tcl from run r36's
-routed DEF and scan stitching report (``make integration-tables``), and every
+outline and pins. Its release run, run r43 at commit 8862209, signed
+both blocks off (SIGNOFF PASS), with every project check passing. The
+tables said to be generated are written by flow/integration_tables.tcl
+from run r43's routed DEF and scan stitching report (``make integration-tables``), and every
 position is in microns from the block's origin. Figures marked with an
 earlier run are release 1.4's (run r27 at commit 497968e, signed off) and
 hold for release 1.6 where they depend neither on the clock network, the
@@ -424,14 +422,14 @@ given for their cluster and are on no scan chain. Five clusters in parts
 of the street without registers hold no flops (clock ``none``).
 
 The clusters are listed below with the mean position of their cells and
-the number of cells of each function (generated, run r36).
+the number of cells of each function (generated, run r43).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_clusters
    :end-before: .. end spare_clusters
 
 The master of each function and the total count are given below
-(generated, run r36).
+(generated, run r43).
 
 .. include:: integration_tables.rst
    :start-after: .. begin spare_mix
@@ -604,7 +602,7 @@ release 1.5 run, run r30 at commit e1faf89, on its routed layout, and
 section 17 gives release 1.6's where they changed. The tables said to be
 generated are written by the same script as release 1.4's, from release
 1.6's routed DEF of the derivative and its scan stitching report (run
-r36, ``make integration-tables``). Release 1.6 keeps the derivative's
+r43, ``make integration-tables``). Release 1.6 keeps the derivative's
 outline, pins and reserved tracks. Every ``make`` command of this section
 is run with ``BLOCK=dlf_top_compact``.
 
@@ -612,7 +610,7 @@ is run with ``BLOCK=dlf_top_compact``.
 --------------------------
 
 The die fills the slot. The derivative's outline, core and keep-out are
-given below (generated, run r36).
+given below (generated, run r43).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin outline
@@ -656,7 +654,7 @@ and ``scan_out[n]`` stand 3.68 um apart, and ``clk`` and ``tb_clk`` are on
 met4, each halfway between two reserved tracks (``clk`` in the write
 channel, ``tb_clk`` in the east row end). As in release 1.4, the abstract
 keeps one routing pitch of the pin's layer open on either side of each
-pin. The pins of each edge are summarized below (generated, run r36).
+pin. The pins of each edge are summarized below (generated, run r43).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin pin_summary
@@ -705,7 +703,7 @@ SoC therefore has 53 fewer north-south met4 tracks across the block, and
 the 58 that remain lie in the two row ends and the three channels. Routes
 that the SoC would lay across release 1.4's block must be fewer, or must
 go round the derivative. The figures and the centre of every reserved
-track are listed below (generated, run r36).
+track are listed below (generated, run r43).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin track_figures
@@ -726,7 +724,7 @@ the abstract opens is clear in the layout too.
 -----------
 
 The supply pins are the block's horizontal met5 straps, as in section 3,
-and are given below (generated, run r36).
+and are given below (generated, run r43).
 
 .. include:: integration_tables_compact.rst
    :start-after: .. begin supply
@@ -935,12 +933,10 @@ reserved tracks, clocks, port budgets, resets, register map and ``ID``
 
 The SoC's power budget takes the figures below, on the workload at
 ss_100C_1v60 with the SRAMs at their Liberty figures plus 3.75 mW each. The
-figures of release 1.6 are those of run r42's layouts, of which the
-derivative's is signed off and ``dlf_top``'s is not: its sign-off failed
-on the slew of 12 of its scan enable pins (README, section 1.10).
+figures of release 1.6 are those of run r43's layouts, both signed off.
 
 =================================  ===============  ===============  ===============  ===============
-Figure, run r42 against r30        ``dlf_top`` 1.5  ``dlf_top`` 1.6  Derivative 1.5   Derivative 1.6
+Figure, run r43 against r30        ``dlf_top`` 1.5  ``dlf_top`` 1.6  Derivative 1.5   Derivative 1.6
 =================================  ===============  ===============  ===============  ===============
 Power on the workload, ss          148.11 mW        142.78 mW        147.18 mW        140.31 mW
 Clock network                      27.07 mW         27.13 mW         26.05 mW         24.64 mW
@@ -948,9 +944,9 @@ Clock network                      27.07 mW         27.13 mW         26.05 mW   
 ss
 ``cfg_clk`` insertion, ss, later   3.029 ns         3.218 ns         2.929 ns         3.084 ns
 edge
-Mean ``clk`` arrival at the        2.868 ns         3.004 ns         2.755 ns         2.864 ns
+Mean ``clk`` arrival at the        2.868 ns         3.005 ns         2.755 ns         2.864 ns
 registers, ss
-Setup at ss, hold at ff            +0.582,          +0.705,          +0.578,          +0.431,
+Setup at ss, hold at ff            +0.582,          +0.623,          +0.578,          +0.348,
 (``signoff``)                      +0.119 ns        +0.126 ns        +0.138 ns        +0.085 ns
 Decap                              9.97 nF          9.24 nF          6.43 nF          5.75 nF
 Static IR drop                     0.058%           0.058%           0.056%           0.056%

@@ -613,7 +613,8 @@ and 3,807 ns at 12.5 ns).
 
 The sign-off command draws mutants from the RTL and runs every run of the
 bench on each. The figures below are from release 1.6's final RTL, on the
-head's bench, in the release run (run r42, commit 6f153b0, both blocks).
+head's bench, in the release run (run r43, commit 8862209, both blocks),
+as in run r42 (commit 6f153b0).
 Run r38 (commit 975968c) gave the same on the RTL before the relay
 register.
 
