@@ -188,6 +188,12 @@ seed 3 (+0.274 against +0.218 ns).
   this run's build, for both blocks. The integration tables differ from
   run r42's in ``dlf_top``'s instance count alone (483,465 against
   483,461), and the unit sizes not at all.
+* CI: .ci/run on a clean clone of commit 17d5602 with an empty HOME,
+  from 03:56, passed in 5 min 23 s (model tests, the RTL's sign-off
+  checks, the mutant proof, the bench at other periods, placement,
+  equivalence, the floorplan check and the early sign-off of both
+  blocks). The commits after 8862209 change documents and run records
+  alone.
 
 7 Not run
 =========
